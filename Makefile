@@ -75,7 +75,8 @@ release: builddir
 	$(MAKE) coverage > $(RELEASE)/coverage.out 2>&1; echo $$? > $(RELEASE)/coverage.status
 	$(MAKE) netlist-smoke > $(RELEASE)/netlist-smoke.out 2>&1; echo $$? > $(RELEASE)/netlist-smoke.status
 	$(MAKE) inject > $(RELEASE)/inject.out 2>&1; echo $$? > $(RELEASE)/inject.status
-	python3 scripts/release_summary.py --seeds $(SEEDS) --committed $(COMMITTED_SEED) $(RELEASE)
+	python3 scripts/release_summary.py --seeds $(SEEDS) --committed $(COMMITTED_SEED) \
+	    --inject-set $(INJECT_SET) $(RELEASE)
 
 release-seed-%:
 	$(MAKE) pnr SEED=$* > $(RELEASE)/pnr_s$*.out 2>&1; echo $$? > $(RELEASE)/pnr_s$*.status
@@ -194,9 +195,10 @@ readout-rate: $(RATE_CASE)/case.txt
 # Every flip moment with each copy alone and every RAM codeword position, 462 Icarus runs.
 
 INJECT_JOBS ?= 4
+INJECT_SET ?= all
 
 inject: builddir
-	JOBS=$(INJECT_JOBS) sh tb/inject/run_inject.sh smoke all
+	JOBS=$(INJECT_JOBS) sh tb/inject/run_inject.sh smoke $(INJECT_SET)
 
 clean:
 	rm -rf build/*

@@ -42,7 +42,7 @@ module playback_spy (
 
     // HOST SIDE
 
-    wire [3:0]   toggles;
+    wire [11:0]  toggles;               // {c, b, a} of {spy stop, spy arm, playback stop, playback arm}
     wire [107:0] settings;              // {c, b, a} of {post, spy control, length, start, control}
     wire [27:0]  snapshot;
     wire [8:0]   playback_host_address;
@@ -133,7 +133,7 @@ module playback_spy (
         .phase(phase),
         .orbit_length(orbit_length),
         .crossing(crossing),
-        .toggles(toggles[1:0]),
+        .toggles({toggles[9:8], toggles[5:4], toggles[1:0]}),
         .settings({settings[72 +: 27], settings[36 +: 27], settings[0 +: 27]}),
         .ram_address(playback_core_address),
         .ram_read(playback_core_read),
@@ -174,7 +174,7 @@ module playback_spy (
         .clk(clk),
         .reset(reset),
         .phase(phase),
-        .toggles(toggles[3:2]),
+        .toggles({toggles[11:10], toggles[7:6], toggles[3:2]}),
         .settings({settings[99 +: 9], settings[63 +: 9], settings[27 +: 9]}),
         .crossing(crossing),
         .synced(synced),
@@ -225,7 +225,7 @@ module playback_spy_host (
     output reg [15:0]    aux_read_data = 16'd0,
     input  [3:0]         aux_command,
 
-    output [3:0]         toggles,
+    output [11:0]        toggles,       // {c, b, a}, each copy from its own flip-flop
     output [107:0]       settings,      // {c, b, a}
     input  [27:0]        snapshot,      // {flag, core status}, core120
 
@@ -239,8 +239,26 @@ module playback_spy_host (
     input  [8*18-1:0]    spy_read
 );
 
+    // HOST PORT STAGE
+    // The request fields come from the host interface across the device, so they pass a local triplicated
+    // register first and every access starts a cycle later.
+    wire [3*40-1:0] port_voted;
+
+    tmr_reg #(.WIDTH(40), .RESET_VALUE(40'd0)) port_stage (
+        .clk(clk),
+        .reset(reset),
+        .next({3{aux_command, aux_request, aux_write_data, aux_write, aux_address}}),
+        .voted(port_voted)
+    );
+
+    wire [18:1] address = port_voted[17:0];
+    wire        write = port_voted[18];
+    wire [15:0] write_data = port_voted[34:19];
+    wire        request = port_voted[35];
+    wire [3:0]  command = port_voted[39:36];
+
     // DECODE
-    wire [18:0] offset = {aux_address, 1'b0};
+    wire [18:0] offset = {address, 1'b0};
     wire        in_registers = offset[18:7] == 12'd0 && offset[6:5] == 2'b11;
     wire [3:0]  index = offset[4:1];
     wire        in_playback = offset[18:14] == 5'b00010;
@@ -295,11 +313,13 @@ module playback_spy_host (
     localparam [1:0] TRIGGERED = 2'd2;
     localparam [1:0] STOPPED = 2'd3;
 
+    wire [11:0] toggles_voted, toggles_next, toggles_copies;
+
     // A command on its way to the core is shown as taken: an arm as armed, a stop as not armed or capturing.
-    wire playback_arm_pending = playback_seen[0] != toggles[0] && !clock_lost;
-    wire playback_stop_pending = playback_seen[1] != toggles[1] && !clock_lost;
-    wire spy_arm_pending = spy_seen[0] != toggles[2] && !clock_lost;
-    wire spy_stop_pending = spy_seen[1] != toggles[3] && !clock_lost;
+    wire playback_arm_pending = playback_seen[0] != toggles_voted[0] && !clock_lost;
+    wire playback_stop_pending = playback_seen[1] != toggles_voted[1] && !clock_lost;
+    wire spy_arm_pending = spy_seen[0] != toggles_voted[2] && !clock_lost;
+    wire spy_stop_pending = spy_seen[1] != toggles_voted[3] && !clock_lost;
 
     wire playback_pending = playback_arm_pending || playback_stop_pending;
     wire spy_pending = spy_arm_pending || spy_stop_pending;
@@ -321,7 +341,6 @@ module playback_spy_host (
 
     // REGISTERS AND COMMAND TOGGLES
     wire [3*36-1:0] settings_voted, settings_next;
-    wire [11:0]     toggles_voted, toggles_next;
     wire [8:0]      access_voted, access_next;  // cycle of the access, per copy
     wire [2:0]      verdict;
 
@@ -363,22 +382,22 @@ module playback_spy_host (
             wire [35:0] own = settings_voted[36*copy +: 36];
             wire [2:0]  access = access_voted[3*copy +: 3];
             wire        decide = access == 3'd1;
-            wire        take = decide && !verdict[copy] && aux_write && in_registers;
+            wire        take = decide && !verdict[copy] && write && in_registers;
 
-            assign verdict[copy] = bad_access(in_registers, index, in_playback, in_spy, aux_write,
-                                              aux_write_data, playback_busy, spy_busy);
+            assign verdict[copy] = bad_access(in_registers, index, in_playback, in_spy, write,
+                                              write_data, playback_busy, spy_busy);
 
             assign settings_next[36*copy +: 36] = {
-                take && index == 4'd5 ? aux_write_data[6:0] : own[35:29],
-                take && index == 4'd4 ? aux_write_data[1:0] : own[28:27],
-                take && index == 4'd2 ? aux_write_data[11:0] : own[26:15],
-                take && index == 4'd1 ? aux_write_data[11:0] : own[14:3],
-                take && index == 4'd0 ? aux_write_data[2:0] : own[2:0]};
+                take && index == 4'd5 ? write_data[6:0] : own[35:29],
+                take && index == 4'd4 ? write_data[1:0] : own[28:27],
+                take && index == 4'd2 ? write_data[11:0] : own[26:15],
+                take && index == 4'd1 ? write_data[11:0] : own[14:3],
+                take && index == 4'd0 ? write_data[2:0] : own[2:0]};
 
-            assign toggles_next[4*copy +: 4] = toggles_voted[4*copy +: 4] ^ aux_command;
+            assign toggles_next[4*copy +: 4] = toggles_voted[4*copy +: 4] ^ command;
 
             // Every access takes five cycles, in which the free-running read stages settle.
-            assign access_next[3*copy +: 3] = (access == 3'd0) ? {2'd0, aux_request} :
+            assign access_next[3*copy +: 3] = (access == 3'd0) ? {2'd0, request} :
                                               (access == 3'd4) ? 3'd0 : access + 3'd1;
         end
     endgenerate
@@ -405,7 +424,8 @@ module playback_spy_host (
         .clk(clk),
         .reset(3'b000),
         .next(toggles_next),
-        .voted(toggles_voted)
+        .voted(toggles_voted),
+        .copies(toggles_copies)
     );
 
     tmr_reg #(.WIDTH(3), .RESET_VALUE(3'd0)) access_state (
@@ -422,7 +442,7 @@ module playback_spy_host (
         .voted(flags_voted)
     );
 
-    assign toggles = toggles_voted[3:0];
+    assign toggles = toggles_copies;
     assign settings = settings_voted;
 
     wire [2:0] access_a = access_voted[2:0];
@@ -433,7 +453,7 @@ module playback_spy_host (
     // MEMORY WRITE
     wire [17:0] write_code;
 
-    playback_encode encoder (.data(aux_write_data[11:0]), .code(write_code));
+    playback_encode encoder (.data(write_data[11:0]), .code(write_code));
 
     assign playback_code = write_code;
 
@@ -445,7 +465,7 @@ module playback_spy_host (
     generate
         for (copy = 0; copy < 3; copy = copy + 1) begin : write_copy
             for (m = 0; m < 12; m = m + 1) begin : write_memory
-                assign write_next[12*copy + m] = access_voted[3*copy +: 3] == 3'd1 && !verdict[copy] && aux_write &&
+                assign write_next[12*copy + m] = access_voted[3*copy +: 3] == 3'd1 && !verdict[copy] && write &&
                                                  in_playback && playback_stored && playback_memory == m;
             end
         end
@@ -521,7 +541,7 @@ module playback_spy_host (
 
     // The enable of the three counter copies sits in kept copies, because identical flip-flops would be
     // merged into one that reaches every counter copy.
-    wire       corrected_found = access_a == 3'd4 && !aux_write && !in_registers && word_stored && single &&
+    wire       corrected_found = access_a == 3'd4 && !write && !in_registers && word_stored && single &&
                                  !flags_voted[0];
     wire [2:0] corrected_now;
 
@@ -550,7 +570,7 @@ module playback_core (
     input  [5:0]         phase,             // {c, b, a}
     input  [11:0]        orbit_length,
     input  [11:0]        crossing,          // held from cycle 5
-    input  [1:0]         toggles,           // host125
+    input  [5:0]         toggles,           // host125, {c, b, a}
     input  [80:0]        settings,          // host125, {c, b, a} of {length, start, control}
 
     output reg [8:0]     ram_address = 9'd0,
@@ -577,7 +597,7 @@ module playback_core (
     wire [5:0]           toggles_voted;
     wire [2:0]           equal_copy;
 
-    tmr_sync #(.WIDTH(2), .STAGES(2)) command_sync (
+    tmr_sync #(.WIDTH(2), .STAGES(2), .PER_COPY(1)) command_sync (
         .clk(clk),
         .reset(3'b000),
         .async_in(toggles),
@@ -762,7 +782,7 @@ module spy_core (
     input              clk,
     input  [2:0]       reset,
     input  [5:0]       phase,
-    input  [1:0]       toggles,         // host125
+    input  [5:0]       toggles,         // host125, {c, b, a}
     input  [26:0]      settings,        // host125, {c, b, a} of {post, spy control}
 
     input  [11:0]      crossing,
@@ -825,7 +845,7 @@ module spy_core (
     wire [3*STATE_W-1:0] state_voted, state_next;
     wire [5:0]           toggles_voted;
 
-    tmr_sync #(.WIDTH(2), .STAGES(2)) command_sync (
+    tmr_sync #(.WIDTH(2), .STAGES(2), .PER_COPY(1)) command_sync (
         .clk(clk),
         .reset(3'b000),
         .async_in(toggles),

@@ -75,6 +75,7 @@ def main():
     parser.add_argument("--seeds", nargs="+", required=True)
     parser.add_argument("--committed", required=True)
     parser.add_argument("--build", default="build")
+    parser.add_argument("--inject-set", default="all", help="upset injection set that make inject ran")
     args = parser.parse_args()
     if args.committed not in args.seeds:
         print(f"FAIL release: committed seed {args.committed} is not among seeds {' '.join(args.seeds)}")
@@ -121,7 +122,10 @@ def main():
     bitstream = os.path.join(args.build, f"ppt_top_s{args.committed}.bit")
     results.append((f"bitstream s{args.committed}", *judge(args.folder, "pack", needs=[bitstream])))
     for target in ("readout-rate", "coverage", "netlist-smoke", "inject"):
-        results.append((target, *judge(args.folder, target)))
+        verdict = judge(args.folder, target)
+        if target == "inject" and verdict[0] == "PASS" and args.inject_set != "all":
+            verdict = ("FAIL", f"only the '{args.inject_set}' injection set was run, a release needs all")
+        results.append((target, *verdict))
 
     width = max(len(name) for name, _, _ in results)
     for name, verdict, reason in results:
