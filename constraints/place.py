@@ -8,8 +8,9 @@ COPY = re.compile(r"^(?P<group>(?:.*\.)?)(?P<kind>copy|sync)_(?P<letter>[abc])\.
 LOGIC_BELS = ("TRELLIS_COMB", "TRELLIS_FF")
 SEARCH_DISTANCE = 24                    # tiles, Manhattan
 
-# STOP of the output edge clock gate has 2.08 ns from the falling core120 edge, so the cells that drive it
-# sit in these tiles next to the gate (columns and rows from the gate's own tile).
+# The STOP stages of the output edge clock gate cross from core120 to the edge clock in 2.08 ns, so the
+# voter that drives STOP, its edge-clock copies and the core120 copies that feed them sit in these tiles
+# next to the gate (columns and rows from the gate's own tile).
 STOP_GATE = "clocks.tx_sync"
 STOP_BOX = (-7, -2, -3, 3)              # x from, x to, y from, y to
 
@@ -216,12 +217,32 @@ if gate is None or gate.bel is None:
 stop = ports_of(gate).get("STOP")
 if stop is None or stop.driver.cell is None:
     raise RuntimeError("place: STOP of %s has no driver" % STOP_GATE)
+
+
+def flops_feeding(cell, ports):
+    found = []
+    for port in ports:
+        net = ports_of(cell).get(port)
+        if net is None or net.driver.cell is None:
+            continue
+        if net.driver.cell.type == "TRELLIS_FF":
+            found.append(net.driver.cell)
+        elif net.driver.cell.type == "TRELLIS_COMB" and port == "DI":
+            # A LUT packed with the flop passes the copy on
+            found.extend(flops_feeding(net.driver.cell, ("A", "B", "C", "D")))
+    return found
+
+
 stop_cells = [stop.driver.cell]
+feeds = {}
 if stop.driver.cell.type == "TRELLIS_COMB":
-    # A voter drives STOP, and the copies it votes go with it
-    for net in ports_of(stop.driver.cell).values():
-        if net is not None and net.driver.cell is not None and net.driver.cell.type == "TRELLIS_FF":
-            stop_cells.append(net.driver.cell)
+    # A voter drives STOP, and the copies it votes go with it, each followed by the core120 copy that
+    # feeds it, which goes as close to it as the box allows
+    for copy in flops_feeding(stop.driver.cell, ("A", "B", "C", "D")):
+        stop_cells.append(copy)
+        for source in flops_feeding(copy, ("DI", "M")):
+            stop_cells.append(source)
+            feeds[source.name] = copy
 
 gate_x, gate_y, _ = location(gate)
 box = [(gate_x + dx, gate_y + dy) for dx in range(STOP_BOX[0], STOP_BOX[1] + 1)
@@ -232,10 +253,18 @@ for cell in stop_cells:
     unit = unit_of(cell)
     if unit is None:
         raise RuntimeError("place: %s (%s) drives STOP and cannot be moved" % (cell.name, cell.type))
-    if location(cell)[:2] not in box:
-        tile = move(unit, box)
+    here = location(cell)[:2]
+    if cell.name in feeds:
+        target = location(feeds[cell.name])[:2]
+        tiles = sorted(box, key=lambda tile: (abs(tile[0] - target[0]) + abs(tile[1] - target[1]), tile))
+        stays = here in box and abs(here[0] - target[0]) + abs(here[1] - target[1]) <= 1
+    else:
+        tiles = box
+        stays = here in box
+    if not stays:
+        tile = move(unit, tiles)
         if tile is None:
-            tile = make_room(unit, box, set(box))
+            tile = make_room(unit, tiles, set(box))
         if tile is None:
             raise RuntimeError("place: no legal site for %s next to %s" % (cell.name, STOP_GATE))
         moved.append(unit)

@@ -34,6 +34,10 @@ Clocks
      - 240.48
      - PLL C CLKOP (divide by 2) through ECLKSYNCB (tx_sync)
      - zero, gated by STOP
+   * - tx_edge_fabric
+     - 240.48
+     - PLL C CLKOP through the primary clock buffer tx_edge_buffer (DCCA), for the STOP stage only
+     - zero, never gated
    * - tx_sclk
      - 120.24
      - CLKDIVF (tx_divider, DIV 2.0) from tx_eclk
@@ -74,8 +78,8 @@ Edge clocks and dividers
      - Start
    * - tx_eclk, tx_sclk
      - ECLKSYNC0_BK3 at X126/Y47, CLKDIV0 at X126/Y46
-     - core reset sequencer (core120). STOP comes from the falling-edge flop tx_stop_stage, the divider reset
-       from copy A of the sequencer.
+     - core reset sequencer (core120). STOP comes from voter A of tx_stop_stage, three flops on the falling
+       edge of tx_edge_fabric, the divider reset from copy A of the sequencer.
      - fixed edge, so the output word boundary never moves
    * - left_eclk, left_sclk
      - ECLKSYNC0_BK7 at X0/Y46, CLKDIV0 at X0/Y46
@@ -87,11 +91,59 @@ Edge clocks and dividers
      - free edge
 
 The output divider starts from a stopped edge clock. The sequencer raises STOP, waits 16 core cycles, holds
-CLKDIVF in reset for 16 cycles, releases it and waits 16 more, then releases STOP in crossing phase 0 from the
-core120 falling edge. The
-two falling-edge stages of ECLKSYNCB then pass the edge clock from the next core120 falling edge, which puts
-tx_sclk half a core period after core120. The STOP route has one VCO period (2.08 ns) from that falling edge,
-so its flop is kept next to ECLKSYNC0_BK3 by a placement region. Each arm divider is started from host125
+CLKDIVF in reset for 16 cycles, releases it and waits 16 more, then drops its STOP bit at the core120 edge E
+that opens crossing phase 0. STOP reaches the gate through two triplicated stages:
+
+- copy n of tx_stop_launch (core120) takes vote n of the sequencer at E + 8.32 ns,
+- copy n of tx_stop_stage takes copy n of tx_stop_launch on the next falling edge of the edge clock, one VCO
+  period (2.079 ns) later,
+- voter A of tx_stop_stage drives STOP, and the first falling-edge stage of ECLKSYNCB takes it a whole edge
+  period (4.158 ns) after it was launched.
+
+tx_stop_stage runs on CLKOP of PLL C itself, brought onto a primary clock by tx_edge_buffer, so the voter and
+its route to the gate have a whole edge period. The two falling-edge stages of ECLKSYNCB then pass the edge
+clock from its rising edge at E + 10 VCO periods (E + 2.5 core periods), which is a core120 falling edge, so
+tx_sclk rises half a core period after core120 after every start. The transmitter reset follows at least 8
+core cycles after the STOP bit drops, while the first tx_sclk edge comes 2.5 core cycles after it.
+
+No single upset can move that edge. A flipped copy of either stage lasts until the next edge of its own clock
+and reaches one input of voter A only, so the gate neither stops while the output runs nor opens early while
+the divider waits. tb_clocking flips one copy of each stage in both states and checks the tx_sclk phase, the
+output word boundary and that no edge passes the gate while STOP is asserted.
+
+Both STOP stages, voter A and the sequencer voters packed with tx_stop_launch are moved next to ECLKSYNC0_BK3
+by constraints/place.py, each core120 copy within one tile of the edge-clock copy it feeds. nextpnr derives
+the 240.48 MHz of tx_edge_fabric from PLL C but checks neither hop, because both are cross-domain paths and
+STOP is an unclocked endpoint for it. The crossing report bounds them with these rows:
+
+.. list-table:: STOP timing
+   :header-rows: 1
+
+   * - Path
+     - Bound, latest and earliest
+     - Clock insertion assumed beyond the routed figure
+   * - tx_stop_launch copy n to tx_stop_stage copy n
+     - 2.079 ns and -2.079 ns (one VCO period each way)
+     - 0 to 0.5 ns on core120 and on tx_edge_fabric
+   * - tx_stop_stage through voter A to STOP
+     - 4.158 ns and 0 ns (one edge period, never the launching edge)
+     - 0 to 0.5 ns on tx_edge_fabric, none on the edge clock ahead of the gate
+
+We placed and routed rtl/clocking.v with output_tx and crossing_sync in a small wrapper (full device, pins of
+the image, the static placer and constraints/place.py, seed 1). The first hop reached 1.353 ns latest and
+-0.044 ns earliest, and the STOP hop 2.695 ns and 1.380 ns (clock-to-out 0.40 ns, 0.80 ns to the voter,
+0.18 ns LUT, 0.80 ns to STOP). The STOP hop therefore keeps its bound with up to about 1.9 ns of unmodelled
+global insertion instead of 0.5 ns. The whole image was not routed with this change.
+
+The design relies on three facts that were not measured:
+
+- ECLKSYNCB samples STOP on falling edges of ECLKI through two stages, as the primitive model of the
+  testbenches does, and its setup and hold on STOP are taken as zero,
+- CLKOP can drive the ECLKSYNC input on its dedicated edge route and a DCCA at once. nextpnr routes it so,
+  but the bitstream has not been tried on a device,
+- the two primary clocks of one PLL differ by less than 0.5 ns in insertion beyond the routed figures.
+
+Each arm divider is started from host125
 instead. STOP and the divider reset are held while the arm PLL lock is counted (255 host125 cycles), the divider
 reset is released, STOP follows 16 cycles later and the arm reset 16 cycles after that. The start edge is
 therefore not tied to any other clock. A COMMAND arm reset finds the PLL locked and holds the divider reset for
@@ -113,7 +165,9 @@ Clock domains of the units
        counter snapshots, ring_buffer, the core side of event_builder, the core reset sequencer and the core side
        of the readout reset
    * - core120, falling edge
-     - tx_stop_stage (STOP of the output gate), frame_b_check of vertex_rx
+     - frame_b_check of vertex_rx
+   * - tx_edge_fabric, falling edge
+     - tx_stop_stage (STOP of the output gate), fed by tx_stop_launch in core120
    * - vtx80
      - vertex capture (in the I/O logic), the holding registers hold0 and hold1, their triplicated BC0 and
        accept bits and the select register
@@ -173,10 +227,18 @@ checks none of them. The synchronizer kinds are:
      - tx phase copies (rising and falling tx_sclk)
      - two core120 flops per copy, in the divider monitor
      - half a core120 period from the launching edge
+   * - core120 to tx_edge_fabric
+     - STOP, copy n of tx_stop_launch to copy n of tx_stop_stage
+     - timed, both copies next to the gate
+     - one VCO period
+   * - tx_edge_fabric to tx_eclk gate
+     - STOP, from voter A of tx_stop_stage
+     - timed, same PLL output on both sides
+     - one edge period
    * - core120 to tx_eclk gate
-     - STOP, divider reset
-     - timed, from a falling-edge flop next to the gate, and a reset released while the edge clock is stopped
-     - one VCO period for STOP, 16 core cycles for the divider reset
+     - divider reset
+     - reset released while the edge clock is stopped
+     - 16 core cycles
    * - core120 to tx_sclk
      - transmitter reset
      - reset chain (tx_reset_sync)

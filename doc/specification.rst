@@ -436,9 +436,10 @@ resolve a cycle apart, and the vote then gives the old or the new value.
        monitor
      - half a core120 period from the launching edge
    * - core120 to the tx_eclk gate
-     - STOP from a falling-edge core120 flop next to the gate, and the divider reset, released while the edge
-       clock is stopped
-     - one VCO period for STOP, 16 core120 periods for the divider reset
+     - STOP through a triplicated core120 stage and a triplicated stage on the falling edge of the edge clock,
+       both next to the gate, and the divider reset, released while the edge clock is stopped
+     - one VCO period into the edge-clock stage, one edge period from it to the gate, 16 core120 periods
+       for the divider reset
    * - left_sclk, right_sclk to core120, frames
      - deskew buffer in EBR with the fresh flag of each slot, addressed by the arm crossing number, read at a
        fixed cycle
@@ -513,7 +514,7 @@ Output divider
 ~~~~~~~~~~~~~~
 
 After PLL C locks, the core reset sequencer stops ECLKSYNCB, releases CLKDIVF from reset while the edge clock is
-stopped, and then releases STOP from a core120 flop. The divider therefore starts on the same edge every time
+stopped, and then releases STOP through a core120 stage and an edge-clock stage. The divider therefore starts on the same edge every time
 and the output word boundary never moves. The start edge is chosen so that tx_sclk sits half a core period from
 core120. A triplicated core120 monitor samples a tx_sclk toggle every crossing. When the sampled phase differs
 from the phase set at the start (a divider upset moves tx_sclk by one edge-clock period, which is two bits on

@@ -153,7 +153,7 @@ module ppt_clocking #(
 
     // EDGE CLOCKS AND DIVIDERS
 
-    wire tx_stop;                           // core120 falling edge, voted
+    wire tx_stop;                           // edge clock falling edge, voted
     wire tx_divider_reset;                  // core120 voter
     wire [2:0] hold_request_copies;         // core120 flops, ask host125 to hold the output gearing
     wire left_stop, left_divider_reset, right_stop, right_divider_reset;
@@ -346,10 +346,9 @@ module ppt_clocking #(
     // CORE RESET SEQUENCER
 
     // The divider is restarted from a stopped edge clock so that it always starts on the same edge. STOP
-    // is released by a flop on the falling edge of core120: with CLKOP rising on both core120 edges, the
-    // two falling-edge stages of ECLKSYNCB then pass the edge clock from the next core120 falling edge
-    // on, which puts tx_sclk half a core period after core120. The STOP route has 2.08 ns from that
-    // falling edge (the next falling edge of the edge clock).
+    // leaves the sequencer through a core120 stage and a stage on the falling edge of the edge clock
+    // itself. With CLKOP rising on both core120 edges, the two falling-edge stages of ECLKSYNCB then pass
+    // the edge clock from a core120 falling edge on, which puts tx_sclk half a core period after core120.
     localparam [3:0] STEP_WAIT = 4'd0,
                      STEP_STOP = 4'd1,
                      STEP_DIVIDER_RESET = 4'd2,
@@ -465,6 +464,8 @@ module ppt_clocking #(
         end
     endfunction
 
+    wire [2:0] divider_restart_early;
+
     generate
         for (copy = 0; copy < 3; copy = copy + 1) begin : sequencer
             assign sequence_next[copy*SEQUENCE_W +: SEQUENCE_W] =
@@ -473,10 +474,18 @@ module ppt_clocking #(
                               core_inputs[3*copy+2], divider_slip);
             assign core_reset_early[copy] = sequence_voted[copy*SEQUENCE_W + 8] | lock_lost_core[copy];
             assign tx_core_reset_early[copy] = sequence_voted[copy*SEQUENCE_W + 14] | lock_lost_core[copy];
-            assign divider_restart[copy] = sequence_voted[copy*SEQUENCE_W +: 4] == STEP_RUN && divider_slip;
+            assign divider_restart_early[copy] = sequence_voted[copy*SEQUENCE_W +: 4] == STEP_RUN && divider_slip;
             assign tx_ready[copy] = !sequence_voted[copy*SEQUENCE_W + 11] && !lock_lost_core[copy];
         end
     endgenerate
+
+    // The restart counter sits in the core, so each copy of the pulse leaves through its own flop.
+    tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b0)) divider_restart_stage (
+        .clk(core120),
+        .reset(3'b000),
+        .next(divider_restart_early),
+        .copies(divider_restart)
+    );
 
     tmr_reg #(.WIDTH(SEQUENCE_W), .RESET_VALUE(SEQUENCE_RESET)) sequence_state (
         .clk(core120),
@@ -498,14 +507,28 @@ module ppt_clocking #(
 
     core_reset_stage tx_core_reset_copy (.clk(core120), .reset_in(tx_core_reset_early), .reset(tx_core_reset));
 
-    // Kept next to the bank 3 gate by a placement region, and its route is bounded after routing. The
-    // three copies and voter A sit in that region, and voter A drives STOP.
-    wire [2:0] tx_stop_voted;
+    // STOP STAGES
 
-    tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b1), .FALLING(1)) tx_stop_stage (
+    // Copy n of the core120 stage feeds copy n of the edge stage, which takes it half an edge period later.
+    // Voter A of the edge stage drives STOP and has a whole edge period to the gate's first stage. All
+    // six flops and the voter are kept next to the bank 3 gate, and both paths are bounded after routing.
+    wire tx_edge_fabric;                    // CLKOP on a primary clock, for the edge stage
+    wire [2:0] tx_stop_launch_copies, tx_stop_voted;
+
+    // CE stays open, as on the buffers nextpnr inserts, because nextpnr puts no buffer with a CE at the centre.
+    DCCA tx_edge_buffer (.CLKI(tx_edge_clock), .CLKO(tx_edge_fabric));
+
+    tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b1)) tx_stop_launch (
         .clk(core120),
         .reset(3'b000),
         .next({sequence_voted[2*SEQUENCE_W+9], sequence_voted[SEQUENCE_W+9], sequence_voted[9]}),
+        .copies(tx_stop_launch_copies)
+    );
+
+    tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b1), .FALLING(1)) tx_stop_stage (
+        .clk(tx_edge_fabric),
+        .reset(3'b000),
+        .next(tx_stop_launch_copies),
         .voted(tx_stop_voted)
     );
 

@@ -85,9 +85,14 @@ module crossing_sync (
     wire [3*COUNT_W-1:0] count_voted;
     wire [3*COUNT_W-1:0] count_next;
 
+    // The counter moves only in phase 1, so its increments are formed a cycle ahead in registers of each
+    // copy, and the loop through the voters keeps one compare and the selects.
     function [COUNT_W-1:0] count_step;
         input [COUNT_W-1:0] state;
-        input [1:0] phase_now;
+        input count_now;
+        input [11:0] number_up;             // number + 1, formed in phase 0
+        input number_last;                  // number is 4095
+        input [15:0] errors_up;             // errors + 1, or 0xFFFF when full
         input good;
         input bc0;
         input [11:0] length;
@@ -97,15 +102,15 @@ module crossing_sync (
         reg [11:0] number, following;
         begin
             {start, errors, error, locked, number} = state;
-            if (phase_now == 2'd1) begin
-                wrap = number + 12'd1 >= length;
-                following = wrap ? 12'd0 : number + 12'd1;
+            if (count_now) begin
+                wrap = number_up >= length || number_last;
+                following = wrap ? 12'd0 : number_up;
                 error = 1'b0;
 
                 // The readout takes the orbit start from here as a register, because its compare of
                 // the crossing number far across the device ran into the orbit counter's carry chain.
                 // The next number is 0 after a BC0, a wrap or the 12-bit overflow of number 4095.
-                start = (good && bc0) || (locked && (wrap || number == 12'hFFF));
+                start = (good && bc0) || (locked && wrap);
 
                 if (good && bc0) begin
                     error = locked && following != 12'd0;
@@ -113,8 +118,8 @@ module crossing_sync (
                     number = 12'd0;
                 end else
                     number = following;
-                if (error && errors != 16'hFFFF)
-                    errors = errors + 16'd1;
+                if (error)
+                    errors = errors_up;
             end
             if (clear)
                 errors = 16'd0;
@@ -129,9 +134,27 @@ module crossing_sync (
             assign align_next[copy*ALIGN_W +: ALIGN_W] = align_step(own, toggle_sample[copy]);
             assign aligned[copy] = own[4];
             assign phase[2*copy +: 2] = own[3:2];
+
+            // Increments of the next count, formed from this copy's vote in the cycle before phase 1. A clear
+            // in that cycle leaves errors at 0, so the increment is formed from 0 as well.
+            wire [COUNT_W-1:0] count_own = count_voted[copy*COUNT_W +: COUNT_W];
+            wire [15:0]        errors_now = clear_voted[copy] ? 16'd0 : count_own[29:14];
+
+            (* tmr_hand = "stage" *) reg        count_now = 1'b0;
+            (* tmr_hand = "stage" *) reg [11:0] number_up = 12'd0;
+            (* tmr_hand = "stage" *) reg        number_last = 1'b0;
+            (* tmr_hand = "stage" *) reg [15:0] errors_up = 16'd0;
+
+            always @(posedge clk) begin
+                count_now <= own[3:2] == 2'd0 && own[4];
+                number_up <= count_own[11:0] + 12'd1;
+                number_last <= count_own[11:0] == 12'hFFF;
+                errors_up <= errors_now == 16'hFFFF ? errors_now : errors_now + 16'd1;
+            end
+
             assign count_next[copy*COUNT_W +: COUNT_W] =
-                count_step(count_voted[copy*COUNT_W +: COUNT_W], own[3:2], vertex_good, vertex_bc0,
-                           length_voted[12*copy +: 12], clear_voted[copy]);
+                count_step(count_own, count_now && own[4], number_up, number_last, errors_up,
+                           vertex_good, vertex_bc0, length_voted[12*copy +: 12], clear_voted[copy]);
         end
     endgenerate
 

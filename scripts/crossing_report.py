@@ -547,6 +547,11 @@ class Analysis:
                 return aliases[name]
         return None
 
+    def has_own_row(self, bit):
+        # A buffered net named in a clock row is a domain of its own, so a register on a primary clock
+        # and a gate on the same PLL output get their own insertion ranges.
+        return any(name in self.list.aliases for name in self.netlist.names.get(bit, []))
+
     def clock_pin(self, cell, port):
         key = (cell, port)
         if key in self.clock_pins:
@@ -567,7 +572,7 @@ class Analysis:
             if bit in netlist.global_bits and route[1] == 0.0:
                 unmodelled.append("global network")
             driver_type = netlist.cell_type(driver[0])
-            if domain_bit is None and driver_type not in TRANSPARENT_BUFFERS:
+            if domain_bit is None and (driver_type not in TRANSPARENT_BUFFERS or self.has_own_row(bit)):
                 domain_bit = bit
             buffer = CLOCK_BUFFERS.get(driver_type)
             if buffer is None or driver[1] != buffer[1]:
@@ -1030,7 +1035,8 @@ Inputs come from one nextpnr-ecp5 run: the routed netlist (--write), the SDF (--
 timing report (--report with --detailed-timing-report). A crossing is a path from a register
 output in one clock domain to a register input in another, or to the STOP pin of an ECLKSYNCB
 or the RST and ALIGNWD pins of a CLKDIVF (sampled by their own clock input). The domain of a
-register is the clock net at its clock pin, traced back through DCCA buffers.
+register is the clock net at its clock pin, traced back through DCCA buffers, unless a clock
+row names the buffer's output net itself.
 
 Times are measured from the launching edge at the root of the source clock (PLL output or
 clock pin) to the capturing edge at the root of the destination clock:
@@ -1086,7 +1092,7 @@ def main():
     print(f"crossing_report: {args.netlist}, {len(netlist.cells)} cells, {len(sdf.interconnect)} connections")
     print()
     print("CLOCKS")
-    print(f"  {'clock':12s} {'period':>8s} {'root':34s} {'insertion (routed)':>19s} {'assumed':>13s}  not modelled")
+    print(f"  {'clock':14s} {'period':>8s} {'root':34s} {'insertion (routed)':>19s} {'assumed':>13s}  not modelled")
     roots = defaultdict(set)
     for domain, record in sorted(analysis.domains.items()):
         row = crossing_list.clocks.get(domain) or ClockRow(domain, 0.0, 0.0, 0.0, [], "")
@@ -1094,7 +1100,7 @@ def main():
         for cell, _ in record["roots"]:
             roots[cell].add(domain)
         model = record["model"]
-        print(f"  {domain:12s} {row.period:8.3f} {root_text:34s} {model[0]:8.3f}..{model[1]:<9.3f} "
+        print(f"  {domain:14s} {row.period:8.3f} {root_text:34s} {model[0]:8.3f}..{model[1]:<9.3f} "
               f"{row.low:+6.3f}..{row.high:<+6.3f}  {', '.join(sorted(record['unmodelled'])) or 'none'}")
     for cell, domains in sorted(roots.items()):
         if len(domains) > 1:

@@ -280,6 +280,18 @@ module EHXPLLL (CLKI, CLKFB, PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOA
     assign REFCLK = CLKI;
 endmodule
 
+// PRIMARY CLOCK BUFFER
+//
+// CE is not modelled. The design leaves it open, as nextpnr does for the buffers it inserts, and the
+// buffer then always passes the clock.
+module DCCA (CLKI, CE, CLKO);
+    input CLKI;
+    input CE;
+    output CLKO;
+
+    assign CLKO = CLKI;
+endmodule
+
 // EDGE CLOCK GATE
 //
 // STOP passes two falling-edge stages of ECLKI, so the gate only changes while the clock is low and no runt

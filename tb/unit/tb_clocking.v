@@ -1,4 +1,4 @@
-// Clocking testbench: lock, phase-0 core reset release, divider start edge over relocks, clock loss, reset copy upsets, reset commands.
+// Clocking testbench: lock, phase-0 core reset release, divider start edge over relocks, clock loss, reset and STOP copy upsets, reset commands.
 `timescale 1ps / 1ps
 module tb_clocking;
 
@@ -151,16 +151,17 @@ module tb_clocking;
 
     // ROUTE DELAYS
 
-    // The STOP and divider reset routes get a random delay inside their budgets on every start, from
-    // replicas of the two output flops. The planted case releases the divider with the edge clock running.
-    integer stop_delay_ps = 0;
+    // The STOP and divider reset routes get a random delay inside their budgets on every start. STOP is
+    // the vote of the edge stage delayed as a whole, and the divider reset comes from a replica of its
+    // flop. The planted case releases the divider with the edge clock running.
+    integer stop_delay_ps = 100;
     integer reset_delay_ps = 0;
     reg routed = 1'b0;
     reg stop_routed = 1'b1;
     reg divider_reset_routed = 1'b1;
 
-    always @(negedge core120)
-        stop_routed <= #(stop_delay_ps) dut.sequence_voted[9];
+    always @(dut.tx_stop_voted[0])
+        stop_routed <= #(stop_delay_ps) dut.tx_stop_voted[0];
 
     always @(posedge core120)
         divider_reset_routed <= #(reset_delay_ps) dut.sequence_voted[10];
@@ -331,6 +332,31 @@ module tb_clocking;
             fail("edge clock stopped while the gearing is not held");
         end
 
+    // A restart stops the edge clock for 48 core cycles. Once STOP has passed both stages and the gate, no
+    // edge may reach the divider, even with one STOP copy flipped.
+    integer stop_raised = 0;
+    reg flip_stopped = 1'b0;
+
+    always @(posedge dut.sequence_voted[9]) begin
+        stop_raised = $time;
+        if (flip_stopped) begin
+            flip_stopped = 1'b0;
+            repeat (6) @(posedge core120);
+            @(negedge dut.tx_edge_clock);
+            #100;
+            dut.tx_stop_stage.copy_b.state = ~dut.tx_stop_stage.copy_b.state;
+            repeat (6) @(posedge core120);
+            #100;
+            dut.tx_stop_launch.copy_c.state = ~dut.tx_stop_launch.copy_c.state;
+        end
+    end
+
+    always @(posedge tx_eclk)
+        if (dut.sequence_voted[9] === 1'b1 && $time - stop_raised > 4 * CORE_PS) begin
+            checks = checks + 1;
+            fail("edge clock passed the gate while STOP was asserted");
+        end
+
     // SEQUENCE
 
     integer relock;
@@ -385,7 +411,7 @@ module tb_clocking;
             mask_boundary = 1'b1;
             #(XING_PS);
             routed = relock >= 4;
-            stop_delay_ps = random_below(1900);
+            stop_delay_ps = 100 + random_below(3900);
             reset_delay_ps = random_below(6000);
             #(2 * XING_PS + 150000);
             checks = checks + 1;
@@ -445,8 +471,25 @@ module tb_clocking;
                 fail("an upset in copy A of a reset restarted the core or the divider");
         end
 
-        // core reset by command: the idle frame must reach the pins before the gearing is held
+        // one STOP copy of each stage flipped while the edge clock runs
         if (!plant_running_release) begin
+            repeat (3) @(posedge xing40);
+            @(negedge dut.tx_edge_clock);
+            #100;
+            dut.tx_stop_stage.copy_a.state = ~dut.tx_stop_stage.copy_a.state;
+            repeat (2) @(posedge xing40);
+            #(random_below(CORE_PS));
+            dut.tx_stop_launch.copy_b.state = ~dut.tx_stop_launch.copy_b.state;
+            repeat (10) @(posedge xing40);
+            checks = checks + 1;
+            if (tx_hold || clock_lost || releases != RELOCKS + 1 || restarts != 1 || tx_ready !== 3'b111)
+                fail("a flipped STOP copy stopped the output or restarted the divider");
+        end
+
+        // core reset by command: the idle frame must reach the pins before the gearing is held, and one
+        // STOP copy of each stage is flipped while the edge clock is stopped
+        if (!plant_running_release) begin
+            flip_stopped = 1'b1;
             repeat (3) @(posedge xing40);
             @(posedge host125);
             command_core <= 1'b1;

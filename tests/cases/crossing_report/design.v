@@ -46,7 +46,7 @@ module crossing_demo (
         .LOCK(lock)
     );
 
-    wire tx_stop;                           // core120 falling edge
+    wire tx_stop;                           // edge clock falling edge
     reg divider_reset = 1'b1;
 
     (* BEL = "X126/Y47/ECLKSYNC0_BK3" *)
@@ -105,9 +105,27 @@ module crossing_demo (
         divider_reset <= sequence_count < 6'd16;
     end
 
-    // STOP has one edge-clock half period from the falling core120 edge, so its flop is kept next
-    // to the bank 3 ECLKSYNCB by the pre-place script.
+    // STOP leaves core120 through a flop on the falling edge of the edge clock itself, on a primary
+    // clock. Both flops are kept next to the bank 3 ECLKSYNCB by the pre-place script.
     wire stop_next = sequence_count < 6'd40;
+    wire stop_launched, edge_fabric;
+
+    DCCA edge_buffer (.CLKI(edge_clock), .CLKO(edge_fabric));
+
+    TRELLIS_FF #(
+        .GSR("DISABLED"),
+        .CEMUX("1"),
+        .CLKMUX("CLK"),
+        .LSRMUX("LSR"),
+        .REGSET("SET"),
+        .SRMODE("LSR_OVER_CE")
+    ) stop_launch (
+        .CLK(core120),
+        .CE(1'b1),
+        .LSR(1'b0),
+        .DI(stop_next),
+        .Q(stop_launched)
+    );
 
     TRELLIS_FF #(
         .GSR("DISABLED"),
@@ -117,10 +135,10 @@ module crossing_demo (
         .REGSET("SET"),
         .SRMODE("LSR_OVER_CE")
     ) stop_flop (
-        .CLK(core120),
+        .CLK(edge_fabric),
         .CE(1'b1),
         .LSR(1'b0),
-        .DI(stop_next),
+        .DI(stop_launched),
         .Q(tx_stop)
     );
 

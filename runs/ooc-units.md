@@ -116,3 +116,36 @@ addresses one edge later, with the same cycle behaviour, moved seed 3 from 159.1
 limited by the first read itself: the rounded xi goes straight to the block RAM address (1.46 ns of route,
 6.32 ns). The change adds 21 flip-flops to every table. It is in rtl/lib/table_ram.v and is not part of this
 tree.
+
+## STOP of the output edge clock gate, placed in a wrapper
+
+Every routed seed of 5b57676 missed the STOP bound of 2.079 ns (2.39 to 2.91 ns), because a falling-edge
+core120 flop, a voter and two routes had to reach the gate within half an edge period, with 0.5 ns of assumed
+global insertion on top. STOP now passes a core120 stage (tx_stop_launch) and a stage on the falling edge of
+CLKOP itself, brought onto a primary clock by a DCCA (tx_stop_stage). Each copy hop is flop to flop in
+2.079 ns, and voter A has a whole edge period (4.158 ns) to the gate. The tx_sclk phase is unchanged, and
+the release comes one core period later.
+
+The run placed rtl/clocking.v with crossing_sync and output_tx in a small wrapper on the full device with the
+image's pins, because the clock primitives need their real sites (worktree based on 51db24d):
+
+    yosys: read_verilog -defer rtl/lib/*.v rtl/clocking.v rtl/crossing_sync.v rtl/output_tx.v wrap.v;
+        synth_ecp5 -top clock_wrap
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf wrap.lpf --placer static --seed S --threads 1
+        --pre-route constraints/place.py --sdf --write --report --detailed-timing-report
+    scripts/crossing_report.py with constraints/crossings.txt
+
+| Seed | core120 to tx_edge_fabric:fall, latest / earliest (ns) | tx_edge_fabric:fall to STOP, latest / earliest (ns) |
+|---|---|---|
+| bound | 2.079 / -2.079 | 4.158 / 0 |
+| 1 | 1.353 / -0.044 | 2.695 / 1.380 |
+| 2 | 1.353 / -0.044 | 2.540 / 1.376 |
+
+    latest   clocks.tx_stop_stage.copy_a ... -> clocks.tx_sync.STOP: data 1.758..2.195,
+             source clock 0.150..0.650, destination clock 0.150..0.150
+
+nextpnr derived 240.5 MHz for clocks.tx_edge_fabric, gave it global 5 and routed the ECLKSYNC input on its
+dedicated edge route. The report script before this change put these flops in the tx_edge domain and saw no
+STOP crossing at all. Seed 2 missed core120 in the wrapper (119.88 MHz), on the crossing counter of
+crossing_sync, a path that is not near the STOP cells. The whole image was not routed with this change, so
+the figures of a full seed are still open.
