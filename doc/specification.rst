@@ -1071,6 +1071,9 @@ codewords is corrected by the decoder behind it instead.
      - gearing words, aligned word, lane shifts, frame check syndrome, frame tag
      - the frame of one crossing fails its check, which counts as a CRC error, or carries a wrong tag and is
        missing
+   * - arm link deskew write
+     - tag field and check bits of the word being written, encoded one edge ahead of the block RAM
+     - a single-bit error in one stored word, corrected when the core side reads it
    * - arm link numbering
      - the crossing number pipeline and slot predictions, rewritten every cycle
      - one frame is written to a wrong slot, so at most three crossings in the deskew buffer are missing

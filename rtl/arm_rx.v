@@ -176,8 +176,8 @@ module arm_rx_link (
 
     // FRAME EVENT
     // Frame check result taken by each copy of the link state:
-    // {xset[1:0], offset[3:0], bc0, pass, valid, run offset[3:0], run[1:0]}
-    localparam CHECK_W = 15;
+    // {numbering[6:0], xset[1:0], offset[3:0], bc0, pass, valid, run offset[3:0], run[1:0]}
+    localparam CHECK_W = 22;
     localparam XSET_W = 2;              // xset_of gives at most 3
     wire [3*CHECK_W-1:0] check_voted;
     wire [3*CHECK_W-1:0] check_next;
@@ -186,12 +186,12 @@ module arm_rx_link (
     function [STATE_W+FREE_W-1:0] link_step;
         input [STATE_W-1:0] state;
         input [FREE_W-1:0]  free;
-        input               valid;
+        input               here;           // valid at the offset of the state
         input               pass;
         input               bc0_bit;
-        input [3:0]         frame_offset;
+        input               recent;         // third failure back below age 63
         input [11:0]        xset;
-        input [11:0]        last;
+        input               at_last;        // X is at ORBIT_LENGTH - 1
         reg [11:0] x;
         reg        seen;
         reg [6:0]  age1, age2, age3;
@@ -207,22 +207,22 @@ module arm_rx_link (
 
             // A passing BC0 frame renumbers when the link is locked after it, which a pass does not
             // change unless it is the eighth while hunting.
-            renumber = valid && frame_offset == offset && pass && bc0_bit && (lock || passes == 3'd7);
+            renumber = here && pass && bc0_bit && (lock || passes == 3'd7);
 
             if (p == 2'd2) begin
-                x = (x == last) ? 12'd0 : x + 12'd1;
+                x = at_last ? 12'd0 : x + 12'd1;
                 heartbeat = !heartbeat;
                 spare = spare + 2'd1;
             end
 
-            if (valid && frame_offset == offset) begin
+            if (here) begin
                 if (lock) begin
                     age1 = (age1 == AGE_NONE) ? age1 : age1 + 7'd1;
                     age2 = (age2 == AGE_NONE) ? age2 : age2 + 7'd1;
                     age3 = (age3 == AGE_NONE) ? age3 : age3 + 7'd1;
                     if (!pass) begin
                         error_toggle = !error_toggle;
-                        if (age3 < AGE_NONE) begin
+                        if (recent) begin
                             lock = 1'b0;
                             offset = (offset == 4'd11) ? 4'd0 : offset + 4'd1;
                             passes = 3'd0;
@@ -259,17 +259,35 @@ module arm_rx_link (
         end
     endfunction
 
+    // WRAP FLAG
+    // The compare of X with the orbit end is taken a cycle ahead. X moves only on a step, after which the
+    // flag is not used for two cycles, or when set by a BC0 or a reset, to 3 at most, which is never the
+    // orbit end because ORBIT_LENGTH is at least 32.
+    wire [2:0] wrap_voted, wrap_next;
+
     genvar copy;
     generate
         for (copy = 0; copy < 3; copy = copy + 1) begin : copies
             wire [CHECK_W-1:0] check = check_voted[copy*CHECK_W +: CHECK_W];
+            wire [STATE_W-1:0] state = state_voted[copy*STATE_W +: STATE_W];
+            wire               renumber = check[20] && check[7] && check[8] && (state[4] || state[7:5] == 3'd7);
 
             assign {state_next[copy*STATE_W +: STATE_W], free_next[copy*FREE_W +: FREE_W]} =
-                link_step(state_voted[copy*STATE_W +: STATE_W], free_voted[copy*FREE_W +: FREE_W],
-                          check[6], check[7], check[8], check[12:9], {{12-XSET_W{1'b0}}, check[14:13]},
-                          orbit_last_voted[12*copy +: 12]);
+                link_step(state, free_voted[copy*FREE_W +: FREE_W],
+                          check[20], check[7], check[8], check[21], {{12-XSET_W{1'b0}}, check[14:13]},
+                          wrap_voted[copy]);
+
+            assign wrap_next[copy] = !arm_reset[copy] && !renumber &&
+                                     state[STATE_W-1 -: 12] == orbit_last_voted[12*copy +: 12];
         end
     endgenerate
+
+    tmr_reg #(.WIDTH(1), .RESET_VALUE(0)) wrap_reg (
+        .clk(sclk),
+        .reset(3'b000),
+        .next(wrap_next),
+        .voted(wrap_voted)
+    );
 
     tmr_reg #(.WIDTH(STATE_W), .RESET_VALUE({12'd0, 1'b0, AGE_NONE, AGE_NONE, AGE_NONE, 3'd0, 1'b0, 4'd0}))
     state_reg (
@@ -335,6 +353,7 @@ module arm_rx_link (
     // ALIGNMENT
     reg [51:0] word_1, word_2;
     reg [51:0] aligned;
+    wire [51:0] aligned_next;
     reg [38:0] extract_shift = 39'd0;   // lane l at bits 3l+2:3l, d plus bit slip
 
     function [3:0] extract;
@@ -357,14 +376,18 @@ module arm_rx_link (
     reg  [11:0] x_prior, x_prior_inc, x_prior_dec;
     reg  [11:0] x_same, x_before;
     reg  [2:0]  slot_same, slot_before;
-    wire [2:0]  slot_x_now, slot_dec_now;
 
     wire        stepped   = free_a[1:0] == 2'd0;
     wire [11:0] x_now     = stepped ? x_prior_inc : x_prior;
     wire [11:0] x_now_dec = stepped ? x_prior : x_prior_dec;
 
-    arm_rx_slot slot_of_x (.number(x_now), .slot(slot_x_now));
-    arm_rx_slot slot_of_dec (.number(x_now_dec), .slot(slot_dec_now));
+    // The slots of the three registered numbers are formed before the step select, to keep the select
+    // last.
+    wire [2:0]  slot_x_prior, slot_x_inc, slot_x_dec;
+
+    arm_rx_slot slot_of_prior (.number(x_prior), .slot(slot_x_prior));
+    arm_rx_slot slot_of_inc (.number(x_prior_inc), .slot(slot_x_inc));
+    arm_rx_slot slot_of_dec (.number(x_prior_dec), .slot(slot_x_dec));
 
     always @(posedge sclk) begin
         x_prior <= x_a;
@@ -372,8 +395,8 @@ module arm_rx_link (
         x_prior_dec <= (x_a == 12'd0) ? orbit_last : x_a - 12'd1;
         x_same <= x_now;
         x_before <= x_now_dec;
-        slot_same <= slot_x_now;
-        slot_before <= slot_dec_now;
+        slot_same <= stepped ? slot_x_inc : slot_x_prior;
+        slot_before <= stepped ? slot_x_prior : slot_x_dec;
     end
 
     wire bc0_raw = aligned[48];
@@ -384,9 +407,16 @@ module arm_rx_link (
 
     arm_rx_syndrome #(.WORD(0)) syndrome0 (.data(aligned), .part(part0));
     arm_rx_syndrome #(.WORD(1)) syndrome1 (.data(aligned), .part(part1));
-    arm_rx_syndrome #(.WORD(2)) syndrome2 (.data(aligned), .part(part2));
+    arm_rx_syndrome #(.WORD(2)) syndrome2 (.data(aligned_next), .part(part2));
 
-    wire pass_now = (partial ^ part2) == CHECK_CONSTANT;
+    // The part of word 2 is taken one edge ahead from the unregistered aligned word, so the result needs
+    // only the compare.
+    reg [9:0] part_last;
+
+    always @(posedge sclk)
+        part_last <= part2;
+
+    wire pass_now = (partial ^ part_last) == CHECK_CONSTANT;
 
     // COPIES
     // A frame is numbered 0 by its BC0 bit before its check is known. One or two frames after a passing
@@ -402,7 +432,6 @@ module arm_rx_link (
         for (copy = 0; copy < 3; copy = copy + 1) begin : framing
             wire [STATE_W-1:0]   state = state_voted[copy*STATE_W +: STATE_W];
             wire [FREE_W-1:0]    free = free_voted[copy*FREE_W +: FREE_W];
-            wire [STATE_W-1:0]   state_following = state_next[copy*STATE_W +: STATE_W];
             wire [EXTRACT_W-1:0] extraction = extract_voted[copy*EXTRACT_W +: EXTRACT_W];
             wire [ALIGN_W-1:0]   alignment = align_voted[copy*ALIGN_W +: ALIGN_W];
             wire [FRAME_W-1:0]   frame = frame_voted[copy*FRAME_W +: FRAME_W];
@@ -447,7 +476,18 @@ module arm_rx_link (
             wire [2:0] slot_x = aligned_g3 ? slot_before : slot_same;
             wire [2:0] slot_n = !bc0_raw ? (after ? SLOT_ONE : slot_x) :
                                 (after || zero_prior) ? SLOT_SPARE : SLOT_ZERO;
-            wire       numbered = state_following[4] && (state_following[STATE_W-13] || bc0_raw);
+            // Numbered after the event that this cycle applies. The terms that depend on the link state
+            // alone are formed with the check one edge earlier, when the state already has the values it
+            // holds here, because no event is applied in the cycle before an event.
+            wire       here = check[20];
+            wire       lock_pass = check[19];
+            wire       seen_pass = check[18];
+            wire       lock_fail = check[17];
+            wire       lock_idle = check[16];
+            wire       seen_idle = check[15];
+            wire       numbered = !here ? lock_idle && (seen_idle || bc0_raw) :
+                                  event_pass ? lock_pass && (seen_pass || bc0_raw) :
+                                  lock_fail && (seen_idle || bc0_raw);
             wire [2:0] start = numbered ? slot_n : {1'b0, free[6:5]};
 
             // A slot stays fresh while it holds one of the last three frames started, the reuse distance
@@ -468,9 +508,26 @@ module arm_rx_link (
             wire [3:0] run_offset = check[5:2];
             wire       same_offset = aligned_offset == run_offset;
 
+            // Event terms taken from the state that the next cycle will hold, which is the reset value
+            // after a reset of the copy. The third failure back is still within 64 frames after the
+            // event's ageing when it is below 63 now, and ages never pass AGE_NONE, so it is decoded
+            // from the bits without an adder.
+            wire       valid_next = aligned_j == 2'd2 && check_run == 2'd2 && same_offset;
+            wire       live = !arm_reset[copy];
+            wire       lock_now = state[4];
+            wire       seen_now = state[STATE_W-13];
+            wire       full_count = state[7:5] == 3'd7;
+            wire       recent = !state[28] && !(&state[27:22]);
+            wire [6:0] numbering = {live && recent,
+                                    valid_next && aligned_offset == (live ? offset : 4'd0),
+                                    live && (lock_now || full_count),
+                                    seen_now || frame[7],
+                                    live && lock_now && !recent,
+                                    live && lock_now,
+                                    seen_now};
+
             assign check_next[copy*CHECK_W +: CHECK_W] =
-                {frame[9:8], aligned_offset, frame[7], pass_now,
-                 aligned_j == 2'd2 && check_run == 2'd2 && same_offset,
+                {numbering, frame[9:8], aligned_offset, frame[7], pass_now, valid_next,
                  (aligned_j == 2'd0) ? aligned_offset : run_offset,
                  (aligned_j == 2'd0) ? 2'd1 : (aligned_j == check_run && same_offset) ? check_run + 2'd1 : 2'd0};
         end
@@ -523,18 +580,19 @@ module arm_rx_link (
     genvar lane;
     generate
         for (lane = 0; lane < 13; lane = lane + 1) begin : lanes
-            always @(posedge sclk) begin
+            assign aligned_next[4*lane +: 4] =
+                extract({word[4*lane +: 4], word_1[4*lane +: 4], word_2[4*lane +: 4]}, extract_shift[3*lane +: 3]);
+
+            always @(posedge sclk)
                 if (frame_end[0])
                     extract_shift[3*lane +: 3] <= {1'b0, tail_bits} + {1'b0, bit_slip[2*lane +: 2]};
-                aligned[4*lane +: 4] <= extract({word[4*lane +: 4], word_1[4*lane +: 4], word_2[4*lane +: 4]},
-                                                extract_shift[3*lane +: 3]);
-            end
         end
     endgenerate
 
     always @(posedge sclk) begin
         word_1 <= word;
         word_2 <= word_1;
+        aligned <= aligned_next;
         if (aligned_j == 2'd0)
             frame_tag <= ready[0] ? number : NO_TAG;
 
@@ -546,12 +604,55 @@ module arm_rx_link (
     end
 
     // DESKEW WRITE
-    assign write_address = {(aligned_j == 2'd0) ? slot_start[2:0] : frame_slot, aligned_j};
+    // The check bits are encoded one edge ahead from the inputs of the aligned word and of the tag field, so
+    // the block RAM data comes from registers. The code is linear, so the word and the tag are encoded apart
+    // and their check bits XORed after the registers, which keeps the alignment voters out of the word's
+    // trees. Word 2 never follows word 0, so frame_tag does not change on the edge that loads the tag field.
+    wire        tag_enable = align_next[1:0] == 2'd2;
+    wire [71:0] word_code, tag_code;
+    reg  [11:0] tag_field;
+    reg  [7:0]  word_checks, tag_checks;
 
-    secded_enc #(.DATA_W(64)) encoder (
-        .data({(aligned_j == 2'd2) ? frame_tag : 12'd0, aligned}),
-        .code(write_code)
+    secded_enc #(.DATA_W(64)) word_encoder (
+        .data({12'd0, aligned_next}),
+        .code(word_code)
     );
+
+    secded_enc #(.DATA_W(64)) tag_encoder (
+        .data({frame_tag, 52'd0}),
+        .code(tag_code)
+    );
+
+    // Overall parity of the word taken straight from the data bits (those at a codeword position with an
+    // even number of ones), so that it does not wait for the check bits.
+    function [51:0] parity_mask(input integer width);
+        integer position, j, ones, rest;
+        begin
+            parity_mask = 52'd0;
+            j = 0;
+            for (position = 3; j < width; position = position + 1)
+                if ((position & (position - 1)) != 0) begin
+                    ones = 0;
+                    for (rest = position; rest != 0; rest = rest >> 1)
+                        ones = ones + (rest & 1);
+                    parity_mask[j] = ones % 2 == 0;
+                    j = j + 1;
+                end
+        end
+    endfunction
+
+    localparam [51:0] WORD_PARITY = parity_mask(52);
+
+    wire word_parity = ^(aligned_next & WORD_PARITY);
+
+    always @(posedge sclk) begin
+        tag_field <= tag_enable ? frame_tag : 12'd0;
+        word_checks <= {word_parity, word_code[70:64]};
+        tag_checks <= tag_enable ? tag_code[71:64] : 8'd0;
+    end
+
+    assign write_address = {(aligned_j == 2'd0) ? slot_start[2:0] : frame_slot, aligned_j};
+    assign write_code = {word_checks ^ tag_checks, tag_field, aligned};
 
 endmodule
 

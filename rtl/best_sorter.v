@@ -63,23 +63,24 @@ module best_sorter #(
     endgenerate
 
     // The rank of a record is the number of the other eleven that rank before it. Each half of them is
-    // counted here as a one-hot code of 0 to NSURV-1, so that stage 2 only pairs two short codes. A
-    // record of score 0 gets no count at all, so it never reaches a slot.
-    function [NSURV-1:0] count_of;
+    // counted here as a 3-bit code, 0 to NSURV-1 or 7 for NSURV and more, so that each stage 2 select is a
+    // function of six register bits. A record of score 0 gets code 7 in its second half, so it never
+    // reaches a slot. The codes need NSURV of 6 at most.
+    function [2:0] count_code;
         input [5:0] earlier;
-        integer n, b;
-        reg [NSURV:0] code;                 // thermometer, bit n set for at least n
+        input live;
+        integer b;
+        reg [3:0] count;
         begin
-            code = {{NSURV{1'b0}}, 1'b1};
+            count = 4'd0;
             for (b = 0; b < 6; b = b + 1)
-                for (n = NSURV; n > 0; n = n - 1)
-                    code[n] = code[n] | (earlier[b] & code[n-1]);
-            count_of = code[NSURV-1:0] & ~code[NSURV:1];
+                count = count + {3'd0, earlier[b]};
+            count_code = (live && count < NSURV) ? count[2:0] : 3'd7;
         end
     endfunction
 
     reg [10:0] earlier;
-    reg [12*NSURV-1:0] first_half, second_half;
+    reg [12*3-1:0] first_half, second_half;
 
     integer i, j;
 
@@ -87,13 +88,12 @@ module best_sorter #(
         for (i = 0; i < 12; i = i + 1) begin
             for (j = 0; j < 11; j = j + 1)
                 earlier[j] = (j < i) ? ~ahead[12*i+j] : ahead[12*(j+1)+i];
-            first_half[NSURV*i +: NSURV] = count_of(earlier[5:0]);
-            second_half[NSURV*i +: NSURV] = count_of({1'b0, earlier[10:6]}) &
-                                            {NSURV{|records[38*i+26 +: 12]}};
+            first_half[3*i +: 3] = count_code(earlier[5:0], 1'b1);
+            second_half[3*i +: 3] = count_code({1'b0, earlier[10:6]}, |records[38*i+26 +: 12]);
         end
 
     reg [12*38-1:0] records_1;
-    reg [12*NSURV-1:0] first_half_1, second_half_1;
+    reg [12*3-1:0] first_half_1, second_half_1;
 
     always @(posedge clk) begin
         records_1 <= records;
@@ -104,36 +104,51 @@ module best_sorter #(
     // STAGE 2 best NSURV of the group
 
     // Only the upper bits are selected here, because the merge compares need them at once. The address
-    // selects are registered, and the addresses are selected in stage 3, which has the time for them.
-    // The two-record terms are kept as nets, because the mapper otherwise folds one select into every data
-    // bit, which doubles the area and stretches the routes.
+    // selects are registered, and the addresses are selected in stage 3. Each slot select is one-hot over
+    // the records, so a slot bit is the OR of six two-record terms, taken along a carry chain.
+    wire [12*3-1:0] first_half_address, second_half_address;
+
+    best_sorter_copy #(.WIDTH(2*12*3)) half_address_copy (
+        .clk(clk), .clear(1'b0), .d({first_half, second_half}), .q({first_half_address, second_half_address}));
+
     wire [NSURV*12-1:0] pick_upper, pick_address;   // bit 12s+i: record i goes to slot s
 
     best_sorter_pick #(.NSURV(NSURV)) upper_pick (
         .first_half(first_half_1), .second_half(second_half_1), .pick(pick_upper));
 
     best_sorter_pick #(.NSURV(NSURV)) address_pick (
-        .first_half(first_half_1), .second_half(second_half_1), .pick(pick_address));
+        .first_half(first_half_address), .second_half(second_half_address), .pick(pick_address));
 
-    (* keep *) reg [NSURV*6*UPPER_W-1:0] group_term;
-    reg [NSURV*UPPER_W-1:0] group_next;
+    wire [NSURV*UPPER_W-1:0] group_next;
     reg [NSURV*18-1:0] group_key_next;
     reg [12*ADDRESS_W-1:0] addresses;
 
     integer slot;
 
-    always @* begin
-        group_next = {NSURV*UPPER_W{1'b0}};
-        for (slot = 0; slot < NSURV; slot = slot + 1) begin
-            for (i = 0; i < 6; i = i + 1) begin
-                group_term[UPPER_W*(6*slot+i) +: UPPER_W] =
-                    ({UPPER_W{pick_upper[12*slot+2*i]}} & {1'b1, records_1[38*(2*i)+ADDRESS_W +: 18]}) |
-                    ({UPPER_W{pick_upper[12*slot+2*i+1]}} & {1'b1, records_1[38*(2*i+1)+ADDRESS_W +: 18]});
-                group_next[UPPER_W*slot +: UPPER_W] = group_next[UPPER_W*slot +: UPPER_W] |
-                                                      group_term[UPPER_W*(6*slot+i) +: UPPER_W];
+    genvar t, e;
+    generate
+        for (t = 0; t < NSURV; t = t + 1) begin : group_slot
+            for (e = 0; e < UPPER_W; e = e + 1) begin : upper_bit
+                wire [11:0] column;
+
+                for (q = 0; q < 12; q = q + 1) begin : gather
+                    if (e == UPPER_W - 1) begin : valid
+                        assign column[q] = 1'b1;
+                    end else begin : key
+                        assign column[q] = records_1[38*q+ADDRESS_W+e];
+                    end
+                end
+
+                best_sorter_gather choose (
+                    .pick(pick_upper[12*t +: 12]), .data(column),
+                    .selected(group_next[UPPER_W*t+e]));
             end
-            group_key_next[18*slot +: 18] = group_next[UPPER_W*slot +: 18];
         end
+    endgenerate
+
+    always @* begin
+        for (slot = 0; slot < NSURV; slot = slot + 1)
+            group_key_next[18*slot +: 18] = group_next[UPPER_W*slot +: 18];
         for (i = 0; i < 12; i = i + 1)
             addresses[ADDRESS_W*i +: ADDRESS_W] = records_1[38*i +: ADDRESS_W];
     end
@@ -175,26 +190,29 @@ module best_sorter #(
         .running_key(running_key_address), .group_key(group_key_address), .group_first(first_address));
 
     // Group addresses
-    (* keep *) reg [NSURV*6*ADDRESS_W-1:0] address_term;
-    reg [NSURV*ENTRY_W-1:0] group_entry;
+    wire [NSURV*ENTRY_W-1:0] group_entry;
 
-    always @*
-        for (slot = 0; slot < NSURV; slot = slot + 1) begin
-            group_entry[ENTRY_W*slot+ADDRESS_W +: UPPER_W] = group_2[UPPER_W*slot +: UPPER_W];
-            group_entry[ENTRY_W*slot +: ADDRESS_W] = {ADDRESS_W{1'b0}};
-            for (i = 0; i < 6; i = i + 1) begin
-                address_term[ADDRESS_W*(6*slot+i) +: ADDRESS_W] =
-                    ({ADDRESS_W{pick_2[12*slot+2*i]}} & addresses_2[ADDRESS_W*(2*i) +: ADDRESS_W]) |
-                    ({ADDRESS_W{pick_2[12*slot+2*i+1]}} & addresses_2[ADDRESS_W*(2*i+1) +: ADDRESS_W]);
-                group_entry[ENTRY_W*slot +: ADDRESS_W] = group_entry[ENTRY_W*slot +: ADDRESS_W] |
-                                                         address_term[ADDRESS_W*(6*slot+i) +: ADDRESS_W];
+    generate
+        for (t = 0; t < NSURV; t = t + 1) begin : group_address
+            assign group_entry[ENTRY_W*t+ADDRESS_W +: UPPER_W] = group_2[UPPER_W*t +: UPPER_W];
+
+            for (e = 0; e < ADDRESS_W; e = e + 1) begin : address_bit
+                wire [11:0] column;
+
+                for (q = 0; q < 12; q = q + 1) begin : gather
+                    assign column[q] = addresses_2[ADDRESS_W*q+e];
+                end
+
+                best_sorter_gather choose (
+                    .pick(pick_2[12*t +: 12]), .data(column),
+                    .selected(group_entry[ENTRY_W*t+e]));
             end
         end
+    endgenerate
 
     // Slot multiplexers
     wire [NSURV*ENTRY_W-1:0] merged;
 
-    genvar t, e;
     generate
         for (t = 0; t < NSURV; t = t + 1) begin : merge_slot
             wire [t:0] diagonal_upper, diagonal_address;    // bit c: group entry t-c before running entry c
@@ -266,93 +284,108 @@ module best_sorter #(
 
 endmodule
 
-// Group slot selects of best_sorter: record i goes to slot s when exactly s records rank before it.
+// Group slot selects of best_sorter: record i goes to slot s when its two half counts add up to s.
 (* keep_hierarchy *)
 module best_sorter_pick #(
     parameter NSURV = 4
 ) (
-    input [12*NSURV-1:0] first_half,        // one-hot counts of the two halves, record i at bits NSURV*i
-    input [12*NSURV-1:0] second_half,
+    input [12*3-1:0] first_half,            // half count codes, record i at bits 3i+2 .. 3i
+    input [12*3-1:0] second_half,
     output [NSURV*12-1:0] pick              // bit 12s+i
 );
 
-    genvar i, s, n;
-    generate
-        for (i = 0; i < 12; i = i + 1) begin : record
-            for (s = 0; s < NSURV; s = s + 1) begin : slot
-                wire [s:0] first, second_reversed;
+`ifdef SYNTHESIS
+    // Each select is written as one LUT6 (four LUT4, two PFUMX and an L6MUX21 in two slices), because
+    // the mapper splits the sum compare into two LUT levels with a route between them.
+    function [15:0] sum_init;
+        input integer slot;
+        input integer second_upper;         // second half code bits 2:1
+        integer x;
+        begin
+            sum_init = 16'h0000;
+            for (x = 0; x < 16; x = x + 1)
+                if ((x % 8) + 2 * second_upper + x / 8 == slot)
+                    sum_init[x] = 1'b1;
+        end
+    endfunction
+`endif
 
-                for (n = 0; n <= s; n = n + 1) begin : code
-                    assign first[n] = first_half[NSURV*i+n];
-                    assign second_reversed[n] = second_half[NSURV*i+s-n];
+    genvar i, s;
+`ifdef SYNTHESIS
+    genvar u;
+`endif
+
+    generate
+        for (s = 0; s < NSURV; s = s + 1) begin : slot
+            for (i = 0; i < 12; i = i + 1) begin : record
+                wire [2:0] first = first_half[3*i +: 3];
+                wire [2:0] second = second_half[3*i +: 3];
+
+`ifdef SYNTHESIS
+                wire [3:0] quarter;
+                wire low, high;
+
+                for (u = 0; u < 4; u = u + 1) begin : part
+                    LUT4 #(.INIT(sum_init(s, u))) sum (
+                        .A(first[0]), .B(first[1]), .C(first[2]), .D(second[0]), .Z(quarter[u]));
                 end
 
-                best_sorter_select #(.SLOT(s)) select (
-                    .first(first), .second_reversed(second_reversed), .pick(pick[12*s+i]));
+                PFUMX low_half (.ALUT(quarter[1]), .BLUT(quarter[0]), .C0(second[1]), .Z(low));
+                PFUMX high_half (.ALUT(quarter[3]), .BLUT(quarter[2]), .C0(second[1]), .Z(high));
+                L6MUX21 whole (.D0(low), .D1(high), .SD(second[2]), .Z(pick[12*s+i]));
+`else
+                assign pick[12*s+i] = {1'b0, first} + {1'b0, second} == s;
+`endif
             end
         end
     endgenerate
 
 endmodule
 
-// One group slot select of best_sorter: the sum of two one-hot counts equals SLOT, that is first[n] and
-// second_reversed[n] both set for some n.
-module best_sorter_select #(
-    parameter SLOT = 0
-) (
-    input [SLOT:0] first,
-    input [SLOT:0] second_reversed,
-    output pick
+// One bit of a group slot of best_sorter, the record bit whose one-hot select is set, or 0 for none.
+module best_sorter_gather (
+    input [11:0] pick,
+    input [11:0] data,
+    output selected
 );
 
 `ifdef SYNTHESIS
-    // With one first bit set at most, the select is a priority chain steered by the first bits, which
-    // fits the PFUMX and L6MUX21 tree of one PFU for up to four terms. The mapper spends two LUT levels
-    // with a route between them on the same function.
+    // Each carry stage propagates while its two-record term is clear and generates a one otherwise, so the
+    // carry out of the six stages is the OR of the terms, with no route between the LUTs. A fourth CCU2C
+    // brings the carry out to a sum output.
+    wire [3:0] carry;
+
+    assign carry[0] = 1'b0;
+
+    genvar m;
     generate
-        if (SLOT < 2) begin : plain
-            assign pick = |(first & second_reversed);
-        end else begin : chain
-            wire last_pass, last_term, before_last;
-            LUT4 #(.INIT(16'haaaa)) last_buffer (.A(second_reversed[SLOT-1]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(last_pass));
-            LUT4 #(.INIT(16'h8888)) last_and (.A(first[SLOT]), .B(second_reversed[SLOT]), .C(1'b0), .D(1'b0), .Z(last_term));
-            PFUMX last (.ALUT(last_pass), .BLUT(last_term), .C0(first[SLOT-1]), .Z(before_last));
-
-            wire third_pass, third_spare, third;
-            LUT4 #(.INIT(16'haaaa)) third_buffer (.A(second_reversed[SLOT-2]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(third_pass));
-            LUT4 #(.INIT(16'haaaa)) third_spare_buffer (.A(second_reversed[SLOT-2]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(third_spare));
-            PFUMX third_copy (.ALUT(third_pass), .BLUT(third_spare), .C0(first[SLOT-2]), .Z(third));
-
-            wire upper;
-            L6MUX21 third_choice (.D0(before_last), .D1(third), .SD(first[SLOT-2]), .Z(upper));
-
-            if (SLOT == 2) begin : three
-                assign pick = upper;
-            end else begin : four_or_more
-                // The fourth term from the end needs its own half PFU, fed twice as an L6MUX21 input.
-                wire [3:0] fourth_pass;
-                wire fourth_low, fourth_high, fourth;
-                LUT4 #(.INIT(16'haaaa)) fourth_buffer_0 (.A(second_reversed[SLOT-3]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(fourth_pass[0]));
-                LUT4 #(.INIT(16'haaaa)) fourth_buffer_1 (.A(second_reversed[SLOT-3]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(fourth_pass[1]));
-                LUT4 #(.INIT(16'haaaa)) fourth_buffer_2 (.A(second_reversed[SLOT-3]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(fourth_pass[2]));
-                LUT4 #(.INIT(16'haaaa)) fourth_buffer_3 (.A(second_reversed[SLOT-3]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(fourth_pass[3]));
-                PFUMX fourth_low_copy (.ALUT(fourth_pass[0]), .BLUT(fourth_pass[1]), .C0(first[SLOT-3]), .Z(fourth_low));
-                PFUMX fourth_high_copy (.ALUT(fourth_pass[2]), .BLUT(fourth_pass[3]), .C0(first[SLOT-3]), .Z(fourth_high));
-                L6MUX21 fourth_copy (.D0(fourth_low), .D1(fourth_high), .SD(first[SLOT-3]), .Z(fourth));
-
-                wire top;
-                L6MUX21 fourth_choice (.D0(upper), .D1(fourth), .SD(first[SLOT-3]), .Z(top));
-
-                if (SLOT == 3) begin : four
-                    assign pick = top;
-                end else begin : five
-                    assign pick = first[0] ? second_reversed[0] : top;
-                end
-            end
+        for (m = 0; m < 3; m = m + 1) begin : stage
+            CCU2C #(
+                .INIT0(16'h135f),
+                .INIT1(16'h135f),
+                .INJECT1_0("NO"),
+                .INJECT1_1("NO")
+            ) terms (
+                .CIN(carry[m]),
+                .A0(data[4*m]), .B0(data[4*m+1]), .C0(pick[4*m]), .D0(pick[4*m+1]),
+                .A1(data[4*m+2]), .B1(data[4*m+3]), .C1(pick[4*m+2]), .D1(pick[4*m+3]),
+                .COUT(carry[m+1])
+            );
         end
     endgenerate
+
+    CCU2C #(
+        .INIT0(16'h0000),
+        .INIT1(16'h0000),
+        .INJECT1_0("NO"),
+        .INJECT1_1("NO")
+    ) carry_out (
+        .CIN(carry[3]),
+        .A0(1'b0), .B0(1'b0), .C0(1'b0), .D0(1'b0), .A1(1'b0), .B1(1'b0), .C1(1'b0), .D1(1'b0),
+        .S0(selected)
+    );
 `else
-    assign pick = |(first & second_reversed);
+    assign selected = |(pick & data);
 `endif
 
 endmodule
@@ -400,48 +433,51 @@ module best_sorter_slot #(
     wire [SLOT:0] choice;                   // bit c: the better of running entry c and group entry SLOT-c
 
 `ifdef SYNTHESIS
-    // Each choice is a PFUMX on two route-through LUTs, and the count selects among the choices in the
-    // L6MUX21 tree of the same PFU, so every compare bit reaches the slot output through the wide
-    // multiplexers alone. From the behavioural form below the mapper builds a deeper tree of shared LUTs.
-    wire [SLOT:0] group_pass, running_pass;
+    // Each choice is one LUT with the compare bit on its fastest input, and the previous bits, a
+    // thermometer code, steer the PFUMX and L6MUX21 tree of the same PFU. Up to five choices fit in one
+    // PFU this way. The last choice of slots 2 and 4 is built once for every PFUMX input it fills,
+    // because an L6MUX21 input must come from a PFUMX.
+    wire [2:0] spare;                       // copies of the last choice
 
     genvar c;
     generate
         for (c = 0; c <= SLOT; c = c + 1) begin : pair
-            LUT4 #(.INIT(16'haaaa)) group_buffer (.A(group[SLOT-c]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(group_pass[c]));
-            LUT4 #(.INIT(16'haaaa)) running_buffer (.A(running[c]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(running_pass[c]));
-            PFUMX better (.ALUT(group_pass[c]), .BLUT(running_pass[c]), .C0(diagonal[c]), .Z(choice[c]));
+            LUT4 #(.INIT(16'hd8d8)) better (
+                .A(diagonal[c]), .B(group[SLOT-c]), .C(running[c]), .D(1'b0), .Z(choice[c]));
+        end
+
+        for (c = 0; c < 3; c = c + 1) begin : last
+            if (SLOT == 2 && c == 0 || SLOT == 4) begin : copy
+                LUT4 #(.INIT(16'hd8d8)) better (
+                    .A(diagonal[SLOT]), .B(group[0]), .C(running[SLOT]), .D(1'b0), .Z(spare[c]));
+            end else begin : none
+                assign spare[c] = 1'b0;
+            end
         end
 
         if (SLOT == 0) begin : tree_0
             assign merged = choice[0];
         end else if (SLOT == 1) begin : tree_1
-            L6MUX21 count_1 (.D0(choice[1]), .D1(choice[0]), .SD(previous[1]), .Z(merged));
+            PFUMX count_1 (.ALUT(choice[0]), .BLUT(choice[1]), .C0(previous[1]), .Z(merged));
         end else if (SLOT == 2) begin : tree_2
-            // The low half holds choice 0 twice, because an L6MUX21 input must come from a PFUMX.
-            wire spare_group, spare_running, spare_choice, low, high;
-            LUT4 #(.INIT(16'haaaa)) spare_group_buffer (.A(group[2]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(spare_group));
-            LUT4 #(.INIT(16'haaaa)) spare_running_buffer (.A(running[0]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(spare_running));
-            PFUMX spare (.ALUT(spare_group), .BLUT(spare_running), .C0(diagonal[0]), .Z(spare_choice));
-            L6MUX21 count_0 (.D0(spare_choice), .D1(choice[0]), .SD(previous[1]), .Z(low));
-            L6MUX21 count_2 (.D0(choice[2]), .D1(choice[1]), .SD(previous[2]), .Z(high));
-            L6MUX21 count_1 (.D0(high), .D1(low), .SD(previous[1]), .Z(merged));
+            wire low, high;
+            PFUMX count_1 (.ALUT(choice[0]), .BLUT(choice[1]), .C0(previous[1]), .Z(low));
+            PFUMX count_2 (.ALUT(spare[0]), .BLUT(choice[2]), .C0(previous[2]), .Z(high));
+            L6MUX21 count_2_or_less (.D0(high), .D1(low), .SD(previous[2]), .Z(merged));
         end else if (SLOT == 3) begin : tree_3
             wire low, high;
-            L6MUX21 count_1 (.D0(choice[1]), .D1(choice[0]), .SD(previous[1]), .Z(low));
-            L6MUX21 count_3 (.D0(choice[3]), .D1(choice[2]), .SD(previous[3]), .Z(high));
+            PFUMX count_1 (.ALUT(choice[0]), .BLUT(choice[1]), .C0(previous[1]), .Z(low));
+            PFUMX count_3 (.ALUT(choice[2]), .BLUT(choice[3]), .C0(previous[3]), .Z(high));
             L6MUX21 count_2 (.D0(high), .D1(low), .SD(previous[2]), .Z(merged));
         end else begin : tree_4
-            // The fifth slot needs one level more than a PFU holds, so its last choice is an ordinary LUT.
-            wire spare_group, spare_running, spare_choice, low, middle, top, high;
-            LUT4 #(.INIT(16'haaaa)) spare_group_buffer (.A(group[2]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(spare_group));
-            LUT4 #(.INIT(16'haaaa)) spare_running_buffer (.A(running[2]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(spare_running));
-            PFUMX spare (.ALUT(spare_group), .BLUT(spare_running), .C0(diagonal[2]), .Z(spare_choice));
-            L6MUX21 count_1 (.D0(choice[1]), .D1(choice[0]), .SD(previous[1]), .Z(low));
-            L6MUX21 count_2 (.D0(spare_choice), .D1(choice[2]), .SD(previous[2]), .Z(middle));
-            L6MUX21 count_4 (.D0(choice[4]), .D1(choice[3]), .SD(previous[4]), .Z(top));
-            L6MUX21 count_3 (.D0(top), .D1(middle), .SD(previous[3]), .Z(high));
-            assign merged = previous[2] ? low : high;
+            wire low, middle, top_0, top_1, below, top;
+            PFUMX count_1 (.ALUT(choice[0]), .BLUT(choice[1]), .C0(previous[1]), .Z(low));
+            PFUMX count_3 (.ALUT(choice[2]), .BLUT(choice[3]), .C0(previous[3]), .Z(middle));
+            L6MUX21 count_2 (.D0(middle), .D1(low), .SD(previous[2]), .Z(below));
+            PFUMX count_4_low (.ALUT(spare[0]), .BLUT(choice[4]), .C0(previous[4]), .Z(top_0));
+            PFUMX count_4_high (.ALUT(spare[1]), .BLUT(spare[2]), .C0(previous[4]), .Z(top_1));
+            L6MUX21 count_4 (.D0(top_0), .D1(top_1), .SD(previous[4]), .Z(top));
+            L6MUX21 count_4_or_less (.D0(top), .D1(below), .SD(previous[4]), .Z(merged));
         end
     endgenerate
 `else

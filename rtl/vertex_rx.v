@@ -92,15 +92,27 @@ module vertex_rx #(
     // FRAME B CHECK
     // Frame B is checked (odd parity, marker 0) straight from the capture register by core120 flops on the
     // falling edge in the middle of phase 0, because its holding register is written too close to the status
-    // read. Status copy n takes check copy n without a voter, to keep that half-period path short.
+    // read. Status copy n takes check copy n without a voter, to keep that half-period path short. The
+    // phase 0 flag is registered a cycle ahead for the same reason, and check copy n takes flag copy n
+    // straight from its flop. The flag starts set, as the phase starts at 0.
     wire [2:0] frame_b_ok, frame_b_ok_copies, frame_b_ok_next;
     wire       frame_b_ok_now = ^capture && !capture[0];
+    wire [2:0] check_phase_next, check_phase;
 
     generate
         for (copy = 0; copy < 3; copy = copy + 1) begin : check_copy
-            assign frame_b_ok_next[copy] = phase_voted[2*copy +: 2] == 2'd0 ? frame_b_ok_now : frame_b_ok[copy];
+            assign check_phase_next[copy] = reset[copy] || phase_voted[2*copy+1];
+            assign frame_b_ok_next[copy] = check_phase[copy] ? frame_b_ok_now : frame_b_ok[copy];
         end
     endgenerate
+
+    tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b1)) check_phase_reg (
+        .clk(clk),
+        .reset(3'b000),
+        .next(check_phase_next),
+        .voted(),
+        .copies(check_phase)
+    );
 
     tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b0), .FALLING(1)) frame_b_check (
         .clk(clk),

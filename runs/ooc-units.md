@@ -149,3 +149,93 @@ dedicated edge route. The report script before this change put these flops in th
 STOP crossing at all. Seed 2 missed core120 in the wrapper (119.88 MHz), on the crossing counter of
 crossing_sync, a path that is not near the STOP cells. The whole image was not routed with this change, so
 the figures of a full seed are still open.
+
+## Sorter merge with carry-chain selects
+
+The sorter was placed again with `OOC_BACK_JOBS=2 bash scripts/ooc_back.sh` (seeds 1 to 3) on a worktree
+based on commit 51db24d. Three changes remove logic levels and routes from stages 2 and 3, with the same
+cycles and the same five-cycle budget:
+
+- Stage 1 registers each half count as a 3-bit code (7 for NSURV or more), so every stage 2 select, the fifth
+  slot's too, is one LUT6 of six register bits.
+- A slot bit is the OR of six two-record terms. The terms and the OR now sit in one carry chain (four CCU2C),
+  which replaces the term LUTs and two OR levels. The stage 3 address selects use the same chain on the
+  registered selects.
+- In each merge slot the compare bit steers a LUT that picks the running or the group bit, and the previous
+  bits steer the PFUMX and L6MUX21 tree. The fifth slot then fits one PFU, without the extra LUT level.
+
+| Unit | Tree | Fmax by seed (MHz) | Aim 160 MHz |
+|---|---|---|---|
+| best_sorter, NSURV 4 | 9c0d1b1 (earlier record) | 160.6, 160.7, 161.4 | met, no margin |
+| best_sorter, NSURV 4 | carry-chain selects | 163.5, 167.0, 168.0 | met |
+| best_sorter, NSURV 5 | 9c0d1b1 (earlier record) | 142.8, 142.3, 143.8 | missed |
+| best_sorter, NSURV 5 | carry-chain selects | 160.5, 161.5, 153.8 | missed on seed 3 |
+| output_stage | unchanged source | 164.6, 167.3, 173.5 | met |
+
+In the harness, the NSURV 4 sorter uses 4620 LUT sites (a CCU2C counts two) and 2026 flip-flops, against
+4453 and 1978 before. NSURV 5 uses 5750 and 2207, against 5812 and 2183. The new flip-flops are a second copy
+of the half counts for the address selects.
+
+NSURV 4 is now limited in stage 2 by the route of a select to its 19 carry chains (2.0 to 2.5 ns of 6.0 to
+6.1 ns). NSURV 5 is limited in stage 3 on every seed by the address compare: the group key copy, 1.8 to 2.0 ns
+of route, the 18-bit compare chain, 1.6 to 2.1 ns of route to the fifth slot's tree and the survivor
+register. Seed 3:
+
+```
+routing 1.80 2.20 Net unit.group_key_address[57] (8,4) -> (26,13)
+logic   0.33 3.27 Source unit.address_order.group_first_CCU2C_S0_7$CCU2_COMB0.F
+routing 2.09 5.36 Net unit.first_address[8] (28,13) -> (60,8)
+logic   0.18 6.03 Source unit.merge_slot[4].entry_bit[18].choose.pair[2].better.OFX
+routing 0.47 6.50 Net unit.merged[174] (60,8) -> (59,8)
+```
+
+An earlier form of the change kept the term LUTs and steered a PFU multiplexer tree with ORs of the selects.
+It gave 162.7, 160.8, 152.6 MHz (NSURV 4) and 155.4, 157.6, 154.5 MHz (NSURV 5), limited by the route from
+each select to its OR and on to the trees, which the carry chain removes. A trial that split the address
+compares into a mass_addr and a rap_addr copy, each with its own key copies,
+spread the unit further and gave 146.8 and 152.9 MHz on seeds 1 and 2 (upper compare into the fifth slot), so
+it was not kept. The netlists after synth_ecp5 were simulated with the unit testbench against about 460
+crossings of the model's vectors for each of NSURV 4 and 5 and matched, and a single carry-chain LUT changed in
+the NSURV 5 netlist was caught at crossing 12. The image has not been synthesized or routed with the change.
+
+## Arm link, arm core side and vertex receiver at 160 MHz
+
+These runs use a worktree based on commit 51db24d with the arm link and vertex receiver changes below, and
+`OOC_FRONT_UNITS="arm_rx_link vertex_rx" OOC_FRONT_JOBS=2 bash scripts/ooc_front.sh` (now placed at
+`--freq 160`, two jobs at a time, and every seed judged against 160 MHz). arm_rx_core is unchanged by the
+tree and was run the same way with `OOC_FRONT_UNITS="arm_rx_core vertex_rx"`.
+
+The routed image of 5b57676 was limited in both arm clocks by the voted alignment passing the SECDED encoder
+into the deskew block RAM. Out of context that path was never timed, because the encoder output was a port of
+arm_rx_link. Now the check bits are encoded one edge ahead from the unregistered aligned word, with the tag
+field encoded apart and XORed after the registers, so the block RAM data comes from registers. The write
+cycles and the deskew slots are unchanged. With the encoder timed, the link state then limited through the
+numbering of the frame (the lock and BC0 outcome of the event applied in the word-0 cycle). The terms of that
+outcome that depend on the link state alone are now formed with the check one edge earlier, the ageing compare
+is decoded without an adder, the last CRC part and the crossing-counter wrap compare are registered a cycle
+ahead, and the slots of the crossing numbers are formed ahead of the step select.
+
+| Unit | Clock | Tree | Fmax by seed 1 to 4 (MHz) | Aim |
+|---|---|---|---|---|
+| arm_rx_link | left_sclk | 51db24d, --freq 160, seeds 1 and 2 only | 152.2, 150.4 | missed |
+| arm_rx_link | left_sclk | changed | 151.3, 155.7, 147.8, 152.3 | missed |
+| arm_rx_core | core120 | 51db24d (unchanged) | 164.9, 164.1, 165.3, 167.5 | met |
+| vertex_rx | core120 | 51db24d | 156.3, 175.8, 167.8, 153.0 | missed on seeds 1 and 4 |
+| vertex_rx | core120 | changed | 174.0, 174.7, 169.6, 177.5 | met |
+| vertex_rx | vtx80 | changed | 255.4, 245.0, 235.6, 265.4 | met |
+
+The vertex receiver missed on the half-period path from the voted crossing phase into the falling-edge frame B
+check. The phase 0 flag is now a triplicated register loaded a cycle ahead, and each check copy takes its own
+flag copy straight from the flop.
+
+What limits the arm link now, all inside the triplicated link state:
+
+     seeds 1, 3, 4  6.6 to 6.8 ns  state_reg (hunt count) -> voter -> step-ahead offset select -> target
+                                   offset -> extract_shift and extract_reg (two routes of 1.3 to 1.5 ns)
+     seed 2         6.4 ns         check_reg (event flag) -> voter -> frame numbering -> slot start ->
+                                   fresh flags -> frame_reg
+
+The extraction target reads the state in the cycle right after the event is applied, so it cannot take the
+terms a cycle early as the numbering does. The write address of word 0 still leaves the numbering through the
+slot select into the block RAM address and is not timed out of context. The image has not been routed with
+these changes.
