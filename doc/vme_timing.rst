@@ -155,8 +155,9 @@ Table accesses
 A table access is decided at E10 (E13 for a write) and then crosses into core120 and back:
 
 - host_if writes the request into the request FIFO at E12 (E15 for a write),
-- the Gray pointer reaches core120 through its synchronizer, and table_manager takes the request 3 to 4 core
-  cycles after the first core edge that follows the FIFO write,
+- the Gray pointer reaches core120 through its synchronizer, and table_manager takes the request 4 to 5 core
+  cycles after the first core edge that follows the FIFO write, because the request word is decoded over two
+  core cycles on its way to the holding register,
 - table_manager serves it, and the reply enters the reply FIFO 9 core cycles after it was taken for a read,
   5 for a write, 11 for an injection into a single table and 8 more for every further copy (99 for a lane
   table with its 12 copies),
@@ -208,24 +209,24 @@ the phase of every crossing, one late resolution in each synchronizer on the way
      - 352
    * - table read
      - 19
-     - 12 to 13
+     - 13 to 14
      - 256.1 to 279.9 (scrub off), 287.3 to 309.8 (scrub on)
-     - 392
+     - 401
    * - table write (every copy at once)
      - 20
-     - 8 to 9
+     - 9 to 10
      - 233.7 to 250.8
-     - 367
+     - 376
    * - injection into a single table
      - 20
-     - 14 to 15
+     - 15 to 16
      - 281.5 to 303.7
-     - 417
+     - 426
    * - injection into a lane table (12 copies)
      - 20
-     - 102 to 103
+     - 103 to 104
      - 1016.1 to 1039.8 (scrub off), 1023.2 to 1053.7 (scrub on)
-     - 1149
+     - 1158
    * - access forwarded to the playback and spy unit, answered in the last cycle before its 64-cycle time-out
      - 79 (read), 80 (write)
      - 0
@@ -233,7 +234,9 @@ the phase of every crossing, one late resolution in each synchronizer on the way
      - 656
 
 The core120 cycles include the pointer synchronizer and the holding register but not the scrub step, which is
-counted in the worst case only. The run command also waits for the core to drop the acknowledge of a previous
+counted in the worst case only. The simulated ranges of table accesses were taken with a single decode stage
+in front of the holding register, so each is one core120 cycle (8.3 ns) shorter than the present RTL gives,
+while the cycle counts and the worst case include the second stage. The run command also waits for the core to drop the acknowledge of a previous
 commit, which the simulation did not exercise. The first table access after a host or core reset waits until
 the table path has finished its reset handshake, and took 271.4 to 322.5 ns in the simulation when the data
 strobe fell 100 ns after SYSRESET was released.

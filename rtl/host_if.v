@@ -340,9 +340,8 @@ module host_if (
     // COUNTER SNAPSHOTS
 
     // Codewords of 22 bits: core words 0 to 9, then left and right words 0 (CRC errors) and 1 (lock losses)
-    wire [10*22-1:0] core_code, core_arriving;
+    wire [10*22-1:0] core_code;
     wire [2*22-1:0] left_code, right_code;
-    wire core_update;
 
     host_if_snapshot #(
         .WORDS(10)
@@ -352,9 +351,7 @@ module host_if (
         .source_clk(core_clk),
         .source_reset(core_reset),
         .source_data(core_counts),
-        .data(core_code),
-        .update(core_update),
-        .arriving(core_arriving)
+        .data(core_code)
     );
 
     host_if_snapshot #(
@@ -365,9 +362,7 @@ module host_if (
         .source_clk(left_clk),
         .source_reset(left_reset),
         .source_data({8'd0, left_counts}),
-        .data(left_code),
-        .update(),
-        .arriving()
+        .data(left_code)
     );
 
     host_if_snapshot #(
@@ -378,25 +373,18 @@ module host_if (
         .source_clk(right_clk),
         .source_reset(right_reset),
         .source_data({8'd0, right_counts}),
-        .data(right_code),
-        .update(),
-        .arriving()
+        .data(right_code)
     );
 
-    wire [15:0] bc0_arriving, bc0_held, divider_arriving, divider_held;
+    // A counter that moved to a new non-zero value has counted, so a counter clear is not an event. The
+    // held snapshot is decoded into two stages of each copy and compared with its value of the cycle
+    // before, because the snapshot's core120 source would put a crossing in front of the status flags.
+    wire [15:0] bc0_held, divider_held;
 
-    secded_dec #(.DATA_W(16)) bc0_arriving_decoder (.code(core_arriving[7*22 +: 22]), .data(bc0_arriving),
-                                                    .single(), .double());
     secded_dec #(.DATA_W(16)) bc0_held_decoder (.code(core_code[7*22 +: 22]), .data(bc0_held), .single(),
                                                 .double());
-    secded_dec #(.DATA_W(16)) divider_arriving_decoder (.code(core_arriving[8*22 +: 22]), .data(divider_arriving),
-                                                        .single(), .double());
     secded_dec #(.DATA_W(16)) divider_held_decoder (.code(core_code[8*22 +: 22]), .data(divider_held), .single(),
                                                     .double());
-
-    // A counter that moved to a new non-zero value has counted, so a counter clear is not an event.
-    wire bc0_event = core_update && bc0_arriving != bc0_held && bc0_arriving != 16'd0;
-    wire divider_event = core_update && divider_arriving != divider_held && divider_arriving != 16'd0;
 
     // TABLE PATH RESET SEQUENCE, HOST SIDE
 
@@ -551,8 +539,6 @@ module host_if (
     wire [REQUEST_W-1:0] request_word;
     wire [REQUEST_CODE_W-1:0] request_code, core_request_code;
     wire core_request_valid, core_request_pop;
-    wire [REQUEST_W-1:0] core_request_word;
-    wire core_request_single, core_request_double;
     wire [REPLY_CODE_W-1:0] reply_code, core_reply_code;
     wire reply_valid;
     wire [REPLY_W-1:0] reply_word;
@@ -612,12 +598,17 @@ module host_if (
         .rd_in_reset(core_request_side_reset)
     );
 
-    secded_dec #(.DATA_W(REQUEST_W)) request_decoder (
-        .code(core_request_code),
-        .data(core_request_word),
-        .single(core_request_single),
-        .double(core_request_double)
-    );
+    // The request word is decoded over two core cycles. The syndrome comes from encoding the data bits
+    // again, and the correction is found by decoding a word of zero data with that syndrome as its check
+    // bits, which flips exactly the bits the full decoder would.
+    localparam REQUEST_CHECK_W = REQUEST_CODE_W - REQUEST_W - 1;
+
+    wire [REQUEST_CODE_W-1:0] request_recoded;
+    wire [REQUEST_CHECK_W-1:0] request_syndrome = request_recoded[REQUEST_W +: REQUEST_CHECK_W] ^
+                                                  core_request_code[REQUEST_W +: REQUEST_CHECK_W];
+    wire request_parity_error = ^core_request_code;
+
+    secded_enc #(.DATA_W(REQUEST_W)) request_recoder (.data(core_request_code[REQUEST_W-1:0]), .code(request_recoded));
 
     secded_enc #(.DATA_W(REPLY_W)) reply_encoder (.data({rsp_error, rsp_code, rsp_data}), .code(core_reply_code));
 
@@ -672,33 +663,58 @@ module host_if (
     // leaves C_RUN, together with the FIFO.
     wire [3*(REQUEST_W+1)-1:0] hold_voted, hold_next;
     wire [2:0] pop_voted, pop_next;
-    wire [REQUEST_W-1:0] request_checked = {core_request_word[40:39],
-                                            core_request_double ? 7'h7F : core_request_word[38:32],
-                                            core_request_word[31:0]};
 
     // The FIFO is read from a registered flag, which is set only while the register is empty and never in
-    // two cycles running. The decoded word reaches the register a cycle after the read, through a stage of
-    // each copy's own, and no read is made in that cycle, so a word read from the FIFO always finds the
+    // two cycles running. The word reaches the register two cycles after the read, through two stages of
+    // each copy's own, and no read is made in those cycles, so a word read from the FIFO always finds the
     // register empty.
     generate
         for (copy = 0; copy < 3; copy = copy + 1) begin : hold_copy
+            localparam SYNDROME_W = REQUEST_W + REQUEST_CHECK_W + 2;
+
             wire [REQUEST_W:0] held = hold_voted[copy*(REQUEST_W+1) +: REQUEST_W+1];
+            wire [SYNDROME_W-1:0] read;         // {fill, parity error, syndrome, data}
             wire [REQUEST_W:0] arrived;         // {fill, request}
             wire running = core_voted[4*copy +: 2] == C_RUN;
             wire fill = arrived[REQUEST_W];
             wire empty = held[REQUEST_W] && req_ready;
 
             host_if_stage #(
+                .WIDTH(SYNDROME_W)
+            ) read_stage (
+                .clk(core_clk),
+                .d({pop_voted[copy] && core_request_valid, request_parity_error, request_syndrome,
+                    core_request_code[REQUEST_W-1:0]}),
+                .q(read)
+            );
+
+            wire [REQUEST_CHECK_W-1:0] syndrome = read[REQUEST_W +: REQUEST_CHECK_W];
+            wire parity_error = read[SYNDROME_W-2];
+            wire [REQUEST_W-1:0] flips, corrected;
+            wire double;
+
+            secded_dec #(.DATA_W(REQUEST_W)) correction (
+                .code({parity_error ^ (^syndrome), syndrome, {REQUEST_W{1'b0}}}),
+                .data(flips),
+                .single(),
+                .double(double)
+            );
+
+            // A request that arrives with a double error is given a table id that does not exist.
+            assign corrected = read[REQUEST_W-1:0] ^ flips;
+
+            host_if_stage #(
                 .WIDTH(REQUEST_W + 1)
             ) arrive_stage (
                 .clk(core_clk),
-                .d({pop_voted[copy] && core_request_valid, request_checked}),
+                .d({read[SYNDROME_W-1], corrected[40:39], double ? 7'h7F : corrected[38:32], corrected[31:0]}),
                 .q(arrived)
             );
 
             assign hold_next[copy*(REQUEST_W+1) +: REQUEST_W+1] = {running && (fill || (held[REQUEST_W] && !empty)),
                                                                    fill ? arrived[REQUEST_W-1:0] : held[REQUEST_W-1:0]};
-            assign pop_next[copy] = core_next[4*copy +: 2] == C_RUN && !pop_voted[copy] && !held[REQUEST_W] && !fill;
+            assign pop_next[copy] = core_next[4*copy +: 2] == C_RUN && !pop_voted[copy] && !held[REQUEST_W] &&
+                                    !fill && !read[SYNDROME_W-1];
         end
     endgenerate
 
@@ -911,9 +927,9 @@ module host_if (
     localparam K_LOSSES = 31;           // 16 bits
     localparam K_INDEX = 47;            // 7 bits, word of the commit copy
     localparam K_POINTER = 54;          // 7 bits, word of the scrubber
-    localparam K_SCRUB_STEP = 61;       // 2 bits
-    localparam K_QUIET = 63;            // 3 bits, cycles since the last staging RAM write
-    localparam KEEP_W = 66;
+    localparam K_SCRUB_STEP = 61;       // 3 bits
+    localparam K_QUIET = 64;            // 3 bits, cycles since the last staging RAM write
+    localparam KEEP_W = 67;
     localparam [KEEP_W-1:0] KEEP_RESET = (1 << K_SCRUB) | (1 << K_STABLE);
 
     // Restarted by every host reset
@@ -948,10 +964,11 @@ module host_if (
     localparam [1:0] STEP_SETTLE = 2'd2;
     localparam [1:0] STEP_COPY = 2'd3;
 
-    localparam [1:0] SCRUB_ISSUE = 2'd0;
-    localparam [1:0] SCRUB_WAIT = 2'd1;
-    localparam [1:0] SCRUB_CHECK = 2'd2;
-    localparam [1:0] SCRUB_WRITE = 2'd3;
+    localparam [2:0] SCRUB_ISSUE = 3'd0;
+    localparam [2:0] SCRUB_WAIT = 3'd1;
+    localparam [2:0] SCRUB_DECODE = 3'd2;
+    localparam [2:0] SCRUB_CHECK = 3'd3;
+    localparam [2:0] SCRUB_WRITE = 3'd4;
 
     // The copy presents words 0 to 87 and ends three cycles after the last one, when it has loaded.
     localparam [6:0] COPY_END = 7'd91;
@@ -1000,18 +1017,6 @@ module host_if (
     localparam ADDRESS_W = 128;
 
     wire [3*ADDRESS_W-1:0] address_voted, address_next;
-    wire [3*(REPLY_W+1)-1:0] reply_voted, reply_next;
-
-    tmr_reg #(
-        .WIDTH(REPLY_W + 1),
-        .RESET_VALUE(0)
-    ) reply_reg (
-        .clk(clk),
-        .reset(3'b000),
-        .next(reply_next),
-        .voted(reply_voted)
-    );
-
     tmr_reg #(
         .WIDTH(ADDRESS_W),
         .RESET_VALUE(0)
@@ -1102,7 +1107,7 @@ module host_if (
 
     assign port_address = write_voted ? write_chunk_voted : copying_a ? keep_a[K_INDEX +: 7] : pointer_a;
     assign port_write = write_voted || initializing ||
-                        (!copying_a && keep_a[K_SCRUB_STEP +: 2] == SCRUB_WRITE);
+                        (!copying_a && keep_a[K_SCRUB_STEP +: 3] == SCRUB_WRITE);
     assign port_wcode = write_voted ? write_code_q : initializing ? init_code : corrected_q;
 
     host_if_staging_ram #(
@@ -1309,10 +1314,35 @@ module host_if (
                 .q({load_strobe, load_bad, load_word})
             );
 
-            // at most one reply is ever queued, so it is simply taken whenever it is there
-            assign reply_held = reply_voted[copy*(REPLY_W+1) +: REPLY_W+1];
-            assign reply_next[copy*(REPLY_W+1) +: REPLY_W+1] =
-                reply_valid ? {reply_double || reply_word[30], reply_word} : reply_held;
+            // A reply is used only in A_ANSWER, the cycle after the one in which it was taken, so each copy
+            // registers the decoded reply word every cycle and holds nothing.
+            host_if_stage #(.WIDTH(REPLY_W + 1)) reply_stage (
+                .clk(clk),
+                .d({reply_double || reply_word[30], reply_word}),
+                .q(reply_held)
+            );
+
+            wire [31:0] counts_now, counts_before;     // {divider restarts, BC0 errors}
+            wire bc0_event, divider_event;
+
+            host_if_stage #(.WIDTH(32)) counts_stage (.clk(clk), .d({divider_held, bc0_held}), .q(counts_now));
+            host_if_stage #(.WIDTH(32)) counts_before_stage (.clk(clk), .d(counts_now), .q(counts_before));
+            host_if_stage #(.WIDTH(2)) event_stage (
+                .clk(clk),
+                .d({counts_now[31:16] != counts_before[31:16] && counts_now[31:16] != 16'd0,
+                    counts_now[15:0] != counts_before[15:0] && counts_now[15:0] != 16'd0}),
+                .q({divider_event, bc0_event})
+            );
+
+            // Each copy registers the decoded sequencer word before the scrub decision, which SCRUB_DECODE
+            // waits for.
+            wire [8:0] scrub_seen;          // {single, double, chunk}
+
+            host_if_stage #(.WIDTH(9)) scrub_stage (
+                .clk(clk),
+                .d({port_single, port_double, port_word[22:16]}),
+                .q(scrub_seen)
+            );
 
             // The verdict on an access is registered a cycle before A_DECIDE uses it. Its inputs from the
             // mode, the arm and core flags and the commit sequence are then one cycle old, which no access
@@ -1347,7 +1377,8 @@ module host_if (
             );
 
             reg run, stable, request, fault, clock_lost_prev, scrub;
-            reg [1:0] step, inject_high, raw_high, scrub_step;
+            reg [1:0] step, inject_high, raw_high;
+            reg [2:0] scrub_step;
             reg [6:0] index, pointer;
             reg [2:0] quiet;
             reg [4:0] count;
@@ -1446,13 +1477,15 @@ module host_if (
                         SCRUB_ISSUE:
                             scrub_step = SCRUB_WAIT;
                         SCRUB_WAIT:
+                            scrub_step = SCRUB_DECODE;
+                        SCRUB_DECODE:
                             scrub_step = SCRUB_CHECK;
                         SCRUB_CHECK:
-                            if (port_word[22:16] == pointer && port_single && !port_double) begin
+                            if (scrub_seen[6:0] == pointer && scrub_seen[8] && !scrub_seen[7]) begin
                                 scrub_corrected = 1'b1;
                                 scrub_step = SCRUB_WRITE;
                             end else begin
-                                scrub_double = port_double || port_word[22:16] != pointer;
+                                scrub_double = scrub_seen[7] || scrub_seen[6:0] != pointer;
                                 pointer = pointer + 7'd1;
                                 scrub_step = SCRUB_ISSUE;
                             end
@@ -1719,9 +1752,7 @@ module host_if_snapshot #(
     input source_clk,
     input [2:0] source_reset,
     input [16*WORDS-1:0] source_data,
-    output reg [22*WORDS-1:0] data,     // SECDED codeword of each 16-bit word
-    output update,                      // data loads from arriving in this cycle
-    output [22*WORDS-1:0] arriving
+    output reg [22*WORDS-1:0] data      // SECDED codeword of each 16-bit word
 );
 
     wire [2:0] request_voted, ack_voted, request_seen, ack_seen;
@@ -1750,16 +1781,6 @@ module host_if_snapshot #(
         .voted(request_voted),
         .copies(request_copies)
     );
-
-    assign update = request_voted[0] && ack_seen[0];
-
-    // The snapshot is kept as codewords and decoded where it is read, so an upset in either register is
-    // corrected instead of being triplicated.
-    initial data = {22*WORDS{1'b0}};
-
-    always @(posedge clk)
-        if (update)
-            data <= arriving;
 
     // SOURCE SIDE
 
@@ -1801,7 +1822,16 @@ module host_if_snapshot #(
         if (request_seen[0] && !ack_voted[0])
             hold <= source_code;
 
-    assign arriving = hold;
+    // HOST COPY
+    // The snapshot is kept as codewords and decoded where it is read, so an upset in either register is
+    // corrected instead of being triplicated.
+    wire update = request_voted[0] && ack_seen[0];
+
+    initial data = {22*WORDS{1'b0}};
+
+    always @(posedge clk)
+        if (update)
+            data <= hold;
 
 endmodule
 

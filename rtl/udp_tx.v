@@ -166,28 +166,63 @@ module udp_tx (
 
     assign read_gray = {state_copies[2*STATE_W+25 +: 8], state_copies[STATE_W+25 +: 8], state_copies[25 +: 8]};
     assign not_empty = written_sync[7:0] != read_gray_a;
-    assign read_address = {read_a[6:0], in_payload_a ? word_after(word_a) : 5'd0};
+
+    // The address is registered on its way to the derandomizer. It changes at most once every six bytes,
+    // and the payload register takes a word at least six cycles after its address first appears, so the
+    // extra edge still leaves the three edges the read needs.
+    reg [11:0] read_address_q;
+
+    always @(posedge clk)
+        read_address_q <= {read_a[6:0], in_payload_a ? word_after(word_a) : 5'd0};
+
+    assign read_address = read_address_q;
 
     // FRAME PIPELINE
     // Pipeline data, rewritten every byte. The byte path runs one cycle behind the voted state, from
-    // these registers, so no voter drives the wide enables below.
-    reg       start_q;
-    reg       sending_q;
+    // these registers, so no voter drives the wide enables below. Every compare of the byte position is
+    // made a cycle ahead from the voted state, so the enables and selects leave flip-flops.
+    localparam [7:0] CHECKSUM_AT = 8'd32;
+    localparam HEADER_SLICES = 6;                       // seven header bytes under each load and shift flag
+
     reg [7:0] position_q;
     reg       payload_load_q;
+    reg       preamble_q, delimiter_q, checksum_high_q, checksum_low_q, header_byte_q, sum_enable_q;
+    reg       enable_early_q, crc_run_early_q;
+    wire [HEADER_SLICES-1:0] header_load, header_shift;
 
     always @(posedge clk) begin
-        start_q <= frame_start[0];
-        sending_q <= sending_a;
         position_q <= position_a;
         payload_load_q <= position_a == PAYLOAD_START - 8'd1 || in_payload_a && word_done_a;
+
+        preamble_q <= position_a < HEADER_START - 8'd1;
+        delimiter_q <= position_a == HEADER_START - 8'd1;
+        checksum_high_q <= position_a == CHECKSUM_AT;
+        checksum_low_q <= position_a == CHECKSUM_AT + 8'd1;
+        header_byte_q <= position_a < PAYLOAD_START;
+        sum_enable_q <= position_a < HEADER_START;
+        enable_early_q <= sending_a && position_a <= CHECK_END;
+        crc_run_early_q <= position_a <= PAYLOAD_END;
     end
+
+    // Each copy of the load and shift flags sits in a cell of its own, so that synthesis keeps the copies.
+    genvar slice_flags;
+    generate
+        for (slice_flags = 0; slice_flags < HEADER_SLICES; slice_flags = slice_flags + 1) begin : header_control
+            (* keep *) udp_tx_flags flags (
+                .clk(clk),
+                .d({frame_start[0], position_a >= HEADER_START}),
+                .q({header_load[slice_flags], header_shift[slice_flags]})
+            );
+        end
+    endgenerate
 
     // HEADERS
     // Loaded when a frame starts, so a host write never tears a header, and shifted out from position 8.
     // The IPv4 checksum is computed from the loaded addresses in four stages during the preamble and
     // sent at positions 32 and 33 in place of the header bits there.
-    localparam [7:0] CHECKSUM_AT = 8'd32;
+    wire [335:0] header_frame = {mac_destination, mac_source, 16'h0800,
+                                 8'h45, 8'h00, IP_LENGTH, 16'h0000, 16'h4000, 8'h40, 8'h11, 16'h0000,
+                                 ip_source, ip_destination, port_source, port_destination, UDP_LENGTH, 16'h0000};
 
     reg [335:0] header;
 
@@ -199,7 +234,7 @@ module udp_tx (
     reg [15:0] checksum;
 
     always @(posedge clk)
-        if (position_q < HEADER_START) begin
+        if (sum_enable_q) begin
             source_sum <= {1'b0, header_ip_source[31:16]} + {1'b0, header_ip_source[15:0]};
             destination_sum <= {1'b0, header_ip_destination[31:16]} + {1'b0, header_ip_destination[15:0]};
             total <= {2'd0, source_sum} + {2'd0, destination_sum} + IP_CONSTANT_SUM;
@@ -207,40 +242,47 @@ module udp_tx (
             checksum <= ~(folded[15:0] + {15'd0, folded[16]});
         end
 
+    // Each slice takes its lowest byte from the top of the slice below it.
+    wire [343:0] header_shifted = {header, 8'd0};
+    integer slice;
+
+    always @(posedge clk)
+        for (slice = 0; slice < HEADER_SLICES; slice = slice + 1)
+            if (header_load[slice])
+                header[56 * slice +: 56] <= header_frame[56 * slice +: 56];
+            else if (header_shift[slice])
+                header[56 * slice +: 56] <= header_shifted[56 * slice +: 56];
+
     // BYTE SELECT
     reg [63:0] payload;
     reg [7:0]  byte_q;
     reg [7:0]  position_qq;
     reg        enable_q;
+    reg        crc_start_q, crc_run_q;
 
     always @(posedge clk) begin
-        if (start_q)
-            header <= {mac_destination, mac_source, 16'h0800,
-                       8'h45, 8'h00, IP_LENGTH, 16'h0000, 16'h4000, 8'h40, 8'h11, 16'h0000,
-                       ip_source, ip_destination, port_source, port_destination, UDP_LENGTH, 16'h0000};
-        else if (position_q >= HEADER_START)
-            header <= {header[327:0], 8'd0};
-
         if (payload_load_q)
             payload <= read_data;
         else
             payload <= {payload[55:0], 8'd0};
 
-        if (position_q < HEADER_START - 8'd1)
+        if (preamble_q)
             byte_q <= 8'h55;
-        else if (position_q == HEADER_START - 8'd1)
+        else if (delimiter_q)
             byte_q <= 8'hD5;
-        else if (position_q == CHECKSUM_AT)
+        else if (checksum_high_q)
             byte_q <= checksum[15:8];
-        else if (position_q == CHECKSUM_AT + 8'd1)
+        else if (checksum_low_q)
             byte_q <= checksum[7:0];
-        else if (position_q < PAYLOAD_START)
+        else if (header_byte_q)
             byte_q <= header[335:328];
         else
             byte_q <= payload[63:56];
 
         position_qq <= position_q;
-        enable_q <= sending_q && position_q <= CHECK_END;
+        enable_q <= enable_early_q;
+        crc_start_q <= sum_enable_q;
+        crc_run_q <= crc_run_early_q;
     end
 
     // FRAME CHECK SEQUENCE
@@ -268,13 +310,26 @@ module udp_tx (
         endcase
 
     always @(posedge clk) begin
-        if (position_qq < HEADER_START)
+        if (crc_start_q)
             crc <= 32'hFFFF_FFFF;
-        else if (position_qq <= PAYLOAD_END)
+        else if (crc_run_q)
             crc <= crc_byte(crc, byte_q);
 
-        tx_data <= position_qq > PAYLOAD_END ? check_byte : byte_q;
+        tx_data <= crc_run_q ? byte_q : check_byte;
         tx_enable <= enable_q;
     end
+
+endmodule
+
+// Two header control flags in a cell of their own.
+(* keep_hierarchy *)
+module udp_tx_flags (
+    input            clk,
+    input      [1:0] d,
+    output reg [1:0] q
+);
+
+    always @(posedge clk)
+        q <= d;
 
 endmodule

@@ -138,17 +138,26 @@ module async_fifo #(
     assign rd_valid = !rd_hold[0] && rd_pointer[P +: P] != wr_gray_seen[P-1:0];
 
     // STORAGE
-    // The read address is the next read pointer and the word is read every cycle, so a word whose pointer
-    // has just arrived is read after it was written.
+    // The word at the next read pointer is read every cycle, so a word whose pointer has just arrived is
+    // read after it was written. Both candidates are read from the registered pointer and the take only
+    // selects between them, which keeps the read handshake out of the RAM address. The second candidate
+    // comes from a copy of the storage, because synthesis merges two muxed reads of one memory back into a
+    // single port with a muxed address.
     (* no_rw_check *) reg [WIDTH-1:0] storage [0:(1 << DEPTH_LOG2) - 1];
+    (* no_rw_check *) reg [WIDTH-1:0] storage_after [0:(1 << DEPTH_LOG2) - 1];
     reg [WIDTH-1:0] word;
 
+    wire [DEPTH_LOG2-1:0] rd_address = rd_pointer[DEPTH_LOG2-1:0];
+    wire [DEPTH_LOG2-1:0] rd_address_after = rd_address + 1'b1;
+
     always @(posedge wr_clk)
-        if (wr_valid && wr_ready)
+        if (wr_valid && wr_ready) begin
             storage[wr_pointer[DEPTH_LOG2-1:0]] <= wr_data;
+            storage_after[wr_pointer[DEPTH_LOG2-1:0]] <= wr_data;
+        end
 
     always @(posedge rd_clk)
-        word <= storage[rd_pointer_next[DEPTH_LOG2-1:0]];
+        word <= rd_take[0] ? storage_after[rd_address_after] : storage[rd_address];
 
     assign rd_data = word;
 

@@ -239,3 +239,45 @@ The extraction target reads the state in the cycle right after the event is appl
 terms a cycle early as the numbering does. The write address of word 0 still leaves the numbering through the
 slot select into the block RAM address and is not timed out of context. The image has not been routed with
 these changes.
+
+## Host interface with per-copy decode stages
+
+The host interface was placed with the commands of scripts/ooc_host.sh (synth_ecp5 of vme_slave and host_if,
+then `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --seed S`, default placer), on a
+worktree based on commit 51db24d. The base row is that commit unchanged. The changed tree has these steps:
+
+- the BC0 and divider status events come from the host copy of the counter snapshot, decoded into two stages
+  of each copy, instead of from the core120 snapshot register,
+- the reply word is registered in each copy every cycle, without the triplicated hold and its voter,
+- the scrubber takes the decoded staging word from a stage of each copy and waits one more cycle for it,
+- the request word is decoded over two core120 cycles, the syndrome in a stage of each copy,
+- both FIFOs read the word at the pointer and the one after it from two copies of the storage, and the take
+  only selects between them.
+
+| Tree | Clock | Seed 1 | Seed 2 | Aim |
+|---|---|---|---|---|
+| 51db24d | host125 | 124.39 | 123.02 | 166.7 |
+| 51db24d | core120 | 157.31 | 156.57 | 160 |
+| changed | host125 | 124.44 | 133.17 | 166.7 |
+| changed | core120 | 163.99 | 171.06 | 160 |
+
+Synthesis of the changed tree: 10,384 LUT4, 6,133 TRELLIS_FF, 44 TRELLIS_DPR16X4 (10,893, 5,758 and 22 before).
+Seeds 3 and 4 were not run.
+
+On the base tree both seeds were limited by the status event, from the snapshot register through two decoders
+and a 16-bit compare into the access register (8.04 and 8.13 ns). With the changes host125 is limited by:
+
+    seed 1  keep_reg copy C -> vote -> commit index compare -> fault -> step -> A_COMMIT done -> access_reg (8.04 ns)
+    seed 2  port_code -> SECDED decode -> encode -> corrected_q (7.51 ns)
+
+The commit completion can read the registered step and fault at the cost of one host125 cycle on the run
+command, and the write-back codeword can be corrected from a registered syndrome. Neither was tried. An earlier
+netlist with the same core120 logic (the status events still decoded in one stage) reached 154.7 MHz in core120
+on seed 1, limited by the request FIFO's read hold (echo voter, hold, rd_valid, take, read pointer, 6.46 ns),
+so the core120 margin depends on placement.
+
+The MAC (udp_tx) with its byte position compares registered a cycle ahead, six copies of the header load and
+shift flags and a registered derandomizer address was synthesized alone (synth_ecp5, 918 LUT4, 769
+TRELLIS_FF) and placed on seed 1 with `--freq 166.67`: 201.53 MHz, against 194.9 to 197.0 MHz for accb1bd.
+Its limit in the routed image was routing, which an out-of-context run does not show, so the gain there is
+not known until the image is routed again.
