@@ -114,102 +114,118 @@ module pair_lane #(
         right_valid_1 <= right_time_0[10];
     end
 
-    // STAGE 2 mass product and differences
+    // STAGE 2 multiplier operands and differences
 
-    reg [19:0] mass_2;
+    // Every multiplier takes its operands from copies that feed nothing else, so the copies are placed at
+    // the multiplier site and the long route from the table or the shadow gets a cycle without the multiply.
+    reg [9:0] left_xi_2, right_xi_2;
     reg [12:0] dy_2;
     reg [10:0] dt_2;
     reg valid_2;
 
     always @(posedge clk) begin
-        mass_2 <= left_xi_1 * right_xi_1;
+        left_xi_2 <= left_xi_1;
+        right_xi_2 <= right_xi_1;
         dy_2 <= {1'b0, left_log_1} - {1'b0, right_log_1};
         dt_2 <= {right_t_1[9], right_t_1} - {left_t_1[9], left_t_1};
         valid_2 <= left_valid_1 & right_valid_1;
     end
 
-    // STAGE 3 time scaling and windows
+    // STAGE 3 mass product, time operands and rapidity window
 
-    reg signed [20:0] time_product_3;
-    reg mass_above_min_3, mass_below_max_3;
-    reg dy_above_min_3, dy_below_max_3;
-    reg [9:0] mass_addr_3, rap_addr_3;
-    reg valid_3;
+    reg [19:0] mass_3;
+    reg [10:0] dt_3;
+    reg [9:0] time_scale_3;
+    reg rap_window_3;
+    reg [9:0] rap_addr_3;
 
     always @(posedge clk) begin
-        time_product_3 <= $signed(dt_2) * $signed({1'b0, time_scale_q});
-        mass_above_min_3 <= mass_2 >= mass_min_q;
-        mass_below_max_3 <= mass_2 <= mass_max_q;
-        dy_above_min_3 <= $signed(dy_2) >= rapidity_min_q;
-        dy_below_max_3 <= $signed(dy_2) <= rapidity_max_q;
-        mass_addr_3 <= mass_2[19:10];
+        mass_3 <= left_xi_2 * right_xi_2;
+        dt_3 <= dt_2;
+        time_scale_3 <= time_scale_q;
+        rap_window_3 <= valid_2 & ($signed(dy_2) >= rapidity_min_q) & ($signed(dy_2) <= rapidity_max_q);
         rap_addr_3 <= {~dy_2[12], dy_2[11:3]};
-        valid_3 <= valid_2;
     end
 
-    // STAGE 4 rounding and pair cut
+    // STAGE 4 time product and mass window
 
-    // (p + 128) >> 8 is the upper product bits plus product bit 7.
-    reg [12:0] dts_4;
-    reg pass_4;
+    reg signed [20:0] time_product_4;
+    reg mass_above_min_4, mass_below_max_4, rap_window_4;
     reg [9:0] mass_addr_4, rap_addr_4;
 
     always @(posedge clk) begin
-        dts_4 <= time_product_3[20:8] + {12'd0, time_product_3[7]};
-        pass_4 <= valid_3 & mass_above_min_3 & mass_below_max_3 & dy_above_min_3 & dy_below_max_3;
-        mass_addr_4 <= mass_addr_3;
+        time_product_4 <= $signed(dt_3) * $signed({1'b0, time_scale_3});
+        mass_above_min_4 <= mass_3 >= mass_min_q;
+        mass_below_max_4 <= mass_3 <= mass_max_q;
+        rap_window_4 <= rap_window_3;
+        mass_addr_4 <= mass_3[19:10];
         rap_addr_4 <= rap_addr_3;
+    end
+
+    // STAGE 5 rounding and pair cut
+
+    // (p + 128) >> 8 is the upper product bits plus product bit 7.
+    reg [12:0] dts_5;
+    reg pass_5;
+    reg [9:0] mass_addr_5, rap_addr_5;
+
+    always @(posedge clk) begin
+        dts_5 <= time_product_4[20:8] + {12'd0, time_product_4[7]};
+        pass_5 <= rap_window_4 & mass_above_min_4 & mass_below_max_4;
+        mass_addr_5 <= mass_addr_4;
+        rap_addr_5 <= rap_addr_4;
     end
 
     // VERTEX HOLD
 
-    // The bus carries crossing N in cycles 16 to 18, and stage 5 takes its vertices in cycles
-    // 20 to 22. Loading on phase 0 (cycle 18) and delaying once covers that window.
+    // The bus carries crossing N in cycles 16 to 18, and stage 6 takes its vertices in cycles 21 to 23.
+    // The hold loads in cycle 18 (phase 0) and the late copy in cycle 20 (phase 2).
     reg [6*14-1:0] vertex_hold, vertex_late;
 
     always @(posedge clk) begin
         if (phase_c == 2'd0)
             vertex_hold <= vertices;
-        vertex_late <= vertex_hold;
+        if (phase_b == 2'd2)
+            vertex_late <= vertex_hold;
     end
 
-    // STAGE 5 signed distances
-    // STAGE 6 magnitude, saturation and validity
+    // STAGE 6 signed distances
+    // STAGE 7 magnitude, saturation and validity
 
-    reg [6*14-1:0] above_5, below_5;
-    reg [5:0] vertex_valid_5;
-    reg [6*11-1:0] key_6;
+    reg [6*14-1:0] above_6, below_6;
+    reg [5:0] vertex_valid_6;
+    reg [6*11-1:0] key_7;
 
-    reg pass_5, pass_6;
-    reg [9:0] mass_addr_5, rap_addr_5, mass_addr_6, rap_addr_6;
+    reg pass_6, pass_7;
+    reg [9:0] mass_addr_6, rap_addr_6, mass_addr_7, rap_addr_7;
 
     genvar k;
     generate
         for (k = 0; k < 6; k = k + 1) begin : distance
             wire [12:0] vertex_time = vertex_late[14*k+12:14*k];
-            wire [13:0] above = above_5[14*k+13:14*k];
-            wire [13:0] below = below_5[14*k+13:14*k];
+            wire [13:0] above = above_6[14*k+13:14*k];
+            wire [13:0] below = below_6[14*k+13:14*k];
             wire [13:0] magnitude = above[13] ? below : above;
 
             always @(posedge clk) begin
-                above_5[14*k+13:14*k] <= {dts_4[12], dts_4} - {vertex_time[12], vertex_time};
-                below_5[14*k+13:14*k] <= {vertex_time[12], vertex_time} - {dts_4[12], dts_4};
-                vertex_valid_5[k] <= vertex_late[14*k+13];
-                key_6[11*k+10:11*k] <= {~vertex_valid_5[k], (|magnitude[12:10]) ? 10'h3ff : magnitude[9:0]};
+                above_6[14*k+13:14*k] <= {dts_5[12], dts_5} - {vertex_time[12], vertex_time};
+                below_6[14*k+13:14*k] <= {vertex_time[12], vertex_time} - {dts_5[12], dts_5};
+                vertex_valid_6[k] <= vertex_late[14*k+13];
+                key_7[11*k+10:11*k] <= {~vertex_valid_6[k], (|magnitude[12:10]) ? 10'h3ff : magnitude[9:0]};
             end
         end
     endgenerate
 
     always @(posedge clk) begin
-        pass_5 <= pass_4;
         pass_6 <= pass_5;
-        mass_addr_5 <= mass_addr_4;
-        rap_addr_5 <= rap_addr_4;
+        pass_7 <= pass_6;
         mass_addr_6 <= mass_addr_5;
         rap_addr_6 <= rap_addr_5;
+        mass_addr_7 <= mass_addr_6;
+        rap_addr_7 <= rap_addr_6;
     end
 
-    // STAGES 7 TO 9 nearest vertex
+    // STAGES 8 AND 9 nearest vertex
 
     // Key bit 10 marks an invalid vertex, so the minimum has it set only when none is valid.
     function [10:0] smaller;
@@ -217,26 +233,35 @@ module pair_lane #(
         smaller = (y < x) ? y : x;
     endfunction
 
-    reg [10:0] near_01_7, near_23_7, near_45_7;
-    reg [10:0] near_0123_8, near_45_8;
+    // The three compares of stage 9 run side by side, so the stage costs one compare and one select.
+    function [10:0] smallest;
+        input [10:0] x, y, z;
+        reg y_below_x, z_below_x, z_below_y;
+        begin
+            y_below_x = y < x;
+            z_below_x = z < x;
+            z_below_y = z < y;
+            if (y_below_x)
+                smallest = z_below_y ? z : y;
+            else
+                smallest = z_below_x ? z : x;
+        end
+    endfunction
+
+    reg [10:0] near_01_8, near_23_8, near_45_8;
     reg [10:0] near_9;
 
-    reg pass_7, pass_8, pass_9;
-    reg [9:0] mass_addr_7, rap_addr_7, mass_addr_8, rap_addr_8, mass_addr_9, rap_addr_9;
+    reg pass_8, pass_9;
+    reg [9:0] mass_addr_8, rap_addr_8, mass_addr_9, rap_addr_9;
 
     always @(posedge clk) begin
-        near_01_7 <= smaller(key_6[10:0], key_6[21:11]);
-        near_23_7 <= smaller(key_6[32:22], key_6[43:33]);
-        near_45_7 <= smaller(key_6[54:44], key_6[65:55]);
-        near_0123_8 <= smaller(near_01_7, near_23_7);
-        near_45_8 <= near_45_7;
-        near_9 <= smaller(near_0123_8, near_45_8);
+        near_01_8 <= smaller(key_7[10:0], key_7[21:11]);
+        near_23_8 <= smaller(key_7[32:22], key_7[43:33]);
+        near_45_8 <= smaller(key_7[54:44], key_7[65:55]);
+        near_9 <= smallest(near_01_8, near_23_8, near_45_8);
 
-        pass_7 <= pass_6;
         pass_8 <= pass_7;
         pass_9 <= pass_8;
-        mass_addr_7 <= mass_addr_6;
-        rap_addr_7 <= rap_addr_6;
         mass_addr_8 <= mass_addr_7;
         rap_addr_8 <= rap_addr_7;
         mass_addr_9 <= mass_addr_8;
@@ -326,62 +351,69 @@ module pair_lane #(
         .b_rcode(tbl_b_rcode[53:36])
     );
 
-    // STAGE 14 weights
+    // STAGE 14 weight operands
 
-    reg [19:0] mass_weighted_14, rap_weighted_14, time_weighted_14;
+    reg [11:0] mass_score_14, rap_score_14, time_score_14;
+    reg [7:0] w_mass_14, w_rapidity_14, w_time_14;
     reg [9:0] mass_addr_14, rap_addr_14;
     reg no_vertex_14, pass_14;
 
     always @(posedge clk) begin
-        mass_weighted_14 <= w_mass_q * mass_score_13;
-        rap_weighted_14 <= w_rapidity_q * rap_score_13;
-        time_weighted_14 <= w_time_q * time_score_13;
+        mass_score_14 <= mass_score_13;
+        rap_score_14 <= rap_score_13;
+        time_score_14 <= time_score_13;
+        w_mass_14 <= w_mass_q;
+        w_rapidity_14 <= w_rapidity_q;
+        w_time_14 <= w_time_q;
         mass_addr_14 <= mass_addr_13;
         rap_addr_14 <= rap_addr_13;
         no_vertex_14 <= no_vertex_13;
         pass_14 <= pass_13;
     end
 
-    // STAGES 15 AND 16 sum
+    // STAGE 15 weights
 
-    reg [20:0] partial_15;
-    reg [19:0] time_weighted_15;
-    reg [21:0] sum_16;
-    reg [9:0] mass_addr_15, rap_addr_15, mass_addr_16, rap_addr_16;
-    reg pass_15, pass_16;
+    reg [19:0] mass_weighted_15, rap_weighted_15, time_weighted_15;
+    reg [9:0] mass_addr_15, rap_addr_15;
+    reg no_vertex_15, pass_15;
 
     always @(posedge clk) begin
-        partial_15 <= mass_weighted_14 + rap_weighted_14;
-        time_weighted_15 <= no_vertex_14 ? 20'd0 : time_weighted_14;
-        sum_16 <= {1'b0, partial_15} + {2'b0, time_weighted_15};
+        mass_weighted_15 <= w_mass_14 * mass_score_14;
+        rap_weighted_15 <= w_rapidity_14 * rap_score_14;
+        time_weighted_15 <= w_time_14 * time_score_14;
         mass_addr_15 <= mass_addr_14;
         rap_addr_15 <= rap_addr_14;
-        mass_addr_16 <= mass_addr_15;
-        rap_addr_16 <= rap_addr_15;
+        no_vertex_15 <= no_vertex_14;
         pass_15 <= pass_14;
-        pass_16 <= pass_15;
     end
 
-    // STAGE 17 score
+    // STAGES 16 AND 17 sum
 
-    reg [11:0] score_17;
-    reg [9:0] mass_addr_17, rap_addr_17;
+    reg [20:0] partial_16;
+    reg [19:0] time_weighted_16;
+    reg [21:0] sum_17;
+    reg [9:0] mass_addr_16, rap_addr_16, mass_addr_17, rap_addr_17;
+    reg pass_16, pass_17;
 
     always @(posedge clk) begin
-        if (!pass_16)
-            score_17 <= 12'd0;
-        else if (|sum_16[21:20])
-            score_17 <= 12'hfff;
-        else
-            score_17 <= sum_16[19:8];
+        partial_16 <= mass_weighted_15 + rap_weighted_15;
+        time_weighted_16 <= no_vertex_15 ? 20'd0 : time_weighted_15;
+        sum_17 <= {1'b0, partial_16} + {2'b0, time_weighted_16};
+        mass_addr_16 <= mass_addr_15;
+        rap_addr_16 <= rap_addr_15;
         mass_addr_17 <= mass_addr_16;
         rap_addr_17 <= rap_addr_16;
+        pass_16 <= pass_15;
+        pass_17 <= pass_16;
     end
 
-    // STAGE 18 pair record
+    // STAGE 18 score and pair record
 
-    // The record of pair j is loaded in the cycle of phase j.
+    // The score is one LUT of the pass flag, the two carry bits and its own sum bit, so it shares the
+    // stage with the record register. The record of pair j is loaded in the cycle of phase j.
+    wire [11:0] score = !pass_17 ? 12'd0 : (|sum_17[21:20]) ? 12'hfff : sum_17[19:8];
+
     always @(posedge clk)
-        record <= {score_17, FIRST_PAIR + {4'd0, phase_a}, mass_addr_17, rap_addr_17};
+        record <= {score, FIRST_PAIR + {4'd0, phase_a}, mass_addr_17, rap_addr_17};
 
 endmodule

@@ -16,16 +16,22 @@ yosys -q -l "$out/synth.log" -p "
 python3 scripts/tmr_check.py "$out/pair_lane.json" > "$out/tmr_check.log" 2>&1 ||
     { echo "FAIL ooc_lane TMR netlist check, see $out/tmr_check.log"; exit 1; }
 
-# PLACE AND ROUTE, THREE SEEDS SIDE BY SIDE
+# PLACE AND ROUTE, OOC_LANE_JOBS SEEDS SIDE BY SIDE
+jobs_max=${OOC_LANE_JOBS:-3}
+started=()
 for seed in 1 2 3; do
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 120.24 --seed $seed \
         --json "$out/pair_lane.json" --report "$out/report_$seed.json" -l "$out/pnr_$seed.log" \
         > /dev/null 2>&1 &
     pids[$seed]=$!
-done
-for seed in 1 2 3; do
-    wait ${pids[$seed]}
-    echo "seed $seed nextpnr exit status $?"
+    started+=($seed)
+    if [ ${#started[@]} -ge "$jobs_max" ] || [ $seed -eq 3 ]; then
+        for done_seed in "${started[@]}"; do
+            wait ${pids[$done_seed]}
+            echo "seed $done_seed nextpnr exit status $?"
+        done
+        started=()
+    fi
 done
 
 # TARGET

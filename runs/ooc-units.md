@@ -281,3 +281,49 @@ shift flags and a registered derandomizer address was synthesized alone (synth_e
 TRELLIS_FF) and placed on seed 1 with `--freq 166.67`: 201.53 MHz, against 194.9 to 197.0 MHz for accb1bd.
 Its limit in the routed image was routing, which an out-of-context run does not show, so the gain there is
 not known until the image is routed again.
+
+## Scorer lane with a register on each side of every multiplier
+
+In the routed image every lane multiplier fails on the same pattern: the table output register (or the parameter
+copy) is placed near its block RAM or its shadow, the MULT18X18D sits in its fixed row, and 2 to 3 ns of routing
+is added to the 3.07 ns of the multiply. Every multiplier of the lane now takes its operands from registers that
+feed nothing else, so that the long route gets a cycle of its own. Synthesis (synth_ecp5 of the installed
+Yosys) puts no register into a MULT18X18D, so these are fabric registers. The lane keeps its 18 cycles and the
+table read cycles. The extra stages are paid for as follows:
+
+- The mass product and the rapidity window move one stage later, which the mass path can afford.
+- The time operands (dt and a copy of TIME_SCALE) get stage 3, paid by the nearest vertex minimum, which now
+  takes two stages (pairs, then one three-way compare) instead of three.
+- The three table scores and a copy of each weight get stage 14, paid by the score saturation, which is now one
+  LUT in front of the record register.
+- The vertex hold's late copy loads in phase 2, because the distances are taken one cycle later (cycles 21 to 23).
+
+Runs use the worktree based on commit 51db24d with rtl/pair_lane.v changed, `OOC_LANE_JOBS=2 bash
+scripts/ooc_lane.sh` (seed 4 by the same nextpnr command), and `--placer static` for a group of four lanes
+wired as in ppt_core.
+
+| Lane | Fmax by seed 1, 2, 3, 4 (MHz) | Four-lane group, static, seed 1 (MHz) |
+|---|---|---|
+| 51db24d | 166.9, 166.3, 165.4, 166.2 | 154.3 |
+| registered multipliers | 161.2, 160.0, 157.6, 160.3 | 162.5 |
+| registered multipliers, trial table_ram decode first | 179.3, 173.9, 175.4, 180.8 | 182.5 |
+
+The lane misses 160 MHz on seed 3. Before and after the change, every lane run and group run is limited by the
+same path inside table_ram, from the voted delayed-bypass flag through the select of the decoded word and the
+SECDED decode into data_out (eight LUT levels, 1.65 ns logic and 4.3 to 4.8 ns routing). This is the path that
+fails as rapidity_table to rapidity_table in the image. The trial decodes the written word one cycle early and
+selects after the decode, as the two-cycle read already does. It passes the table_ram, calibration,
+output_stage and pair_lane testbenches, and is not part of this tree. With it, the group is limited by a
+multiplier:
+
+    clk-to-q  0.40  0.40 Source lanes[1].scorer.mass_score_14_TRELLIS_FF_Q_4.Q
+     routing  1.02  1.42 Net lanes[1].scorer.mass_score_14[4] (54,36) -> (54,34)
+       logic  3.07  4.49 Source lanes[1].scorer.w_mass_14_MULT18X18D_B7.P18
+     routing  0.99  5.48 Net lanes[1].scorer.w_mass_14_MULT18X18D_B7_P9[18] (54,34) -> (55,33)
+
+In the group with the tree's table_ram, the routed input and output arcs of all twenty multipliers stay within
+1.12 ns each, so no multiplier path exceeds 5.58 ns (3.47 ns cell, 2.11 ns route). On 51db24d the group's worst
+is 5.87 ns with a 1.54 ns input arc. A group of four lanes is packed far more tightly than the image, so it shows
+the structure rather than the image's routes. The lane costs 6 CCU2C, 5 LUT4 and 57
+flip-flops more (190, 503, 1407), with the same 5 MULT18X18D and 3 DP16KD. The full image has not been routed
+with the change.
