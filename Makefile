@@ -33,16 +33,18 @@ pack: synth
 	    nextpnr-ecp5 $(DEVICE) --json build/ppt_top.json --lpf $(LPF) --pack-only --log build/pack.log
 	python3 scripts/check_pnr_log.py --stage pack build/pack.log
 
-# The static placer legalises with nothing confined, and constraints/place.py then keeps the copies of
-# every protected bit in separate tiles and the STOP driver next to its gate.
+# The calibration multipliers are bound next to their arms first, the static placer legalises the rest with
+# nothing confined, and constraints/place.py then keeps the copies of every protected bit in separate tiles,
+# the STOP stages next to their gate and the divider monitor's first stage next to its tx_sclk flops.
 pnr: synth
 	@status=0; \
-	$(STAGE) pnr_s$(SEED) --in build/ppt_top.json $(LPF) constraints/place.py scripts/route_report.py \
+	$(STAGE) pnr_s$(SEED) --in build/ppt_top.json $(LPF) constraints/dsp_sites.py constraints/place.py \
+	    scripts/route_report.py \
 	    --out build/ppt_top_s$(SEED).config build/route_s$(SEED).txt build/routed_s$(SEED).json \
 	        build/ppt_top_s$(SEED).sdf build/report_s$(SEED).json --tool nextpnr-ecp5 -- \
 	    env ROUTE_REPORT=build/route_s$(SEED).txt PLACE_REPORT=build/place_s$(SEED).txt \
 	    nextpnr-ecp5 $(DEVICE) --json build/ppt_top.json --lpf $(LPF) --placer static --seed $(SEED) --threads 1 \
-	        --pre-route constraints/place.py --post-route scripts/route_report.py \
+	        --pre-place constraints/dsp_sites.py --pre-route constraints/place.py --post-route scripts/route_report.py \
 	        --textcfg build/ppt_top_s$(SEED).config --write build/routed_s$(SEED).json \
 	        --sdf build/ppt_top_s$(SEED).sdf --report build/report_s$(SEED).json --detailed-timing-report \
 	        --log build/pnr_s$(SEED).log || status=$$?; \
@@ -68,15 +70,19 @@ release: builddir
 	$(MAKE) synth > $(RELEASE)/synth.out 2>&1; echo $$? > $(RELEASE)/synth.status
 	python3 scripts/tmr_check.py build/ppt_top.json > $(RELEASE)/tmr_check.out 2>&1; \
 	    echo $$? > $(RELEASE)/tmr_check.status
-	if [ "$$(cat $(RELEASE)/synth.status)" = 0 ]; then $(MAKE) -j4 $(SEEDS:%=release-seed-%); fi
+	if [ "$$(cat $(RELEASE)/synth.status)" = 0 ]; then \
+	    $(MAKE) -j$(RELEASE_JOBS) $(SEEDS:%=release-seed-%) $(RELEASE_RUNS:%=release-run-%); fi
 	ecppack --compress --input build/ppt_top_s$(COMMITTED_SEED).config --bit build/ppt_top_s$(COMMITTED_SEED).bit \
 	    > $(RELEASE)/pack.out 2>&1; echo $$? > $(RELEASE)/pack.status
-	$(MAKE) readout-rate > $(RELEASE)/readout-rate.out 2>&1; echo $$? > $(RELEASE)/readout-rate.status
-	$(MAKE) coverage > $(RELEASE)/coverage.out 2>&1; echo $$? > $(RELEASE)/coverage.status
-	$(MAKE) netlist-smoke > $(RELEASE)/netlist-smoke.out 2>&1; echo $$? > $(RELEASE)/netlist-smoke.status
-	$(MAKE) inject > $(RELEASE)/inject.out 2>&1; echo $$? > $(RELEASE)/inject.status
 	python3 scripts/release_summary.py --seeds $(SEEDS) --committed $(COMMITTED_SEED) \
 	    --inject-set $(INJECT_SET) $(RELEASE)
+
+# The long simulations run beside the four seeds, one core each but inject, which takes INJECT_JOBS.
+RELEASE_RUNS = readout-rate coverage netlist-smoke inject
+RELEASE_JOBS = 8
+
+release-run-%:
+	$(MAKE) $* > $(RELEASE)/$*.out 2>&1; echo $$? > $(RELEASE)/$*.status
 
 release-seed-%:
 	$(MAKE) pnr SEED=$* > $(RELEASE)/pnr_s$*.out 2>&1; echo $$? > $(RELEASE)/pnr_s$*.status

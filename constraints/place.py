@@ -14,6 +14,11 @@ SEARCH_DISTANCE = 24                    # tiles, Manhattan
 STOP_GATE = "clocks.tx_sync"
 STOP_BOX = (-7, -2, -3, 3)              # x from, x to, y from, y to
 
+# The divider monitor's first core120 stage takes tx_sclk flops within half a core period, of which the
+# assumed tx_sclk insertion takes 1.5 ns, so each first-stage flop sits this close to the flop it samples.
+MONITOR_FIRST = re.compile(r"^core\.transmitter\.sample_first_[abc]")
+MONITOR_DISTANCE = 2                    # tiles, Manhattan
+
 
 # The maps of the Python API can be walked by a for statement only, not by comprehensions.
 def listed(mapping):
@@ -313,6 +318,31 @@ for bit, tile in shared:
             continue
         moved.append(unit)
         distances.append(abs(target[0] - tile[0]) + abs(target[1] - tile[1]))
+
+# MONITOR FIRST STAGES NEXT TO THEIR SOURCES
+monitor_cells = [cell for name, cell in sorted(cells.items()) if MONITOR_FIRST.match(name) and cell.type == "TRELLIS_FF"]
+if not monitor_cells:
+    raise RuntimeError("place: no first stage of the divider monitor found")
+for cell in monitor_cells:
+    sources = flops_feeding(cell, ("DI", "M"))
+    if len(sources) != 1:
+        raise RuntimeError("place: %s samples %d flops, not one" % (cell.name, len(sources)))
+    target = location(sources[0])[:2]
+    here = location(cell)[:2]
+    if abs(here[0] - target[0]) + abs(here[1] - target[1]) > MONITOR_DISTANCE:
+        unit = unit_of(cell)
+        tiles = [(target[0] + dx, target[1] + dy) for dx, dy in [(0, 0)] + OFFSETS
+                 if abs(dx) + abs(dy) <= MONITOR_DISTANCE and (target[0] + dx, target[1] + dy) in sites]
+        tile = move(unit, tiles) if unit is not None else None
+        if tile is None and unit is not None:
+            tile = make_room(unit, tiles, set(tiles))
+        if tile is None:
+            raise RuntimeError("place: no site for %s within %d tiles of %s" %
+                               (cell.name, MONITOR_DISTANCE, sources[0].name))
+        moved.append(unit)
+    for member, _ in unit_of(cell) or [(cell, 1)]:
+        fixed.add(member.name)
+    print("place: monitor stage %s at X%d/Y%d" % ((cell.name,) + location(cell)[:2]))
 
 remaining = sum(1 for letters in contents.values() if len(letters) > 1)
 total_after = placed_length()
