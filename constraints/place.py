@@ -13,6 +13,7 @@ SEARCH_DISTANCE = 24                    # tiles, Manhattan
 # next to the gate (columns and rows from the gate's own tile).
 STOP_GATE = "clocks.tx_sync"
 STOP_BOX = (-7, -2, -3, 3)              # x from, x to, y from, y to
+LAUNCH_DISTANCE = 3                     # tiles from a core120 STOP copy to its edge-clock copy
 
 # The divider monitor's first core120 stage takes tx_sclk flops within half a core period, of which the
 # assumed tx_sclk insertion takes 1.5 ns, so each first-stage flop sits this close to the flop it samples.
@@ -260,16 +261,20 @@ for cell in stop_cells:
         raise RuntimeError("place: %s (%s) drives STOP and cannot be moved" % (cell.name, cell.type))
     here = location(cell)[:2]
     if cell.name in feeds:
+        # A core120 copy may leave the box for a tile next to its edge-clock copy, because the tiles by the
+        # gate can be full
         target = location(feeds[cell.name])[:2]
-        tiles = sorted(box, key=lambda tile: (abs(tile[0] - target[0]) + abs(tile[1] - target[1]), tile))
-        stays = here in box and abs(here[0] - target[0]) + abs(here[1] - target[1]) <= 1
+        near = [(target[0] + dx, target[1] + dy) for dx, dy in [(0, 0)] + OFFSETS
+                if abs(dx) + abs(dy) <= LAUNCH_DISTANCE and (target[0] + dx, target[1] + dy) in sites]
+        tiles = sorted(set(box) | set(near), key=lambda tile: (abs(tile[0] - target[0]) + abs(tile[1] - target[1]), tile))
+        stays = abs(here[0] - target[0]) + abs(here[1] - target[1]) <= 1
     else:
         tiles = box
         stays = here in box
     if not stays:
         tile = move(unit, tiles)
         if tile is None:
-            tile = make_room(unit, tiles, set(box))
+            tile = make_room(unit, tiles, set(tiles))
         if tile is None:
             raise RuntimeError("place: no legal site for %s next to %s" % (cell.name, STOP_GATE))
         moved.append(unit)

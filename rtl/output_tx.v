@@ -58,7 +58,7 @@ module output_tx (
     // tx_sclk rises half a core period after core120, and the tx_sclk cycle that starts half a period
     // after core edge c has tx phase c mod 3. The phase leaves 2 at the first tx_sclk edge that samples
     // tx_reset low, which comes half a period after a core edge that opens crossing phase 0.
-    wire [5:0] tx_phase_voted;
+    wire [5:0] tx_phase_voted, tx_phase_copies;
     wire [1:0] tx_phase_a = tx_phase_voted[1:0];
     wire [1:0] tx_phase_b = tx_phase_voted[3:2];
     wire [1:0] tx_phase_c = tx_phase_voted[5:4];
@@ -70,7 +70,8 @@ module output_tx (
         .clk(tx_sclk),
         .reset(tx_reset),
         .next({phase_step(tx_phase_c), phase_step(tx_phase_b), phase_step(tx_phase_a)}),
-        .voted(tx_phase_voted)
+        .voted(tx_phase_voted),
+        .copies(tx_phase_copies)
     );
 
     // TX FRAME
@@ -132,19 +133,20 @@ module output_tx (
     (* tmr_hand = "stage" *) reg [1:0] tx_fall_a, tx_fall_b, tx_fall_c;
 
     always @(negedge tx_sclk) begin
-        tx_fall_a <= tx_phase_a;
-        tx_fall_b <= tx_phase_b;
-        tx_fall_c <= tx_phase_c;
+        tx_fall_a <= tx_phase_copies[1:0];
+        tx_fall_b <= tx_phase_copies[3:2];
+        tx_fall_c <= tx_phase_copies[5:4];
     end
 
-    // Each monitor copy samples its own tx copies through two core120 stages.
+    // Each monitor copy samples its own tx copy through two core120 stages, from the copy's flip-flop,
+    // because a voter ahead of a first stage would combine three launches.
     (* tmr_hand = "stage" *) reg [3:0] sample_first_a, sample_first_b, sample_first_c;
     (* tmr_hand = "stage" *) reg [3:0] sample_a, sample_b, sample_c;
 
     always @(posedge clk) begin
-        sample_first_a <= {tx_fall_a, tx_phase_a};
-        sample_first_b <= {tx_fall_b, tx_phase_b};
-        sample_first_c <= {tx_fall_c, tx_phase_c};
+        sample_first_a <= {tx_fall_a, tx_phase_copies[1:0]};
+        sample_first_b <= {tx_fall_b, tx_phase_copies[3:2]};
+        sample_first_c <= {tx_fall_c, tx_phase_copies[5:4]};
         sample_a <= sample_first_a;
         sample_b <= sample_first_b;
         sample_c <= sample_first_c;

@@ -347,3 +347,47 @@ holding registers, now read at cycles 4 and 5, and the monitor, status and clear
 per copy). The playback unit's crossings (30 core120 to host125 and 1,580 host125 to core120) have no rows in
 the list, the host access register row misses its bound by 0.145 ns, and the STOP crossing takes 2.633 ns
 against 2.079 ns since the STOP voter and its three copies share the widened box.
+
+## Routes of 51db24d
+
+Commit 51db24d (per-copy synchronizers, the vertex read at cycles 4 and 5, tmr_launch_reg folded into tmr_reg),
+`make release` seeds 1 to 4 side by side in a worktree, on a machine shared with out-of-context runs (load 13 to
+27 on 15 cores). Synthesis: 43,625 LUT4, 4,818 CCU2C, 40,919 TRELLIS_FF, 100 DP16KD, 78 MULT18X18D; the TMR
+netlist check passed (228 registers, 50 synchronizers, 65 hand-made registers). Place and route took 41 to 61
+minutes per seed. The separation pass moved 2,317 to 2,515 cells (+1.4 to +1.5% placed wirelength) and the
+placement check found no tile with two copies on any seed.
+
+| Seed | core120 | host125 | left_sclk | right_sclk | tx_sclk | vtx80 | Crossing problems |
+|---|---|---|---|---|---|---|---|
+| 1 | 94.83 | 95.67 | 117.76 | 109.96 | 256.94 | 205.13 | 5 |
+| 2 | 91.40 | 93.94 | 118.71 | 112.65 | 249.44 | 186.22 | not run |
+| 3 | 99.23 | 97.82 | 112.91 | 115.93 | 248.20 | 204.08 | 4 |
+| 4 | 86.92 | 97.42 | 121.24 | 116.36 | 242.19 | 196.04 | 5 |
+
+No hold violation was reported. nextpnr names one path per clock, so every failing endpoint was grouped by
+source and destination from the routed SDF (longest arrival, ideal clocks, the method of the crossing report).
+The worst groups against 120.24 and 125 MHz over the four seeds:
+
+| From | To | Worst slack (ns) |
+|---|---|---|
+| right arm cand_early | right calibration multiplier (placed 100 columns away on seed 4) | -3.19 |
+| MAC byte position | header, checksum, sum and fold enables (305 + 70 endpoints) | -2.65 |
+| table manager control register | output tables | -2.23 |
+| crossing counter align state | crossing counter copies | -2.13 |
+| lane xi, tables | mass product, weighted scores | -2.09 |
+| host register decode | playback settings and write state | -1.99 |
+| host clock-lost stage | host access register | -1.90 |
+| calibration product | table bypass compare | -2.62 |
+| sequencer voters | divider restart counter | -1.37 |
+
+The crossing report failed the STOP bound (2.59 and 2.68 ns against 2.079 ns), the host access register row
+(8.17 ns against 8.0 ns), the divider monitor's rising-edge samples on seeds 1 and 4 (4.35 and 4.31 ns against
+4.158 ns, 2.6 ns of route), and the playback crossings that had no rows. The crossing report of seed 2 was cut
+short when its worktree was moved to the next commit.
+
+Fixes that followed, each in its own commit: STOP launched from a stage on the edge clock itself (c3010e3); the
+crossing counter's increments and phase strobe formed a cycle ahead (c3010e3); the divider restart pulse
+registered (c3010e3); the playback host port staged and its crossings listed (5b2484f); the MAC position flags
+registered a cycle ahead and per-copy host decode stages (57e4d5e); a register on each side of every lane
+multiplier (37fcb09); the calibration multipliers bound next to their arms and the divider monitor's first stage
+kept by its source (de160d7).
