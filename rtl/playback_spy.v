@@ -384,8 +384,15 @@ module playback_spy_host (
             wire        decide = access == 3'd1;
             wire        take = decide && !verdict[copy] && write && in_registers;
 
-            assign verdict[copy] = bad_access(in_registers, index, in_playback, in_spy, write,
-                                              write_data, playback_busy, spy_busy);
+            // The verdict is formed in the cycle of the request, whose fields stay held, because the decode of
+            // the fields and the busy flags is too deep for the cycle that takes the access.
+            (* tmr_hand = "stage" *) reg verdict_held = 1'b0;
+
+            always @(posedge clk)
+                verdict_held <= bad_access(in_registers, index, in_playback, in_spy, write, write_data,
+                                           playback_busy, spy_busy);
+
+            assign verdict[copy] = verdict_held;
 
             assign settings_next[36*copy +: 36] = {
                 take && index == 4'd5 ? write_data[6:0] : own[35:29],
