@@ -33,6 +33,7 @@ module crossing_sync (
     localparam ALIGN_W = 5;                 // {aligned, phase[1:0], primed, last sample}
     wire [3*ALIGN_W-1:0] align_voted;
     wire [3*ALIGN_W-1:0] align_next;
+    wire [3*ALIGN_W-1:0] align_copies, align_out;
 
     function [ALIGN_W-1:0] align_step;
         input [ALIGN_W-1:0] state;
@@ -132,8 +133,8 @@ module crossing_sync (
         for (copy = 0; copy < 3; copy = copy + 1) begin : copies
             wire [ALIGN_W-1:0] own = align_voted[copy*ALIGN_W +: ALIGN_W];
             assign align_next[copy*ALIGN_W +: ALIGN_W] = align_step(own, toggle_sample[copy]);
-            assign aligned[copy] = own[4];
-            assign phase[2*copy +: 2] = own[3:2];
+            assign aligned[copy] = align_out[copy*ALIGN_W + 4];
+            assign phase[2*copy +: 2] = align_out[copy*ALIGN_W + 2 +: 2];
 
             // Increments of the next count, formed from this copy's vote in the cycle before phase 1. A clear
             // in that cycle leaves errors at 0, so the increment is formed from 0 as well.
@@ -146,24 +147,37 @@ module crossing_sync (
             (* tmr_hand = "stage" *) reg [15:0] errors_up = 16'd0;
 
             always @(posedge clk) begin
-                count_now <= own[3:2] == 2'd0 && own[4];
+                count_now <= own[3:2] == 2'd0 && own[4] && !align_reset[copy];
                 number_up <= count_own[11:0] + 12'd1;
                 number_last <= count_own[11:0] == 12'hFFF;
                 errors_up <= errors_now == 16'hFFFF ? errors_now : errors_now + 16'd1;
             end
 
             assign count_next[copy*COUNT_W +: COUNT_W] =
-                count_step(count_own, count_now && own[4], number_up, number_last, errors_up,
+                count_step(count_own, count_now, number_up, number_last, errors_up,
                            vertex_good, vertex_bc0, length_voted[12*copy +: 12], clear_voted[copy]);
         end
     endgenerate
+
+    // The phase reaches every unit of the device, so it leaves through output voters of its own and the loop
+    // voters stay with the copies.
 
     tmr_reg #(.WIDTH(ALIGN_W), .RESET_VALUE(0)) align_state (
         .clk(clk),
         .reset(align_reset),
         .next(align_next),
-        .voted(align_voted)
+        .voted(align_voted),
+        .copies(align_copies)
     );
+
+    genvar out;
+    generate
+        for (out = 0; out < 3; out = out + 1) begin : align_output
+            crossing_sync_vote #(.WIDTH(ALIGN_W)) vote (
+                .a(align_copies[0 +: ALIGN_W]), .b(align_copies[ALIGN_W +: ALIGN_W]),
+                .c(align_copies[2*ALIGN_W +: ALIGN_W]), .y(align_out[out*ALIGN_W +: ALIGN_W]));
+        end
+    endgenerate
 
     // The counter's own voters close its loop, and the outputs get a fourth vote of the copies. The
     // outputs fan out over the whole device, and a shared voter pulled the three copies apart. The
