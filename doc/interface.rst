@@ -462,6 +462,10 @@ Requests on one resource
      - BERR until core-ready returns
    * - run command in run mode
      - DTACK, ignored, no new commit crossing
+   * - accept and a run command
+     - an event whose accept arrives in crossing C or later carries the new C. One whose copy ends before C
+       carries the previous value. A copy ends at most 24 crossings after its accept, and in between either
+       value may be carried, but never the previous one after an event that carried the new C
    * - configure and run set in one COMMAND write
      - configure wins
    * - host write to a playback word while playback is armed or playing

@@ -111,9 +111,13 @@ buses keep the cycles above.
 Table port B
 ------------
 
-Each unit that holds tables brings their second ports out: one shared address (b_addr[9:0]) and codeword
-(b_wcode[17:0]), one write enable per physical table (b_we) and every raw codeword concatenated (b_rcode). The
-table manager numbers the physical tables as follows.
+Each unit that holds tables brings their second ports out: one address (b_addr[9:0]) and codeword
+(b_wcode[17:0]) for all its tables, one write enable per physical table (b_we) and every raw codeword
+concatenated (b_rcode). The table manager drives every unit from a bus register of its own (lane k from bus k,
+the left and right calibration from buses 12 and 13, the output stage from bus 14), so that the placer can put
+each register next to the tables it serves. Each bus register holds the address and the unit's write enables
+in three copies and the codeword once, since SECDED covers it. The bus register adds one core cycle to every
+table request. The table manager numbers the physical tables as follows.
 
 .. list-table:: Physical tables
    :header-rows: 1

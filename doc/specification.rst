@@ -82,7 +82,8 @@ from the others.
 - Hunting. The receiver checks one frame at the current offset. A failing frame moves the offset by one bit.
   A passing frame counts, and 8 consecutive passing frames at one offset declare lock.
 - Locked. Every frame is checked. Lock is dropped on the frame that makes the fourth failure within the last
-  64 frames (that frame included), and hunting restarts at the next offset.
+  64 frames (that frame included), and hunting restarts at the next offset. A good frame received before
+  that one is used as usual, even when an early arm has dropped lock before the core reads it.
 - A failing frame while locked is treated as missing for its crossing.
 
 Arm alignment and arrival window

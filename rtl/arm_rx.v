@@ -152,8 +152,8 @@ module arm_rx_link (
     // STATE LAYOUT
     // Reset group: {X[11:0], bc0_seen, age3, age2, age1, passes[2:0], locked, offset[3:0]}
     localparam STATE_W = 12 + 1 + 21 + 3 + 1 + 4;
-    // Free group, never reset: {spare slot[1:0], loss toggle, error toggle, heartbeat, p[1:0]}
-    localparam FREE_W = 7;
+    // Free group, never reset: {loss toggle, error toggle, heartbeat, p[1:0]}
+    localparam FREE_W = 5;
     localparam [6:0] AGE_NONE = 7'd64;
 
     wire [3*STATE_W-1:0] state_voted;
@@ -199,11 +199,11 @@ module arm_rx_link (
         reg        lock;
         reg [3:0]  offset;
         reg        loss_toggle, error_toggle, heartbeat;
-        reg [1:0]  spare, p;
+        reg [1:0]  p;
         reg        renumber;
         begin
             {x, seen, age3, age2, age1, passes, lock, offset} = state;
-            {spare, loss_toggle, error_toggle, heartbeat, p} = free;
+            {loss_toggle, error_toggle, heartbeat, p} = free;
 
             // A passing BC0 frame renumbers when the link is locked after it, which a pass does not
             // change unless it is the eighth while hunting.
@@ -212,7 +212,6 @@ module arm_rx_link (
             if (p == 2'd2) begin
                 x = at_last ? 12'd0 : x + 12'd1;
                 heartbeat = !heartbeat;
-                spare = spare + 2'd1;
             end
 
             if (here) begin
@@ -255,7 +254,7 @@ module arm_rx_link (
 
             p = (p == 2'd2) ? 2'd0 : p + 2'd1;
             link_step = {x, seen, age3, age2, age1, passes, lock, offset,
-                         spare, loss_toggle, error_toggle, heartbeat, p};
+                         loss_toggle, error_toggle, heartbeat, p};
         end
     endfunction
 
@@ -423,7 +422,9 @@ module arm_rx_link (
     // BC0 frame it goes to the spare slot, so that a failing frame with a stray BC0 bit cannot replace
     // frame 0 before the core has read it. A second passing BC0 that close is then not stored, and when the
     // vertex bus repeats its BC0 as closely the core takes the first frame 0 for it. Until the arm is locked
-    // and numbered, frames go round slots 0 to 3 with an invalid tag.
+    // and numbered, frames go to the spare slot with an invalid tag. They must stay out of slots 0 to 4,
+    // because an early arm writes word 0 of frame N+2 before the core reads N, so the good frame ahead of
+    // a lock drop may still wait there.
     wire [2:0] frame_end, ready, after_bc0;
     wire [8:0] slot_start;              // {c,b,a}
     wire [11:0] target_all;             // {c,b,a} of target[3:0]
@@ -488,7 +489,7 @@ module arm_rx_link (
             wire       numbered = !here ? lock_idle && (seen_idle || bc0_raw) :
                                   event_pass ? lock_pass && (seen_pass || bc0_raw) :
                                   lock_fail && (seen_idle || bc0_raw);
-            wire [2:0] start = numbered ? slot_n : {1'b0, free[6:5]};
+            wire [2:0] start = numbered ? slot_n : SLOT_SPARE;
 
             // A slot stays fresh while it holds one of the last three frames started, the reuse distance
             // of the slots 0 to 2. The flags change with the write of word 0 and are sampled by the core on

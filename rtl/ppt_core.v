@@ -173,9 +173,11 @@ module ppt_core #(
     );
 
     // TABLE PORT B
+    // One registered bus per unit that holds tables: lane k on bus k, the left and right calibration on buses
+    // 12 and 13, the output stage on bus 14.
 
-    wire [9:0] b_addr;
-    wire [17:0] b_wcode;
+    wire [15*10-1:0] b_addr;
+    wire [15*18-1:0] b_wcode;
     wire [TABLES-1:0] table_we;
     wire [TABLES*18-1:0] table_rcode;
 
@@ -278,8 +280,8 @@ module ppt_core #(
         .xi_offset(left_xi_offset),
         .t_offset(left_t_offset),
         .q_min(left_q_min),
-        .tbl_b_addr(b_addr),
-        .tbl_b_wcode(b_wcode),
+        .tbl_b_addr(b_addr[12*10 +: 10]),
+        .tbl_b_wcode(b_wcode[12*18 +: 18]),
         .tbl_b_we(table_we[37:36]),
         .tbl_b_rcode(table_rcode[36*18 +: 36]),
         .calibrated(left_calibrated)
@@ -295,8 +297,8 @@ module ppt_core #(
         .xi_offset(right_xi_offset),
         .t_offset(right_t_offset),
         .q_min(right_q_min),
-        .tbl_b_addr(b_addr),
-        .tbl_b_wcode(b_wcode),
+        .tbl_b_addr(b_addr[13*10 +: 10]),
+        .tbl_b_wcode(b_wcode[13*18 +: 18]),
         .tbl_b_we(table_we[39:38]),
         .tbl_b_rcode(table_rcode[38*18 +: 36]),
         .calibrated(right_calibrated)
@@ -344,8 +346,8 @@ module ppt_core #(
                 .w_mass(w_mass),
                 .w_rapidity(w_rapidity),
                 .w_time(w_time),
-                .tbl_b_addr(b_addr),
-                .tbl_b_wcode(b_wcode),
+                .tbl_b_addr(b_addr[lane*10 +: 10]),
+                .tbl_b_wcode(b_wcode[lane*18 +: 18]),
                 .tbl_b_we(table_we[3*lane +: 3]),
                 .tbl_b_rcode(table_rcode[54*lane +: 54]),
                 .record(records[38*lane +: 38])
@@ -435,8 +437,8 @@ module ppt_core #(
         .status_sync_ok(frame_status[1]),
         .status_bc0(frame_status[2]),
         .status_crossing(frame_status[4:3]),
-        .tbl_b_addr(b_addr),
-        .tbl_b_wcode(b_wcode),
+        .tbl_b_addr(b_addr[14*10 +: 10]),
+        .tbl_b_wcode(b_wcode[14*18 +: 18]),
         .tbl_b_we(table_we[43:40]),
         .tbl_b_rcode(table_rcode[40*18 +: 72]),
         .frame(frame)
@@ -519,7 +521,7 @@ module ppt_core #(
         end
     endgenerate
 
-    (* keep_hierarchy *) table_manager manager (
+    (* keep_hierarchy *) table_manager #(.B_UNIT_BUSES(1)) manager (
         .clk(core120),
         .reset(manager_reset),
         .req_valid(req_valid),

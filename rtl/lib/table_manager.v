@@ -2,8 +2,8 @@
 //
 // One operation runs at a time: a host read, write or injection, or one scrub step. A read presents the
 // address at the ISSUE edge and the word passes three register stages on its way back (the block RAM
-// output, a group OR and the final OR), so it is decoded four edges after ISSUE, five when the tables
-// register their port B inputs (B_REGISTERED, set alike in the tables). A scrub step that finds a
+// output, a group OR and the final OR), so it is decoded four edges after ISSUE, five when port B passes a
+// register in the tables (B_REGISTERED, set alike in the tables) or in a group bus. A scrub step that finds a
 // single error writes the re-encoded word back before the next operation reads anything. Every accepted
 // request gets exactly one rsp_valid pulse.
 module table_manager #(
@@ -12,8 +12,10 @@ module table_manager #(
     parameter OUTPUT_TABLES = 4,
     parameter B_REGISTERED  = 0,        // set as in the tables
     parameter B_GROUPS      = 0,        // port B through this many group registers, tables unregistered
+    parameter B_UNIT_BUSES  = 0,        // 1 gives each unit a group register of its own instead
     parameter TABLES        = 3 * LANES + 2 * LOG_COPIES + OUTPUT_TABLES,   // derived, do not override
-    parameter BUSES         = B_GROUPS > 0 ? B_GROUPS : 1                   // derived, do not override
+    parameter BUSES         = B_UNIT_BUSES != 0 ? LANES + 3 :
+                              B_GROUPS > 0 ? B_GROUPS : 1                   // derived, do not override
 ) (
     input                  clk,
     input  [2:0]           reset,
@@ -44,6 +46,8 @@ module table_manager #(
 
     // Port B of the tables, in the order mass, rapidity, timing (LANES each), left and right logarithm
     // (LOG_COPIES each), output tables 0 to OUTPUT_TABLES-1. With B_GROUPS, table t takes bus t mod B_GROUPS.
+    // With B_UNIT_BUSES, lane k takes bus k, the left and right logarithm tables buses LANES and LANES+1 and
+    // the output tables bus LANES+2.
     output [BUSES*10-1:0]  b_addr,
     output [BUSES*18-1:0]  b_wcode,
     output [TABLES-1:0]    b_we,
@@ -54,11 +58,11 @@ module table_manager #(
     localparam OUTPUT_BASE = 3 * LANES + 2 * LOG_COPIES;
     localparam GROUP       = 8;                                  // tables per OR in the read-back
     localparam GROUPS      = (TABLES + GROUP - 1) / GROUP;
-    localparam PORT_DELAY  = B_REGISTERED != 0 || B_GROUPS > 0;
+    localparam PORT_DELAY  = B_REGISTERED != 0 || B_GROUPS > 0 || B_UNIT_BUSES != 0;
 
     // STATE LAYOUT
-    // The phase is one-hot so that every phase test is a single bit. WAIT0 and WHOLD are only used when the
-    // tables register their port B inputs, and delay the read and the end of the write by one cycle.
+    // The phase is one-hot so that every phase test is a single bit. WAIT0 and WHOLD are only used when port
+    // B passes a register, and delay the read and the end of the write by one cycle.
     localparam IDLE = 0, SETUP = 1, ISSUE = 2, WAIT1 = 3, WAIT2 = 4, WAIT3 = 5, DECODE = 6, ACT = 7, WRITE = 8,
                WRITTEN = 9, RESPOND = 10, WAIT0 = 11, WHOLD = 12, PHASES = 13;
     localparam OP_READ = 2'd0, OP_WRITE = 2'd1, OP_INJECT = 2'd2, OP_SCRUB = 2'd3;
@@ -106,6 +110,39 @@ module table_manager #(
 
     function [1:0] group_of(input [5:0] index);
         group_of = index < LOG_BASE ? 2'd0 : index < OUTPUT_BASE ? 2'd1 : 2'd2;
+    endfunction
+
+    // PORT B BUS MAP
+    function integer bus_of(input integer index);
+        if (B_UNIT_BUSES == 0)
+            bus_of = index % BUSES;
+        else if (index < LOG_BASE)
+            bus_of = index % LANES;
+        else if (index < OUTPUT_BASE)
+            bus_of = LANES + (index - LOG_BASE) / LOG_COPIES;
+        else
+            bus_of = LANES + 2;
+    endfunction
+
+    // Position of a table among the tables of its bus
+    function integer bus_rank(input integer index);
+        integer other;
+        begin
+            bus_rank = 0;
+            for (other = 0; other < index; other = other + 1)
+                if (bus_of(other) == bus_of(index))
+                    bus_rank = bus_rank + 1;
+        end
+    endfunction
+
+    function integer bus_members(input integer bus);
+        integer index;
+        begin
+            bus_members = 0;
+            for (index = 0; index < TABLES; index = index + 1)
+                if (bus_of(index) == bus)
+                    bus_members = bus_members + 1;
+        end
     endfunction
 
     // SHARED INPUTS
@@ -260,23 +297,25 @@ module table_manager #(
     assign rsp_valid = phase_a[RESPOND];
 
     // PORT B BUSES
-    // The tables sit across the whole device, so with B_GROUPS the bus is registered once per group of tables,
-    // which takes the place of the port B register inside each table. The address and write enables decide
-    // which word is written, so each group register is triplicated, copy k loading from voter k. The write
-    // word is covered by SECDED.
+    // The tables sit across the whole device, so with group buses the bus is registered once per group of
+    // tables, which takes the place of the port B register inside each table. The address and write enables
+    // decide which word is written, so each group register is triplicated, copy k loading from voter k. The
+    // write word is covered by SECDED.
     wire [17:0] write_code_out;
 
     generate
-        if (B_GROUPS > 0) begin : grouped_port
-            for (g = 0; g < B_GROUPS; g = g + 1) begin : bus
-                localparam MEMBERS = (TABLES - g + B_GROUPS - 1) / B_GROUPS;
+        if (B_GROUPS > 0 || B_UNIT_BUSES != 0) begin : grouped_port
+            for (g = 0; g < BUSES; g = g + 1) begin : bus
+                localparam MEMBERS = bus_members(g);
                 wire [3*(MEMBERS+10)-1:0] bus_next, bus_voted;
                 reg  [17:0]               wcode_held;
 
                 for (k = 0; k < 3; k = k + 1) begin : copy
                     wire [MEMBERS-1:0] enables;
-                    for (m = 0; m < MEMBERS; m = m + 1) begin : member
-                        assign enables[m] = near_voted[k*TABLES + g + m*B_GROUPS] && strobe_voted[k];
+                    for (m = 0; m < TABLES; m = m + 1) begin : member
+                        if (bus_of(m) == g) begin : taken
+                            assign enables[bus_rank(m)] = near_voted[k*TABLES + m] && strobe_voted[k];
+                        end
                     end
                     assign bus_next[k*(MEMBERS+10) +: MEMBERS+10] = {enables, voted[k*SW + S_ADDR +: 10]};
                 end
@@ -289,8 +328,10 @@ module table_manager #(
 
                 assign b_addr[g*10 +: 10] = bus_voted[9:0];
                 assign b_wcode[g*18 +: 18] = wcode_held;
-                for (k = 0; k < MEMBERS; k = k + 1) begin : enable
-                    assign b_we[g + k*B_GROUPS] = bus_voted[10 + k];
+                for (m = 0; m < TABLES; m = m + 1) begin : enable
+                    if (bus_of(m) == g) begin : taken
+                        assign b_we[m] = bus_voted[10 + bus_rank(m)];
+                    end
                 end
             end
         end else begin : direct_port

@@ -82,56 +82,85 @@ module table_ram #(
     assign b_rcode = b_raw;
 
     // WRITE BYPASS AND DECODE
-    // The bypass flag picks the word every lane read decodes, so it is triplicated and voted where used.
-    wire              bypass;
-    wire [2:0]        bypass_voted;
-    wire [CODE_W-1:0] decode_code;
-    wire [DATA_W-1:0] read_data;
-    wire              read_single, read_double;
-    reg  [DATA_W-1:0] data_out;
-    reg               single_out, double_out;
+    // The bypass flag picks the word every lane read decodes, so it is triplicated and voted where used. With
+    // A_LATENCY 3 the register holds the port B address and write enable instead, and the compare follows it
+    // one edge later, because the port B bus arrives from far away late in its cycle. Each copy is compared
+    // on its own into its copy of the delayed flag.
+    localparam BYPASS_W = A_LATENCY == 3 ? ADDR_W + 1 : 1;
 
-    tmr_reg #(.WIDTH(1)) bypass_register (
-        .clk(clk), .reset(3'b000), .next({3{port_we && port_addr == a_addr}}), .voted(bypass_voted));
+    wire [3*BYPASS_W-1:0] bypass_next, bypass_voted;
+    wire [CODE_W-1:0]     decode_code;
+    wire [DATA_W-1:0]     read_data;
+    wire                  read_single, read_double;
+    reg  [DATA_W-1:0]     data_out;
+    reg                   single_out, double_out;
 
-    assign bypass = bypass_voted[0];
+    tmr_reg #(.WIDTH(BYPASS_W)) bypass_register (
+        .clk(clk), .reset(3'b000), .next(bypass_next), .voted(bypass_voted));
 
     secded_dec #(.DATA_W(DATA_W)) read_decoder (
         .code(decode_code), .data(read_data), .single(read_single), .double(read_double));
 
+    genvar k;
     generate
         if (A_LATENCY == 3) begin : raw_stage
-            reg [CODE_W-1:0] raw;
-            reg [CODE_W-1:0] bypass_code;
-            reg [CODE_W-1:0] delayed_code;
-            wire             delayed_bypass;
-            wire [2:0]       delayed_voted;
+            // The written word is decoded while the collision is compared, so the delayed flag only drives
+            // the select ahead of the output register.
+            reg  [CODE_W-1:0] raw;
+            reg  [CODE_W-1:0] bypass_code;
+            reg  [ADDR_W-1:0] read_addr;     // port A address as the block RAM sampled it
+            wire [DATA_W-1:0] written_data;
+            wire              written_single, written_double;
+            reg  [DATA_W-1:0] delayed_data;
+            reg               delayed_single, delayed_double;
+            wire [2:0]        collide;
+            wire              delayed_bypass;
+            wire [2:0]        delayed_voted;
+
+            assign bypass_next = {3{port_we, port_addr}};
 
             always @(posedge clk) begin
                 raw <= a_raw;
+                read_addr <= a_addr;
                 bypass_code <= port_wcode;
-                delayed_code <= bypass_code;
+            end
+
+            secded_dec #(.DATA_W(DATA_W)) written_decoder (
+                .code(bypass_code), .data(written_data), .single(written_single), .double(written_double));
+
+            always @(posedge clk) begin
+                delayed_data <= written_data;
+                delayed_single <= written_single;
+                delayed_double <= written_double;
+            end
+
+            for (k = 0; k < 3; k = k + 1) begin : compare
+                wire [ADDR_W:0] port = bypass_voted[k*(ADDR_W+1) +: ADDR_W+1];
+                assign collide[k] = port[ADDR_W] && port[ADDR_W-1:0] == read_addr;
             end
 
             tmr_reg #(.WIDTH(1)) delayed_bypass_register (
-                .clk(clk), .reset(3'b000), .next(bypass_voted), .voted(delayed_voted));
+                .clk(clk), .reset(3'b000), .next(collide), .voted(delayed_voted));
 
             assign delayed_bypass = delayed_voted[0];
 
-            assign decode_code = delayed_bypass ? delayed_code : raw;
+            assign decode_code = raw;
 
             always @(posedge clk) begin
-                data_out <= read_data;
-                single_out <= read_single;
-                double_out <= read_double;
+                data_out <= delayed_bypass ? delayed_data : read_data;
+                single_out <= delayed_bypass ? delayed_single : read_single;
+                double_out <= delayed_bypass ? delayed_double : read_double;
             end
         end else begin : direct
             // The written word is decoded a cycle early, so the select is the only logic it adds after the
             // block RAM.
             wire [DATA_W-1:0] written_data;
             wire              written_single, written_double;
+            wire              bypass = bypass_voted[0];
             reg  [DATA_W-1:0] bypass_data;
             reg               bypass_single, bypass_double;
+
+            assign bypass_next = {3{port_we && port_addr == a_addr}};
 
             secded_dec #(.DATA_W(DATA_W)) written_decoder (
                 .code(port_wcode), .data(written_data), .single(written_single), .double(written_double));

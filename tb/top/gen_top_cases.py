@@ -15,7 +15,7 @@ CASES = os.path.join(REPOSITORY, "tests", "cases")
 LEFT, RIGHT = gen_cases.LEFT, gen_cases.RIGHT
 ARM_INDEX = {LEFT: scenario.LEFT, RIGHT: scenario.RIGHT}
 XING_NS = 1000.0 / 40.08
-WRITE_CROSSINGS = 18     # one parameter or table write in a long run of them, 17.4 measured on commit_run
+WRITE_CROSSINGS = 21     # one parameter or table write in a long run of them, 19.6 measured on commit_run
 IDLE_ALLOWED = 0x2       # expected.hex flag: the idle frame may stand in for the expected one
 
 COMMAND_CONFIGURE = 0x0001

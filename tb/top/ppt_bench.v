@@ -150,6 +150,12 @@ module ppt_bench (
     integer     configure_start, configure_end;  // stream crossings of a configure command in the stream
     integer     run_start, run_end;
     integer     commit_line;
+    integer     commit_history [$];          // COMMIT_CROSSING read after each run command, oldest first
+    integer     commit_history_start [$];    // stream crossings of that run command, -1 before the stream
+    integer     commit_history_end [$];
+    integer     accept_lines [$];            // stream crossing of the vertex frame of each accept
+    integer     event_commit [];             // commit field of each received event
+    integer     commit_events;               // events whose commit field is checked
     integer     idle_accepted;
     reg         host_reset_watch;
     integer     host_reset_errors;
@@ -736,6 +742,7 @@ module ppt_bench (
                 if (event_count >= 0 && count != event_count)
                     fail_now($sformatf("events.hex has %0d events, case.txt says %0d", count, event_count));
                 event_data = new[(count > 0 ? count : 1) * EVENT_BYTES];
+                event_commit = new[count > 0 ? count : 1];
                 event_kind = new[(count > 0 ? count : 1) * EVENT_BYTES];
                 fd = $fopen({case_dir, "/events.hex"}, "r");
                 count = 0;
@@ -745,7 +752,8 @@ module ppt_bench (
                     if (line.len() == 0 || (line.len() >= 2 && line[0] == "/" && line[1] == "/"))
                         continue;
                     ok = (line.len() == 2 * EVENT_BYTES);
-                    // "xx" marks a byte that is not compared, "zz" a byte of the commit crossing read last
+                    // "xx" marks a byte that is not compared, "zz" a byte of the commit crossing, which is checked
+                    // after the stream against the COMMIT_CROSSING reads
                     for (i = 0; i < line.len() && ok; i = i + 2) begin
                         event_data[EVENT_BYTES * count + i / 2] = 8'h00;
                         event_kind[EVENT_BYTES * count + i / 2] = 2'd0;
@@ -753,6 +761,7 @@ module ppt_bench (
                             event_kind[EVENT_BYTES * count + i / 2] = 2'd1;
                         else if (line[i] == "z" && line[i + 1] == "z") begin
                             event_kind[EVENT_BYTES * count + i / 2] = 2'd2;
+                            commit_events = commit_events + (i == 20);
                             commit_check = 1'b1;
                         end else if (hex_value(line[i]) < 0 || hex_value(line[i + 1]) < 0)
                             ok = 0;
@@ -1086,6 +1095,9 @@ module ppt_bench (
             end else begin
                 commit_value = value;
                 commit_reads = commit_reads + 1;
+                commit_history.push_back(value);
+                commit_history_start.push_back(edge_stream < 0 ? -1 : run_start);
+                commit_history_end.push_back(edge_stream < 0 ? -1 : run_end);
                 $display("COMMIT_CROSSING %0d after the run command of stream crossing %0d (read at stream crossing %0d)",
                          value, run_start, edge_stream);
             end
@@ -1404,6 +1416,7 @@ module ppt_bench (
         commit_check = 1'b0;
         commit_value = -1;
         commit_reads = 0;
+        commit_events = 0;
         configure_start = -1;
         configure_end = -1;
         run_start = -1;
@@ -1617,6 +1630,8 @@ module ppt_bench (
                 $display("ERROR only %0d of %0d readout events arrived", events_received, events_expected);
                 note_problem($sformatf("%0d of %0d readout events arrived", events_received, events_expected));
             end
+            if (commit_check && commit_events > 0)
+                check_event_commits;
         end
         finish_test;
     end
@@ -2038,12 +2053,79 @@ module ppt_bench (
         end
     end
 
+    // COMMIT FIELD OF THE EVENTS
+    // An event carries COMMIT_CROSSING as it reads when the header is formed, during the copy. That is at
+    // least the value in force when the accept arrives, and never one whose commit crossing lies beyond the
+    // end of the copy, at most COPY_CROSSINGS after the accept. Events are built in accept order, so the
+    // values they carry never go back to an older run command.
+    localparam integer COPY_CROSSINGS = 24;
+
+    task automatic check_event_commits;
+        integer e, k, i, accept, lowest, highest, carried, previous, wrong;
+        integer commit_lines [$];
+        begin
+            wrong = 0;
+            for (k = 0; k < commit_history.size(); k = k + 1) begin
+                commit_lines.push_back(-1);
+                if (commit_history_start[k] >= 0) begin
+                    commit_lines[k] = -2;
+                    for (i = commit_history_start[k] - 1; i <= commit_history_end[k] + 4 && commit_lines[k] == -2; i = i + 1)
+                        if (crossing_number(i) == commit_history[k])
+                            commit_lines[k] = i;
+                end
+                if (commit_lines[k] == -2) begin
+                    wrong = wrong + 1;
+                    $display("ERROR COMMIT_CROSSING %0d is not the number of a crossing around the run command at %0d to %0d",
+                             commit_history[k], commit_history_start[k], commit_history_end[k]);
+                end
+            end
+            if (commit_history.size() == 0 || accept_lines.size() != events_received) begin
+                wrong = wrong + 1;
+                $display("ERROR commit field of the events not checked: %0d COMMIT_CROSSING reads, %0d accepts for %0d events",
+                         commit_history.size(), accept_lines.size(), events_received);
+            end else begin
+                previous = 0;
+                for (e = 0; e < events_received; e = e + 1)
+                    if (event_kind[EVENT_BYTES * e + 10] == 2'd2) begin
+                        accept = accept_lines[e];
+                        lowest = 0;
+                        highest = 0;
+                        for (k = 0; k < commit_history.size(); k = k + 1) begin
+                            if (commit_lines[k] <= accept)
+                                lowest = k;
+                            if (commit_lines[k] <= accept + COPY_CROSSINGS)
+                                highest = k;
+                        end
+                        if (lowest < previous)
+                            lowest = previous;
+                        carried = -1;
+                        for (k = highest; k >= lowest; k = k - 1)
+                            if (commit_history[k] == event_commit[e])
+                                carried = k;
+                        $display("COMMIT event %0d accepted at stream crossing %0d carries %0d, run commands %0d to %0d allowed",
+                                 e, accept, event_commit[e], lowest, highest);
+                        if (carried < 0) begin
+                            wrong = wrong + 1;
+                            $display("ERROR event %0d carries commit crossing %0d, expected that of run command %0d (%0d) to %0d (%0d)",
+                                     e, event_commit[e], lowest, commit_history[lowest], highest, commit_history[highest]);
+                        end else
+                            previous = carried;
+                    end
+            end
+            if (wrong > 0) begin
+                readout_errors = readout_errors + wrong;
+                note_problem("readout: wrong commit crossing in an event");
+            end
+        end
+    endtask
+
     // READOUT FIGURES
     // Accepts are counted when their vertex frame is driven, so the number held includes the event being
     // copied and the one on the wire.
     task automatic count_accept(input integer stream);
         begin
             accepts_sent = accepts_sent + 1;
+            accept_lines.push_back(stream);
             if (accepts_sent - datagrams_done > events_held_max) begin
                 events_held_max = accepts_sent - datagrams_done;
                 held_max_stream = stream;
@@ -2210,16 +2292,15 @@ module ppt_bench (
                     for (i = 0; i < EVENT_BYTES; i = i + 1) begin
                         got_byte = wire_bytes[50 + i];
                         want_byte = event_data[EVENT_BYTES * events_received + i];
-                        if (event_kind[EVENT_BYTES * events_received + i] == 2'd1)
+                        if (event_kind[EVENT_BYTES * events_received + i] != 2'd0)
                             want_byte = got_byte;
-                        else if (event_kind[EVENT_BYTES * events_received + i] == 2'd2)
-                            want_byte = (i % 2 == 0) ? commit_value[15:8] : commit_value[7:0];
                         if (got_byte !== want_byte) begin
                             differences = differences + 1;
                             if (first < 0)
                                 first = i;
                         end
                     end
+                    event_commit[events_received] = {wire_bytes[60], wire_bytes[61]};
                     if (differences > 0) begin
                         $display("  got event number %0d, flags %02h, crossing %0d, commit %0d, orbit %0d",
                                  {wire_bytes[54], wire_bytes[55], wire_bytes[56], wire_bytes[57]}, wire_bytes[53],
@@ -2229,11 +2310,9 @@ module ppt_bench (
                         $display("  expected number %0d, flags %02h, crossing %0d, commit %0d, orbit %0d",
                                  {event_data[i + 4], event_data[i + 5], event_data[i + 6], event_data[i + 7]},
                                  event_data[i + 3], {event_data[i + 8], event_data[i + 9]},
-                                 (event_kind[i + 10] == 2'd2) ? commit_value[15:0] : {event_data[i + 10], event_data[i + 11]},
+                                 (event_kind[i + 10] == 2'd2) ? {wire_bytes[60], wire_bytes[61]} : {event_data[i + 10], event_data[i + 11]},
                                  {event_data[i + 12], event_data[i + 13], event_data[i + 14], event_data[i + 15]});
                         want_byte = event_data[EVENT_BYTES * events_received + first];
-                        if (event_kind[EVENT_BYTES * events_received + first] == 2'd2)
-                            want_byte = (first % 2 == 0) ? commit_value[15:8] : commit_value[7:0];
                         readout_problem($sformatf("event %0d differs in %0d bytes, first at byte %0d (expected %02h, got %02h)",
                                                   events_received, differences, first, want_byte, wire_bytes[50 + first]));
                     end else begin

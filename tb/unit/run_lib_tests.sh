@@ -173,7 +173,7 @@ if [ $timing -eq 1 ]; then
     done
     wait
 
-    yosys -q -p "read_verilog $lib/secded_enc.v $lib/secded_dec.v $tmr $lib/table_ram.v $lib/codeword_register.v $lib/table_manager.v tb/unit/table_manager_timing_top.v; chparam -set B_GROUPS ${TABLE_BUS_GROUPS:-6} table_manager_timing_top; synth_ecp5 -top table_manager_timing_top -json $out/table_manager_timing.json" \
+    yosys -q -p "read_verilog $lib/secded_enc.v $lib/secded_dec.v $tmr $lib/table_ram.v $lib/codeword_register.v $lib/table_manager.v tb/unit/table_manager_timing_top.v; chparam -set B_UNIT_BUSES 1 table_manager_timing_top; synth_ecp5 -top table_manager_timing_top -json $out/table_manager_timing.json" \
         >/dev/null 2>&1
     run table_manager_tmr_check python3 scripts/tmr_check.py $out/table_manager_timing.json
     for seed in 1 2 3 4; do

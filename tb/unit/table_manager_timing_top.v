@@ -4,7 +4,8 @@ module table_manager_timing_top #(
     parameter LOG_COPIES = 2,
     parameter A_LATENCY = 3,
     parameter B_REGISTERED = 0,
-    parameter B_GROUPS = 0
+    parameter B_GROUPS = 0,
+    parameter B_UNIT_BUSES = 0
 ) (
     input         clk,
     input         async_reset,
@@ -29,7 +30,21 @@ module table_manager_timing_top #(
 );
 
     localparam TABLES = 3 * LANES + 2 * LOG_COPIES + 4;
-    localparam BUSES = B_GROUPS > 0 ? B_GROUPS : 1;
+    localparam LOG_BASE = 3 * LANES;
+    localparam OUTPUT_BASE = LOG_BASE + 2 * LOG_COPIES;
+    localparam BUSES = B_UNIT_BUSES != 0 ? LANES + 3 : B_GROUPS > 0 ? B_GROUPS : 1;
+
+    // Bus of each table, as the manager assigns them
+    function integer bus_of(input integer index);
+        if (B_UNIT_BUSES == 0)
+            bus_of = index % BUSES;
+        else if (index < LOG_BASE)
+            bus_of = index % LANES;
+        else if (index < OUTPUT_BASE)
+            bus_of = LANES + (index - LOG_BASE) / LOG_COPIES;
+        else
+            bus_of = LANES + 2;
+    endfunction
 
     wire [2:0] reset;
     wire [BUSES*10-1:0] b_addr;
@@ -42,7 +57,8 @@ module table_manager_timing_top #(
 
     tmr_reset_sync reset_sync (.clk(clk), .async_reset({3{async_reset}}), .reset(reset));
 
-    table_manager #(.LANES(LANES), .LOG_COPIES(LOG_COPIES), .B_REGISTERED(B_REGISTERED), .B_GROUPS(B_GROUPS)) manager (
+    table_manager #(.LANES(LANES), .LOG_COPIES(LOG_COPIES), .B_REGISTERED(B_REGISTERED), .B_GROUPS(B_GROUPS),
+                    .B_UNIT_BUSES(B_UNIT_BUSES)) manager (
         .clk(clk), .reset(reset),
         .req_valid(req_valid), .req_ready(req_ready), .req_write(req_write), .req_inject(req_inject),
         .req_table(req_table), .req_addr(req_addr), .req_wdata(req_wdata), .read_lane(read_lane),
@@ -57,7 +73,7 @@ module table_manager_timing_top #(
         for (i = 0; i < TABLES; i = i + 1) begin : tables
             table_ram #(.A_LATENCY(A_LATENCY), .B_REGISTERED(B_REGISTERED)) ram (
                 .clk(clk), .a_addr(lane_addr_q), .a_data(a_data[i*12 +: 12]), .a_single(), .a_double(),
-                .b_addr(b_addr[(i % BUSES)*10 +: 10]), .b_we(b_we[i]), .b_wcode(b_wcode[(i % BUSES)*18 +: 18]),
+                .b_addr(b_addr[bus_of(i)*10 +: 10]), .b_we(b_we[i]), .b_wcode(b_wcode[bus_of(i)*18 +: 18]),
                 .b_rcode(b_rcode[i*18 +: 18]));
         end
     endgenerate

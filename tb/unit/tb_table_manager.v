@@ -6,12 +6,25 @@ module tb_table_manager;
     parameter LOG_COPIES = 2;
     parameter B_REGISTERED = 0;
     parameter B_GROUPS = 0;
-    localparam BUSES = B_GROUPS > 0 ? B_GROUPS : 1;
+    parameter B_UNIT_BUSES = 0;
 
     localparam OUTPUT_TABLES = 4;
     localparam TABLES = 3 * LANES + 2 * LOG_COPIES + OUTPUT_TABLES;
     localparam LOG_BASE = 3 * LANES;
     localparam OUTPUT_BASE = LOG_BASE + 2 * LOG_COPIES;
+    localparam BUSES = B_UNIT_BUSES != 0 ? LANES + 3 : B_GROUPS > 0 ? B_GROUPS : 1;
+
+    // port B bus of each table
+    function integer bus_of(input integer index);
+        if (B_UNIT_BUSES == 0)
+            bus_of = index % BUSES;
+        else if (index < LOG_BASE)
+            bus_of = index % LANES;
+        else if (index < OUTPUT_BASE)
+            bus_of = LANES + (index - LOG_BASE) / LOG_COPIES;
+        else
+            bus_of = LANES + 2;
+    endfunction
     localparam PROBE = 3;               // mass table of lane 3, its port A is driven by the collision test
     localparam LATENCY = 3;             // port A read latency of the tables
 
@@ -40,7 +53,7 @@ module tb_table_manager;
     wire [TABLES*18-1:0] b_rcode;
 
     table_manager #(.LANES(LANES), .LOG_COPIES(LOG_COPIES), .OUTPUT_TABLES(OUTPUT_TABLES), .B_REGISTERED(B_REGISTERED),
-                    .B_GROUPS(B_GROUPS)) dut (
+                    .B_GROUPS(B_GROUPS), .B_UNIT_BUSES(B_UNIT_BUSES)) dut (
         .clk(clk), .reset(reset),
         .req_valid(req_valid), .req_ready(req_ready), .req_write(req_write), .req_inject(req_inject),
         .req_table(req_table), .req_addr(req_addr), .req_wdata(req_wdata), .read_lane(read_lane),
@@ -62,8 +75,8 @@ module tb_table_manager;
             wire        a_single, a_double;
             table_ram #(.A_LATENCY(LATENCY), .B_REGISTERED(B_REGISTERED)) ram (
                 .clk(clk), .a_addr(i == PROBE ? probe_addr : 10'd0), .a_data(a_data), .a_single(a_single),
-                .a_double(a_double), .b_addr(b_addr[(i % BUSES)*10 +: 10]), .b_we(b_we[i]),
-                .b_wcode(b_wcode[(i % BUSES)*18 +: 18]),
+                .a_double(a_double), .b_addr(b_addr[bus_of(i)*10 +: 10]), .b_we(b_we[i]),
+                .b_wcode(b_wcode[bus_of(i)*18 +: 18]),
                 .b_rcode(b_rcode[i*18 +: 18]));
         end
     endgenerate

@@ -327,3 +327,42 @@ is 5.87 ns with a 1.54 ns input arc. A group of four lanes is packed far more ti
 the structure rather than the image's routes. The lane costs 6 CCU2C, 5 LUT4 and 57
 flip-flops more (190, 503, 1407), with the same 5 MULT18X18D and 3 DP16KD. The full image has not been routed
 with the change.
+
+## Table bypass from registers and one port B bus per unit
+
+Worktree based on commit 51db24d. Each table with A_LATENCY 3 now keeps its port B address and write enable
+in a triplicated register and the port A address in a plain one, and compares them one edge after the block
+RAM sampled both. The manager drives each lane, each calibration and the output stage from a bus register of
+its own (B_UNIT_BUSES, 15 buses), as ppt_core now wires it. Commands: the synthesis of
+tb/unit/run_lib_tests.sh --timing (`chparam -set B_UNIT_BUSES 1`), the calibration synthesis of
+scripts/ooc_front.sh, then `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 160
+--seed S` one seed at a time.
+
+| Unit | Tree | Fmax by seed 1 to 4 (MHz) | Aim 160 |
+|---|---|---|---|
+| table_manager with 44 tables | compare from registers, delayed flag ahead of the decoder | 119.6, 123.5, 115.1, 118.7 | missed |
+| table_manager with 44 tables | and the written word decoded while the compare runs | 132.9, 132.8, 135.4, 126.2 | missed |
+| calibration | compare from registers, delayed flag ahead of the decoder | 160.2, 171.9, 165.7, 165.6 | met |
+| calibration | and the written word decoded while the compare runs | 173.9, 172.2, 169.6, 169.8 | met |
+
+With the flag ahead of the decoder, every seed of the manager harness was limited inside a table: a copy of
+the delayed flag, placed 2.0 to 3.0 ns of routing away from its voter, then the bypass select and seven LUT
+levels of the SECDED decode into data_out (8.1 to 8.7 ns). The harness reads all 44 tables from one address
+register, which probably pulls the compare registers away from their block RAMs. The written word is now
+decoded a cycle early, as in the 2-cycle table, so the flag drives only the select ahead of data_out. The
+harness then synthesizes to 8,921 LUT4 and 5,315 flip-flops, against 9,273 and 5,321 with the select ahead of
+the decoder.
+
+The manager's own next-state logic then limits. On seeds 1 and 4 the port handshake feeds the request decode
+(7.52 and 7.93 ns, 5.86 and 6.26 ns of routing):
+
+    clk-to-q  0.40  manager.control_register.copy_c -> vote_a -> req_ready -> transfer
+    routing   1.06  manager.transfer -> mask_register.next (in_range compare)
+    ...
+    setup     7.52  manager.control_register.copy_a
+
+Seeds 2 and 3 end in a carry-chain compare of the table range and in the scrub position increment into the
+control register (7.53 and 7.39 ns, 5.70 and 5.28 ns of routing). Registering the request decode and the port
+handshake ahead of the control register is the next step. Calibration is limited by the block RAM read into
+the raw register on every seed (5.75 to 5.89 ns). The rounded xi into the first read address no longer limits.
+The image has not been routed with these changes.
