@@ -14,6 +14,7 @@ SEARCH_DISTANCE = 24                    # tiles, Manhattan
 STOP_GATE = "clocks.tx_sync"
 STOP_BOX = (-7, -2, -3, 3)              # x from, x to, y from, y to
 LAUNCH_DISTANCE = 3                     # tiles from a core120 STOP copy to its edge-clock copy
+STOP_REACH = 8                          # tiles from the gate when the box is full
 
 # The divider monitor's first core120 stage takes tx_sclk flops within half a core period, of which the
 # assumed tx_sclk insertion takes 1.5 ns, so each first-stage flop sits this close to the flop it samples.
@@ -175,9 +176,9 @@ def tile_cells(tile):
     return list(found.values())
 
 
-def make_room(unit, tiles, avoid):
+def make_room(unit, tiles, avoid, limit=CLEARED_TILES):
     own = {cell.name for cell, _ in unit}
-    candidates = [tile for tile in tiles if accepts(unit, tile)][:CLEARED_TILES]
+    candidates = [tile for tile in tiles if accepts(unit, tile)][:limit]
     for tile in candidates:
         away = [(tile[0] + dx, tile[1] + dy) for dx, dy in OFFSETS]
         away = [place for place in away if place not in avoid]
@@ -254,6 +255,10 @@ gate_x, gate_y, _ = location(gate)
 box = [(gate_x + dx, gate_y + dy) for dx in range(STOP_BOX[0], STOP_BOX[1] + 1)
        for dy in range(STOP_BOX[2], STOP_BOX[3] + 1) if (gate_x + dx, gate_y + dy) in sites]
 box.sort(key=lambda tile: (abs(tile[0] - gate_x) + abs(tile[1] - gate_y), tile))
+# The edge stage has a whole edge period to the gate, so when the box is full its cells may go further out
+wide = [(gate_x + dx, gate_y + dy) for dx in range(-STOP_REACH, 1) for dy in range(-STOP_REACH, STOP_REACH + 1)
+        if (gate_x + dx, gate_y + dy) in sites and (gate_x + dx, gate_y + dy) not in box]
+wide.sort(key=lambda tile: (abs(tile[0] - gate_x) + abs(tile[1] - gate_y), tile))
 fixed = set()
 for cell in stop_cells:
     unit = unit_of(cell)
@@ -269,12 +274,12 @@ for cell in stop_cells:
         tiles = sorted(set(box) | set(near), key=lambda tile: (abs(tile[0] - target[0]) + abs(tile[1] - target[1]), tile))
         stays = abs(here[0] - target[0]) + abs(here[1] - target[1]) <= 1
     else:
-        tiles = box
+        tiles = box + wide
         stays = here in box
     if not stays:
         tile = move(unit, tiles)
         if tile is None:
-            tile = make_room(unit, tiles, set(tiles))
+            tile = make_room(unit, tiles, set(tiles), len(tiles))
         if tile is None:
             raise RuntimeError("place: no legal site for %s next to %s" % (cell.name, STOP_GATE))
         moved.append(unit)

@@ -117,7 +117,15 @@ concatenated (b_rcode). The table manager drives every unit from a bus register 
 the left and right calibration from buses 12 and 13, the output stage from bus 14), so that the placer can put
 each register next to the tables it serves. Each bus register holds the address and the unit's write enables
 in three copies and the codeword once, since SECDED covers it. The bus register adds one core cycle to every
-table request. The table manager numbers the physical tables as follows.
+table request.
+
+The table manager opens its request port (req_ready) from a register, only in an idle cycle that starts no scrub
+step. A taken request is decoded into a triplicated request register and starts one edge later, so no host
+input reaches the control register through logic. This adds one more core cycle to every table request. With
+scrubbing on, the port opens after every scrub step, and a scrub step follows every host request and every open
+cycle that takes none, as before. With scrubbing off, an idle manager opens the port every second cycle.
+
+The table manager numbers the physical tables as follows.
 
 .. list-table:: Physical tables
    :header-rows: 1

@@ -170,8 +170,9 @@ Response times
 --------------
 
 Each figure runs from the falling data strobe at the first synchronizer flop to DTACK or BERR leaving the slave's
-register. The simulated column is the range over 40 cycles of each kind (20 for the run command) at spread
-phases, with vme_slave, host_if and table_manager and the bus model of the unit testbench. The worst case adds
+register. The simulated column is the range over 40 cycles of each kind at spread phases, with vme_slave,
+host_if and table_manager and the bus model of the unit testbench. The run command row comes from the four run
+commands of the host_if unit testbench, measured from the falling data strobe at its port. The worst case adds
 the phase of every crossing, one late resolution in each synchronizer on the way, and the longest scrub step.
 
 .. list-table:: Response times
@@ -203,10 +204,10 @@ the phase of every crossing, one late resolution in each synchronizer on the way
      - 120.0 to 128.0
      - 136
    * - run command (COMMAND bit 1 in configure mode)
-     - 42
+     - 135
      - 0
-     - 343.1 to 343.5
-     - 352
+     - 1080.1 to 1085.5
+     - 1096
    * - table read
      - 19
      - 13 to 14
@@ -236,10 +237,13 @@ the phase of every crossing, one late resolution in each synchronizer on the way
 The core120 cycles include the pointer synchronizer and the holding register but not the scrub step, which is
 counted in the worst case only. The simulated ranges of table accesses were taken with a single decode stage
 in front of the holding register, so each is one core120 cycle (8.3 ns) shorter than the present RTL gives,
-while the cycle counts and the worst case include the second stage. The run command also waits for the core to drop the acknowledge of a previous
-commit, which the simulation did not exercise. The first table access after a host or core reset waits until
-the table path has finished its reset handshake, and took 271.4 to 322.5 ns in the simulation when the data
-strobe fell 100 ns after SYSRESET was released.
+while the cycle counts and the worst case include the second stage.
+
+The run command keeps master_stable low for 15 cycles, copies for 92 and settles for 12. It ends one cycle
+after that sequence, because host_if takes the registered step and fault to end it. It also waits for the core
+to drop the acknowledge of a previous commit, which the simulation did not exercise. The first table access
+after a host or core reset waits until the table path has finished its reset handshake, and took 271.4 to
+322.5 ns in the simulation when the data strobe fell 100 ns after SYSRESET was released.
 
 The playback and spy unit was not part of the RTL measured here. Its row follows from the time-out alone: an
 access that the unit does not answer ends with BERR 65 host125 cycles after it was forwarded, and it must be

@@ -219,14 +219,19 @@ module host_if (
 
     // CLOCK LOSS FLAG
 
-    // The clock monitor sits at the other end of the device, so each copy takes the flag through a register
-    // of its own before any logic. A loss is seen one host125 cycle later.
-    wire [2:0] lost_copy;
+    // The clock monitor sits at the other end of the device, so each copy takes the flag through two
+    // registers of its own before any logic. The first can sit anywhere along the long route and the second
+    // next to the logic it feeds. A loss is seen two host125 cycles later.
+    wire [2:0] lost_far, lost_copy;
 
     genvar copy;
     generate
         for (copy = 0; copy < 3; copy = copy + 1) begin : lost_stage
-            (* keep *) host_if_stage #(.WIDTH(1)) stage (.clk(clk), .d(clock_lost), .q(lost_copy[copy]));
+            (* keep *) host_if_stage #(.WIDTH(1)) stage (.clk(clk), .d(clock_lost), .q(lost_far[copy]));
+        end
+
+        for (copy = 0; copy < 3; copy = copy + 1) begin : lost_near
+            (* keep *) host_if_stage #(.WIDTH(1)) stage (.clk(clk), .d(lost_far[copy]), .q(lost_copy[copy]));
         end
     endgenerate
 
@@ -907,9 +912,7 @@ module host_if (
                                        (fields_all[FIELDS_W +: FIELDS_W] & fields_all[2*FIELDS_W +: FIELDS_W]);
 
     wire [18:1] offset_a = fields_all[17:0];
-    wire [15:0] wdata_a = fields_all[34:19];
     wire [FIRST_W-1:0] first_a = first_all[FIRST_W-1:0];
-    wire [DECODE_W-1:0] decode_a = decode_all[DECODE_W-1:0];
 
     // STATE VECTORS
 
@@ -1126,8 +1129,57 @@ module host_if (
         read_code <= read_raw;
         port_code <= port_raw;
         write_code_q <= write_code;
-        corrected_q <= port_corrected;
     end
+
+    // SCRUB WRITE-BACK CODEWORD
+
+    // The write-back codeword is corrected over two cycles, which the scrubber's check cycle leaves. The
+    // first finds the syndrome from the stored word, and the second flips the one bit that it names. A word
+    // without an error is never written back, so an upset in these stages alone changes nothing stored.
+    localparam STAGING_CHECK_W = STAGING_CODE_W - STAGING_W - 1;
+
+    wire [STAGING_CODE_W-1:0] port_recoded;
+    reg [STAGING_CODE_W-1:0] scrub_code = {STAGING_CODE_W{1'b0}};
+    reg [STAGING_CHECK_W-1:0] scrub_syndrome = {STAGING_CHECK_W{1'b0}};
+    reg scrub_parity = 1'b0;
+
+    secded_enc #(.DATA_W(STAGING_W)) port_checker (.data(port_code[STAGING_W-1:0]), .code(port_recoded));
+
+    always @(posedge clk) begin
+        scrub_code <= port_code;
+        scrub_syndrome <= port_recoded[STAGING_W +: STAGING_CHECK_W] ^ port_code[STAGING_W +: STAGING_CHECK_W];
+        scrub_parity <= ^port_code;
+    end
+
+    // Codeword position of each stored bit: data bits skip the powers of two, check bit i sits at 2^i and
+    // the overall parity at 0.
+    function [STAGING_CODE_W*STAGING_CHECK_W-1:0] code_positions(input integer unused);
+        integer bit_index, position, count;
+        begin
+            code_positions = 0;
+            count = 0;
+            for (position = 3; count < STAGING_W; position = position + 1)
+                if ((position & (position - 1)) != 0) begin
+                    code_positions[count*STAGING_CHECK_W +: STAGING_CHECK_W] = position;
+                    count = count + 1;
+                end
+            for (bit_index = 0; bit_index < STAGING_CHECK_W; bit_index = bit_index + 1)
+                code_positions[(STAGING_W + bit_index)*STAGING_CHECK_W +: STAGING_CHECK_W] = 1 << bit_index;
+        end
+    endfunction
+
+    localparam [STAGING_CODE_W*STAGING_CHECK_W-1:0] CODE_POSITIONS = code_positions(0);
+
+    genvar code_bit;
+    generate
+        for (code_bit = 0; code_bit < STAGING_CODE_W; code_bit = code_bit + 1) begin : scrub_flip
+            assign port_corrected[code_bit] = scrub_code[code_bit] ^ (scrub_parity &&
+                scrub_syndrome == CODE_POSITIONS[code_bit*STAGING_CHECK_W +: STAGING_CHECK_W]);
+        end
+    endgenerate
+
+    always @(posedge clk)
+        corrected_q <= port_corrected;
 
     secded_dec #(.DATA_W(STAGING_W)) read_decoder (.code(read_code), .data(read_word), .single(),
                                                    .double(read_double));
@@ -1139,7 +1191,6 @@ module host_if (
 
     secded_dec #(.DATA_W(STAGING_W)) port_decoder (.code(port_code), .data(port_word), .single(port_single),
                                                    .double(port_double));
-    secded_enc #(.DATA_W(STAGING_W)) port_encoder (.data(port_word), .code(port_corrected));
 
     // READ DATA
 
@@ -1241,11 +1292,17 @@ module host_if (
 
     // REQUEST WORD
 
-    wire [1:0] table_op_a = decode_a[18:17];
+    // Each copy registers its request word, and the voted word is encoded on the way into the FIFO. The
+    // inputs are steady from the decision on, and the word is offered two cycles after it at the earliest.
+    localparam REQUEST_HELD_W = REQUEST_W - 1;     // without the constant bit 38
 
-    assign request_word = {table_op_a == T_WRITE, table_op_a == T_INJECT, 1'b0, offset_a[16:11],
-                           keep_a[K_LANE +: 4], offset_a[10:1],
-                           table_op_a == T_INJECT ? {keep_a[K_INJECT +: 2], wdata_a} : {6'd0, wdata_a[11:0]}};
+    wire [3*REQUEST_HELD_W-1:0] request_all;
+    wire [REQUEST_HELD_W-1:0] request_held =
+        (request_all[0 +: REQUEST_HELD_W] & request_all[REQUEST_HELD_W +: REQUEST_HELD_W]) |
+        (request_all[0 +: REQUEST_HELD_W] & request_all[2*REQUEST_HELD_W +: REQUEST_HELD_W]) |
+        (request_all[REQUEST_HELD_W +: REQUEST_HELD_W] & request_all[2*REQUEST_HELD_W +: REQUEST_HELD_W]);
+
+    assign request_word = {request_held[REQUEST_HELD_W-1 -: 2], 1'b0, request_held[REQUEST_HELD_W-3:0]};
     assign request_push = access_a[A_PUSH_ON];
     assign reply_pop = access_a[A_POP_ON];
 
@@ -1277,6 +1334,14 @@ module host_if (
             wire [15:0] wdata = fields_all[copy*FIELDS_W + 19 +: 16];
             wire [5:0] control_index = fields_all[copy*FIELDS_W +: 6];
             wire [ADDRESS_W-1:0] address_own = address_voted[copy*ADDRESS_W +: ADDRESS_W];
+            wire [18:1] offset = fields_all[copy*FIELDS_W +: 18];
+
+            host_if_stage #(.WIDTH(REQUEST_HELD_W)) request_stage (
+                .clk(clk),
+                .d({table_op == T_WRITE, table_op == T_INJECT, offset[16:11], keep[K_LANE +: 4], offset[10:1],
+                    table_op == T_INJECT ? {keep[K_INJECT +: 2], wdata} : {6'd0, wdata[11:0]}}),
+                .q(request_all[copy*REQUEST_HELD_W +: REQUEST_HELD_W])
+            );
 
             // Staging words are written a cycle after the decision, while the slave still holds the write data
             // (it changes only in the next write cycle).
@@ -1394,14 +1459,14 @@ module host_if (
             reg [3:0] aux_pulses;
             reg aux_on;
             reg [6:0] aux_wait;
-            reg [ADDRESS_W-1:0] address;
+            reg address_write;
 
             always @* begin
                 {quiet, scrub_step, pointer, index, losses, clock_lost_prev, inject_high, scrub, lane, commit_crossing,
                  fault, count, step, request, stable, run} = keep;
                 {aux_wait, aux_on, aux_pulses, pop_on, push_on, clear_hold, pulses, status, raw_high, rdata, error,
                  done, state} = access;
-                address = address_own;
+                address_write = 1'b0;
                 push_on = 1'b0;
                 pop_on = 1'b0;
                 done = 1'b0;
@@ -1516,7 +1581,7 @@ module host_if (
                                     param_write = !verdict_error;
                                 K_CONTROL:
                                     if (control_index[5])
-                                        address[16 * control_index[2:0] +: 16] = wdata;
+                                        address_write = 1'b1;
                                     else
                                         case (control)
                                             2'd0: lane = wdata[3:0];
@@ -1568,10 +1633,12 @@ module host_if (
                         end else
                             aux_wait = aux_wait + 7'd1;
 
+                    // The end of the sequence is taken from the registered step and fault, a cycle after
+                    // the step returns to idle, to keep the copy sequence off the access register's path.
                     A_COMMIT:
-                        if (step == STEP_IDLE) begin
+                        if (keep[K_STEP +: 2] == STEP_IDLE) begin
                             done = 1'b1;
-                            error = fault;
+                            error = keep[K_FAULT];
                             state = A_IDLE;
                         end
 
@@ -1654,7 +1721,21 @@ module host_if (
                 assign master_next[copy*PARAM_W + LSB +: WIDTH] =
                     load_strobe[k] ? load_word[WIDTH-1:0] : master[LSB +: WIDTH];
             end
-            assign address_next[copy*ADDRESS_W +: ADDRESS_W] = address;
+
+            // Readout address words are written a cycle after the decision, like the staging words, so the
+            // decision fans out to eight word strobes of each copy and not to all 128 bits.
+            wire [7:0] address_strobe;
+
+            host_if_stage #(.WIDTH(8)) address_stage (
+                .clk(clk),
+                .d(address_write ? 8'd1 << control_index[2:0] : 8'd0),
+                .q(address_strobe)
+            );
+
+            for (k = 0; k < 8; k = k + 1) begin : address_word
+                assign address_next[copy*ADDRESS_W + 16*k +: 16] = address_strobe[k] ? wdata :
+                                                                   address_own[16*k +: 16];
+            end
         end
     endgenerate
 

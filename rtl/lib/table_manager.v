@@ -57,7 +57,7 @@ module table_manager #(
     localparam LOG_BASE    = 3 * LANES;
     localparam OUTPUT_BASE = 3 * LANES + 2 * LOG_COPIES;
     localparam GROUP       = 8;                                  // tables per OR in the read-back
-    localparam GROUPS      = (TABLES + GROUP - 1) / GROUP;
+    localparam GROUPS      = B_UNIT_BUSES != 0 ? BUSES : (TABLES + GROUP - 1) / GROUP;
     localparam PORT_DELAY  = B_REGISTERED != 0 || B_GROUPS > 0 || B_UNIT_BUSES != 0;
 
     // STATE LAYOUT
@@ -76,7 +76,24 @@ module table_manager #(
     localparam S_TABLE = S_MORE + 1;        // [5:0] scrub position, physical table
     localparam S_SADDR = S_TABLE + 6;       // [9:0] scrub position, word
     localparam S_TURN  = S_SADDR + 10;      // scrub goes next
-    localparam SW      = S_TURN + 1;
+    localparam S_READY = S_TURN + 1;        // the host request port is open this cycle
+    localparam S_SPLUS = S_READY + 1;       // [9:0] scrub word plus one
+    localparam S_WRAP  = S_SPLUS + 10;      // scrub word is the last one
+    localparam S_TPLUS = S_WRAP + 1;        // [5:0] scrub table after this one
+    localparam S_GROUP = S_TPLUS + 6;       // [2:0] group of the scrub table, one-hot
+    localparam S_FPLUS = S_GROUP + 3;       // [5:0] first table plus one
+    localparam S_AHEAD = S_FPLUS + 6;       // first table plus one is not the last
+    localparam S_WALK  = S_AHEAD + 1;       // an injection with copies left
+    localparam SW      = S_WALK + 1;
+
+    // Request register layout
+    localparam R_OP    = 0;                 // [1:0]
+    localparam R_ADDR  = R_OP + 2;          // [9:0]
+    localparam R_FIRST = R_ADDR + 10;       // [5:0]
+    localparam R_LAST  = R_FIRST + 6;       // [5:0]
+    localparam R_MORE  = R_LAST + 6;
+    localparam R_TAKEN = R_MORE + 1;        // a request passed the port at the last edge
+    localparam RW      = R_TAKEN + 1;
 
     localparam [SW-1:0] STATE_RESET = 1 << (S_PHASE + IDLE);
 
@@ -108,8 +125,18 @@ module table_manager #(
         one_hot = {{PHASES-1{1'b0}}, 1'b1} << phase_index;
     endfunction
 
-    function [1:0] group_of(input [5:0] index);
-        group_of = index < LOG_BASE ? 2'd0 : index < OUTPUT_BASE ? 2'd1 : 2'd2;
+    function [2:0] group_of(input [5:0] index);
+        group_of = index < LOG_BASE ? 3'b001 : index < OUTPUT_BASE ? 3'b010 : 3'b100;
+    endfunction
+
+    // First physical table of the table that holds table index
+    function integer base_of(input integer index);
+        if (index < LOG_BASE)
+            base_of = index - index % LANES;
+        else if (index < OUTPUT_BASE)
+            base_of = index - (index - LOG_BASE) % LOG_COPIES;
+        else
+            base_of = index;
     endfunction
 
     // PORT B BUS MAP
@@ -155,7 +182,20 @@ module table_manager #(
                                    read_lane >= LANES;
     wire [1:0]  request_op = req_write ? OP_WRITE : req_inject ? OP_INJECT : OP_READ;
     wire        req_read_one = !req_write && !req_inject;
-    wire        transfer = req_valid && req_ready;  // every copy takes the request that the port took
+    wire        transfer = req_valid && req_ready;
+    wire [3:0]  request_id = req_table[3:0];
+    wire [3:0]  first_copy = req_write || req_inject || !id_is_lane(request_id) ? 4'd0 : read_lane;
+    wire [5:0]  request_first = id_base(request_id) + {2'd0, first_copy};
+    wire [5:0]  request_last  = req_read_one ? request_first : id_base(request_id) + id_copies(request_id) - 1'b1;
+    wire        request_more  = req_inject && id_copies(request_id) > 1;
+
+    // REQUEST REGISTER
+    // The request is decoded into this register at the edge that takes it and enters the control register one
+    // edge later, so that no host input reaches the control register through logic. The port opens only in an
+    // IDLE cycle that starts no scrub step, and the taken request starts at the next edge.
+    wire [3*RW-1:0] request_next;
+    wire [3*RW-1:0] request_voted;
+    wire [2:0]      error_voted;        // the request gets the error answer
 
     // TRIPLICATED CONTROL
     // The tables of an operation are held as a mask, one bit per table, loaded in SETUP from the registered
@@ -185,13 +225,10 @@ module table_manager #(
             wire              more  = state[S_MORE];
             wire [5:0]        table_index = state[S_TABLE +: 6];
             wire [9:0]        scrub_addr  = state[S_SADDR +: 10];
-            wire              take        = phase[IDLE] && transfer;
-            wire [3:0]        request_id  = req_table[3:0];
-            wire [3:0]        first_copy  = req_write || req_inject || !id_is_lane(request_id) ? 4'd0 : read_lane;
-            wire [5:0]        request_first = id_base(request_id) + {2'd0, first_copy};
-            wire [5:0]        request_last  = req_read_one ? request_first :
-                                              id_base(request_id) + id_copies(request_id) - 1'b1;
-            wire              advance     = phase[WRITTEN] && op == OP_INJECT && more;
+            wire              ready       = state[S_READY];
+            wire [RW-1:0]     request     = request_voted[k*RW +: RW];
+            wire              take        = phase[IDLE] && request[R_TAKEN];
+            wire              advance     = phase[WRITTEN] && state[S_WALK];
             wire [TABLES-1:0] shifted     = {mask[TABLES-2:0], 1'b0};
             reg  [SW-1:0]     following;
 
@@ -201,15 +238,14 @@ module table_manager #(
                 case (1'b1)
                     phase[IDLE]:
                         if (take) begin
-                            following[S_OP +: 2] = request_op;
-                            following[S_ADDR +: 10] = req_addr;
-                            following[S_FIRST +: 6] = request_first;
-                            following[S_LAST +: 6] = request_last;
-                            following[S_MORE] = req_inject && id_copies(request_id) > 1;
+                            following[S_OP +: 2] = request[R_OP +: 2];
+                            following[S_ADDR +: 10] = request[R_ADDR +: 10];
+                            following[S_FIRST +: 6] = request[R_FIRST +: 6];
+                            following[S_LAST +: 6] = request[R_LAST +: 6];
+                            following[S_MORE] = request[R_MORE];
                             following[S_TURN] = 1'b1;
-                            following[S_PHASE +: PHASES] = one_hot(!request_valid_id || request_bad_lane ?
-                                                                   RESPOND : SETUP);
-                        end else if (scrub_enable) begin
+                            following[S_PHASE +: PHASES] = one_hot(error_voted[k] ? RESPOND : SETUP);
+                        end else if (scrub_enable && !ready) begin
                             following[S_OP +: 2] = OP_SCRUB;
                             following[S_ADDR +: 10] = scrub_addr;
                             following[S_FIRST +: 6] = table_index;
@@ -236,8 +272,8 @@ module table_manager #(
                     phase[WHOLD]:   following[S_PHASE +: PHASES] = one_hot(WRITTEN);
                     phase[WRITTEN]:
                         if (advance) begin
-                            following[S_FIRST +: 6] = first + 1'b1;
-                            following[S_MORE] = first + 1'b1 != last;
+                            following[S_FIRST +: 6] = state[S_FPLUS +: 6];
+                            following[S_MORE] = state[S_AHEAD];
                             following[S_PHASE +: PHASES] = one_hot(ISSUE);
                         end else
                             following[S_PHASE +: PHASES] = one_hot(op == OP_SCRUB ? IDLE : RESPOND);
@@ -247,33 +283,54 @@ module table_manager #(
 
                 // Scrub position moves on after every finished step
                 if (op == OP_SCRUB && (phase[WRITTEN] || (phase[ACT] && !decoded_single_q))) begin
-                    following[S_SADDR +: 10] = scrub_addr + 1'b1;
-                    if (&scrub_addr)
-                        following[S_TABLE +: 6] = table_index == TABLES - 1 ? 6'd0 : table_index + 1'b1;
+                    following[S_SADDR +: 10] = state[S_SPLUS +: 10];
+                    if (state[S_WRAP])
+                        following[S_TABLE +: 6] = state[S_TPLUS +: 6];
                 end
+
+                // Port open in the next cycle
+                following[S_READY] = following[S_PHASE + IDLE] && !ready && !request[R_TAKEN] &&
+                                     !(scrub_enable && following[S_TURN]);
+
+                // Sums a cycle ahead
+                // Each is formed from the held position, so it is one cycle stale after a move. The position is
+                // only used again several cycles later, at the end of the next step or injection copy.
+                following[S_SPLUS +: 10] = scrub_addr + 1'b1;
+                following[S_WRAP] = &scrub_addr;
+                following[S_TPLUS +: 6] = table_index == TABLES - 1 ? 6'd0 : table_index + 1'b1;
+                following[S_GROUP +: 3] = group_of(table_index);
+                following[S_FPLUS +: 6] = first + 1'b1;
+                following[S_AHEAD] = state[S_FPLUS +: 6] != last;
+                following[S_WALK] = op == OP_INJECT && more;
             end
 
             // An injection walks its copies one table at a time, the others keep their tables
+            // A write covers every copy of one table, so its first table is the base of every table it covers.
             for (g = 0; g < TABLES; g = g + 1) begin : mask_bit
-                wire in_range = op == OP_WRITE ? g >= first && g <= last : g == first;
+                wire in_range = first == (op == OP_WRITE ? base_of(g) : g);
                 assign mask_next[k*TABLES + g] = phase[SETUP] ? in_range : advance ? shifted[g] : mask[g];
             end
 
             assign next[k*SW +: SW] = following;
+            assign request_next[k*RW +: RW] = {req_valid && ready && !reset_voted, request_more, request_last,
+                                               request_first, req_addr, request_op};
             assign flags_next[2*k +: 2] = phase[DECODE] ? {decoded_double, decoded_single} : flags_voted[2*k +: 2];
             assign strobe_next[k] = phase[WRITE];
 
             // Counter enables of this copy
             wire found = phase[ACT] && op == OP_SCRUB;
             for (g = 0; g < 3; g = g + 1) begin : group
-                assign count_corrected[3*g + k] = found && decoded_single_q && group_of(table_index) == g;
-                assign count_double[3*g + k] = found && decoded_double_q && group_of(table_index) == g;
+                assign count_corrected[3*g + k] = found && decoded_single_q && state[S_GROUP + g];
+                assign count_double[3*g + k] = found && decoded_double_q && state[S_GROUP + g];
             end
         end
     endgenerate
 
     tmr_reg #(.WIDTH(SW), .RESET_VALUE(STATE_RESET)) control_register (
         .clk(clk), .reset(reset), .next(next), .voted(voted));
+
+    tmr_reg #(.WIDTH(RW), .RESET_VALUE({RW{1'b0}})) request_register (
+        .clk(clk), .reset(reset), .next(request_next), .voted(request_voted));
 
     tmr_reg #(.WIDTH(TABLES), .RESET_VALUE({TABLES{1'b0}})) mask_register (
         .clk(clk), .reset(reset), .next(mask_next), .voted(mask_voted));
@@ -293,7 +350,7 @@ module table_manager #(
     wire [PHASES-1:0] phase_a = state_a[S_PHASE +: PHASES];
     wire [1:0]        op_a    = state_a[S_OP +: 2];
 
-    assign req_ready = phase_a[IDLE] && (!state_a[S_TURN] || !scrub_enable) && !reset_voted;
+    assign req_ready = state_a[S_READY] && !reset_voted;
     assign rsp_valid = phase_a[RESPOND];
 
     // PORT B BUSES
@@ -343,7 +400,8 @@ module table_manager #(
 
     // READ-BACK
     // The word of the selected table is kept and every other one cleared, then ORed in two registered steps,
-    // because the tables are spread over the whole device.
+    // because the tables are spread over the whole device. With unit buses the first OR takes the tables of
+    // one unit, so it can sit next to them.
     reg  [TABLES*18-1:0] gated;
     reg  [GROUPS*18-1:0] grouped;
     reg  [17:0]          raw;
@@ -360,8 +418,9 @@ module table_manager #(
             integer m;
             always @* begin
                 merged = 18'd0;
-                for (m = g * GROUP; m < (g + 1) * GROUP && m < TABLES; m = m + 1)
-                    merged = merged | gated[m*18 +: 18];
+                for (m = 0; m < TABLES; m = m + 1)
+                    if ((B_UNIT_BUSES != 0 ? bus_of(m) : m / GROUP) == g)
+                        merged = merged | gated[m*18 +: 18];
             end
             always @(posedge clk)
                 grouped[g*18 +: 18] <= merged;
@@ -405,7 +464,6 @@ module table_manager #(
     reg  [17:0] pattern;
     reg  [11:0] response_data;
     reg  [17:0] response_code;
-    wire [2:0]  error_voted;
 
     secded_enc #(.DATA_W(12)) request_encoder (.data(req_wdata[11:0]), .code(encoded_request));
 

@@ -130,13 +130,15 @@ for latency in 2 3; do
 done
 
 # TABLE MANAGER
-# The three runs take minutes each and go side by side: port B direct, registered in every table, and
-# registered once per group of tables in the manager
+# The four runs take minutes each and go side by side: port B direct, registered in every table, registered
+# once per group of tables in the manager, and once per unit as the image wires it
 for registered in 0 1; do
     run table_manager_port_b_$registered simulate table_manager_$registered -Ptb_table_manager.B_REGISTERED=$registered \
         $lib/secded_enc.v $lib/secded_dec.v $tmr $lib/table_ram.v $lib/codeword_register.v $lib/table_manager.v tb/unit/tb_table_manager.v &
 done
 run table_manager_port_b_groups simulate table_manager_groups -Ptb_table_manager.B_GROUPS=6 \
+    $lib/secded_enc.v $lib/secded_dec.v $tmr $lib/table_ram.v $lib/codeword_register.v $lib/table_manager.v tb/unit/tb_table_manager.v &
+run table_manager_port_b_units simulate table_manager_units -Ptb_table_manager.B_UNIT_BUSES=1 \
     $lib/secded_enc.v $lib/secded_dec.v $tmr $lib/table_ram.v $lib/codeword_register.v $lib/table_manager.v tb/unit/tb_table_manager.v &
 wait
 

@@ -52,7 +52,8 @@ module table_manager_timing_top #(
     wire [TABLES-1:0] b_we;
     wire [TABLES*18-1:0] b_rcode;
     wire [TABLES*12-1:0] a_data;
-    reg  [9:0] lane_addr_q;
+    reg  [BUSES*10-1:0] unit_addr;
+    reg  [BUSES*12-1:0] unit_data;
     reg  [11:0] lane_data_q;
 
     tmr_reset_sync reset_sync (.clk(clk), .async_reset({3{async_reset}}), .reset(reset));
@@ -72,24 +73,39 @@ module table_manager_timing_top #(
     generate
         for (i = 0; i < TABLES; i = i + 1) begin : tables
             table_ram #(.A_LATENCY(A_LATENCY), .B_REGISTERED(B_REGISTERED)) ram (
-                .clk(clk), .a_addr(lane_addr_q), .a_data(a_data[i*12 +: 12]), .a_single(), .a_double(),
+                .clk(clk), .a_addr(unit_addr[bus_of(i)*10 +: 10]), .a_data(a_data[i*12 +: 12]), .a_single(), .a_double(),
                 .b_addr(b_addr[bus_of(i)*10 +: 10]), .b_we(b_we[i]), .b_wcode(b_wcode[bus_of(i)*18 +: 18]),
                 .b_rcode(b_rcode[i*18 +: 18]));
         end
     endgenerate
 
-    integer t;
+    // PORT A LOAD
+    // Each unit reads its own tables with an address and result register of its own, as the lanes and the
+    // calibration and output stages do, and the unit results are folded once more.
+    integer t, u;
+    reg [BUSES*12-1:0] unit_folded;
     reg [11:0] folded;
     always @* begin
-        folded = 12'd0;
+        unit_folded = {BUSES*12{1'b0}};
         for (t = 0; t < TABLES; t = t + 1)
-            folded = folded ^ a_data[t*12 +: 12];
+            unit_folded[bus_of(t)*12 +: 12] = unit_folded[bus_of(t)*12 +: 12] ^ a_data[t*12 +: 12];
+        folded = 12'd0;
+        for (u = 0; u < BUSES; u = u + 1)
+            folded = folded ^ unit_data[u*12 +: 12];
     end
 
     always @(posedge clk) begin
-        lane_addr_q <= lane_addr;
+        unit_data <= unit_folded;
         lane_data_q <= folded;
     end
+
+    // The unit addresses differ by a constant, so that synthesis keeps one register per unit.
+    generate
+        for (i = 0; i < BUSES; i = i + 1) begin : unit_address
+            always @(posedge clk)
+                unit_addr[i*10 +: 10] <= lane_addr ^ i;
+        end
+    endgenerate
 
     assign lane_data = lane_data_q;
 

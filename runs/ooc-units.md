@@ -366,3 +366,78 @@ control register (7.53 and 7.39 ns, 5.70 and 5.28 ns of routing). Registering th
 handshake ahead of the control register is the next step. Calibration is limited by the block RAM read into
 the raw register on every seed (5.75 to 5.89 ns). The rounded xi into the first read address no longer limits.
 The image has not been routed with these changes.
+
+## Table manager request register
+
+The table manager with its 44 tables (unit buses) reached 126 to 135 MHz, limited by its own next-state logic:
+the voted state through req_ready and the request decode into the control register, and carry-chain compares
+of the table range and the scrub position. We now register req_ready in the control state and decode every
+taken request into a triplicated request register, which the control register loads one edge later. The write
+range is an equality with the base of each table, and the scrub position, its group, the next injection copy
+and its end test are formed a cycle ahead in the control state. The read-back ORs the tables of one unit bus
+first. A table request takes one core cycle more, and a scrub step takes one cycle more (a full pass of 44
+tables in 450598 cycles instead of 405543).
+
+Runs use the worktree based on commit 0586a98 with the unit bus changes, synth_ecp5 of the harness with
+B_UNIT_BUSES 1 and `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 160 --seed S`. The
+second row also gives every unit of the harness its own port A address and result register, as in ppt_core.
+
+| Table manager | Fmax by seed 1, 2, 3, 4 (MHz) |
+|---|---|
+| unit buses, before | 126 to 135 |
+| request register, sums ahead | 148.5, 138.2, 146.8, 152.8 |
+| and unit read-back, unit port A in the harness | 153.2, 152.4, 140.4, 149.8 |
+
+The aim is not reached. Seed 3 is still limited by the control state, but by routing (4 LUT levels, 1.31 ns
+logic, 5.82 ns routing) from the WRITTEN phase through the injection walk into ISSUE, because the mask logic
+spreads the control cells over the device. The other seeds are limited outside the next-state logic: a block
+RAM output into its read-back register across the device (4.10 ns clock-to-output, 2.46 ns route), the SECDED
+decode with write bypass inside table_ram (8 LUT levels, 5.0 ns routing), and a saturating error counter.
+
+    clk-to-q  4.10  4.10 Source tables[36].ram.memory.0.0.DOA10
+     routing  2.46  6.56 Net b_rcode[658] (4,22) -> (37,11)
+
+## Host interface with the commit end, scrub write-back and request word registered
+
+The host interface was placed with scripts/ooc_host.sh (`UNITS=host_if SEEDS="1 2 3 4" JOBS=2`, default
+placer) on a worktree based on commit 0586a98, whose host_if is the changed tree of the section above. The
+changes, in the order they were placed:
+
+- the run command ends from the registered step and fault, one host125 cycle after the copy sequence
+  (135 host125 cycles in place of 134),
+- the scrub write-back codeword is corrected from a registered codeword, syndrome and parity, and no longer
+  decoded and encoded again in one cycle,
+- the clock-loss flag passes a second register in each copy, so the register next to the logic is not pulled
+  towards the clock monitor,
+- then the readout address words are written a cycle after the decision through eight strobes of each copy,
+  and each copy registers its request word, which is voted and encoded into the request FIFO.
+
+| Tree | Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Aim |
+|---|---|---|---|---|---|---|
+| 0586a98 (section above) | host125 | 124.44 | 133.17 | not run | not run | 166.7 |
+| 0586a98 (section above) | core120 | 163.99 | 171.06 | not run | not run | 160 |
+| first three changes | host125 | 133.76 | 145.58 | not run | not run | 166.7 |
+| first three changes | core120 | 146.22 | 161.86 | not run | not run | 160 |
+| all changes | host125 | 144.45 | 148.72 | 143.02 | 145.62 | 166.7 |
+| all changes | core120 | 149.45 | 183.45 | 156.54 | 165.13 | 160 |
+
+Synthesis of the placed tree: 10,473 LUT4, 6,319 TRELLIS_FF, 44 TRELLIS_DPR16X4 (10,384, 6,133 and 44 before).
+The core120 logic was not changed, so its spread is placement.
+
+After the first three changes, seed 1 was limited by the readout address write (access state, voter and
+control decode into the enables of all 128 address bits, 7.48 ns) and seed 2 by the request word built from
+copy A's decode stage and encoded into request_code_q (6.87 ns). With all changes, host125 is limited inside
+the library FIFO on seeds 1, 2 and 4, and by the staging write codeword on seed 3:
+
+    seed 1  reply_fifo rd_echo_from_wr vote -> running -> wr_gray_seen -> rd_pointer (6.92 ns, 5.31 routing)
+    seed 2  request_fifo rd_pointer_to_wr vote -> full -> wr_pointer (6.72 ns, 5.24 routing)
+    seed 3  fields_stage copy B -> fields_voted -> write_encoder -> write_code_q (6.99 ns, 5.50 routing)
+    seed 4  request_fifo wr_request vote -> wr_running -> wr_pointer (6.87 ns, 5.25 routing)
+
+core120 on seeds 1 and 3 is limited by the request FIFO's read side (pointer or echo voter, rd_ready, read
+pointer, 6.69 and 6.39 ns, 77 to 78% routing). Every remaining host125 limit is 7 LUT levels or fewer with 76 to
+79% routing, so a further gain needs a shorter ready and pointer path in async_fifo, or a write codeword encoded
+from a stage of each copy. The placed tree still held the request word's constant bit in each copy's stage.
+That bit was taken out afterwards (synthesis 10,334 LUT4 and 6,315 TRELLIS_FF), and the tree was not placed
+again. The image has not been routed with
+these changes.
