@@ -343,6 +343,7 @@ module playback_spy_host (
     wire [3*36-1:0] settings_voted, settings_next;
     wire [8:0]      access_voted, access_next;  // cycle of the access, per copy
     wire [2:0]      verdict;
+    wire [2:0]      verdict_voted;
 
     localparam [35:0] SETTINGS_RESET = {7'd0, 2'd0, 12'd1, 12'd0, 3'd0};
 
@@ -384,15 +385,7 @@ module playback_spy_host (
             wire        decide = access == 3'd1;
             wire        take = decide && !verdict[copy] && write && in_registers;
 
-            // The verdict is formed in the cycle of the request, whose fields stay held, because the decode of
-            // the fields and the busy flags is too deep for the cycle that takes the access.
-            (* tmr_hand = "stage" *) reg verdict_held = 1'b0;
-
-            always @(posedge clk)
-                verdict_held <= bad_access(in_registers, index, in_playback, in_spy, write, write_data,
-                                           playback_busy, spy_busy);
-
-            assign verdict[copy] = verdict_held;
+            assign verdict[copy] = verdict_voted[copy];
 
             assign settings_next[36*copy +: 36] = {
                 take && index == 4'd5 ? write_data[6:0] : own[35:29],
@@ -425,6 +418,17 @@ module playback_spy_host (
         .reset(3'b000),
         .next(settings_next),
         .voted(settings_voted)
+    );
+
+    // The verdict is formed in the cycle of the request, whose fields stay held, because the decode of the
+    // fields and the busy flags is too deep for the cycle that takes the access. Its copies see the same
+    // inputs, so they are kept copies of a triplicated register, which synthesis cannot merge.
+    tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b0)) verdict_state (
+        .clk(clk),
+        .reset(3'b000),
+        .next({3{bad_access(in_registers, index, in_playback, in_spy, write, write_data, playback_busy,
+                            spy_busy)}}),
+        .voted(verdict_voted)
     );
 
     tmr_reg #(.WIDTH(4), .RESET_VALUE(4'd0)) toggle_state (
