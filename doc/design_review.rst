@@ -250,3 +250,32 @@ into a block RAM under a scrubber, and the counter snapshots into SECDED codewor
      - low
      - None. The requirement names the placement site, and no distance between sites is kept.
      - not covered
+   * - S12
+     - STOP of the output gate had half an edge period (2.079 ns) from a falling core120 flop through voter A,
+       with 0 to 0.5 ns of unmodelled global insertion on top. Every routed seed of 5b57676 and 51db24d missed
+       it (2.39 to 2.91 ns), and even a voter next to the gate leaves no margin.
+     - high
+     - Three core120 copies feed three copies on the falling edge of the edge clock itself (CLKOP through a
+       DCCA), copy by copy, and voter A of those drives STOP with a whole edge period. The tx_sclk phase is
+       unchanged. The design assumes that ECLKSYNCB samples STOP on two falling-edge stages, as the project's
+       model does (doc/clock_reset_plan.rst).
+     - tb/unit/tb_clocking.v (same tx_sclk phase after every restart, one copy of either stage flipped while
+       running and while stopped, no edge through the gate while STOP is asserted); both hops in the crossing
+       report of every routed seed, passing on 4a1030f and 0586a98
+   * - S13
+     - The table manager drove one port B bus to 44 tables across the device, and every table compared that
+       bus with its own read address in the same cycle. The write strobe reached the farthest tables' bypass
+       compares 8.3 ns after its voter.
+     - high
+     - One triplicated bus register per unit (each lane, each calibration, the output stage), and each table
+       compares registered copies of both addresses one edge later. A table request takes two more core cycles
+       and a scrub pass 11% longer, within the VME response budget (doc/vme_timing.rst).
+     - tb/unit/tb_table_manager.v with the per-unit buses in unit_lib, tb/unit/tb_table_ram.v (fails on a
+       compare one edge early), top_cases and top_commit_run
+   * - S14
+     - After a lock drop the arm receiver wrote the frames it no longer numbered into a slot chosen by a
+       free-running counter. With an early arm, frame N+2 could overwrite frame N before the core read it, so
+       a frame the model calls good came out missing whenever the stream started on an edge 0 mod 4.
+     - high
+     - Unnumbered frames go to the spare slot 5, which is never read, and the counter is removed.
+     - top_cases relock at 17 stream start offsets, top_relocks

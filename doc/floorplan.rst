@@ -1,12 +1,12 @@
 Floorplan
 =========
 
-The image is placed by nextpnr with few constraints. The pin plan fixes the I/O logic and the PLLs, one
-placement region keeps the STOP flop of the output edge clock next to its gate, and a pre-place script keeps the
-three copies of every triplicated register apart. Block RAMs, multipliers and the rest of the logic are left to
-the placer. Below are those constraints and where the placer put the large blocks in the routed seed 1 of
-commit 3fb27cd (the run record Place and route of the whole image, section Routes of the complete image, which
-also has the placement picture).
+The image is placed by nextpnr's static placer with few constraints. The pin plan fixes the I/O logic and the
+PLLs, constraints/dsp_sites.py binds the twelve calibration multipliers before placement, and
+constraints/place.py, run between placement and routing, moves the cells that must sit apart or next to a
+source. Everything else is left to the placer. Below are those constraints and where the placer put the large
+blocks in the routed seed 1 of commit 3fb27cd (the run record Place and route of the whole image, which also has
+the placement picture).
 
 Device
 ------
@@ -61,13 +61,14 @@ These placements follow from the pin plan and need no constraint of their own:
 - The VME, vertex holding and core logic are free. The VME slave has no I/O registers, so its outputs to bank 4
   cross the die (see the VME timing budget).
 
-STOP region
------------
+STOP and the divider monitor
+----------------------------
 
-STOP of the output gate ECLKSYNC0_BK3 is released from a core120 falling-edge flop and must reach the gate
-within one VCO period (2.08 ns) of that edge. constraints/place.py, run by nextpnr with ``--pre-place``, keeps
-the flop in the rectangle X121 to X124, Y45 to Y49, next to the gate at X126/Y47. A BEL constraint on the flop
-made the placer fail an assertion, and a region does not.
+STOP of the output gate ECLKSYNC0_BK3 (X126/Y47) comes from a voter of three flops on the falling edge of the
+edge clock (tx_stop_stage, clocked from CLKOP through a DCCA), each fed by its own core120 flop
+(tx_stop_launch). The core120 hop has half an edge period (2.079 ns) and the hop to the gate a whole one (4.158
+ns), both bounded in the crossing report. The divider monitor samples each copy of the tx phase register in
+core120 within half a core period, of which the assumed tx_sclk insertion takes 1.5 ns.
 
 .. list-table:: Placement constraints
    :header-rows: 1
@@ -76,25 +77,29 @@ made the placer fail an assertion, and a region does not.
      - Cells
      - Where
      - Source
-   * - region tx_stop_region
-     - the STOP flop of the output gate
-     - X121 to X124, Y45 to Y49
+   * - pre-place binding
+     - the six multipliers of each calibration
+     - row 34, X4 to X14 (left) and X109 to X119 (right)
+     - constraints/dsp_sites.py
+   * - pre-route move
+     - STOP voter and its edge-clock copies
+     - X119 to X124, Y44 to Y50 next to the gate, or within 8 tiles of it when those tiles are full
+     - constraints/place.py
+   * - pre-route move
+     - each core120 STOP copy
+     - within 3 tiles of the edge-clock copy it feeds
+     - constraints/place.py
+   * - pre-route move
+     - each first-stage flop of the divider monitor
+     - within 2 tiles of the tx_sclk flop it samples
      - constraints/place.py
    * - BEL
      - clocks.right_divider_sync
      - X126/Y46/ECLKSYNC1_BK2
      - rtl/clocking.v
-   * - three interleaved tile sets
-     - every copy_a, copy_b, copy_c and sync_a, sync_b, sync_c cell
-     - tile columns with X mod 3 equal to 0, 1 and 2
-     - scripts/preplace.py
 
-On seed 1 of 3fb27cd the STOP route arrived 1.835 ns after the falling edge, against 2.079 ns, in the crossing
-report of that run. That commit had a single STOP flop. The flop is now triplicated (tx_stop_stage, three
-falling-edge copies and their voters), and rtl/clocking.v expects the three copies and voter A, which drives
-STOP, inside the region. constraints/place.py still looks for exactly one flop whose name starts with
-clocks.tx_stop, so with the present RTL it stops with ``expected one clocks.tx_stop flop, found 3`` before
-placement. The region must take all three copies and voter A, and its size must be checked against them.
+A BEL constraint or a region on a flop made the static placer fail or legalise without end, so flops are only
+moved after placement, where an error stops the run before routing when no legal site is found.
 
 Block RAMs and multipliers
 --------------------------
@@ -136,9 +141,10 @@ No constraint places a block RAM or a multiplier. Where the placer put them on s
      - none
 
 The lane multipliers spread over nearly the full width of rows 34 and 58, while the lane tables stay in the
-middle of rows 70 and 82. The long core120 routes recorded for that run lie between these blocks and the lane
-logic. A region per lane, or per pair of lanes, holding its five multipliers and three tables is the obvious next
-constraint, but none has been tried.
+middle of rows 70 and 82. Every lane multiplier now has its own operand and product registers, so a long route
+and a multiply never share a cycle. The calibration multipliers are bound next to their arms, because on seed 4
+of 51db24d the placer put the right calibration's multipliers at X9, 100 columns from the arm core that feeds
+them (5.6 ns of route).
 
 TMR separation
 --------------
@@ -149,8 +155,9 @@ copy_a, copy_b and copy_c (sync_a, sync_b and sync_c for reset chains) of each i
 tile holds cells of two copies of the same register. It passes on a small design. On seed 1 of 3fb27cd, routed
 without separation, it fails with 1203 shared tiles.
 
-The present constraint is scripts/preplace.py, which make pnr loads after constraints/place.py. It confines every
-copy a cell to tile columns with X mod 3 = 0, copy b to 1 and copy c to 2. With it the static placer's strict
-legalisation did not finish on the complete image within 50 minutes, so the routed runs of the image were made
-without it. The separation method is being reworked, so only the rule and the present script are given here.
-The check stays the same whatever method enforces the rule.
+Three interleaved tile sets confined during placement never legalised on the complete image, because the static
+placer's strict legaliser retries a confined flop without limit. constraints/place.py therefore separates the
+copies after placement: where a tile holds two copies of one bit, the copy with most cells there stays and the
+others move to the nearest tile that holds no other copy of that bit. On the seeds of 0586a98 it moved 2,326 to
+2,484 cells for 1.3% more placed wirelength, and the placement check found no shared tile
+(runs/tmr-separation.md, runs/full-route.md). Hand-made copies (tmr_hand) are not seen by the pass or the check.

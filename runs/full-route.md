@@ -391,3 +391,73 @@ registered (c3010e3); the playback host port staged and its crossings listed (5b
 registered a cycle ahead and per-copy host decode stages (57e4d5e); a register on each side of every lane
 multiplier (37fcb09); the calibration multipliers bound next to their arms and the divider monitor's first stage
 kept by its source (de160d7).
+
+## Routes of 4a1030f
+
+Commit 4a1030f (STOP from an edge-clock stage, the crossing counter's increments a cycle ahead, the playback host
+port stage and crossing rows, the sorter's carry-chain selects, the deskew check bits encoded an edge early),
+`make release` seeds 1 to 4 in a worktree. Synthesis: 42,822 LUT4, 5,391 CCU2C, 41,268 TRELLIS_FF; the TMR
+netlist check passed. The flop check found 36 flip-flops unclassed, the x_prior residues that Yosys names after
+the arm slot function, now listed (48a0537).
+
+Seeds 2 and 3 stopped in the placement pass: no legal site in the box by the gate for a core120 STOP copy
+(tx_stop_launch), so they have no figures. Seeds 1 and 4:
+
+| Seed | core120 | host125 | left_sclk | right_sclk | tx_sclk | vtx80 | Crossing problems |
+|---|---|---|---|---|---|---|---|
+| 1 | 99.81 | 88.26 | 123.46 | 125.39 | 181.03 | 193.80 | 2 |
+| 4 | 95.97 | 82.50 | 122.67 | 134.54 | 246.79 | 187.09 | 1 |
+
+Both arm clocks now pass on both seeds, and the STOP crossing passes on both with the new stages. host125 fell:
+the playback port stage fed its voted fields through the register decode, the write-data range checks and the
+busy flags into every settings copy, ten LUT levels over 55 columns (-4.12 ns on seed 4):
+
+    clk-to-q  0.40  core.playback.host.port_stage.copy_a
+     routing  1.80  core.playback_host_code[2] (34,26) -> (36,9)
+     routing  2.53  ...register_value...DI... (36,9) -> (88,8)
+       ...   12.12  core.playback.host.settings_state.copy_c  (2.22 ns logic, 9.90 ns routing)
+
+The core120 worst paths are the left calibration multipliers, placed at (9,58) for an arm core at (78,33)
+(-2.10 ns), the table manager's control register into the tables' bypass compares (-1.70 ns), and the align
+state into the counter copies (-1.37 ns). The crossing report fails the host access register row on both seeds
+(fixed in 57e4d5e, not in this commit) and the divider monitor on seed 1 (4.49 ns against 4.158 ns).
+
+Fixes that followed: the playback verdict registered in the request cycle (ab90d51); the phase voted for the
+device by output voters of its own (4b22251); the calibration multipliers bound next to their arms and
+the monitor's first stage kept next to its source, which also needed the monitor to sample each copy's own
+flip-flop instead of the voter (de160d7, 0586a98); the STOP copies allowed outside the box when it is full
+(0586a98 and 91c8f7f).
+
+## Routes of 0586a98
+
+Commit 0586a98 (the MAC and host decode stages, the lane multiplier registers, the calibration multipliers bound
+next to their arms, the divider monitor's first stage by its source), `make release` seeds 1 to 4 in a
+worktree. Synthesis: 42,313 LUT4, 5,468 CCU2C, 42,347 TRELLIS_FF; the TMR netlist check and the flop check
+passed (0 unclassed). Seed 4 stopped in the placement pass (no site in the box by the gate for an edge-clock
+STOP copy); the pass now lets STOP cells take tiles within eight of the gate when the box is full (91c8f7f), and
+a rerun of seed 4 with that pass got through placement and was stopped for time.
+
+| Seed | core120 | host125 | left_sclk | right_sclk | tx_sclk | vtx80 | Crossing report |
+|---|---|---|---|---|---|---|---|
+| 1 | 82.12 | 89.71 | 129.55 | 127.94 | 196.93 | 207.64 | PASS, 11,182 crossings in 51 rows |
+| 2 | 91.27 | 88.39 | 130.58 | 140.39 | 173.70 | 198.37 | PASS |
+| 3 | 78.31 | 94.87 | 137.02 | 144.63 | 224.11 | 212.45 | PASS |
+
+The crossing report passes on every routed seed, and both arm clocks with margin. core120 fell, because the
+crossing counter spread out: its copies over 47 columns, its loop voters over 75, and the align state was pulled
+to the output transmitter in the far corner (X120 to X123, Y77 to Y81), since the loop voters of the phase also
+drove every unit. Worst groups of seed 3 (endpoint report):
+
+| From | To | Worst slack (ns) |
+|---|---|---|
+| vertex status | crossing counter copies | -4.45 |
+| crossing counter length copy | crossing counter copies | -3.94 |
+| align state | crossing counter copies | -3.60 |
+| crossing counter copies | error increment stage | -2.97 |
+| playback host port stage | playback settings | -2.54 |
+| crossing counter | playback run state | -2.26 |
+
+The phase now leaves through output voters of its own (4b22251) and the playback verdict is registered
+(ab90d51, 9cb936a); neither was in this netlist. Seed 3 of 4a1030f was also placed again with the calibration
+multipliers bound (worktree, same command): core120 95.12 MHz against 91.2 to 99.8 MHz on the unbound seeds of
+that commit, host125 76.34 MHz, limited by the playback port stage as above.
