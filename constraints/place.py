@@ -88,7 +88,16 @@ for name in owner:
 
 # MOVABLE UNITS
 # A flip-flop fed through DI sits in the logic cell of the LUT that drives it, so the two move together.
-# Carry, RAM and wide-function cells are never moved.
+# Carry, RAM and wide-function cells are never moved, nor a LUT that feeds the wide multiplexer of its slice
+# (F1, FXA, FXB), which only the slice's own wiring reaches.
+SLICE_INPUTS = ("F1", "FXA", "FXB")
+
+
+def feeds_slice_mux(cell):
+    output = ports_of(cell).get("F")
+    return output is not None and any(user.port in SLICE_INPUTS for user in listed(output.users))
+
+
 def unit_of(cell):
     if cell.type == "TRELLIS_FF":
         data = ports_of(cell).get("DI")
@@ -101,10 +110,12 @@ def unit_of(cell):
             return None
         if location(driver)[:2] != location(cell)[:2] or location(driver)[2] + 1 != location(cell)[2]:
             return None
+        if feeds_slice_mux(driver):
+            return None
         return [(driver, 0), (cell, 1)]
     if cell.type == "TRELLIS_COMB" and param(cell, "MODE", "LOGIC") == "LOGIC":
         ports = ports_of(cell)
-        if ports.get("OFX") is not None or ports.get("FCO") is not None:
+        if ports.get("OFX") is not None or ports.get("FCO") is not None or feeds_slice_mux(cell):
             return None
         if ports.get("F") is not None and any(user.port == "DI" for user in listed(ports["F"].users)):
             return None

@@ -626,6 +626,7 @@ module arm_rx_link (
 
     // Overall parity of the word taken straight from the data bits (those at a codeword position with an
     // even number of ones), so that it does not wait for the check bits.
+    /*verilator coverage_off*/
     function [51:0] parity_mask(input integer width);
         integer position, j, ones, rest;
         begin
@@ -641,6 +642,7 @@ module arm_rx_link (
                 end
         end
     endfunction
+    /*verilator coverage_on*/
 
     localparam [51:0] WORD_PARITY = parity_mask(52);
 
@@ -984,6 +986,7 @@ module arm_rx_decode (
     output        parity_error
 );
 
+    /*verilator coverage_off*/
     function integer data_position(input integer j);
         integer position, count;
         begin
@@ -997,6 +1000,7 @@ module arm_rx_decode (
                 end
         end
     endfunction
+    /*verilator coverage_on*/
 
     wire [15:0] low_match;
     wire [7:0]  high_match;
@@ -1117,13 +1121,16 @@ module arm_rx_syndrome #(
     output [9:0]  part
 );
 
+    /*verilator coverage_off*/
     function [9:0] crc_shift;
         input [9:0] value;
         crc_shift = {value[8:0], 1'b0} ^ (value[9] ? 10'h233 : 10'h000);
     endfunction
+    /*verilator coverage_on*/
 
     // Syndrome column of frame bit f: a payload bit is carried through the remaining shifts, a check bit
     // enters its own position. The columns are walked once from the last payload bit down.
+    /*verilator coverage_off*/
     function [51:0] mask;
         input integer bit_index;
         integer f;
@@ -1139,6 +1146,7 @@ module arm_rx_syndrome #(
             end
         end
     endfunction
+    /*verilator coverage_on*/
 
     genvar b;
     generate

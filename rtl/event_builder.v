@@ -403,6 +403,7 @@ module event_builder_decoder (
     output [63:0] data                      // valid after edge t
 );
 
+    /*verilator coverage_off*/
     function integer data_position(input integer j);
         integer position, count;
         begin
@@ -416,6 +417,7 @@ module event_builder_decoder (
                 end
         end
     endfunction
+    /*verilator coverage_on*/
 
     wire [71:0] recoded;
 

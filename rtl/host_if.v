@@ -129,6 +129,7 @@ module host_if (
         end
     endfunction
 
+    /*verilator coverage_off*/
     function chunk_signed(input integer k);
         begin
             if (k >= 4 && k < 52)
@@ -140,8 +141,10 @@ module host_if (
                 chunk_signed = k == 56 || k == 57;
         end
     endfunction
+    /*verilator coverage_on*/
 
     // Word index of the chunk inside the window at 0x100
+    /*verilator coverage_off*/
     function integer chunk_word(input integer k);
         begin
             if (k < 4) chunk_word = k;
@@ -152,6 +155,7 @@ module host_if (
             else chunk_word = 104 + k - 75;
         end
     endfunction
+    /*verilator coverage_on*/
 
     function integer chunk_lsb(input integer k);
         integer i;
@@ -783,6 +787,7 @@ module host_if (
     endfunction
 
     // Word index to {valid, right slip, left slip, latency, chunk}, as a constant table
+    /*verilator coverage_off*/
     function [128*11-1:0] word_table(input integer unused);
         integer k;
         begin
@@ -792,6 +797,7 @@ module host_if (
                     k >= LEFT_SLIP_FIRST && k < RIGHT_SLIP_FIRST, k == LATENCY_CHUNK, k[6:0]};
         end
     endfunction
+    /*verilator coverage_on*/
 
     localparam [128*11-1:0] WORD_TABLE = word_table(0);
 
@@ -1243,6 +1249,7 @@ module host_if (
     endfunction
 
     // Width mask and sign of every chunk, as constant tables
+    /*verilator coverage_off*/
     function [128*17-1:0] chunk_format(input integer unused);
         integer k;
         begin
@@ -1251,6 +1258,7 @@ module host_if (
                 chunk_format[k*17 +: 17] = {chunk_signed(k), 16'hFFFF >> (16 - chunk_width(k))};
         end
     endfunction
+    /*verilator coverage_on*/
 
     localparam [128*17-1:0] CHUNK_FORMAT = chunk_format(0);
 

@@ -13,6 +13,7 @@ module secded_dec #(
 
     localparam LAST_POSITION = DATA_W + CHECK_W;
 
+    /*verilator coverage_off*/
     function integer data_position(input integer j);
         integer position, count;
         begin
@@ -26,7 +27,9 @@ module secded_dec #(
                 end
         end
     endfunction
+    /*verilator coverage_on*/
 
+    /*verilator coverage_off*/
     function [DATA_W-1:0] check_mask(input integer bit_index);
         integer j;
         begin
@@ -34,6 +37,7 @@ module secded_dec #(
                 check_mask[j] = ((data_position(j) >> bit_index) & 1) != 0;
         end
     endfunction
+    /*verilator coverage_on*/
 
     wire [DATA_W-1:0]  stored_data  = code[DATA_W-1:0];
     wire [CHECK_W-1:0] stored_check = code[DATA_W +: CHECK_W];

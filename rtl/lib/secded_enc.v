@@ -10,6 +10,7 @@ module secded_enc #(
 );
 
     // Codeword position of data bit j, skipping the powers of two
+    /*verilator coverage_off*/
     function integer data_position(input integer j);
         integer position, count;
         begin
@@ -23,7 +24,9 @@ module secded_enc #(
                 end
         end
     endfunction
+    /*verilator coverage_on*/
 
+    /*verilator coverage_off*/
     function [DATA_W-1:0] check_mask(input integer bit_index);
         integer j;
         begin
@@ -31,6 +34,7 @@ module secded_enc #(
                 check_mask[j] = ((data_position(j) >> bit_index) & 1) != 0;
         end
     endfunction
+    /*verilator coverage_on*/
 
     wire [CHECK_W-1:0] checks;
 

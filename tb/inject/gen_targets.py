@@ -41,6 +41,7 @@ SECDED_ARRAYS = {
     ("table_ram", "memory"): ("table", None, "stream"),
     ("arm_rx_core", "memory"): ("deskew", None, "stream"),
     ("host_if/async_fifo", "storage"): ("fifo", None, "write"),
+    ("host_if/async_fifo", "storage_after"): ("fifo", None, "write"),
     ("ring_buffer", "memory"): ("ring", 72, "readout"),
     ("event_builder", "even_bank"): ("derandomizer", None, "readout"),
     ("event_builder", "odd_bank"): ("derandomizer", None, "readout"),

@@ -163,3 +163,18 @@ The first run, which also built the coverage model with one job, took 908 s. The
 
 With the reset and commit cases passing, make coverage runs all 28 top-level CI runs. On commit db047e2 it
 reports 90.7% (1,869 of 2,060 RTL lines) and refuses the truncated data file.
+
+## Closure tree
+
+`make coverage` from the release run of 9cb936a (28 runs, all passing): 89.9% of 2,163 lines, below the 90%
+limit. 103 of the uncovered lines are constant functions that only compute localparams and generate
+conditions (secded_enc.v and secded_dec.v, the arm receiver's parity mask, data positions and CRC columns, the
+event builder's data positions, host_if's chunk tables). They run at elaboration and never in simulation, so
+the next commit wraps them in Verilator coverage_off and coverage_on pragmas, and secded_enc.v, left with
+continuous assignments only, joins tmr_vote.v among the files without points. The same runs on that tree give
+94.4% of 2,060 lines (make coverage on the tree of the next commit, whose RTL differs from 9cb936a only by
+the pragmas). Counted as before, the figure is the 89.9% above.
+
+The uncovered lines that remain are host_if's error paths (staging refusals, double errors, injection walks,
+BERR time-outs), the VME slave's refused cycles, the table manager's port B configurations that the image does
+not use, the clocking unit's slip recovery, and the playback unit's spy word refusals.

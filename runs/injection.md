@@ -212,3 +212,24 @@ After the reset and commit fixes of 90c4782, `JOBS=3 tb/inject/run_inject.sh smo
 passed on that tree with its test changes: the outputs, events and VME reads were unchanged with 3,810 bits
 flipped per copy (212 to 234 s per run). The target list gained the staging, playback and spy RAMs. The RAM
 positions and the five other flip moments were not run again on that tree.
+
+## Reduced set on the closure tree
+
+`make inject INJECT_SET=reduced INJECT_JOBS=3` on the tree of 9cb936a with the target generator of the next
+commit (the release run of 9cb936a stopped in the generator, which did not know the second FIFO storage of the
+reworked async_fifo, storage_after; it is now a FIFO array of SECDED words like storage). The generator found
+250 registers, 50 synchronizer chains, 4 reset chains, 66 hand-made copies (4,729 bits per copy) and 74 SECDED
+RAMs.
+
+| Run | Flipped | Verdict |
+|---|---|---|
+| stream.none | nothing | PASS, undisturbed, injection point clear |
+| stream.copy_a, copy_b, copy_c | 4,729 bits of one copy at stream crossing 100 | PASS, every output, event and VME read unchanged |
+| stream.ram_bit0 | bit 0 of every word of every SECDED RAM (59,584 bits) and of the FIFO words (16 bits) | FAIL |
+
+In stream.ram_bit0 the output frames, the four events and all 267 VME operations match the model and 78
+corrections are counted, but the VME pins differ from 125.52 us on, 3 us after the flip: a bus cycle ends
+about 60 ns earlier than in the undisturbed run, and the cycles after it shift. The cause was not found in this
+session. The host interface's request, reply and staging paths were reworked in 57e4d5e and 91c8f7f (per-copy
+decode stages, the two-step scrub write-back, the second FIFO storage), and a corrected word taking a different
+number of cycles than a clean one in one of them would give this difference. The full set was not run.
