@@ -48,31 +48,42 @@ playback case), the top-level tests of a run-mode commit, each reset in mid-traf
 bursts at the trigger-rule limit, clock loss during readout, playback and spy, one Icarus run with the
 four-state check, synthesis of the whole image with the TMR and DELAYF netlist checks and packing for the
 device, the flop classification of a second synthesis and its test, line coverage of the top-level runs, the
-block RAM and multiplier simulation models, and the planted-bug table.
+block RAM and multiplier simulation models, the synthesized sorter netlist against the model, and the
+planted-bug table.
 
 ## Full-size flow
 
     make release
 
-It runs outside CI: synthesis, place and route of seeds 1 to 4 side by side, and per seed the timing summary
-(scripts/timing_summary.py), the TMR placement check and the crossing report. It then packs the committed seed
-(1) and calls the readout-rate, coverage, netlist-smoke and inject targets. scripts/release_summary.py prints
-one line per check (PASS, FAIL or NOT RUN with its reason) and fails when any check fails or did not run.
-`make synth pnr SEED=n` and `make bit SEED=n` run one seed. make pnr places without regions and runs
-constraints/place.py between placement and routing, which keeps the copies of every protected bit in separate
-tiles (runs/tmr-separation.md). On this machine a seed takes about 40 minutes with four side by side,
-readout-rate about two hours, netlist-smoke about 45 minutes and inject (462 Icarus runs) about 10 hours on
-four cores (INJECT_JOBS).
+It runs outside CI: synthesis with the TMR netlist check, then place and route of seeds 1 to 4 side by side,
+with the readout-rate, coverage, netlist-smoke and inject targets running beside them, and per seed the timing
+summary (scripts/timing_summary.py), the TMR placement check and the crossing report. It then packs the
+committed seed (1). scripts/release_summary.py prints one line per check (PASS, FAIL or NOT RUN with its reason)
+and fails when any check fails or did not run, and when INJECT_SET names less than the full injection set.
+`make synth pnr SEED=n` and `make bit SEED=n` run one seed. make pnr binds the calibration multipliers next to
+their arms (constraints/dsp_sites.py), places without regions and runs constraints/place.py between placement
+and routing, which keeps the copies of every protected bit in separate tiles and the STOP and monitor stages
+next to their partners (doc/floorplan.rst). scripts/endpoint_report.py groups every failing register path of a
+routed seed by source and destination. On this machine a seed takes 40 to 60 minutes with four side by side,
+readout-rate about two hours, netlist-smoke about 45 minutes, and inject about 10 hours on four cores
+(INJECT_JOBS) for the full set or 12 minutes for INJECT_SET=reduced.
 
 ## Status
 
-Figures name the run that made them. The CI figures are from a clean clone of commit 5e700a9 run with
-`CI=true bash .ci/run`, an empty HOME and no other environment: 258 passed, 0 failed and one known miss (the
-planted check, row 11), 1052 s of wall time on an otherwise idle machine. The longest checks are synthesis with
-pack, the flop check's own synthesis and coverage, each about 16 minutes. After it, bfa3669 folds
-tmr_launch_reg into tmr_reg (same netlist names). On that commit 20 checks were run again, synthesis with pack
-and the TMR netlist check, the flop check, the unit testbenches, top_smoke, top_cases, top_resets and the
-Icarus four-state run, and all passed (109 passed, 0 failed). The other checks were not rerun.
+Figures name the run that made them. The CI figures are from a clean clone of commit c6db80a run with
+`CI=true bash .ci/run`, an empty HOME and no other environment: 265 passed, 0 failed and one known miss (the
+planted check, row 11), 1,483 s of wall time on a machine that was also routing. The longest checks are synthesis
+with pack, the flop check's own synthesis, coverage and unit_lib, each about 16 minutes. Later commits change
+only documents and run records.
+
+The release figures are from `make release INJECT_SET=reduced` started from an empty build folder on commit
+9cb936a, whose RTL differs from c6db80a only by the coverage pragmas (runs/full-route.md). Its synthesis (45,841
+LUT4, 4,948 CCU2C, 44,944 TRELLIS_FF, 100 DP16KD, 78 MULT18X18D) passed the TMR netlist check, the flop check and
+the netlist check, seeds 2 and 3 routed, and the netlist smoke test passed. Seeds 1 and 4 failed routing in the
+run because the placement pass moved a LUT that feeds its slice's wide multiplexer; the pass was fixed
+(c6db80a) and both seeds were placed and routed again on the same netlist. Coverage failed at 89.9% before the
+pragmas of c6db80a, the reduced injection set stopped in its target generator, and readout-rate had not
+finished when this was written, so the release summary fails.
 
 Met:
 - The whole trigger path is in RTL at full size: both arm receivers (IDDRX2F on 26 lanes with fixed DELAYG
@@ -107,12 +118,16 @@ Met:
   copy, a hand-made copy, a synchronizer stage or a listed pipeline register, and it passes on the synthesis of
   db047e2 with this commit's list (0 unclassed of 41,164 flip-flops).
 - TMR separation: placement is free and constraints/place.py separates copies before routing. No tile holds two
-  copies of one protected bit on every seed routed with it: four seeds of 460c6c4, seeds 1, 2 and 4 of 13ef1c8
-  and the seeds of 5b57676 (runs/tmr-separation.md, runs/full-route.md).
-- Line coverage of the top-level runs is 90.7% of 2,060 RTL lines in 28 runs on db047e2, whose RTL is that of
-  the present commit (make coverage, runs/coverage.md), and the smoke, playback and spy
-  cases pass on the synthesized netlist of 0133f61 with the project's DP16KD and MULT18X18D models
-  (runs/netlist-smoke.md).
+  copies of one protected bit on every seed routed with it, including the release seeds of 9cb936a and the seeds
+  of 0586a98 (runs/tmr-separation.md, runs/full-route.md).
+- The crossing report finds no problem in 11,182 crossings over 51 rows on all four seeds of the release netlist
+  of 9cb936a and on seeds 1 to 3 of 0586a98: the STOP stages, the per-copy synchronizer chains, the vertex
+  holding registers, the playback crossings and the divider monitor are all within their routed bounds.
+  left_sclk, right_sclk, tx_sclk, vtx80 and the edge clocks pass on every seed routed since 4a1030f, hold too.
+- Line coverage of the top-level runs is 94.4% of 2,060 RTL lines in 28 runs on the RTL of c6db80a, with the
+  elaboration-time functions left out (89.9% of 2,163 lines counting them, release run of 9cb936a;
+  runs/coverage.md). The smoke, playback and spy cases pass on the synthesized netlist of 9cb936a with the
+  project's DP16KD and MULT18X18D models (release run).
 - The pin plan puts every port on its bank and I/O type (R11), and the hand-off documents are written:
   doc/pin_plan.rst (generated tables), doc/clock_reset_plan.rst, doc/floorplan.rst and doc/vme_timing.rst.
 - The planted-bug table has 13 rows: nine are caught by their checks' own verdicts (a time-out or crash counts
@@ -122,46 +137,63 @@ Open: every item of the list below.
 
 ## Known issues
 
-- Timing is not met. On commit 5b57676 (runs/full-route.md) seeds 1 to 4 reach core120 100.8, 101.1, 99.4 and
-  91.2 MHz (target 120.24) and host125 94.6, 95.1, 94.5 and 96.2 MHz (target 125). left_sclk reaches 108.1 to
-  119.7 MHz and right_sclk 117.6 to 121.7 MHz (target 120.24), so only right_sclk passes, on seeds 2 and 3.
-  tx_sclk, vtx80 and the edge clocks pass on every seed, and no hold violation is reported. The limits are the table manager's port B
-  write enable reaching 44 tables and their write-bypass compare in one core120 cycle, the MAC's byte position
-  compare in host125 and the SECDED encoder behind the voted arm alignment. The fixes (the registered group
-  buses already in table_manager, a bypass compare one edge later, a registered position compare) are not yet
-  made. Commits after 5b57676 (per-copy synchronizers, the new vertex read, the flop classes) are not routed.
-  Three well-founded attempts have now missed core120 and host125 (runs/full-route.md).
-- The crossing report fails on 5b57676 seed 3 with 8 problems. The vertex holding-register read and the
-  synchronizers with a voter ahead of the first stage are changed in later commits but not routed, the playback
-  unit's crossings have no rows in constraints/crossings.txt, the host access register row misses by 0.145 ns,
-  and the STOP route takes 2.633 ns against 2.079 ns since the STOP voter and its copies share the widened box.
-- Out of context the table manager (125 to 131 MHz), host_if at host125 (114 to 127 MHz), the five-survivor
-  sorter (137 to 144 MHz) and calibration (158 to 163 MHz) miss the aim of a third above their clock
-  (runs/ooc-units.md).
-- Area: 43,383 LUT4 and 4,821 CCU2C on 5b57676. host_if takes 10,598 LUT4 after the staging RAM change (from
-  15,207), and the playback and spy unit 2,712 LUT4, both above the requirements' estimates of 3,600 and 2,200.
+- Timing is not met. In the release run of commit 9cb936a (make release from an empty build folder,
+  runs/full-route.md) core120 reaches 109.33, 112.38, 110.77 and 109.30 MHz on seeds 1 to 4 (target 120.24)
+  and host125 102.08, 107.09, 111.04 and 107.70 MHz (target 125). left_sclk (135.8 to 146.1 MHz), right_sclk
+  (140.6 to 149.9 MHz), tx_sclk, vtx80 and the edge clocks pass on every seed, and no hold violation is
+  reported. What is left is cross-unit routing into wide decode: the host and playback logic behind the
+  clock-lost flag and the playback host port (-1.34 ns at host125 on seed 2), and the left arm core into its
+  calibration multipliers (-0.58 ns at core120). Well-founded attempts on both clocks since 3fb27cd, each
+  routed: the counter clear and clock-lost flags registered, one hierarchy per lane, the crossing counter's own
+  orbit length and output voters, the MAC's position flags and the host's per-copy decode stages, the table
+  manager's per-unit buses with the bypass compare from registers, a register on each side of every lane
+  multiplier, and the calibration multipliers bound next to their arms. Both clocks stay listed with these best
+  figures.
+- Out of context, these units miss the aim of a third above their clock (runs/ooc-units.md, worktrees of the
+  commits named there): the table manager with 44 tables 140.4 to 153.2 MHz, host_if at host125 143.0 to 148.7
+  MHz (aim 166.7) and at core120 149.5 and 156.5 MHz on seeds 1 and 3, the arm link 147.8 to 155.7 MHz, the
+  five-survivor sorter 153.8 MHz on seed 3, and the scorer lane 157.6 MHz on seed 3 (before the table change that
+  lifted a trial of it to 174 to 181 MHz; not rerun).
+- Area: the release synthesis of 9cb936a has 45,841 LUT4 and 4,948 CCU2C (two LUTs each), about 55,700 LUTs
+  against the requirements' estimate of about 52,300. host_if and the playback and spy unit are above their
+  estimates of 3,600 and 2,200 LUTs.
 - Hand-made copies (tmr_hand) are counted by the TMR and flop checks but not seen by the separation pass or the
   placement check (design review S8), copies in neighbouring tiles are not kept further apart (S11), and an upset
   in a block RAM's write address register is detected but not masked (H7).
 - The crossing sync, table manager, event builder, playback unit and MAC still take a single copy of the
   counter clear or host clear.
 - The VME timing budget (doc/vme_timing.rst) shows two board relations failing with the assumed worst-case
-  figures: write data at the transceiver enable (-8.75 ns) and read data before DTACK (-4.25 ns). The fix (four
-  enable cycles, one more drive cycle) made one relock frame differ in top_cases for a reason not yet found, so
-  it is not applied.
-- Injection is outside CI (the reduced set takes about 12 minutes on four cores). The full make inject set has
-  not been run on the present tree, three RAM runs of the table-load moment fail from the flip model (every
-  word flipped at once slows later DTACKs), and a RAM run flips every word, not one.
-- The netlist smoke test (about 45 minutes) is outside CI and is simulated two-state only. Coverage passes
-  by a margin of a few lines.
+  figures: write data at the transceiver enable and read data before DTACK. The fix (four enable cycles, one
+  more drive cycle) once made one relock frame differ. That difference matches the deskew slot fault fixed in
+  1f24206 (design review S14), but the fix has not been applied or rerun since.
+- An arm and a stop of one playback side in the same COMMAND write cross on two bits of one synchronizer, so
+  under metastability the core can take the stop a crossing before the arm, against the interface document's
+  "the stop wins". Delaying the stop toggle by two host cycles fixes the order, but with it tb_playback_spy read a
+  played count one short right after a stop, so it was not kept.
+- PLAYBACK_STATUS bits 15:4 can read one crossing short right after a stop: the status shows a stop as taken
+  before the core's last step, and the core status snapshot is up to two crossings old.
+- The STOP stages rely on ECLKSYNCB sampling STOP on two falling-edge stages with no setup time, on a DCCA
+  working with CE left open, and on the global networks of one PLL differing by less than 0.5 ns
+  (doc/clock_reset_plan.rst). None of them is checked on a device.
+- Injection is outside CI, and the full make inject set has not been run on the present tree. In the release
+  run the reduced set stopped in its target generator, which did not know the second FIFO storage. Rerun on the
+  next tree, copies A, B and C pass, and the run that flips bit 0 of every RAM word fails: data, events and VME
+  reads are unchanged, but a VME bus cycle ends about 60 ns early 3 us after the flip, cause not found
+  (runs/injection.md). Three RAM runs of the table-load moment failed from the flip model on an earlier tree,
+  and a RAM run flips every word, not one.
+- The netlist smoke test (about 45 minutes) is outside CI and is simulated two-state only. The sorter netlist
+  check in CI uses 400 random crossings, not the unit test's 2,000.
 - Planted row 11 (the port B output register of a playback block RAM held in reset) is not caught, because it
   sits in the SYNTHESIS branch that no RTL simulation of CI reads. The planted check is listed in
   tests/known_misses.txt. The netlist smoke test reads that RAM but runs outside CI.
-- make release has not been run from an empty build folder on one commit; its parts were run separately on the
-  commits named above.
-- The later change (fifth-best pair on one more output pair) is not built, and the five-survivor sorter misses
-  its out-of-context aim.
+- make release has been run from an empty build folder on 9cb936a, but its summary fails: the missed clocks,
+  the two seeds that failed routing in the run (routed again with the fixed pass), coverage before the pragmas,
+  the injection step, and readout-rate, which had not finished. The full injection set needs about 10 hours and
+  is not part of any run so far.
+- The later change (fifth-best pair on one more output pair) is not built.
 - The arm dividers start on a free edge (doc/clock_reset_plan.rst), and the word boundary hunt absorbs either
   phase; a phase change by one edge-clock period once made one frame be lost in the arm testbench.
+- unit_lib takes about 16 minutes on a loaded machine (limit 1,500 s), because the table manager runs four
+  configurations side by side.
 - CI uses the tools installed under /usr/local. The Debian packages that .ci/run falls back to (Yosys 0.52,
   nextpnr 0.7) have not been tried.

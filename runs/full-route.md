@@ -98,9 +98,10 @@ that no longer exists, and FIFO and status synchronizers whose first stage sees 
 Gray pointer bits pass through a voter before the synchronizer). The list and those synchronizers are still to
 be brought into line.
 
-runs/placement-5b57676-s3.png shows the majority unit of every tile of seed 1: scorer lanes in shades of green,
-left arm red, right arm blue, vertex receiver purple, sorter and output yellow, host side grey, tables and
-manager cyan, readout orange, clocking black.
+The placement picture of the record (scripts/placement_png.py) shows the majority unit of every tile: scorer
+lanes in shades of green, left arm red, right arm blue, vertex receiver purple, sorter and output yellow, host
+side grey, tables and manager cyan, readout orange, clocking black. Only the picture of the last release run is
+kept, runs/placement-9cb936a-s2.png.
 
 ## Routes after registering the counter-clear flag
 
@@ -320,7 +321,7 @@ The arm clocks were limited by the triplicated link state (state_reg, align_reg)
 Commit 5b57676 (playback rework, reset fixes, hand-made copy classes; before the per-copy synchronizers and the
 new vertex read of later commits). Synthesis: 43,383 LUT4, 4,821 CCU2C, 40,923 TRELLIS_FF, 100 DP16KD,
 78 MULT18X18D. The separation pass moved 2,366 cells on seed 3 (+1.3% placed wirelength) and left no tile with
-two copies of one bit. runs/placement-5b57676-s3.png shows that seed.
+two copies of one bit.
 
 | Seed | core120 | host125 | left_sclk | right_sclk | tx_sclk | vtx80 | Tiles with two copies | Crossing problems |
 |---|---|---|---|---|---|---|---|---|
@@ -461,3 +462,47 @@ The phase now leaves through output voters of its own (4b22251) and the playback
 (ab90d51, 9cb936a); neither was in this netlist. Seed 3 of 4a1030f was also placed again with the calibration
 multipliers bound (worktree, same command): core120 95.12 MHz against 91.2 to 99.8 MHz on the unbound seeds of
 that commit, host125 76.34 MHz, limited by the playback port stage as above.
+
+## Release run of 9cb936a
+
+`make release INJECT_SET=reduced` in a worktree of 9cb936a with an empty build folder, the long simulations
+beside the seeds. Synthesis took about 14 minutes: 45,841 LUT4, 4,948 CCU2C, 44,944 TRELLIS_FF, 100 DP16KD, 78
+MULT18X18D. The TMR netlist check (250 registers, 50 synchronizers, 78 hand-made registers, 0 problems), the flop
+check (0 unclassed of 44,944) and the netlist check passed. Seeds 1 and 4 failed routing
+(`Failed to find a route for arc 0 of net core.transmitter.lane[6].word_PFUMX_Z_1_ALUT`): the placement pass,
+clearing tiles by the output gate, had moved a LUT that feeds the F1 input of its slice's wide multiplexer. The
+pass now leaves such LUTs in place (c6db80a), and seeds 1 and 4 were placed and routed again on the same
+netlist with that pass, with the command of make pnr, side by side with the release.
+
+| Seed | core120 | host125 | left_sclk | right_sclk | tx_sclk | vtx80 | Hold | Crossing report | Shared tiles |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 (rerun) | 109.33 | 102.08 | 146.05 | 147.15 | 215.66 | 194.89 | met | PASS | 0 |
+| 2 | 112.38 | 107.09 | 138.43 | 148.32 | 152.09 | 195.81 | met | PASS | 0 |
+| 3 | 110.77 | 111.04 | 141.88 | 149.88 | 243.13 | 186.25 | met | PASS | 0 |
+| 4 (rerun) | 109.30 | 107.70 | 135.78 | 140.59 | 204.50 | 210.88 | met | PASS | 0 |
+
+The edge clocks pass as gearing on every seed. The crossing report finds no problem in 11,182 crossings over 51
+rows on every seed. The separation pass moved 2,894 to 3,096 cells (+1.6 to +1.7% placed wirelength). The
+seed 1 configuration packs with `ecppack --compress` (1,500,228 bytes).
+
+core120 and host125 still miss. The worst groups of seed 2 (endpoint report; seed 3 is alike):
+
+| From | To | Worst slack (ns) |
+|---|---|---|
+| host clock-lost second stage | host access register | -1.34 |
+| playback host port stage | playback write state and settings | -1.19 |
+| clock-lost stage | playback register value | -0.85 |
+| left arm cand_early | left calibration multiplier | -0.58 |
+| left arm start state (host125) | its own copies | -0.57 |
+| left arm deskew read | word registers | -0.51 |
+
+core120 has 83 failing endpoints on seed 2 (was 331 on seed 3 of 51db24d) and host125 168 (was 560). What is
+left is cross-unit routing into wide decode: the playback host decode still spans the 20 playback memories, the
+clock-lost flag reaches host and playback logic far from the clock monitor, and the left arm core sits far from
+the multipliers bound on its side.
+
+Other release steps: netlist-smoke PASS (smoke, playback and spy on the netlist, both RST readings); coverage
+FAIL at 89.9% of 2,163 lines (see the coverage record for the pragmas that followed); inject FAIL, stopped in
+its target generator (see the injection record); readout-rate had not finished when this record was written
+(its case took 58 minutes to generate on the loaded machine). The release summary fails, as it must, on the
+missed clocks, the routing failures of seeds 1 and 4 in the run itself, coverage and inject.
