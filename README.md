@@ -82,8 +82,9 @@ LUT4, 4,948 CCU2C, 44,944 TRELLIS_FF, 100 DP16KD, 78 MULT18X18D) passed the TMR 
 the netlist check, seeds 2 and 3 routed, and the netlist smoke test passed. Seeds 1 and 4 failed routing in the
 run because the placement pass moved a LUT that feeds its slice's wide multiplexer; the pass was fixed
 (c6db80a) and both seeds were placed and routed again on the same netlist. Coverage failed at 89.9% before the
-pragmas of c6db80a, the reduced injection set stopped in its target generator, and readout-rate had not
-finished when this was written, so the release summary fails.
+pragmas of c6db80a and the reduced injection set stopped in its target generator, so the release summary
+fails. readout-rate passed: 5,004 accepts at 100.02 kHz, every event byte-exact, none dropped, at most 5 held,
+195.2 Mb/s on the link.
 
 Met:
 - The whole trigger path is in RTL at full size: both arm receivers (IDDRX2F on 26 lanes with fixed DELAYG
@@ -107,7 +108,7 @@ Met:
   with a VME access, an arm frame and an accept in the first cycle after it, ACCEPT_LATENCY 480 with bursts at
   the trigger-rule limit (R9) and 481 refused, and clock loss while the derandomizer holds events and the MAC
   is sending (S5).
-- Readout rate (runs/readout-rate.md, RTL of 460c6c4 with the testbench of be114ef): 5,004 accepts at 100.02
+- Readout rate (runs/readout-rate.md, release run of 9cb936a, and earlier 460c6c4): 5,004 accepts at 100.02
   kHz over 2,005,122 crossings with 146 bursts at the rule limit, every event byte-exact, none dropped, at most
   5 events held, 195.2 Mb/s on the link.
 - Single upsets (runs/injection.md, runs/reset-checks.md): every reset copy is voted before it resets anything
@@ -187,9 +188,8 @@ Open: every item of the list below.
   sits in the SYNTHESIS branch that no RTL simulation of CI reads. The planted check is listed in
   tests/known_misses.txt. The netlist smoke test reads that RAM but runs outside CI.
 - make release has been run from an empty build folder on 9cb936a, but its summary fails: the missed clocks,
-  the two seeds that failed routing in the run (routed again with the fixed pass), coverage before the pragmas,
-  the injection step, and readout-rate, which had not finished. The full injection set needs about 10 hours and
-  is not part of any run so far.
+  the two seeds that failed routing in the run (routed again with the fixed pass), coverage before the pragmas
+  and the injection step. The full injection set needs about 10 hours and is not part of any run so far.
 - The later change (fifth-best pair on one more output pair) is not built.
 - The arm dividers start on a free edge (doc/clock_reset_plan.rst), and the word boundary hunt absorbs either
   phase; a phase change by one edge-clock period once made one frame be lost in the arm testbench.

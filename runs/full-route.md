@@ -503,6 +503,7 @@ the multipliers bound on its side.
 
 Other release steps: netlist-smoke PASS (smoke, playback and spy on the netlist, both RST readings); coverage
 FAIL at 89.9% of 2,163 lines (see the coverage record for the pragmas that followed); inject FAIL, stopped in
-its target generator (see the injection record); readout-rate had not finished when this record was written
-(its case took 58 minutes to generate on the loaded machine). The release summary fails, as it must, on the
-missed clocks, the routing failures of seeds 1 and 4 in the run itself, coverage and inject.
+its target generator (see the injection record); readout-rate PASS (5,004 accepts at 100.02 kHz, every event
+byte-exact, none dropped, at most 5 held, 195.2 Mb/s; 58 minutes to generate the case and 5,496 s to simulate
+on the loaded machine). The release summary fails, as it must, on the missed clocks, the routing failures of
+seeds 1 and 4 in the run itself, coverage and inject.

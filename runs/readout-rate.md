@@ -70,3 +70,13 @@ than the burst and the stragglers around it.
 - The links are clean: no frame errors, relocks, clock losses or resets, so the run shows the rate alone.
 - The PHY is not modelled. The testbench checks the RGMII data 1 ns either side of every TXC edge at the pins.
 - The run used the RTL of commit 460c6c4 and was not repeated after later commits.
+
+## Release run of 9cb936a
+
+`make readout-rate` as a step of the release run of 9cb936a, from an empty build folder and beside four place
+and route seeds: 58 minutes to generate the case, then 5,496 s of simulation (5,102 s of CPU).
+
+    PASS readout_rate: 5004 accepts at 100.02 kHz, 5004 events byte-exact, none dropped, at most 5 held, 195.2 Mb/s (18.6% busy), 1859.9 ns per datagram
+
+The figures are those of 460c6c4, with the MAC's registered position flags, the host's per-copy stages and the
+per-unit table buses in the RTL.
