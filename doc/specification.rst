@@ -394,14 +394,53 @@ Clocks
    * - right_eclk, right_sclk
      - 240.48, 120.24
      - PLL R from the right forwarded clock, ECLKSYNCB and CLKDIVF
+   * - host62
+     - 62.50
+     - PLL H (LLC site) from the local oscillator
    * - host125
      - 125.00
-     - local oscillator
+     - local oscillator on a PCLK pin, no PLL
 
 All three PLLs use the same settings: CLKI_DIV 1, feedback from CLKOS3 inside the PLL with CLKFB_DIV 1,
 CLKOS3_DIV 12, so the VCO runs at 480.96 MHz, with CLKOP_DIV 2, CLKOS_DIV 4 and CLKOS2_DIV 6, every output at
 zero phase except CLKOS2, which is three VCO periods late (CLKOS2_CPHASE 8). The arm PLLs use CLKOP only.
-Only the three crossing toggles run on xing40.
+Only the three crossing toggles run on xing40. PLL H takes the oscillator through the general routing,
+divides it by 2 at its input (CLKI_DIV 2) and runs its VCO at 625 MHz with CLKOP_DIV 10 and feedback from
+CLKOP (CLKFB_DIV 1), so host62 is exactly half of host125 and has no fixed phase to it.
+
+Host clocks
+~~~~~~~~~~~
+
+host62 carries the VME slave, the register file, the staging RAM and its scrubber, the master copies of the
+parameters and of the readout settings, the host side of the table request and reply FIFOs, the playback and
+spy host port, the counter snapshots, the start and restart sequencers of both arm dividers, and every host
+consumer of the clock-lost flag. host125 keeps the power-on counter, the clock monitor, the readout hold
+counter, the read side of the derandomizer, UDP framing, the MAC, the RGMII transmitter and the PHY reset. The
+host side needs no more than 62.5 MHz, because a VME cycle takes hundreds of nanoseconds.
+
+The host62 reset is asserted by the power-on reset of host125, by VME SYSRESET and whenever PLL H is not
+locked, and it is released through a reset synchronizer in host62 once all three have ended. It resets host62
+alone. The clock monitor, the power-on counter, the readout path and the PHY reset never see it, so accepts
+are taken, events keep their numbers and datagrams leave through a SYSRESET or a loss of PLL H lock. The arm
+divider sequencers keep their state through it as well (they are reset by the monitor power-on reset only),
+so the arms stay locked.
+
+core120 takes the host62 reset per copy through its own synchronizer chains, and while it is asserted, and for
+8 core cycles after it is seen released, the core pauses the shadow refresh and takes no capture, so a set
+that host62 left half offered is never captured. The shadows keep the last committed set in the meantime.
+
+host125 keeps its own triplicated copy of the readout settings (the READOUT registers), which the MAC uses.
+host62 offers its master copy of them with a commit number: a 4-bit count of run commands that committed a
+new set, kept in host62 and cleared only at power-on. A run command offers the settings with the new number,
+and a write of a READOUT register in configure mode offers them with the current number. The offer is held
+stable in host62 and announced by a toggle, per copy, that host125 synchronizes, and host125 then loads the
+offer into a pending copy. The commit number also travels with the committed set into the core shadows, and
+the event builder stores with every event, in its derandomizer slot after the event bytes, the number of the
+set current when the event is built (the number is never sent). Before it starts a datagram the MAC reads that
+number, and when it equals the pending copy's number the pending copy becomes the active one. Every datagram
+is therefore sent under one set, and the first event that carries the new commit crossing in its header (an
+event at or after C) is the first one sent under the new settings. While host62 is in reset, host125 ignores
+the offer toggle and keeps both of its copies.
 
 nextpnr treats every PLL output as an unrelated clock and checks no path between two of them, so every
 crossing between clocks is built to need at most one destination period, or a stated edge budget, and a
@@ -455,25 +494,37 @@ resolve a cycle apart, and the vote then gives the old or the new value.
    * - core120 to left_sclk, right_sclk
      - ORBIT_LENGTH, static while running (it changes only in configure mode, when the arm frames are not used)
      - none needed
-   * - host125 to core120, parameters
-     - the committed set is held stable in host125, a toggle request is synchronized, and core120 captures it into
+   * - host62 to core120, parameters
+     - the committed set is held stable in host62, a toggle request is synchronized, and core120 captures it into
        its triplicated shadows
      - the set is stable for at least 8 core cycles before and after capture
-   * - host125 to and from core120, tables
-     - request and reply FIFOs with Gray pointers (4 words each way), per copy
+   * - host62 to and from core120, tables
+     - request and reply FIFOs with Gray pointers (4 words each way), per copy, each request and its reply
+       carrying the request tag
      - one destination period per pointer bit
-   * - core120 to host125, counters
+   * - core120 to host62, counters
      - a snapshot by four-phase handshake for the core counters and for each arm's counters, request and
        acknowledge per copy, the words held in the source until the acknowledge is seen
      - one host125 period
-   * - core120 to host125, status flags
+   * - core120 to host62, status flags
      - table path state, core alive, capture acknowledge (the commit crossing held while it is high), crossing
        synchronized, configuration loaded and both arm locks, registered in core120 and sent per copy
      - one host125 period
-   * - host125 to core120, commands
-     - table path request, scrub enable and counter clear (registered in host125), the core reset command
-       toggle, the clock loss flag and the gearing hold, per copy
+   * - host62 to core120, commands
+     - table path request, scrub enable and counter clear (registered in host62), the core reset command
+       toggle and the host62 reset, per copy
      - one core120 period
+   * - host125 to core120, clock loss
+     - the clock loss flag and the gearing hold, per copy
+     - one core120 period
+   * - host125 to host62
+     - the power-on reset and the clock loss flag, per copy, voted in host62; EVENTS_SENT and the derandomizer
+       state by a snapshot handshake
+     - one host62 period
+   * - host62 to host125
+     - the readout settings offer (held stable, toggle per copy), the readout reset command toggle and the
+       counter clear, per copy
+     - one host125 period, the offer stable for 8 host125 cycles before it is taken
    * - core120 to host125, gearing hold request
      - the hold request of the core reset sequencer, per copy
      - one host125 period
@@ -489,25 +540,25 @@ resolve a cycle apart, and the vote then gives the old or the new value.
    * - host125 to and from core120, readout reset
      - request and release flags (see Reset copies)
      - one destination period
-   * - host125 to left_sclk, right_sclk
+   * - host62 to left_sclk, right_sclk
      - STOP and divider reset of each arm gate, timed while its edge clock is stopped, and the arm reset through
        reset chains
      - none needed
-   * - VME strobes to host125
+   * - VME strobes to host62
      - two-stage synchronizers, address and data sampled after the strobe is seen
-     - two host125 periods
+     - two host62 periods
    * - PLL lock to every domain
      - reset synchronizers
      - none needed
-   * - host125 to core120, playback and spy commands
-     - one toggle per command, synchronized, and the register values it takes, held in host125 since their
+   * - host62 to core120, playback and spy commands
+     - one toggle per command, synchronized, and the register values it takes, held in host62 since their
        last write
      - two core120 periods
-   * - core120 to host125, playback and spy status
-     - a status word loaded every other crossing, flagged by a toggle that host125 synchronizes before it takes
+   * - core120 to host62, playback and spy status
+     - a status word loaded every other crossing, flagged by a toggle that host62 synchronizes before it takes
        the word
      - the word is stable for six core120 periods
-   * - host125 and core120, playback and spy memories
+   * - host62 and core120, playback and spy memories
      - dual-clock block RAM, host access refused while the core side uses the memory
      - none needed
 
@@ -526,7 +577,7 @@ at zero, which is the idle frame.
 Arm dividers
 ~~~~~~~~~~~~
 
-Each arm divider is started from host125 once its PLL has held lock for 255 host125 cycles: the divider reset
+Each arm divider is started from host62 once its PLL has held lock for 255 host62 cycles (4.1 us): the divider reset
 is released while STOP holds the edge clock, STOP follows 16 cycles later and the arm reset 16 cycles after
 that. The start edge is not tied to the arm data, so the arm word boundary may sit at either phase of the
 divider. The receiver hunts the word boundary after every start, which absorbs either phase.
@@ -618,12 +669,13 @@ Resets
      - Source
      - Effect
      - Refused while held
-   * - host
-     - power-on counter, VME SYSRESET
-     - VME slave, status and the host side of the table request and reply FIFOs restart. Parameters, tables,
-       the mode and the whole readout path are kept, so accepts are taken, events keep their numbers and
-       datagrams leave through a SYSRESET. At power-on the mode is configure, the parameters are zero and the
-       readout reset and the PHY reset run as well.
+   * - host (host62)
+     - power-on counter, VME SYSRESET, PLL H not locked
+     - VME slave, status and the host side of the table request and reply FIFOs restart, and the core side of
+       both FIFOs is reset with them. Parameters, tables, the mode, the commit number, the request tag, the
+       arm divider sequencers and the whole readout path are kept, so accepts are taken, events keep their
+       numbers and datagrams leave through it, and the core pauses its shadow refresh. At power-on the mode is
+       configure, the parameters are zero and the readout reset and the PHY reset run as well.
      - every VME access (no DTACK or BERR is given)
    * - core
      - PLL C lock, clock monitor, COMMAND core reset
@@ -752,6 +804,12 @@ Tables
 
 Every table holds 1024 words of 12 data bits. A host write goes to every copy, and a host read returns the copy
 chosen by TABLE_READ_LANE (lane tables) or copy 0.
+
+Every table request carries a 4-bit tag, which host62 counts up with each request and clears only at power-on,
+and the core returns the tag with the reply. host62 takes a reply only when its tag equals that of the access
+waiting for it and drops any other, so a reply to a request made before a host reset can never answer a later
+access. An access that is waiting for its reply when the table FIFOs are reset or core-ready falls ends with
+BERR. A table write that is in flight at a host reset is either done whole or not at all.
 
 Readout
 -------
