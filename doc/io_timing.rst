@@ -363,9 +363,10 @@ RGMII transmit
 The MAC sends one byte per host125 cycle. Bits 3:0 of each byte leave in the high half of host125 and bits 7:4 in
 the low half, each from an ODDRX1F of its own pin, and TX_CTL carries the transmit enable on both halves. TXC
 leaves an ODDRX1F with 1 and 0 on its inputs, so before any delay it rises and falls with the data. rtl/rgmii_tx.v
-then delays TXC by 80 DELAYG taps in its output path, about 2 ns, so the image is a transmitter with the clock
-delay built in. The routed image confirms the delay: the TXC I/O logic has 80 taps with its output delay on, and
-the data and control pins have none (Routed figures).
+then delays TXC by 72 DELAYG taps in its output path, about 1.8 ns, so the image is a transmitter with the clock
+delay built in. The routed image of 9cb936a shows the delay in place: its TXC I/O logic has the 80 taps of that
+commit with the output delay on, and the data and control pins have none (Routed figures). The tap count was
+lowered to 72 afterwards, for the reason given below the margins.
 
 The delay is therefore added in the FPGA, and in neither of the other places:
 
@@ -406,8 +407,8 @@ the receiver that takes it.
      - 45 to 55%
      - duty cycle of the 125 MHz oscillator, which TXC and both halves of every byte inherit (3.6 to 4.4 ns)
    * - t_txc_delay
-     - 1.7 to 2.3 ns
-     - 80 taps with the fixed part of DELAYG, over voltage and temperature, against a pin without the delay
+     - 1.5 to 2.1 ns
+     - 72 taps with the fixed part of DELAYG, over voltage and temperature, against a pin without the delay
    * - t_rgmii_skew
      - 0.3 ns
      - any data or control pin against TXC, either way, without the delay, as t_io_skew (the routed image gives
@@ -427,31 +428,26 @@ that edge by t_txc_delay. The shorter half, 3.6 ns at 45% duty, sets the hold si
      - Requirement
      - Margin
    * - setup at the image's pins
-     - t_txc_delay - t_rgmii_skew = 1.7 - 0.3 = 1.4 ns
+     - t_txc_delay - t_rgmii_skew = 1.5 - 0.3 = 1.2 ns
      - TsetupT, 1.2 ns
-     - +0.2 ns
+     - 0 ns
    * - hold at the image's pins
-     - half period - t_txc_delay - t_rgmii_skew = 3.6 - 2.3 - 0.3 = 1.0 ns
+     - half period - t_txc_delay - t_rgmii_skew = 3.6 - 2.1 - 0.3 = 1.2 ns
      - TholdT, 1.2 ns
-     - -0.2 ns, not met
+     - 0 ns
    * - setup at the PHY
-     - 1.4 - t_board = 1.3 ns
+     - 1.2 - t_board = 1.1 ns
      - TsetupR, 1.0 ns
-     - +0.3 ns
+     - +0.1 ns
    * - hold at the PHY
-     - 1.0 - t_board = 0.9 ns
+     - 1.2 - t_board = 1.1 ns
      - TholdR, 1.0 ns
-     - -0.1 ns, not met
+     - +0.1 ns
 
-At the nominal figures (50% duty, 2.0 ns delay, no skew) each side has 2.0 ns, which is the specification's "at
-least 1 ns of setup and hold on both edges". The worst case misses on the hold side because the 80 taps sit in
-the middle of a 4 ns half while the shortest half is 3.6 ns. Two changes would each close it, and neither has
-been made:
-
-- an oscillator of 47.5 to 52.5% duty, which gives exactly 1.2 ns of hold at the pins, or host125 from a PLL
-  output with a duty cycle held to that range,
-- 72 taps (1.8 ns, taken as 1.5 to 2.1 ns with the same spread) instead of 80, which centres TXC in the
-  shortest half and leaves 0 ns at the image's pins and +0.1 ns on each side at the PHY.
+With the 80 taps of 9cb936a (1.7 to 2.3 ns) the hold side missed by 0.2 ns at the image's pins and by 0.1 ns at
+the PHY, because 2 ns sits in the middle of a 4 ns half while the shortest half is 3.6 ns. 72 taps centre TXC
+in that shortest half, which leaves the margins above: none to spare at the image's pins and 0.1 ns on each
+side at the PHY. An oscillator held to 47.5 to 52.5% duty would add 0.2 ns to the hold side.
 
 RGMII v2.0 defines 2.5 V and 1.5 V signalling, and these pins are LVCMOS33 on bank 4, because the requirements
 put every single-ended pin at 3.3 V. The PHY's RGMII supply must therefore be 3.3 V, and its own input figures

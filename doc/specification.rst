@@ -817,8 +817,9 @@ Readout
 On an accept for crossing N the event builder copies crossings N-1, N and N+1 of both arms and the vertex bus
 from 512-crossing ring buffers into a derandomizer of 128 slots of 256 bytes and sends each event as one UDP
 datagram over RGMII. An accept is carried in the vertex frame of crossing N + ACCEPT_LATENCY. The image delays
-TXC by about 2 ns (80 DELAYG taps), so the clock is centre aligned at the pins with at least 1 ns of setup and
-hold on both edges, and the PHY's own transmit clock delay must be off. The IPv4 header carries identifier 0,
+TXC by about 1.8 ns (72 DELAYG taps), which centres each TXC edge in the shortest half of a 45% duty
+oscillator (the RGMII budget of the external interface timing budgets), and the PHY's own transmit clock
+delay must be off. The IPv4 header carries identifier 0,
 DF set and TTL 64, the UDP checksum is 0, and the addresses and port come from the READOUT registers.
 
 .. list-table:: Event

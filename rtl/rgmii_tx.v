@@ -1,6 +1,6 @@
 // RGMII transmitter: one byte per host125 cycle on four data pins and TX_CTL, both edges of TXC.
 module rgmii_tx #(
-    parameter TXC_DELAY_TAPS = 80               // DELAYG taps on TXC, 80 of 25 ps centre it in the data
+    parameter TXC_DELAY_TAPS = 72               // DELAYG taps on TXC, 72 of 25 ps centre it in the shortest half
 ) (
     input        clk,                           // host125
     input  [7:0] data,
