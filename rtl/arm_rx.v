@@ -176,8 +176,8 @@ module arm_rx_link (
 
     // FRAME EVENT
     // Frame check result taken by each copy of the link state:
-    // {numbering[6:0], xset[1:0], offset[3:0], bc0, pass, valid, run offset[3:0], run[1:0]}
-    localparam CHECK_W = 22;
+    // {numbering[4:0], xset[1:0], offset[3:0], bc0, pass, valid, run offset[3:0], run[1:0]}
+    localparam CHECK_W = 20;
     localparam XSET_W = 2;              // xset_of gives at most 3
     wire [3*CHECK_W-1:0] check_voted;
     wire [3*CHECK_W-1:0] check_next;
@@ -269,11 +269,11 @@ module arm_rx_link (
         for (copy = 0; copy < 3; copy = copy + 1) begin : copies
             wire [CHECK_W-1:0] check = check_voted[copy*CHECK_W +: CHECK_W];
             wire [STATE_W-1:0] state = state_voted[copy*STATE_W +: STATE_W];
-            wire               renumber = check[20] && check[7] && check[8] && (state[4] || state[7:5] == 3'd7);
+            wire               renumber = check[18] && check[7] && check[8] && (state[4] || state[7:5] == 3'd7);
 
             assign {state_next[copy*STATE_W +: STATE_W], free_next[copy*FREE_W +: FREE_W]} =
                 link_step(state, free_voted[copy*FREE_W +: FREE_W],
-                          check[20], check[7], check[8], check[21], {{12-XSET_W{1'b0}}, check[14:13]},
+                          check[18], check[7], check[8], check[19], {{12-XSET_W{1'b0}}, check[14:13]},
                           wrap_voted[copy]);
 
             assign wrap_next[copy] = !arm_reset[copy] && !renumber &&
@@ -330,6 +330,7 @@ module arm_rx_link (
     wire [3*EXTRACT_W-1:0] extract_voted, extract_next;
     wire [3*ALIGN_W-1:0]   align_voted, align_next;
     wire [3*FRAME_W-1:0]   frame_voted, frame_next;
+    wire [2:0]             step_voted, step_next;
 
     function [11:0] xset_of;
         input [1:0] g;
@@ -402,20 +403,23 @@ module arm_rx_link (
 
     // FRAME CHECK
     reg  [9:0] partial;
-    wire [9:0] part0, part1, part2;
+    wire [9:0] part0, part1, part2_low, part2_high;
 
     arm_rx_syndrome #(.WORD(0)) syndrome0 (.data(aligned), .part(part0));
     arm_rx_syndrome #(.WORD(1)) syndrome1 (.data(aligned), .part(part1));
-    arm_rx_syndrome #(.WORD(2)) syndrome2 (.data(aligned_next), .part(part2));
 
     // The part of word 2 is taken one edge ahead from the unregistered aligned word, so the result needs
-    // only the compare.
-    reg [9:0] part_last;
+    // only the compare. It is formed as two halves of seven and six lanes, which XOR to the whole because
+    // the code is linear, so each tree behind the lane select is one LUT level shorter.
+    arm_rx_syndrome #(.WORD(2)) syndrome2_low (.data({24'd0, aligned_next[27:0]}), .part(part2_low));
+    arm_rx_syndrome #(.WORD(2)) syndrome2_high (.data({aligned_next[51:28], 28'd0}), .part(part2_high));
+
+    reg [19:0] part_last;               // {high, low}
 
     always @(posedge sclk)
-        part_last <= part2;
+        part_last <= {part2_high, part2_low};
 
-    wire pass_now = (partial ^ part_last) == CHECK_CONSTANT;
+    wire pass_now = (partial ^ part_last[9:0] ^ part_last[19:10]) == CHECK_CONSTANT;
 
     // COPIES
     // A frame is numbered 0 by its BC0 bit before its check is known. One or two frames after a passing
@@ -446,7 +450,7 @@ module arm_rx_link (
             wire [1:0] extract_g = extraction[7:6];
             wire [1:0] j = (p >= extract_g) ? p - extract_g : p + 2'd3 - extract_g;
             wire       ends = j == 2'd2 && run == 2'd2;
-            wire       step_ahead = !state[4] && state[7:5] == 3'd0 && extract_offset == offset;
+            wire       step_ahead = step_voted[copy];
             wire [3:0] target = !step_ahead ? offset : (offset == 4'd11) ? 4'd0 : offset + 4'd1;
             wire [3:0] ceil_sum = target + 4'd3;
             wire [1:0] ceil_quarter = ceil_sum[3:2];
@@ -463,6 +467,16 @@ module arm_rx_link (
             assign align_next[copy*ALIGN_W +: ALIGN_W] =
                 {extraction[10:8], extract_offset, j};
 
+            // The step ahead is registered a cycle early from the event and the state of the copy, because a
+            // frame ends in the cycle right after its event is applied. Two frame ends are never adjacent, so
+            // the extraction offset does not change on that edge.
+            wire [3:0] offset_up = (offset == 4'd11) ? 4'd0 : offset + 4'd1;
+            wire       advance = check[18] && !check[7] && (!state[4] || check[19]);
+            wire       stays = !state[4] && state[7:5] == 3'd0 && !(check[18] && check[7]);
+
+            assign step_next[copy] = arm_reset[copy] ? extract_offset == 4'd0 :
+                                     advance ? extract_offset == offset_up : stays && extract_offset == offset;
+
             // frame slot
             wire [1:0] aligned_j = alignment[1:0];
             wire [3:0] aligned_offset = alignment[5:2];
@@ -477,18 +491,12 @@ module arm_rx_link (
             wire [2:0] slot_x = aligned_g3 ? slot_before : slot_same;
             wire [2:0] slot_n = !bc0_raw ? (after ? SLOT_ONE : slot_x) :
                                 (after || zero_prior) ? SLOT_SPARE : SLOT_ZERO;
-            // Numbered after the event that this cycle applies. The terms that depend on the link state
-            // alone are formed with the check one edge earlier, when the state already has the values it
-            // holds here, because no event is applied in the cycle before an event.
-            wire       here = check[20];
-            wire       lock_pass = check[19];
-            wire       seen_pass = check[18];
-            wire       lock_fail = check[17];
-            wire       lock_idle = check[16];
-            wire       seen_idle = check[15];
-            wire       numbered = !here ? lock_idle && (seen_idle || bc0_raw) :
-                                  event_pass ? lock_pass && (seen_pass || bc0_raw) :
-                                  lock_fail && (seen_idle || bc0_raw);
+            // Numbered after the event that this cycle applies. The terms for a pass, a failure and no
+            // event are formed with the check one edge earlier, from the BC0 bit of the aligned word ahead
+            // of its register and from the link state, which already has the values it holds here because
+            // no event is applied in the cycle before an event.
+            wire       here = check[18];
+            wire       numbered = !here ? check[15] : event_pass ? check[17] : check[16];
             wire [2:0] start = numbered ? slot_n : SLOT_SPARE;
 
             // A slot stays fresh while it holds one of the last three frames started, the reuse distance
@@ -519,13 +527,12 @@ module arm_rx_link (
             wire       seen_now = state[STATE_W-13];
             wire       full_count = state[7:5] == 3'd7;
             wire       recent = !state[28] && !(&state[27:22]);
-            wire [6:0] numbering = {live && recent,
+            wire       bc0_ahead = aligned_next[48];
+            wire [4:0] numbering = {live && recent,
                                     valid_next && aligned_offset == (live ? offset : 4'd0),
-                                    live && (lock_now || full_count),
-                                    seen_now || frame[7],
-                                    live && lock_now && !recent,
-                                    live && lock_now,
-                                    seen_now};
+                                    live && (lock_now || full_count) && (seen_now || frame[7] || bc0_ahead),
+                                    live && lock_now && !recent && (seen_now || bc0_ahead),
+                                    live && lock_now && (seen_now || bc0_ahead)};
 
             assign check_next[copy*CHECK_W +: CHECK_W] =
                 {numbering, frame[9:8], aligned_offset, frame[7], pass_now, valid_next,
@@ -539,6 +546,13 @@ module arm_rx_link (
         .reset(3'b000),
         .next(extract_next),
         .voted(extract_voted)
+    );
+
+    tmr_reg #(.WIDTH(1), .RESET_VALUE(0)) step_reg (
+        .clk(sclk),
+        .reset(3'b000),
+        .next(step_next),
+        .voted(step_voted)
     );
 
     tmr_reg #(.WIDTH(ALIGN_W), .RESET_VALUE(0)) align_reg (
@@ -608,15 +622,23 @@ module arm_rx_link (
     // The check bits are encoded one edge ahead from the inputs of the aligned word and of the tag field, so
     // the block RAM data comes from registers. The code is linear, so the word and the tag are encoded apart
     // and their check bits XORed after the registers, which keeps the alignment voters out of the word's
-    // trees. Word 2 never follows word 0, so frame_tag does not change on the edge that loads the tag field.
+    // trees. The word is encoded as two halves of seven and six lanes in the same way, so that each tree
+    // behind the lane select is one LUT level shorter. Word 2 never follows word 0, so frame_tag does not
+    // change on the edge that loads the tag field.
     wire        tag_enable = align_next[1:0] == 2'd2;
-    wire [71:0] word_code, tag_code;
+    wire [71:0] word_code_low, word_code_high, tag_code;
     reg  [11:0] tag_field;
-    reg  [7:0]  word_checks, tag_checks;
+    reg  [15:0] word_checks;            // {high, low}
+    reg  [7:0]  tag_checks;
 
-    secded_enc #(.DATA_W(64)) word_encoder (
-        .data({12'd0, aligned_next}),
-        .code(word_code)
+    secded_enc #(.DATA_W(64)) word_encoder_low (
+        .data({36'd0, aligned_next[27:0]}),
+        .code(word_code_low)
+    );
+
+    secded_enc #(.DATA_W(64)) word_encoder_high (
+        .data({12'd0, aligned_next[51:28], 28'd0}),
+        .code(word_code_high)
     );
 
     secded_enc #(.DATA_W(64)) tag_encoder (
@@ -646,16 +668,17 @@ module arm_rx_link (
 
     localparam [51:0] WORD_PARITY = parity_mask(52);
 
-    wire word_parity = ^(aligned_next & WORD_PARITY);
+    wire word_parity_low = ^(aligned_next[27:0] & WORD_PARITY[27:0]);
+    wire word_parity_high = ^(aligned_next[51:28] & WORD_PARITY[51:28]);
 
     always @(posedge sclk) begin
         tag_field <= tag_enable ? frame_tag : 12'd0;
-        word_checks <= {word_parity, word_code[70:64]};
+        word_checks <= {word_parity_high, word_code_high[70:64], word_parity_low, word_code_low[70:64]};
         tag_checks <= tag_enable ? tag_code[71:64] : 8'd0;
     end
 
     assign write_address = {(aligned_j == 2'd0) ? slot_start[2:0] : frame_slot, aligned_j};
-    assign write_code = {word_checks ^ tag_checks, tag_field, aligned};
+    assign write_code = {word_checks[15:8] ^ word_checks[7:0] ^ tag_checks, tag_field, aligned};
 
 endmodule
 
@@ -769,6 +792,7 @@ module arm_rx_core (
 
     wire [STATE_W-1:0] state_a = state_voted[STATE_W-1:0];
     wire [1:0] phase = state_a[1:0];
+    wire [1:0] phase_b = state_voted[STATE_W +: 2];
     wire       warm  = state_a[4:2] == 3'd4;
     wire       alive = state_a[14:12] >= 3'd6;
 
@@ -776,7 +800,9 @@ module arm_rx_core (
     // Each counter copy counts from its own copy of the status and of the state. The pulses are cleared
     // by the reset of their copy, and the pipeline registers below by the vote of the three resets.
     wire [5:0] pulse_voted, pulse_next;     // {c,b,a} of {lock loss, CRC error}
-    wire       reset_voted = reset[0] && reset[1] || reset[0] && reset[2] || reset[1] && reset[2];
+    wire       reset_voted;
+
+    tmr_vote reset_vote (.a(reset[0]), .b(reset[1]), .c(reset[2]), .y(reset_voted));
 
     generate
         for (copy = 0; copy < 3; copy = copy + 1) begin : pulses
@@ -831,7 +857,11 @@ module arm_rx_core (
                           (phase == 2'd2) ? {slot_read, 2'd1} : {slot_read, 2'd2};
 
     // DECODE
+    // The first XOR level of the syndrome is taken from the block RAM output in the cycle that registers
+    // it, where the core clock leaves time, so the decode of each word is one LUT level shorter.
     reg  [71:0] raw;
+    reg  [69:0] raw_groups;
+    wire [69:0] read_groups;
     wire [63:0] decoded;
     wire [51:0] play_word;              // played word of the phase
     wire [6:0]  syndrome;
@@ -839,11 +869,16 @@ module arm_rx_core (
     reg  [63:0] word0, word1, word2;
     reg  [23:0] checks;                 // {parity error, syndrome} of words 2, 1, 0
 
-    always @(posedge clk)
+    arm_rx_groups groups (.code(read_raw), .groups(read_groups));
+
+    always @(posedge clk) begin
         raw <= read_raw;
+        raw_groups <= read_groups;
+    end
 
     arm_rx_decode decoder (
         .code(raw),
+        .groups(raw_groups),
         .replace(play_valid),
         .replacement(play_word),
         .data(decoded),
@@ -902,6 +937,7 @@ module arm_rx_core (
     reg        tag_match;
     reg        no_double;
     reg [1:0]  flags;                   // {sync-error, BC0}
+    reg [143:0] cand_checked;           // frame bits 143:0
     reg [11:0] tail_early;              // frame bits 155:144
 
     wire [9:0] part0, part1, part2;
@@ -934,9 +970,14 @@ module arm_rx_core (
             number <= crossing;
 
         if (phase == 2'd2) begin
-            cand_early <= frame_early[143:0];
+            cand_checked <= frame_early[143:0];
             tail_early <= frame_early[155:144];
         end
+
+        // The calibration multipliers get a register of their own, so that the placer can put it next to
+        // them. It loads on the phase of voter B, which keeps synthesis from merging it with cand_checked.
+        if (phase_b == 2'd2)
+            cand_early <= frame_early[143:0];
 
         if (phase == 2'd0) begin
             flags <= frame[145:144];
@@ -949,7 +990,7 @@ module arm_rx_core (
             frame_good <= 1'b0;
             bc0 <= 1'b0;
         end else if (phase == 2'd1) begin
-            cand <= cand_early;
+            cand <= cand_checked;
             frame_good <= (warm && alive || replaced_check) && tag_match && no_double && !flags[1] &&
                           partial == CHECK_CONSTANT;
             bc0 <= (warm && alive || replaced_check) && tag_match && no_double && !flags[1] &&
@@ -961,14 +1002,14 @@ module arm_rx_core (
     // Kept whatever its sync-error bit says, and zero when missing or failing its check.
     wire passed = (warm && alive || replaced_check) && tag_match && no_double && partial == CHECK_CONSTANT;
 
-    assign checked_frame = {tail_early, cand_early};
+    assign checked_frame = {tail_early, cand_checked};
 
     always @(posedge clk)
         if (reset_voted) begin
             stored_frame <= 156'd0;
             present <= 1'b0;
         end else if (phase == 2'd1) begin
-            stored_frame <= passed ? {tail_early, cand_early} : 156'd0;
+            stored_frame <= passed ? {tail_early, cand_checked} : 156'd0;
             present <= passed;
         end
 
@@ -979,6 +1020,7 @@ endmodule
 // error can then flip one data bit, which does not matter because its frame is dropped.
 module arm_rx_decode (
     input  [71:0] code,                 // {p, c[6:0], d[63:0]}
+    input  [69:0] groups,               // arm_rx_groups of the code
     input         replace,              // pass replacement uncorrected in place of the data
     input  [51:0] replacement,
     output [63:0] data,
@@ -1005,6 +1047,48 @@ module arm_rx_decode (
     wire [15:0] low_match;
     wire [7:0]  high_match;
 
+    // The replacement select is kept beside the syndrome trees, off the correction path.
+    (* keep *) wire [63:0] base = replace ? {12'd0, replacement} : code[63:0];
+
+    genvar i, j;
+    generate
+        // Each syndrome bit XORs its ten groups in a kept tree, so that it stays two LUT levels deep.
+        for (i = 0; i < 7; i = i + 1) begin : check
+            wire [9:0] first = groups[10*i +: 10];
+            (* keep *) wire [2:0] second;
+
+            assign second[0] = ^first[3:0];
+            assign second[1] = ^first[7:4];
+            assign second[2] = ^first[9:8];
+            assign syndrome[i] = ^second;
+        end
+
+        // One-hot decode of the low four and the high three syndrome bits, shared by all data bits, so each
+        // correction is a three-input function after them.
+        for (i = 0; i < 16; i = i + 1) begin : low
+            assign low_match[i] = syndrome[3:0] == i;
+        end
+        for (i = 0; i < 8; i = i + 1) begin : high
+            assign high_match[i] = syndrome[6:4] == i && !replace;
+        end
+
+        for (j = 0; j < 64; j = j + 1) begin : correct
+            localparam integer POSITION = data_position(j);
+            assign data[j] = base[j] ^ (low_match[POSITION % 16] && high_match[POSITION / 16]);
+        end
+    endgenerate
+
+    assign parity_error = ^code;
+
+endmodule
+
+// First level of the SECDED syndrome trees. Syndrome bit i is the XOR of groups 10i to 10i+9, each of at most
+// four code bits.
+module arm_rx_groups (
+    input  [71:0] code,
+    output [69:0] groups
+);
+
     // Code bit of the k-th term of syndrome bit i, or 72 for no term
     function integer term(input integer i, input integer k);
         integer position, j, count;
@@ -1028,42 +1112,15 @@ module arm_rx_decode (
 
     wire [72:0] padded = {1'b0, code};
 
-    // The replacement select is kept beside the syndrome trees, off the correction path.
-    (* keep *) wire [63:0] base = replace ? {12'd0, replacement} : code[63:0];
-
-    genvar i, j, g;
+    genvar i, g;
     generate
-        // Each syndrome bit is at most 37 terms, XORed in a kept tree of four-input groups so that it
-        // stays three LUT levels deep.
         for (i = 0; i < 7; i = i + 1) begin : check
-            (* keep *) wire [9:0] first;
-            (* keep *) wire [2:0] second;
-            for (g = 0; g < 10; g = g + 1) begin : groups
-                assign first[g] = padded[term(i, 4*g)] ^ padded[term(i, 4*g+1)] ^ padded[term(i, 4*g+2)] ^
-                                  padded[term(i, 4*g+3)];
+            for (g = 0; g < 10; g = g + 1) begin : group
+                assign groups[10*i + g] = padded[term(i, 4*g)] ^ padded[term(i, 4*g+1)] ^ padded[term(i, 4*g+2)] ^
+                                          padded[term(i, 4*g+3)];
             end
-            assign second[0] = ^first[3:0];
-            assign second[1] = ^first[7:4];
-            assign second[2] = ^first[9:8];
-            assign syndrome[i] = ^second;
-        end
-
-        // One-hot decode of the low four and the high three syndrome bits, shared by all data bits, so each
-        // correction is a three-input function after them.
-        for (i = 0; i < 16; i = i + 1) begin : low
-            assign low_match[i] = syndrome[3:0] == i;
-        end
-        for (i = 0; i < 8; i = i + 1) begin : high
-            assign high_match[i] = syndrome[6:4] == i && !replace;
-        end
-
-        for (j = 0; j < 64; j = j + 1) begin : correct
-            localparam integer POSITION = data_position(j);
-            assign data[j] = base[j] ^ (low_match[POSITION % 16] && high_match[POSITION / 16]);
         end
     endgenerate
-
-    assign parity_error = ^code;
 
 endmodule
 

@@ -179,8 +179,10 @@ module calibration (
 
     // The phase stays 0 in reset, so the bus is reloaded every cycle there with every slot invalid. The
     // slots are cleared by the vote of the three resets.
-    wire       reset_voted = reset[0] && reset[1] || reset[0] && reset[2] || reset[1] && reset[2];
+    wire       reset_voted;
     wire [5:0] valid_out = reset_voted ? 6'd0 : valid_q;
+
+    tmr_vote reset_vote (.a(reset[0]), .b(reset[1]), .c(reset[2]), .y(reset_voted));
 
     always @(posedge clk)
         if (phase == 2'd0)

@@ -44,8 +44,10 @@ module output_tx (
     reg [119:0] hold;
 
     // Both frame registers are cleared by the vote of their three resets.
-    wire reset_voted = reset[0] && reset[1] || reset[0] && reset[2] || reset[1] && reset[2];
-    wire tx_reset_voted = tx_reset[0] && tx_reset[1] || tx_reset[0] && tx_reset[2] || tx_reset[1] && tx_reset[2];
+    wire reset_voted, tx_reset_voted;
+
+    tmr_vote reset_vote (.a(reset[0]), .b(reset[1]), .c(reset[2]), .y(reset_voted));
+    tmr_vote tx_reset_vote (.a(tx_reset[0]), .b(tx_reset[1]), .c(tx_reset[2]), .y(tx_reset_voted));
 
     always @(posedge clk)
         if (reset_voted)

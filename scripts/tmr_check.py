@@ -399,8 +399,9 @@ def main():
         description="Check a synth_ecp5 JSON netlist for complete triplicated registers.",
         epilog="A register or synchronizer needs copy_a, copy_b and copy_c of one module, one flip-flop per "
                "bit in each copy, and vote_a, vote_b and vote_c, each a two-of-three LUT per bit over the three "
-               "copies. No two copies may load from one voter of their group. A reset synchronizer needs "
-               "sync_a, sync_b and sync_c. A register triplicated by hand carries the attribute tmr_hand "
+               "copies. No two copies may load from one voter of their group. Voters alone in their group, none "
+               "named vote_a, vote_b or vote_c, vote lines from outside and need only be two-of-three LUTs. A "
+               "reset synchronizer needs sync_a, sync_b and sync_c. A register triplicated by hand carries the attribute tmr_hand "
                "(vote, stage, vote_bits or stage_bits) and needs three copies of every bit, each voted copy "
                "loading through logic that reads all three and each stage copy loading from none of them. "
                "Exit status 0 when all are complete, 1 on any problem, 2 when the "
@@ -451,6 +452,14 @@ def main():
             resets += times
             if args.list:
                 print(f"  reset synchronizer {where} x{times}")
+            continue
+
+        # Voters of three lines from outside the unit, such as the resets of a pipeline register
+        if roles == {"vote"} and not set(members) & set(VOTE_NAMES):
+            for name, (role, cell) in members.items():
+                check_vote(net, cell["type"], problems, f"{where}.{name}")
+            if args.list:
+                print(f"  lone voters {where} {', '.join(sorted(members))} x{times}")
             continue
 
         missing = [name for name in COPY_NAMES + VOTE_NAMES if name not in members]

@@ -441,3 +441,97 @@ from a stage of each copy. The placed tree still held the request word's constan
 That bit was taken out afterwards (synthesis 10,334 LUT4 and 6,315 TRELLIS_FF), and the tree was not placed
 again. The image has not been routed with
 these changes.
+
+## Arm link, arm core side and calibration with the static placer
+
+These runs use the worktree of commit 539a25e with the changes below and `OOC_FRONT_UNITS="arm_rx_link
+arm_rx_core calibration front_end" OOC_FRONT_JOBS=4 bash scripts/ooc_front.sh`. The script now places with
+`--placer static`, the placer of the image (OOC_FRONT_PLACER selects another), at `--freq 160`, and judges
+every seed against 160 MHz. Its new unit front_end is arm_rx_core and calibration wired as in ppt_core, with the
+six multipliers bound to the left arm's sites of constraints/dsp_sites.py, so that the paths between the two
+units are timed. In the routed image of 9cb936a these were the worst arm paths of core120 (cand_early into the
+left calibration multiplier, -0.58 ns, and the deskew read into the word registers, -0.51 ns).
+
+On the unchanged tree the link missed on three seeds, through the step-ahead compare into the lane shifts
+(seed 1) and through the numbering of the frame into the fresh flags (seeds 3 and 4). The front end missed on
+every seed in the first logarithm read, because the static placer put the table block RAMs 35 to 58 columns
+from the bound multipliers:
+
+    seed 1  state_reg copy B -> vote -> step ahead -> target -> extract_shift (6.41 ns, 4.93 routing)
+    seed 3  check_reg copy C -> vote -> numbered -> start slot -> fresh flags -> frame_reg
+            (6.68 ns, 5.02 routing)
+    front end, seed 1
+      logic   0.33  2.17 Source left_calibration.xi_now[0]_..._CCU2C_S0$CCU2_COMB0.F
+      routing 1.64  3.81 Net left_calibration.xi_now[0]_... (23,37) -> (46,38)
+      routing 1.12  7.47 Net left_calibration.address0[3] (62,39) -> (62,46)
+
+The changes keep every cycle of both units:
+
+- The step-ahead flag of each link copy is a triplicated register, formed a cycle early from the event and the
+  state that the copy loads. It is written out from registered compares of the extraction offset with the
+  offset and the next offset, and a SAT proof shows it equal to the flag taken from the next-state function.
+- The numbering terms for a pass, a failure and no event are formed with the check, from the BC0 bit of the
+  aligned word ahead of its register, so the start slot needs one select after the voter.
+- The CRC part of the last word, the check bits of the deskew word and its overall parity are each formed from
+  two halves (lanes 0 to 6 and 7 to 12), registered and XORed after the registers, which the linear codes
+  allow. Each tree behind the lane select is one LUT level shorter.
+- The first XOR level of the deskew SECDED syndrome is registered from the block RAM output (raw_groups, 70
+  flip-flops), so the decode of every deskew word is one LUT level shorter.
+- cand_early is a register of its own that feeds only the calibration multipliers, while cand, checked_frame and
+  stored_frame take cand_checked. It loads on the phase of voter B, which keeps synthesis from merging the two.
+- The reset votes of arm_rx_core, calibration and output_tx are tmr_vote cells. The TMR netlist check now
+  takes a group made only of voters, none named vote_a, vote_b or vote_c, as voters of lines from outside
+  the unit, and still checks that each is a two-of-three vote.
+
+| Unit | Tree | Fmax by seed 1, 2, 3, 4 (MHz) | Aim 160 |
+|---|---|---|---|
+| arm_rx_link | 539a25e, heap placer (the script's placer before) | 157.83, 155.50, 162.65, 159.80 | missed |
+| arm_rx_link | 539a25e, static placer | 156.01, 161.84, 149.59, 151.75 | missed |
+| arm_rx_link | changed, static placer | 173.40, 172.27, 178.99, 170.91 | met |
+| arm_rx_link | changed, heap placer | 167.39, 167.03, 161.97, 165.62 | met |
+| arm_rx_core | 539a25e, static placer | 171.09, 169.41, 162.95, 169.00 | met |
+| arm_rx_core | changed, static placer | 161.26, 169.20, 168.72, 168.98 | met |
+| calibration | 539a25e, static placer | 181.72, 183.89, 180.51, 182.78 | met |
+| calibration | reset vote only, static placer | 184.16, 177.12, 184.37, 182.35 | met |
+| front_end | 539a25e, heap placer | 163.75, 165.92, 154.56, 148.32 | missed |
+| front_end | 539a25e, static placer | 130.82, 135.15, 138.60, 138.75 | missed |
+| front_end | changed, static placer | 144.26, 143.80, 145.20, 142.21 | missed |
+| front_end | changed, heap placer | 162.00, 162.87, 157.65, 171.23 | missed on seed 3 |
+| front_end, block RAMs bound by the multipliers (trial) | 539a25e, static placer | 157.85, 150.67, 150.44, 155.76 | missed |
+| front_end, block RAMs bound by the multipliers (trial) | changed, static placer | 168.83, 171.38, 171.64, 169.78 | met |
+
+Synthesis of arm_rx_core goes from 1,179 LUT4, 271 PFUMX, 100 L6MUX21 and 793 TRELLIS_FF to 977, 141, 19 and
+984, and arm_rx_link from 1,898 LUT4 and 323 TRELLIS_FF to 1,817 and 340. In the image cand_early keeps only
+its 72 xi bits, so each arm gains about 140 flip-flops.
+
+The link is now limited by the extraction, frame slot and link state registers at 5.59 to 5.85 ns. The core
+side is limited by the block RAM into the registered groups on seeds 2 to 4 (5.91 to 5.93 ns, 4.26 ns of it
+the read) and by the frame status into stored_frame on seed 1 (6.20 ns). With the static placer the front end
+misses on every seed, now on the multiply. The placer puts cand_early at X41 to X55, 32 to 46 columns from the
+bound multipliers, and the product register 1.15 to 1.49 ns of route from them:
+
+    clk-to-q  0.40  0.40 Source left_arm.cand_early_TRELLIS_FF_Q_8.Q
+     routing  2.28  2.67 Net cand_early[9] (44,36) -> (4,34)
+       logic  3.07  5.74 Source left_calibration.product[0]_TRELLIS_FF_Q_DI_MULT18X18D_P9.P17
+     routing  1.15  6.89 Net left_calibration.product[0]_TRELLIS_FF_Q_DI[17] (4,34) -> (4,38)
+
+With the heap placer the front end misses only on seed 3, on the block RAM read into the registered groups
+(4.26 ns read, 1.78 ns route, one LUT, 6.34 ns). That cycle has about 2 ns to spare at 120.24 MHz in the image.
+The budget has no cycle for a second register on the multiplier route, and the multipliers take no input
+register in this flow.
+
+As a trial, the two deskew block RAMs and the two table block RAMs were also bound, by a pre-place script kept
+out of the tree, to the free sites nearest the multipliers (X8 and X10 in rows 22 and 46). The unchanged tree is
+then limited by the deskew decode into cand_early and the word registers (6.34 to 6.65 ns), the paths of the
+routed image, and the changed tree by the block RAM read into the registered groups and by cand_early (5.83 to
+5.92 ns). Binding the deskew buffer and the calibration tables next to the multipliers of their arm, as the
+multipliers are bound, is therefore the next step for the image. The image has not been routed with these
+changes.
+
+Checks on the changed tree: the unit testbenches of arm_rx (11,896 crossing checks), calibration, vertex_rx and
+output_tx pass, and so do the top-level smoke, reset_arm, reset_core, ties, edges, errors, relock, empty and
+playback cases and the four-state smoke run, so the latency is unchanged. The flop check, the TMR netlist check
+and the netlist check pass on a full synthesis (45,698 LUT4, 4,945 CCU2C, 45,210 TRELLIS_FF). A Yosys
+equivalence proof shows calibration and output_tx unchanged by the voter cells. The arm_rx testbench failed on
+a planted fault in each of the step flag, the early BC0 bit, the split CRC part, the split check bits and the
+registered groups, but not on a step flag that ignores the link reset, which the SAT proof covers instead.
