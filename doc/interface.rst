@@ -270,7 +270,10 @@ sign-extended from their width when read.
    * - 0x066
      - PLAYBACK_STATUS
      - R
-     - bit 0 armed (waiting for PLAYBACK_START), bit 1 playing, bits 15:4 crossings played in the last run
+     - bit 0 armed (waiting for PLAYBACK_START), bit 1 playing, bits 15:4 crossings played in the last run.
+       A read made while a playback command is on its way to the core is answered once the core has taken
+       it, at most 31 host62 cycles later, so bits 15:4 are final right after a stop. During a core reset
+       the read ends after those 31 cycles and shows the command as taken.
    * - 0x068
      - SPY_CONTROL
      - RW

@@ -1,10 +1,10 @@
 // Playback of host-loaded frames in place of the received ones, and spy capture of every crossing.
 module playback_spy (
-    // HOST125
+    // HOST62
     input          host_clk,
     input  [2:0]   host_reset,
     input          clock_lost,
-    input          counter_clear,
+    input  [2:0]   counter_clear,       // one per copy
     input          aux_request,
     input  [18:1]  aux_address,
     input          aux_write,
@@ -42,9 +42,9 @@ module playback_spy (
 
     // HOST SIDE
 
-    wire [11:0]  toggles;               // {c, b, a} of {spy stop, spy arm, playback stop, playback arm}
+    wire [17:0]  toggles;               // {c, b, a} of spy and playback {arm and stop, stop, arm}
     wire [107:0] settings;              // {c, b, a} of {post, spy control, length, start, control}
-    wire [27:0]  snapshot;
+    wire [29:0]  snapshot;
     wire [8:0]   playback_host_address;
     wire [9:0]   spy_host_address;
     wire [PLAYBACK_RAMS-1:0] playback_host_write, playback_host_clear;
@@ -81,41 +81,63 @@ module playback_spy (
 
     // CORE PHASE AND STATUS SNAPSHOT
 
-    // A six-cycle sequence gives the crossing phase and marks every other crossing for the snapshot.
-    wire [8:0] sequence_voted;
-    wire [5:0] phase;                   // {c, b, a}
+    // A twelve-cycle sequence gives the crossing phase and marks every fourth crossing for the snapshot.
+    wire [11:0] sequence_voted;
+    wire [5:0]  phase;                  // {c, b, a}
 
-    function [2:0] sequence_step(input [2:0] value);
-        sequence_step = (value == 3'd5) ? 3'd0 : value + 3'd1;
+    // Both as tables, which map to one LUT per bit, because the adder and the remainder map to carry chains
+    function [3:0] sequence_step(input [3:0] value);
+        case (value)
+            4'd0: sequence_step = 4'd1;
+            4'd1: sequence_step = 4'd2;
+            4'd2: sequence_step = 4'd3;
+            4'd3: sequence_step = 4'd4;
+            4'd4: sequence_step = 4'd5;
+            4'd5: sequence_step = 4'd6;
+            4'd6: sequence_step = 4'd7;
+            4'd7: sequence_step = 4'd8;
+            4'd8: sequence_step = 4'd9;
+            4'd9: sequence_step = 4'd10;
+            4'd10: sequence_step = 4'd11;
+            default: sequence_step = 4'd0;
+        endcase
     endfunction
 
-    tmr_reg #(.WIDTH(3), .RESET_VALUE(3'd0)) sequence_state (
+    function [1:0] phase_of(input [3:0] value);
+        case (value)
+            4'd0, 4'd3, 4'd6, 4'd9: phase_of = 2'd0;
+            4'd1, 4'd4, 4'd7, 4'd10: phase_of = 2'd1;
+            default: phase_of = 2'd2;
+        endcase
+    endfunction
+
+    tmr_reg #(.WIDTH(4), .RESET_VALUE(4'd0)) sequence_state (
         .clk(clk),
         .reset(reset),
-        .next({sequence_step(sequence_voted[8:6]), sequence_step(sequence_voted[5:3]),
-               sequence_step(sequence_voted[2:0])}),
+        .next({sequence_step(sequence_voted[11:8]), sequence_step(sequence_voted[7:4]),
+               sequence_step(sequence_voted[3:0])}),
         .voted(sequence_voted)
     );
 
     genvar copy;
     generate
         for (copy = 0; copy < 3; copy = copy + 1) begin : phase_copy
-            wire [2:0] value = sequence_voted[3*copy +: 3];
-            assign phase[2*copy +: 2] = (value >= 3'd3) ? value[1:0] - 2'd3 : value[1:0];
+            assign phase[2*copy +: 2] = phase_of(sequence_voted[4*copy +: 4]);
         end
     endgenerate
 
-    wire [15:0] playback_status;        // {played, run, armed, seen stop, seen arm}
-    wire [10:0] spy_status;             // {oldest, mode, seen stop, seen arm}
+    wire [16:0] playback_status;        // {played, run, armed, seen}
+    wire [11:0] spy_status;             // {oldest, mode, seen}
 
-    // The snapshot is loaded at phase 1 of every other crossing, after the last spy write of a capture,
-    // and stays stable for six cycles while host125 picks it up behind the flag.
-    reg [26:0] snapshot_word = 27'd0;
+    // The snapshot is loaded at phase 1 of every fourth crossing, after the last spy write of a capture.
+    // It stays stable for twelve cycles (99.8 ns), because the host port takes it behind the two stages
+    // of the flag, up to four host62 edges (64 ns) after the flag moved.
+    reg [28:0] snapshot_word = 29'd0;
     reg        snapshot_flag = 1'b0;
 
     always @(posedge clk)
-        if (sequence_voted[2:0] == 3'd1) begin
-            snapshot_word <= {spy_status[10:2], playback_status[15:2], spy_status[1:0], playback_status[1:0]};
+        if (sequence_voted[3:0] == 4'd1) begin
+            snapshot_word <= {spy_status[11:3], playback_status[16:3], spy_status[2:0], playback_status[2:0]};
             snapshot_flag <= !snapshot_flag;
         end
 
@@ -133,7 +155,7 @@ module playback_spy (
         .phase(phase),
         .orbit_length(orbit_length),
         .crossing(crossing),
-        .toggles({toggles[9:8], toggles[5:4], toggles[1:0]}),
+        .toggles({toggles[14:12], toggles[8:6], toggles[2:0]}),
         .settings({settings[72 +: 27], settings[36 +: 27], settings[0 +: 27]}),
         .ram_address(playback_core_address),
         .ram_read(playback_core_read),
@@ -174,7 +196,7 @@ module playback_spy (
         .clk(clk),
         .reset(reset),
         .phase(phase),
-        .toggles({toggles[11:10], toggles[7:6], toggles[3:2]}),
+        .toggles({toggles[17:15], toggles[11:9], toggles[5:3]}),
         .settings({settings[99 +: 9], settings[63 +: 9], settings[27 +: 9]}),
         .crossing(crossing),
         .synced(synced),
@@ -210,12 +232,12 @@ module playback_spy (
 
 endmodule
 
-// Host registers, commands, memory windows and status, in host125.
+// Host registers, commands, memory windows and status, in host62.
 module playback_spy_host (
     input                clk,
     input  [2:0]         reset,
     input                clock_lost,
-    input                counter_clear,
+    input  [2:0]         counter_clear,
     input                aux_request,
     input  [18:1]        aux_address,
     input                aux_write,
@@ -225,9 +247,9 @@ module playback_spy_host (
     output reg [15:0]    aux_read_data = 16'd0,
     input  [3:0]         aux_command,
 
-    output [11:0]        toggles,       // {c, b, a}, each copy from its own flip-flop
+    output [17:0]        toggles,       // {c, b, a}, each copy from its own flip-flop
     output [107:0]       settings,      // {c, b, a}
-    input  [27:0]        snapshot,      // {flag, core status}, core120
+    input  [29:0]        snapshot,      // {flag, core status}, core120
 
     output [8:0]         playback_address,
     output [11:0]        playback_write,
@@ -288,43 +310,48 @@ module playback_spy_host (
     // SNAPSHOT OF THE CORE STATUS
     wire [2:0] flag_voted;
     reg        flag_seen = 1'b0;
-    reg [26:0] core_status = 27'd0;
+    reg [28:0] core_status = 29'd0;
 
     tmr_sync #(.WIDTH(1), .STAGES(2)) flag_sync (
         .clk(clk),
         .reset(3'b000),
-        .async_in(snapshot[27]),
+        .async_in(snapshot[29]),
         .voted(flag_voted)
     );
 
     always @(posedge clk) begin
         flag_seen <= flag_voted[0];
         if (flag_voted[0] != flag_seen)
-            core_status <= snapshot[26:0];
+            core_status <= snapshot[28:0];
     end
 
-    wire [1:0]  playback_seen = core_status[1:0];
-    wire [1:0]  spy_seen = core_status[3:2];
-    wire [11:0] played = core_status[17:6];
-    wire [1:0]  spy_mode = core_status[19:18];
-    wire [6:0]  oldest = core_status[26:20];
+    wire [2:0]  playback_seen = core_status[2:0];
+    wire [2:0]  spy_seen = core_status[5:3];
+    wire        armed = core_status[6];
+    wire        playing = core_status[7];
+    wire [11:0] played = core_status[19:8];
+    wire [1:0]  spy_mode = core_status[21:20];
+    wire [6:0]  oldest = core_status[28:22];
 
     localparam [1:0] CAPTURING = 2'd1;
     localparam [1:0] TRIGGERED = 2'd2;
     localparam [1:0] STOPPED = 2'd3;
 
-    wire [11:0] toggles_voted, toggles_next, toggles_copies;
+    wire [17:0] toggles_voted, toggles_next, toggles_copies;
 
     // A command on its way to the core is shown as taken: an arm as armed, a stop as not armed or capturing.
-    wire playback_arm_pending = playback_seen[0] != toggles_voted[0] && !clock_lost;
-    wire playback_stop_pending = playback_seen[1] != toggles_voted[1] && !clock_lost;
-    wire spy_arm_pending = spy_seen[0] != toggles_voted[2] && !clock_lost;
-    wire spy_stop_pending = spy_seen[1] != toggles_voted[3] && !clock_lost;
+    wire [2:0] playback_moved = playback_seen ^ toggles_voted[2:0];
+    wire [2:0] spy_moved = spy_seen ^ toggles_voted[5:3];
+
+    wire playback_arm_pending = (playback_moved[0] || playback_moved[2]) && !clock_lost;
+    wire playback_stop_pending = (playback_moved[1] || playback_moved[2]) && !clock_lost;
+    wire spy_arm_pending = (spy_moved[0] || spy_moved[2]) && !clock_lost;
+    wire spy_stop_pending = (spy_moved[1] || spy_moved[2]) && !clock_lost;
 
     wire playback_pending = playback_arm_pending || playback_stop_pending;
     wire spy_pending = spy_arm_pending || spy_stop_pending;
-    wire core_armed = !playback_stop_pending && (playback_arm_pending || core_status[4] && !clock_lost);
-    wire core_playing = !playback_pending && core_status[5] && !clock_lost;
+    wire core_armed = !playback_stop_pending && (playback_arm_pending || armed && !clock_lost);
+    wire core_playing = !playback_pending && playing && !clock_lost;
     wire spy_capturing = !spy_stop_pending && (spy_arm_pending || spy_mode == CAPTURING && !clock_lost);
     wire spy_triggered = !spy_pending && spy_mode == TRIGGERED && !clock_lost;
     wire spy_stopped = !spy_pending && spy_mode == STOPPED;
@@ -344,6 +371,15 @@ module playback_spy_host (
     wire [8:0]      access_voted, access_next;  // cycle of the access, per copy
     wire [2:0]      verdict;
     wire [2:0]      verdict_voted;
+    wire [2:0]      waiting;
+    wire [14:0]     wait_voted, wait_next;      // cycles waited, per copy
+
+    // A read of PLAYBACK_STATUS waits in cycle 2 while a playback command is on its way to the core, so
+    // that the played count it returns is the one after the command. Only a core reset can hold a command
+    // for the whole wait, and the status then shows it as taken.
+    localparam [4:0] WAIT_LIMIT = 5'd31;
+
+    wire status_read = in_registers && index == 4'd3 && !write;
 
     localparam [35:0] SETTINGS_RESET = {7'd0, 2'd0, 12'd1, 12'd0, 3'd0};
 
@@ -394,11 +430,20 @@ module playback_spy_host (
                 take && index == 4'd1 ? write_data[11:0] : own[14:3],
                 take && index == 4'd0 ? write_data[2:0] : own[2:0]};
 
-            assign toggles_next[4*copy +: 4] = toggles_voted[4*copy +: 4] ^ command;
+            // Each side moves one toggle per write, the third one for an arm and a stop together, so a
+            // command crosses to the core as a single bit.
+            assign toggles_next[6*copy +: 6] = toggles_voted[6*copy +: 6] ^
+                {command[3] && command[2], command[3] && !command[2], command[2] && !command[3],
+                 command[1] && command[0], command[1] && !command[0], command[0] && !command[1]};
 
-            // Every access takes five cycles, in which the free-running read stages settle.
+            // Every access takes five cycles, in which the free-running read stages settle, and a status
+            // read can wait in cycle 2.
+            wire [4:0] waited = wait_voted[5*copy +: 5];
+            wire       hold = access == 3'd2 && waiting[copy] && waited != WAIT_LIMIT;
+
+            assign wait_next[5*copy +: 5] = hold ? waited + 5'd1 : 5'd0;
             assign access_next[3*copy +: 3] = (access == 3'd0) ? {2'd0, request} :
-                                              (access == 3'd4) ? 3'd0 : access + 3'd1;
+                                              (access == 3'd4) ? 3'd0 : hold ? access : access + 3'd1;
         end
     endgenerate
 
@@ -431,7 +476,21 @@ module playback_spy_host (
         .voted(verdict_voted)
     );
 
-    tmr_reg #(.WIDTH(4), .RESET_VALUE(4'd0)) toggle_state (
+    tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b0)) waiting_state (
+        .clk(clk),
+        .reset(3'b000),
+        .next({3{status_read && playback_pending}}),
+        .voted(waiting)
+    );
+
+    tmr_reg #(.WIDTH(5), .RESET_VALUE(5'd0)) wait_state (
+        .clk(clk),
+        .reset(reset),
+        .next(wait_next),
+        .voted(wait_voted)
+    );
+
+    tmr_reg #(.WIDTH(6), .RESET_VALUE(6'd0)) toggle_state (
         .clk(clk),
         .reset(3'b000),
         .next(toggles_next),
@@ -464,7 +523,7 @@ module playback_spy_host (
     // MEMORY WRITE
     wire [17:0] write_code;
 
-    playback_encode encoder (.data(write_data[11:0]), .code(write_code));
+    secded_enc #(.DATA_W(12), .LUT_TREE(1)) encoder (.data(write_data[11:0]), .code(write_code));
 
     assign playback_code = write_code;
 
@@ -567,7 +626,7 @@ module playback_spy_host (
     tmr_counter #(.WIDTH(16), .SATURATE(1)) corrected_count (
         .clk(clk),
         .reset(reset),
-        .clear({3{counter_clear}}),
+        .clear(counter_clear),
         .enable(corrected_now),
         .voted(corrected_voted)
     );
@@ -581,14 +640,14 @@ module playback_core (
     input  [5:0]         phase,             // {c, b, a}
     input  [11:0]        orbit_length,
     input  [11:0]        crossing,          // held from cycle 5
-    input  [5:0]         toggles,           // host125, {c, b, a}
-    input  [80:0]        settings,          // host125, {c, b, a} of {length, start, control}
+    input  [8:0]         toggles,           // host62, {c, b, a} of {arm and stop, stop, arm}
+    input  [80:0]        settings,          // host62, {c, b, a} of {length, start, control}
 
     output reg [8:0]     ram_address = 9'd0,
     input  [12*18-1:0]   ram_read,          // output registers of the memories
 
     output reg           active = 1'b0,     // held from cycle 3
-    output [15:0]        status,            // {played, run, armed, seen stop, seen arm}
+    output [16:0]        status,            // {played, run, armed, seen}
 
     output reg           vertex_play_valid = 1'b0,
     output reg [89:0]    vertex_play = 90'd0,
@@ -599,16 +658,16 @@ module playback_core (
 );
 
     // STATE
-    // {seen[1:0], played[11:0], length[11:0], start_previous[11:0], control[2:0], run, armed}. Crossing k of a
+    // {seen[2:0], played[11:0], length[11:0], start_previous[11:0], control[2:0], run, armed}. Crossing k of a
     // run reads entry k mod 128, which is the low bits of played, and the run goes on while played is below
     // the length taken at the arm command.
-    localparam STATE_W = 2 + 12 + 12 + 12 + 3 + 1 + 1;
+    localparam STATE_W = 3 + 12 + 12 + 12 + 3 + 1 + 1;
 
     wire [3*STATE_W-1:0] state_voted, state_next;
-    wire [5:0]           toggles_voted;
+    wire [8:0]           toggles_voted;
     wire [2:0]           equal_copy;
 
-    tmr_sync #(.WIDTH(2), .STAGES(2), .PER_COPY(1)) command_sync (
+    tmr_sync #(.WIDTH(3), .STAGES(2), .PER_COPY(1)) command_sync (
         .clk(clk),
         .reset(3'b000),
         .async_in(toggles),
@@ -623,17 +682,19 @@ module playback_core (
     generate
         for (copy = 0; copy < 3; copy = copy + 1) begin : copies
             wire [STATE_W-1:0] own = state_voted[copy*STATE_W +: STATE_W];
-            wire [1:0]  seen = own[42:41];
+            wire [2:0]  seen = own[43:41];
             wire [11:0] played = own[40:29];
             wire [11:0] length = own[28:17];
             wire [11:0] start_previous = own[16:5];
             wire        run = own[1];
             wire        armed = own[0];
 
-            wire [1:0]  commands = toggles_voted[2*copy +: 2];
+            wire [2:0]  commands = toggles_voted[3*copy +: 3];
             wire [26:0] host = settings[27*copy +: 27];
             wire        prepare = phase[2*copy +: 2] == 2'd1 && !reset[copy];
             wire        quiet = commands == seen;
+            wire        arm_seen = commands[0] != seen[0] || commands[2] != seen[2];
+            wire        stop_seen = commands[1] != seen[1] || commands[2] != seen[2];
 
             // Run settings as the arm command takes them. A start outside the orbit gets a crossing number
             // the counter never reaches.
@@ -646,15 +707,15 @@ module playback_core (
             (* tmr_hand = "stage" *) reg        arm_only = 1'b0;
             (* tmr_hand = "stage" *) reg        quiet_armed = 1'b0;
             (* tmr_hand = "stage" *) reg        go_on = 1'b0;
-            (* tmr_hand = "stage" *) reg [1:0]  seen_next = 2'd0;
+            (* tmr_hand = "stage" *) reg [2:0]  seen_next = 3'd0;
             (* tmr_hand = "stage" *) reg [26:0] arm_settings = 27'd0;
             (* tmr_hand = "stage" *) reg [11:0] start_held = 12'd0;
 
             always @(posedge clk) begin
                 start_held <= start_previous;
                 step <= prepare;
-                take_arm <= prepare && commands[0] != seen[0];
-                arm_only <= prepare && commands[0] != seen[0] && commands[1] == seen[1];
+                take_arm <= prepare && arm_seen;
+                arm_only <= prepare && arm_seen && !stop_seen;
                 quiet_armed <= prepare && quiet && armed;
                 go_on <= prepare && quiet && run && played != length;
                 seen_next <= commands;
@@ -687,8 +748,10 @@ module playback_core (
     // RUN DECISION FOR THE FRAMES
     // Copy A's decision is formed again for the read address and the replace flags, with the vote of the
     // resets, so that a reset pulse on copy A alone changes no played crossing.
-    wire reset_voted = reset[0] && reset[1] || reset[0] && reset[2] || reset[1] && reset[2];
-    wire quiet_a = toggles_voted[1:0] == state_a[42:41];
+    wire reset_voted;
+    wire quiet_a = toggles_voted[2:0] == state_a[43:41];
+
+    tmr_vote #(.WIDTH(1)) reset_vote (.a(reset[0]), .b(reset[1]), .c(reset[2]), .y(reset_voted));
 
     reg go_on_a = 1'b0;
     reg quiet_armed_a = 1'b0;
@@ -708,7 +771,7 @@ module playback_core (
     always @(posedge clk)
         strobe <= {phase_a == 2'd1, phase_a == 2'd0, phase_a == 2'd2};
 
-    assign status = {state_a[40:29], state_a[1:0], state_a[42:41]};
+    assign status = {state_a[40:29], state_a[1:0], state_a[43:41]};
 
     // READ ADDRESS
     // The address of slot 0 of crossing M is formed at the step of M-1 from the entry that copy A's step
@@ -723,16 +786,27 @@ module playback_core (
 
     // DECODE
     wire [12*12-1:0] words;
-    wire [11:0]      flipped;
+    (* keep *) wire [11:0] flipped;
 
     genvar m;
     generate
         for (m = 0; m < 12; m = m + 1) begin : decode
-            playback_decode #(.USED(m == 3 || m == 7 ? 8 : 12)) decoder (
+            // Syndromes of the used data bits, positions 3 to 12 for the low eight and 13 to 17 for the rest
+            localparam [31:0] USED = (m == 3 || m == 7) ? 32'h0001EE8 : 32'h002FEE8;
+
+            // The syndrome is kept, so that the mapper cannot fold it into the frame parity, which it then
+            // builds from wide multiplexers.
+            (* keep *) wire [4:0] syndrome;
+
+            secded_dec #(.DATA_W(12), .SYNDROME_ONLY(1), .LUT_TREE(1)) decoder (
                 .code(ram_read[18*m +: 18]),
                 .data(words[12*m +: 12]),
-                .flipped(flipped[m])
+                .single(),
+                .double(),
+                .syndrome(syndrome)
             );
+
+            assign flipped[m] = USED[syndrome];
         end
     endgenerate
 
@@ -793,8 +867,8 @@ module spy_core (
     input              clk,
     input  [2:0]       reset,
     input  [5:0]       phase,
-    input  [5:0]       toggles,         // host125, {c, b, a}
-    input  [26:0]      settings,        // host125, {c, b, a} of {post, spy control}
+    input  [8:0]       toggles,         // host62, {c, b, a} of {arm and stop, stop, arm}
+    input  [26:0]      settings,        // host62, {c, b, a} of {post, spy control}
 
     input  [11:0]      crossing,
     input              synced,
@@ -811,7 +885,7 @@ module spy_core (
     output             ram_write,
     output [8:0]       ram_address,
     output [8*36-1:0]  ram_code,
-    output [10:0]      status           // {oldest, mode, seen stop, seen arm}
+    output [11:0]      status           // {oldest, mode, seen}
 );
 
     localparam [1:0] IDLE = 2'd0;
@@ -848,15 +922,15 @@ module spy_core (
                            4'd0, vertex_2[87:44], 4'd0, vertex_2[43:0], right_frame, left_frame};
 
     // STATE
-    // {seen[1:0], count[6:0], immediate, on accept, wrapped, pointer[6:0], mode[1:0]}. The count holds SPY_POST
+    // {seen[2:0], count[6:0], immediate, on accept, wrapped, pointer[6:0], mode[1:0]}. The count holds SPY_POST
     // until the trigger and the crossings still to capture after it. Once stopped, the pointer and the wrap
     // flag no longer move, so the oldest entry is formed from them.
-    localparam STATE_W = 2 + 7 + 1 + 1 + 1 + 7 + 2;
+    localparam STATE_W = 3 + 7 + 1 + 1 + 1 + 7 + 2;
 
     wire [3*STATE_W-1:0] state_voted, state_next;
-    wire [5:0]           toggles_voted;
+    wire [8:0]           toggles_voted;
 
-    tmr_sync #(.WIDTH(2), .STAGES(2), .PER_COPY(1)) command_sync (
+    tmr_sync #(.WIDTH(3), .STAGES(2), .PER_COPY(1)) command_sync (
         .clk(clk),
         .reset(3'b000),
         .async_in(toggles),
@@ -866,10 +940,11 @@ module spy_core (
     // Step with the accept of crossing N, when its last slot is sampled
     function [STATE_W-1:0] spy_step;
         input [STATE_W-1:0] state;
-        input [1:0]         toggles_now;
+        input [2:0]         toggles_now;
         input               accept;
         input [8:0]         host;
-        reg [1:0] seen, mode;
+        reg [2:0] seen;
+        reg [1:0] mode;
         reg [6:0] count, pointer;
         reg       immediate, on_accept, wrapped;
         begin
@@ -885,7 +960,7 @@ module spy_core (
                     mode = (count == 7'd0) ? STOPPED : TRIGGERED;
             end
 
-            if (toggles_now[0] != seen[0]) begin
+            if (toggles_now[0] != seen[0] || toggles_now[2] != seen[2]) begin
                 mode = CAPTURING;
                 pointer = 7'd0;
                 wrapped = 1'b0;
@@ -893,7 +968,8 @@ module spy_core (
                 immediate = host[1];
                 count = host[8:2];
             end
-            if (toggles_now[1] != seen[1] && (mode == CAPTURING || mode == TRIGGERED))
+            if ((toggles_now[1] != seen[1] || toggles_now[2] != seen[2]) &&
+                (mode == CAPTURING || mode == TRIGGERED))
                 mode = STOPPED;
             spy_step = {toggles_now, count, immediate, on_accept, wrapped, pointer, mode};
         end
@@ -907,7 +983,7 @@ module spy_core (
         for (copy = 0; copy < 3; copy = copy + 1) begin : copies
             wire [STATE_W-1:0] own = state_voted[copy*STATE_W +: STATE_W];
             wire [1:0]         own_phase = phase[2*copy +: 2];
-            wire [1:0]         commands = toggles_voted[2*copy +: 2];
+            wire [2:0]         commands = toggles_voted[3*copy +: 3];
 
             // The accept of each copy waits in its own delay, because it sets triplicated state.
             reg accept_1 = 1'b0, accept_2 = 1'b0;
@@ -937,7 +1013,7 @@ module spy_core (
 
     wire [STATE_W-1:0] state_a = state_voted[STATE_W-1:0];
 
-    assign status = {state_a[9] ? state_a[8:2] : 7'd0, state_a[1:0], state_a[20:19]};
+    assign status = {state_a[9] ? state_a[8:2] : 7'd0, state_a[1:0], state_a[21:19]};
 
     // SAMPLE AND WRITE
     // Slot s of an entry holds words 16s to 16s+15, two to a memory, sampled at phase s and written at the
@@ -972,165 +1048,12 @@ module spy_core (
     genvar m;
     generate
         for (m = 0; m < 16; m = m + 1) begin : encode
-            playback_encode encoder (.data(sample[12*m +: 12]), .code(ram_code[18*m +: 18]));
+            secded_enc #(.DATA_W(12), .LUT_TREE(1)) encoder (
+                .data(sample[12*m +: 12]),
+                .code(ram_code[18*m +: 18])
+            );
         end
     endgenerate
-
-endmodule
-
-// SECDED correction of a played word from the syndrome alone. The overall parity stays out, because a
-// double error spoils the word whether or not it is detected.
-module playback_decode #(
-    parameter USED = 12                 // data bits covered by flipped, 8 or 12
-) (
-    input  [17:0] code,                 // {p, c[4:0], d[11:0]}
-    output [11:0] data,
-    output        flipped               // one of the used bits was corrected
-);
-
-    // The syndrome is a tree of LUT cells and its low decode is kept, so each correction is one four-input LUT.
-    wire [4:0] syndrome;
-    (* keep *) wire [7:0] low_match;
-
-    playback_syndrome checks (.code(code), .syndrome(syndrome));
-
-    genvar i;
-    generate
-        for (i = 0; i < 8; i = i + 1) begin : low
-            assign low_match[i] = syndrome[2:0] == i;
-        end
-    endgenerate
-
-    assign data = code[11:0] ^ {syndrome[4:3] == 2'd2 && low_match[1],
-                                syndrome[4:3] == 2'd1 && low_match[7], syndrome[4:3] == 2'd1 && low_match[6],
-                                syndrome[4:3] == 2'd1 && low_match[5], syndrome[4:3] == 2'd1 && low_match[4],
-                                syndrome[4:3] == 2'd1 && low_match[3], syndrome[4:3] == 2'd1 && low_match[2],
-                                syndrome[4:3] == 2'd1 && low_match[1],
-                                syndrome[4:3] == 2'd0 && low_match[7], syndrome[4:3] == 2'd0 && low_match[6],
-                                syndrome[4:3] == 2'd0 && low_match[5], syndrome[4:3] == 2'd0 && low_match[3]};
-
-    // A corrected used bit, one LUT level after the syndrome
-    wire low_bits = syndrome == 5'd3 || syndrome == 5'd5 || syndrome == 5'd6 || syndrome == 5'd7 ||
-                    syndrome == 5'd9 || syndrome == 5'd10 || syndrome == 5'd11 || syndrome == 5'd12;
-    wire high_bits = syndrome == 5'd13 || syndrome == 5'd14 || syndrome == 5'd15 || syndrome == 5'd17;
-
-    assign flipped = low_bits || USED > 8 && high_bits;
-
-endmodule
-
-// Syndrome of a played word.
-module playback_syndrome (
-    input  [17:0] code,
-    output [4:0]  syndrome
-);
-
-    // Codeword positions of the data bits: 3, 5, 6, 7, 9 to 15, 17
-    function integer position(input integer j);
-        position = (j == 0) ? 3 : (j < 4) ? j + 4 : (j < 11) ? j + 5 : 17;
-    endfunction
-
-    // Code bit of the k-th term of syndrome bit i, or 18 for none
-    function integer term(input integer i, input integer k);
-        integer j, count;
-        begin
-            term = 18;
-            count = 0;
-            for (j = 0; j < 12; j = j + 1)
-                if (((position(j) >> i) & 1) != 0) begin
-                    if (count == k)
-                        term = j;
-                    count = count + 1;
-                end
-            if (count == k)
-                term = 12 + i;
-        end
-    endfunction
-
-    function integer terms(input integer i);
-        integer j;
-        begin
-            terms = 1;
-            for (j = 0; j < 12; j = j + 1)
-                terms = terms + ((position(j) >> i) & 1);
-        end
-    endfunction
-
-    wire [18:0] padded = {1'b0, code};
-
-    genvar i, k;
-    generate
-        for (i = 0; i < 5; i = i + 1) begin : check
-            wire [terms(i)-1:0] inputs;
-            for (k = 0; k < terms(i); k = k + 1) begin : pick
-                assign inputs[k] = padded[term(i, k)];
-            end
-            playback_xor #(.WIDTH(terms(i))) tree (.bits(inputs), .result(syndrome[i]));
-        end
-    endgenerate
-
-endmodule
-
-// SECDED encoder of a 12-bit word, in the code of the library encoder.
-module playback_encode (
-    input  [11:0] data,
-    output [17:0] code                  // {p, c[4:0], d[11:0]}
-);
-
-    function integer position(input integer j);
-        position = (j == 0) ? 3 : (j < 4) ? j + 4 : (j < 11) ? j + 5 : 17;
-    endfunction
-
-    // The overall parity counts data bit j once directly and once in every check bit that covers it, so it
-    // is the parity of the data bits whose position has an even number of ones.
-    function integer covered(input integer i, input integer j);
-        integer value;
-        begin
-            value = position(j);
-            if (i < 5)
-                covered = (value >> i) & 1;
-            else
-                covered = 1 - ((value ^ value >> 1 ^ value >> 2 ^ value >> 3 ^ value >> 4) & 1);
-        end
-    endfunction
-
-    // Data bit of the k-th term of check i
-    function integer term(input integer i, input integer k);
-        integer j, count;
-        begin
-            term = 0;
-            count = 0;
-            for (j = 0; j < 12; j = j + 1)
-                if (covered(i, j) != 0) begin
-                    if (count == k)
-                        term = j;
-                    count = count + 1;
-                end
-        end
-    endfunction
-
-    function integer terms(input integer i);
-        integer j;
-        begin
-            terms = 0;
-            for (j = 0; j < 12; j = j + 1)
-                terms = terms + covered(i, j);
-        end
-    endfunction
-
-    wire [5:0] checks;
-
-    genvar i, k;
-    generate
-        for (i = 0; i < 6; i = i + 1) begin : check
-            wire [terms(i)-1:0] inputs;
-            for (k = 0; k < terms(i); k = k + 1) begin : pick
-                assign inputs[k] = data[term(i, k)];
-            end
-            playback_xor #(.WIDTH(terms(i))) tree (.bits(inputs), .result(checks[i]));
-        end
-    endgenerate
-
-    assign code = {checks, data};
 
 endmodule
 
@@ -1168,8 +1091,8 @@ module playback_xor #(
 
 endmodule
 
-// Playback memory: host125 reads and writes port A, core120 reads port B. Both read ports use the output
-// register of the block RAM, which takes the place of a register after it, and host125 holds its output
+// Playback memory: host62 reads and writes port A, core120 reads port B. Both read ports use the output
+// register of the block RAM, which takes the place of a register after it, and host62 holds its output
 // register at zero with host_clear.
 module playback_ram (
     input             host_clk,
@@ -1263,7 +1186,7 @@ module playback_ram (
 
 endmodule
 
-// Spy memory: core120 writes two words at a time on the 36-bit port, host125 reads one word through the
+// Spy memory: core120 writes two words at a time on the 36-bit port, host62 reads one word through the
 // output register of the 18-bit port, the even word of the pair at the even address.
 module spy_ram (
     input             clk,

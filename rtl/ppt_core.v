@@ -660,7 +660,7 @@ module ppt_core #(
         .host_clk(host125),
         .host_reset(host_reset),
         .clock_lost(clock_lost),
-        .counter_clear(host_clear_counters),
+        .counter_clear({3{host_clear_counters}}),
         .aux_request(aux_request),
         .aux_address(aux_address),
         .aux_write(aux_write),

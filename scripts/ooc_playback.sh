@@ -30,7 +30,7 @@ fi
 # CLOCKS, EACH AIMED A THIRD ABOVE ITS FREQUENCY
 
 cat > "$out/playback_spy.sdc" <<SDC
-create_clock -period 6.000 -name host125 [get_ports host_clk]
+create_clock -period 12.000 -name host62 [get_ports host_clk]
 create_clock -period 6.237 -name core120 [get_ports clk]
 SDC
 

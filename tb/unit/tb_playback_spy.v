@@ -9,15 +9,17 @@ module tb_playback_spy;
     localparam [3:0] PLAY_ARM = 4'b0001, PLAY_STOP = 4'b0010, SPY_ARM = 4'b0100, SPY_STOP = 4'b1000;
 
     // CLOCKS
+    parameter real HOST_HALF = 8.000;   // host62, 4.000 for host125
+
     reg host_clk = 1'b0, clk = 1'b0;
 
-    always #4.000 host_clk = !host_clk;
+    always #(HOST_HALF) host_clk = !host_clk;
     always #4.1585 clk = !clk;
 
     // DEVICE
     reg  [2:0]   host_reset = 3'b111;
     reg          clock_lost = 1'b0;
-    reg          counter_clear = 1'b0;
+    reg  [2:0]   counter_clear = 3'b000;
     reg          aux_request = 1'b0;
     reg  [18:1]  aux_address = 18'd0;
     reg          aux_write = 1'b0;
@@ -379,9 +381,76 @@ module tb_playback_spy;
         pulse_resets = 1'b0;
     end
 
+    // SYNCHRONIZER OUTCOMES
+    // A set bit of late_playback or late_spy makes that bit of one command chain take a moving toggle one
+    // core cycle late, as a first stage that resolves to the old value would.
+    reg [8:0] late_playback = 9'd0;     // {c, b, a} of {arm and stop, stop, arm}
+    reg [8:0] late_spy = 9'd0;
+
+`define RESOLVE_LATE(block, before, source, late, chain) \
+    reg [2:0] before = 3'd0; \
+    always @(source) begin : block \
+        if (((source ^ before) & late) != 3'd0) begin \
+            force chain = (source & ~late) | (before & late); \
+            @(posedge clk); \
+            #1; \
+            release chain; \
+        end \
+        before = source; \
+    end
+
+    `RESOLVE_LATE(playback_late_a, playback_before_a, dut.playback.command_sync.async_in[2:0], late_playback[2:0],
+                  dut.playback.command_sync.copy_a.d)
+    `RESOLVE_LATE(playback_late_b, playback_before_b, dut.playback.command_sync.async_in[5:3], late_playback[5:3],
+                  dut.playback.command_sync.copy_b.d)
+    `RESOLVE_LATE(playback_late_c, playback_before_c, dut.playback.command_sync.async_in[8:6], late_playback[8:6],
+                  dut.playback.command_sync.copy_c.d)
+    `RESOLVE_LATE(spy_late_a, spy_before_a, dut.spy.command_sync.async_in[2:0], late_spy[2:0],
+                  dut.spy.command_sync.copy_a.d)
+    `RESOLVE_LATE(spy_late_b, spy_before_b, dut.spy.command_sync.async_in[5:3], late_spy[5:3],
+                  dut.spy.command_sync.copy_b.d)
+    `RESOLVE_LATE(spy_late_c, spy_before_c, dut.spy.command_sync.async_in[8:6], late_spy[8:6],
+                  dut.spy.command_sync.copy_c.d)
+
+    // Four cases for an arm and a stop in one write: the arm late, the stop late, and the joint toggle late
+    // in two copies and in copy A alone
+    function [8:0] late_case(input integer number);
+        case (number)
+            0: late_case = {3'b001, 3'b001, 3'b001};
+            1: late_case = {3'b010, 3'b010, 3'b010};
+            2: late_case = {3'b000, 3'b100, 3'b100};
+            default: late_case = {3'b000, 3'b000, 3'b100};
+        endcase
+    endfunction
+
+    // Waits in cycle 2 of a host access, which only a status read behind a command has
+    integer waiting_now = 0;
+    integer waited_longest = 0;
+    integer waited_in_reset = 0;
+
+    always @(posedge host_clk)
+        if (dut.host.access_voted[2:0] == 3'd2) begin
+            waiting_now = waiting_now + 1;
+            if (core_reset_voted && waiting_now > waited_in_reset)
+                waited_in_reset = waiting_now;
+            else if (!core_reset_voted && waiting_now > waited_longest)
+                waited_longest = waiting_now;
+        end else
+            waiting_now = 0;
+
+    task align(input integer offset);
+        begin
+            @(posedge clk);
+            while (t % 3 != 0)
+                @(posedge clk);
+            repeat (offset) @(posedge host_clk);
+        end
+    endtask
+
     // SEQUENCE
-    integer entry, word, n, first, start, oldest, trigger_entry;
+    integer entry, word, n, first, start, oldest, trigger_entry, outcome, offset;
     reg [11:0] data;
+    reg [15:0] stopped_status;
 
     initial begin
         if ($test$plusargs("vcd")) begin
@@ -511,14 +580,17 @@ module tb_playback_spy;
             @(posedge clk);
         command(PLAY_STOP);
         stop_from = command_crossing;
-        wait_status(PLAYBACK_STATUS, 16'h0003, 16'h0000, 20);
         read_word(PLAYBACK_STATUS);
+        stopped_status = read_value;
+        wait_crossings(6);
         checks = checks + 1;
-        if (read_value >> 4 != played_seen || played_seen < 60 || played_seen > 64) begin
-            $display("       status %04x after %0d crossings played", read_value, played_seen);
+        if (stopped_status[1:0] != 2'd0 || stopped_status >> 4 != played_seen || played_seen < 60 ||
+            played_seen > 64) begin
+            $display("       status %04x right after the stop, %0d crossings played", stopped_status, played_seen);
             fail("stopped run count");
         end
-        wait_crossings(10);
+        read_expect(PLAYBACK_STATUS, stopped_status);
+        wait_crossings(4);
         run_length = 0;
         stop_from = 1000000;
         ended_at = 1000000;
@@ -553,6 +625,59 @@ module tb_playback_spy;
             fail("restarted run length");
         $display("tb_playback_spy: stop and restart done");
 
+        // ARM AND STOP IN ONE WRITE, EVERY SYNCHRONIZER OUTCOME
+        // The write comes while playing, with PLAYBACK_START a few crossings ahead, so an arm taken after
+        // the stop would start a run there. Six host cycle offsets put the late cycle on each core phase.
+        for (outcome = 0; outcome < 4; outcome = outcome + 1)
+            for (offset = 0; offset < 6; offset = offset + 1) begin
+                played_seen = 0;
+                write_ok(PLAYBACK_CONTROL, 16'h0001);
+                write_ok(PLAYBACK_LENGTH, 16'd4000);
+                start = number_of(crossing_now + 12);
+                write_ok(PLAYBACK_START, start);
+                command(PLAY_ARM);
+                run_first = command_crossing + ((start - command_crossing) % ORBIT + ORBIT) % ORBIT;
+                run_length = 4000;
+                run_sources = 3'b001;
+                while (crossing_now < run_first + 4)
+                    @(posedge clk);
+                write_ok(PLAYBACK_START, number_of(crossing_now + 16));
+
+                late_playback = late_case(outcome);
+                align(offset);
+                command(PLAY_ARM | PLAY_STOP);
+                stop_from = command_crossing;
+                read_word(PLAYBACK_STATUS);
+                stopped_status = read_value;
+                late_playback = 9'd0;
+                wait_crossings(24);
+                checks = checks + 1;
+                if (stopped_status[1:0] != 2'd0 || stopped_status >> 4 != played_seen) begin
+                    $display("       outcome %0d offset %0d: status %04x right after, %0d crossings played",
+                             outcome, offset, stopped_status, played_seen);
+                    fail("arm and stop in one write");
+                end
+                read_expect(PLAYBACK_STATUS, stopped_status);
+
+                command(PLAY_STOP);
+                wait_crossings(4);
+                run_length = 0;
+                stop_from = 1000000;
+                ended_at = 1000000;
+            end
+
+        for (outcome = 0; outcome < 4; outcome = outcome + 1)
+            for (offset = 0; offset < 6; offset = offset + 1) begin
+                late_spy = late_case(outcome);
+                align(offset);
+                command(SPY_ARM | SPY_STOP);
+                wait_status(SPY_STATUS, 16'h7F07, 16'h0004, 20);
+                late_spy = 9'd0;
+                wait_crossings(8);
+                read_expect(SPY_STATUS, 16'h0004);
+            end
+        $display("tb_playback_spy: arm and stop in one write done");
+
         // SPY ON ACCEPT
         write_ok(SPY_CONTROL, 16'h0001);
         write_ok(SPY_POST, 16'd10);
@@ -582,9 +707,14 @@ module tb_playback_spy;
         dut.spy_memory[2].ram.memory[{7'd9, 2'd0, 1'b1}][12] = !dut.spy_memory[2].ram.memory[{7'd9, 2'd0, 1'b1}][12];
         read_word(spy_offset(9, 5));
         read_expect(CORRECTED, 16'd2);
-        counter_clear <= 1'b1;
+        // A clear of one copy alone is an upset and must leave the count
+        counter_clear <= 3'b010;
         @(posedge host_clk);
-        counter_clear <= 1'b0;
+        counter_clear <= 3'b000;
+        read_expect(CORRECTED, 16'd2);
+        counter_clear <= 3'b111;
+        @(posedge host_clk);
+        counter_clear <= 3'b000;
         read_expect(CORRECTED, 16'd0);
         $display("tb_playback_spy: spy on accept done");
 
@@ -616,11 +746,29 @@ module tb_playback_spy;
         core_reset <= 3'b000;
         wait_crossings(4);
         read_expect(SPY_STATUS, 16'h0000);
-        read_expect(PLAYBACK_STATUS, 16'd50 << 4);
+        read_expect(PLAYBACK_STATUS, stopped_status);
         write_ok(playback_offset(1, 1), {4'd0, entry_word[35]});
         read_word(spy_offset(1, 1));
         wait_crossings(120);
+
+        // A command during a core reset is dropped. A status read behind it waits to the limit and shows the
+        // command as taken.
+        core_reset <= 3'b111;
+        repeat (6) @(posedge clk);
+        command(PLAY_ARM);
+        read_expect(PLAYBACK_STATUS, stopped_status | 16'h0001);
+        checks = checks + 1;
+        if (waited_in_reset < dut.host.WAIT_LIMIT)
+            fail("status read during a core reset did not wait to the limit");
+        core_reset <= 3'b000;
+        wait_crossings(12);
+        read_expect(PLAYBACK_STATUS, stopped_status);
         $display("tb_playback_spy: spy stop and core reset done");
+
+        checks = checks + 1;
+        if (waited_longest >= dut.host.WAIT_LIMIT)
+            fail("status read waited to its limit outside a core reset");
+        $display("tb_playback_spy: longest status wait %0d host cycles", waited_longest);
 
         if (failures == 0)
             $display("PASS tb_playback_spy (%0d checks)", checks);

@@ -166,3 +166,72 @@ Still open:
   unit.
 - The crossing report and the TMR placement check on a routed image with the unit, and the vertex receiver
   out of context, were not run.
+
+## Command order, final count and the host62 port
+
+An arm and a stop in one COMMAND write moved two toggles, which crossed on two bits of one synchronizer chain
+in each copy. When the first stage of the arm bit resolved a core cycle late, the core's step could take the
+stop a crossing before the arm and leave the side armed. We now keep three toggles per side (arm, stop, and arm
+with stop), and every write moves exactly one of them, so a command crosses as a single bit and no synchronizer
+outcome can split it. The core takes the joint toggle as an arm followed by a stop, and two commands of
+separate writes that reach one step together still end with the stop.
+
+A status read right after a stop showed the stop as taken before the core had made its last step, and the
+count came from a snapshot up to two crossings old. A PLAYBACK_STATUS read now waits in cycle 2 of the access
+while a playback command is on its way, until the snapshot shows the command taken, for at most 31 host
+cycles. The seen toggles and the count in the snapshot come from one state, so the count is final when the wait
+ends. During a core reset the wait runs out and the status shows the command as taken.
+
+With the host port on host62 the status word had a second fault. It was loaded every other crossing and held
+for six core cycles (49.9 ns), but the host takes it up to four host62 edges (64 ns) after the flag moved. The
+phase sequence now runs over twelve cycles and the word is loaded every fourth crossing, so it is held for
+99.8 ns. The longest status wait in the testbench is 10 host62 cycles.
+
+The unit now uses the library SECDED encoder and decoder, the voted reset of the run decision is a tmr_vote
+cell, and the counter clear enters each copy of the correction counter on its own line (counter_clear[2:0]).
+With the library codes as they were, core120 fell to 144.6 and 143.4 MHz, because the mapper folded the wide
+syndrome parities into the parity of the played vertex frame through PFUMX and L6MUX21 cells. The library
+modules have two parameters for this, both off by default: SYNDROME_ONLY corrects a data bit from the syndrome
+alone, and LUT_TREE builds every parity from kept levels of four-input XORs. The decoder also gives its
+syndrome, from which the unit forms the flags of the used vertex bits. A first try formed the crossing phase as
+a remainder, which mapped to a carry chain and gave 130.0 and 135.2 MHz.
+
+The core120 limit is still the parity of a played vertex frame, now through the syndrome tree:
+
+    clk-to-q  0.72  0.72 Source playback_memory[4].ram.ram.DOB9      (core120, seed 2)
+    1.87 ns logic, 4.21 ns routing
+    clk-to-q  0.40  0.40 Source host.port_stage.copy_b.state_TRELLIS_FF_Q_16.Q      (host62, seed 1)
+    1.12 ns logic, 3.74 ns routing
+
+| Run | core120 (MHz) | host62 (MHz) | LUT4 | TRELLIS_FF | PFUMX, L6MUX21 | CCU2C | DP16KD |
+|---|---|---|---|---|---|---|---|
+| 539a25e, seeds 1, 2 | 163.45, 158.33 | 129.68, 147.45 | 3,247 | 2,594 | 510, 184 | 120 | 20 |
+| library codes as they were, seeds 1, 2 | 144.59, 143.41 | 141.84, 137.31 | 2,953 | 2,649 | 416, 25 | 125 | 20 |
+| this change, seeds 1, 2 | 173.25, 164.37 | 138.24, 143.14 | 2,853 | 2,649 | 309, 0 | 129 | 20 |
+| this change, seeds 3, 4 | 166.14, 166.22 | 140.41, 142.55 | | | | | |
+
+All rows come from `OUT=... SEEDS="1 2" bash scripts/ooc_playback.sh` (and `SEEDS="3 4"`), which now aims the
+host port at 83.33 MHz as host62, in a work tree based on commit 539a25e with the changes not yet committed. The
+first row is the unit of 539a25e itself with the same script, and it misses the core120 aim on seed 2. The
+record above gives 2,712 LUT4 for an earlier commit, and we did not look for the cause of the difference. The
+aims are 160.33 and 83.33 MHz.
+
+The testbench runs the host port at 62.5 MHz. It sends an arm and a stop in one write while playing, with
+PLAYBACK_START a few crossings ahead, under four forced outcomes (the arm bit late in every copy, the stop bit
+late in every copy, the joint toggle late in two copies and in copy A alone) at six host cycle offsets from the
+core phase, and the same with the spy. The stop must win, no crossing may be played after it, and the count
+read right after the write must equal the crossings played. With the old encoding (arm and stop moving their
+own toggles) it fails 73 checks, the first at the arm late and offset 0 with the side armed, and the spy still
+capturing. With the wait removed it fails 54 checks with counts one short. The testbench passes with the host
+port at 125 MHz too (longest status wait 19 cycles).
+
+Still open:
+
+- scripts/tmr_check.py rejects a tmr_vote cell that votes the three reset lines alone, so the script stops at
+  the TMR check until the check accepts such a voter. The figures above were taken with that case accepted.
+  In the image the unit is flattened, so the voter's inputs are internal nets there, not ports.
+- The image was synthesized only in a copy whose core connects the counter clear to all three copies. There
+  the flop check passes (0 unclassed), the netlist check passes, and the TMR check passes with lone voters
+  accepted (252 registers, 50 synchronizers, 0 problems). The top-level cases playback, playback_run,
+  spy_capture, smoke, reset_core and reset_host pass in that copy, with the host port still on host125.
+- The crossing report and the TMR placement check need a routed image and were not run.
