@@ -1,9 +1,10 @@
 Clock and reset plan
 ====================
 
-The image has three PLLs and one oscillator. PLL C multiplies the 40.08 MHz crossing clock into the core, vertex
+The image has four PLLs and one oscillator. PLL C multiplies the 40.08 MHz crossing clock into the core, vertex
 bus and output link clocks, PLL L and PLL R regenerate the bit clocks of the two arms from their forwarded
-clocks, and the 125 MHz oscillator runs the host side without any PLL. Crossing-rate work stays inside core120
+clocks, and PLL H halves the 125 MHz oscillator into host62 for the VME slave and the host registers. The
+oscillator itself runs the power-on counters, the clock monitor and the readout. Crossing-rate work stays inside core120
 on a triplicated crossing phase, and every path between two clocks is a synchronizer, a holding register read
 at a fixed phase, or a reset chain. The facts below are taken from rtl/clocking.v, rtl/ppt_core.v and the
 units, and are checked against the specification. Where the two disagree, the section on open points says so.
@@ -55,12 +56,22 @@ Clocks
      - 125.00
      - osc125 pin (PCLKT0_0), no PLL
      - unrelated to every other clock
+   * - host62
+     - 62.50
+     - PLL H CLKOP (divide by 10) from osc125 through the general routing
+     - unrelated to every other clock, host125 included
 
-All three PLLs use CLKI_DIV 1, internal feedback from CLKOS3 (FEEDBK_PATH INT_OS3) with CLKFB_DIV 1 and
+The three crossing-clock PLLs use CLKI_DIV 1, internal feedback from CLKOS3 (FEEDBK_PATH INT_OS3) with CLKFB_DIV 1 and
 CLKOS3_DIV 12, so each VCO runs at 480.96 MHz (2.079 ns). PLL C enables CLKOP, CLKOS, CLKOS2 and CLKOS3, and
 the arm PLLs use CLKOP only. Every phase is the zero phase of its divider (CPHASE = DIV - 1) except CLKOS2, whose
 CPHASE is 5 + VERTEX_PHASE_COARSE. In the routed seed 1 of commit 3fb27cd the PLLs sit at X124/Y94 (PLL C,
 lower right), X1/Y4 (PLL L, upper left) and X125/Y4 (PLL R, upper right).
+
+PLL H takes the oscillator with CLKI_DIV 2, feedback from CLKOP (FEEDBK_PATH CLKOP, CLKFB_DIV 1) and CLKOP_DIV 10,
+so its VCO runs at 625 MHz and CLKOP at 62.5 MHz. It is the free PLL at the lower left, and nextpnr places it
+there because the other three are bound by their input pins. The oscillator pin is not a PLL input of that
+site, so the general routing adds an unknown delay and host62 has no fixed phase to host125. We treat the two
+as unrelated clocks.
 
 nextpnr gives every PLL output its own unrelated clock and checks no path between two of them. The FREQUENCY
 statements of constraints/ppt.lpf set the rate of each net, and constraints/crossings.txt lists every crossing
@@ -83,11 +94,11 @@ Edge clocks and dividers
      - fixed edge, so the output word boundary never moves
    * - left_eclk, left_sclk
      - ECLKSYNC0_BK7 at X0/Y46, CLKDIV0 at X0/Y46
-     - left arm_clock_start (host125)
+     - left arm_clock_start (host62)
      - free edge, the receiver hunts the word boundary
    * - right_eclk, right_sclk
      - ECLKSYNC0_BK2 and ECLKSYNC1_BK2 at X126/Y46, CLKDIV1 at X126/Y46
-     - right arm_clock_start (host125), one STOP for both gates
+     - right arm_clock_start (host62), one STOP for both gates
      - free edge
 
 The output divider starts from a stopped edge clock. The sequencer raises STOP, waits 16 core cycles, holds
@@ -143,8 +154,8 @@ The design relies on three facts that were not measured:
   but the bitstream has not been tried on a device,
 - the two primary clocks of one PLL differ by less than 0.5 ns in insertion beyond the routed figures.
 
-Each arm divider is started from host125
-instead. STOP and the divider reset are held while the arm PLL lock is counted (255 host125 cycles), the divider
+Each arm divider is started from host62
+instead. STOP and the divider reset are held while the arm PLL lock is counted (255 host62 cycles), the divider
 reset is released, STOP follows 16 cycles later and the arm reset 16 cycles after that. The start edge is
 therefore not tied to any other clock. A COMMAND arm reset finds the PLL locked and holds the divider reset for
 16 cycles instead of the lock count.
@@ -178,9 +189,12 @@ Clock domains of the units
      - the tx side of output_tx (tx phase, tx frame) and ODDRX2F on the tx_eclk and tx_sclk pair. The falling edge
        of tx_sclk clocks the phase copies that the divider monitor samples.
    * - host125
-     - clock monitor, power-on counters, both arm_clock_start sequencers, vme_slave and host_if (registers,
-       staging and master copies, run command), the host ends of the table FIFOs and snapshots, the readout hold
-       counter, the derandomizer read port, udp_tx, rgmii_tx and the PHY reset
+     - clock monitor, both power-on counters, the readout hold counter, the derandomizer read port, udp_tx,
+       rgmii_tx, the PHY reset and the source end of the EVENTS_SENT snapshot
+   * - host62
+     - vme_slave and host_if (registers, staging RAM and scrubber, master copies, run command, readout settings
+       offer), the host ends of the table FIFOs and snapshots, the host port of playback_spy, both
+       arm_clock_start sequencers and the core reset command toggle
    * - xing40
      - the three free-running toggles xing_toggle, nothing else
 
@@ -217,6 +231,7 @@ checks none of them. The synchronizer kinds are:
      - select, sampled by select_sample at the crossing edge, frame B checked from the capture register by
        the falling-edge frame_b_check in cycle 3, frame A (hold0 or hold1 with its BC0 and accept copies)
        read at the start of cycle 4, frame B at the start of cycle 5
+     - holding registers read at fixed cycles
      - the vertex read table of the specification, 2.08 ns or more on each side at the three-period CLKOS2
        delay
    * - core120 to tx_sclk
@@ -259,29 +274,53 @@ checks none of them. The synchronizer kinds are:
      - ORBIT_LENGTH
      - none, static while running
      - none needed
-   * - host125 to core120
-     - master parameter set
+   * - host62 to core120
+     - master parameter set and its commit number
      - handshake: master_stable, capture_request and host_run through a sync, shadows captured in core120
-     - the master changes only while master_stable is low, 14 host125 cycles after it falls and 11 before it
+     - the master changes only while master_stable is low, 14 host62 cycles after it falls and 11 before it
        rises
-   * - core120 to host125
+   * - host62 to core120
+     - host62 reset
+     - one chain per copy (host_reset_sync in config_shadow), straight from reset_stage_a, _b, _c
+     - one core120 period, and the capture pause covers 8 core cycles after the release is seen
+   * - core120 to host62
      - capture_ack with the commit crossing, config_loaded, crossing_synced, arm locks, table path flags
      - registered per copy in core120 (core_flags_launch), one chain per copy (status_sync), the commit
        crossing held while capture_ack is high
-     - one host125 period
-   * - host125 to and from core120
-     - table requests and replies
+     - one host62 period
+   * - host62 to and from core120
+     - table requests and replies, each with its 4-bit tag
      - memory with Gray pointers (async_fifo, 4 words each way), reset as a whole from either side
      - one destination period per pointer bit
-   * - core120 to host125
+   * - core120 to host62
      - error counters, arm counters
      - handshake (host_if_snapshot, three instances), request and acknowledge one chain per copy
-     - one host125 period
-   * - host125 to core120
-     - table path request, scrub enable, counter clear, core reset command, clock lost, gearing hold
+     - one host62 period
+   * - host62 to core120
+     - table path request, scrub enable, counter clear, core reset command
      - one chain per copy (host_request_sync, scrub_sync, clear_sync, core_input_sync), straight from
-       core_request_launch, monitor_state and command_toggle
+       core_request_launch and command_toggle
      - one core120 period
+   * - host125 to core120
+     - clock lost, gearing hold
+     - one chain per copy (core_input_sync), straight from monitor_state
+     - one core120 period
+   * - host125 to host62
+     - power-on reset, clock lost, derandomizer not empty
+     - power-on copy n as the asynchronous reset of host62 chain n (clock_reset_sync) and of the monitor
+       power-on chain (power_on_host_sync), the clock loss flag and the not-empty flag one chain per copy
+       (lost_stage and lost_near, derandomizer_sync), straight from lost_stage and readout_not_empty_stage
+     - one host62 period
+   * - host125 to host62
+     - EVENTS_SENT
+     - handshake (events_counter_snapshot)
+     - one host62 period
+   * - host62 to host125
+     - readout settings offer, host62 reset, readout reset command, counter clear
+     - the offer held stable and announced by a toggle per copy, every other signal straight from its flop of
+       each copy onto its own chain (readout_toggle_sync, readout_clear_sync). The reset command is a toggle
+       and the clear is held for three host62 cycles, so neither depends on a short pulse.
+     - one host125 period, the offer stable for 8 host125 cycles before the toggle can be seen
    * - core120 to host125
      - hold request of the sequencer
      - one chain per copy (monitor_sync), straight from sequence_state
@@ -298,18 +337,19 @@ checks none of them. The synchronizer kinds are:
      - released-event Gray counter
      - sync (read_sync_reg in event_builder)
      - one core120 period per bit
-   * - host125 to left and right arm clocks
+   * - host62 to left and right arm clocks
      - STOP, divider reset, arm reset
      - timed while the edge clock is stopped, and reset chains (left_reset_sync, right_reset_sync)
      - none needed
-   * - VME pins to host125
+   * - VME pins to host62
      - AS, DS0, DS1, WRITE and the geographic pins, SYSRESET
      - sync. Address, modifier, data and LWORD pass one register per copy and are used only after the strobes
        are seen and have settled
-     - two host125 periods
+     - two host62 periods
    * - PLL locks to every domain
-     - PLL C lock, PLL L and PLL R lock
-     - reset chain in core120 (align_reset_sync), sync in host125
+     - PLL C lock, PLL L, PLL R and PLL H lock
+     - reset chain in core120 (align_reset_sync), sync in host62 for the arm PLLs, reset chain in host62
+       (clock_reset_sync) for PLL H
      - none needed
 
 Resets
@@ -328,13 +368,16 @@ all.
      - Clears
    * - power-on, monitor side
      - configuration of the device
-     - 10-bit triplicated counter in rtl/clocking.v, 1023 host125 cycles, one register per copy
-     - clock monitor, core reset command toggle, both arm_clock_start sequencers
-   * - host
-     - its own 8-bit triplicated power-on counter in host_if (255 host125 cycles) or VME SYSRESET (sync)
+     - 10-bit triplicated counter in rtl/clocking.v, 1023 host125 cycles, one register per copy, and a reset
+       chain per copy into host62 (power_on_host_sync)
+     - clock monitor, and in host62 the core reset command toggle and both arm_clock_start sequencers
+   * - host (host62)
+     - its own 8-bit triplicated power-on counter in host_if (255 host125 cycles) or PLL H not locked, through a
+       reset chain per copy, or VME SYSRESET (sync), and the power-on pass over the staging RAM
      - one register per copy (reset_stage_a, _b, _c)
      - vme_slave, the access state of host_if, the host side of the table path and the host ends of the
-       snapshots. Mode, staging, master, readout addresses, the readout path and the other kept registers are
+       snapshots, and it pauses the shadow capture in core120. Mode, staging, master, readout addresses and
+       their offer, the commit number, the request tag, the readout path and the other kept registers are
        never reset.
    * - host power-on
      - the same power-on counter in host_if
@@ -364,11 +407,11 @@ all.
      - the monitor voter, asynchronous
      - every output ODDRX2F, so the pins send the idle frame
    * - left arm, right arm
-     - arm PLL lock held 255 host125 cycles, COMMAND arm reset, power-on
-     - arm_clock_start in host125, then a reset chain in the arm clock
+     - arm PLL lock held 255 host62 cycles, COMMAND arm reset, power-on
+     - arm_clock_start in host62, then a reset chain in the arm clock
      - arm_rx_link of that arm, the destination of its bit-slip transfer
    * - readout
-     - COMMAND readout reset or the host power-on, held 15 host125 cycles
+     - COMMAND readout reset (a toggle per copy from host62) or the host power-on, held 15 host125 cycles
      - readout_request per copy, sync into core120 and vote, readout_core_reset per copy, sync back and vote,
        readout_host_reset per copy
      - event builder control and derandomizer pointers (core side), udp_tx (host side)
@@ -382,8 +425,10 @@ Release order
 
 After configuration the resets leave in this order:
 
-1. The host reset falls after 255 host125 cycles (2.0 us), and the VME slave enables its transceivers 3 cycles
-   later. The host can now read registers and write the staging set.
+1. The host power-on falls after 255 host125 cycles (2.0 us). Once PLL H has locked as well, host62 writes
+   every staging word with its own number and zero data, one word per cycle, and the host reset falls after
+   the last one. The VME slave enables its transceivers 3 cycles later, and the host can now read registers
+   and write the staging set.
 2. The monitor power-on falls after 1023 host125 cycles (8.2 us). Until then the monitor holds the gearing and
    reports the clock as lost.
 3. When PLL C locks, the align chains release and the crossing phase aligns to the first xing40 toggle seen.
@@ -394,7 +439,7 @@ After configuration the resets leave in this order:
    reset at the edge that opens phase 0, so all unit phases start together.
 6. config_shadow captures the master set at its first decision (configuration loaded), the table path
    completes its handshake (core ready in MODE), and the crossing counter waits for the first good vertex BC0.
-7. Each arm leaves reset on its own after its PLL has held lock for 255 host125 cycles and its divider has
+7. Each arm leaves reset on its own after its PLL has held lock for 255 host62 cycles and its divider has
    started, and its frames count once it has locked and seen its BC0.
 
 A lost crossing clock raises the monitor's hold at once, and the sequencer and the align chains reassert the core

@@ -95,7 +95,7 @@ slot's 512 KB window.
      - DTACK
    * - access to 0x060 to 0x07E or 0x08000 to 0x1FFFF, in either mode
      - passed to the playback and spy unit, which answers DTACK or BERR
-   * - playback and spy unit silent for 64 host125 cycles after the access was passed on
+   * - playback and spy unit silent for 64 host62 cycles after the access was passed on
      - BERR
    * - write to a parameter or table in run mode
      - BERR, nothing written
@@ -104,6 +104,8 @@ slot's 512 KB window.
    * - run command while a staging word has a double error or belongs to another word
      - BERR, mode stays configure, no new set is offered to the core
    * - access to a table, an injection or a core counter while core-ready is low
+     - BERR
+   * - table access waiting for its reply when the table FIFOs are reset or core-ready falls
      - BERR
    * - unmapped offset, byte access, ACCEPT_LATENCY outside 2 to 480
      - BERR
@@ -497,10 +499,17 @@ Requests on one resource
      - dropped
    * - status read right after a command
      - shows the command as taken (an arm as armed, a stop as not armed and not capturing)
+   * - table reply to a request made before a host reset, and a later table access
+     - the reply carries the tag of its own request and is dropped, so the later access is answered with its
+       own word
+   * - READOUT register write in configure mode, or a run command, while datagrams are queued
+     - the settings are offered to the MAC with the current commit number (a new number after a run command
+       that commits), and the MAC takes them before the first datagram whose event was built under that
+       number. A READOUT write in run mode is kept in host62 and offered with the next run command.
    * - host write to a staging word and a scrub step on the same word
      - the write stands. The scrub step stops and starts again on that word after the write.
    * - host read of a staging word and a scrub write-back of it
-     - the read returns the written-back word, because no access is decided within 7 host125 cycles of a
+     - the read returns the written-back word, because no access is decided within 7 host62 cycles of a
        staging RAM write
    * - run command and a scrub step
      - the scrub step stops and the scrubber waits until the copy into the master has ended

@@ -37,7 +37,8 @@ Units
    * - output_tx
      - core120 to tx_sclk holding register, ODDRX2F gearing, divider monitor
    * - host_if
-     - VME slave, registers, staging and master copies (host125), table request and reply FIFOs
+     - VME slave, registers, staging and master copies (host62), table request and reply FIFOs, readout
+       settings offer
    * - config_shadow
      - triplicated core120 shadows of every parameter, capture and refresh
    * - table_manager
@@ -140,3 +141,98 @@ The table manager numbers the physical tables as follows.
      - right logarithm copies 0, 1
    * - 40 .. 43
      - output tables 0 .. 3
+
+Host side
+---------
+
+The host side runs on host62. host_if holds the VME slave, the register file, the staging RAM with its
+scrubber, the master copies of the parameters and of the readout settings, the host ends of the table FIFOs and
+of the counter snapshots, and it drives the host port of playback_spy. Its power-on counter stays on host125,
+because the readout hold and the PHY reset take the same copies.
+
+The host62 reset copy n is registered from three sources:
+
+- a reset chain in host62 whose asynchronous input is copy n of the host power-on or a lost PLL H lock,
+- VME SYSRESET through its synchronizer,
+- the power-on pass over the staging RAM, which writes every word with its own number and zero data and ends
+  with word 127, once the chain has released.
+
+The pass makes the staging RAM valid without counting on the power-on reset being long enough in host62
+cycles, and it is never repeated, because the flag that runs it is kept over every later host62 reset.
+
+Table requests carry a 4-bit tag. host62 counts it up at the decision of every table access that is not
+refused at once, and the request word takes the new tag in that same cycle, since the word is registered
+before it enters the FIFO. The core keeps the tag of the request that the table manager took and sends it with
+the reply. host62 drops a reply with another tag and keeps waiting, and a reply with a double error ends the
+access with BERR, because its tag can't be trusted.
+
+.. list-table:: Table FIFO words
+   :header-rows: 1
+
+   * - Word
+     - Bits (before SECDED)
+     - Codeword bits
+   * - request
+     - {tag[3:0], write, inject, table[6:0], lane[3:0], addr[9:0], wdata[17:0]}, 45
+     - 52
+   * - reply
+     - {tag[3:0], error, code[17:0], data[11:0]}, 35
+     - 42
+
+The commit number counts the run commands that committed a new set, modulo 16. It sits with the mode in the
+kept registers of host_if, so only the configuration of the device clears it. It goes to config_shadow with
+the master set and is captured with it (commit_number), for the event builder.
+
+A run command that commits a set, and a READOUT register write in configure mode, start an offer of the
+readout settings. Two host62 cycles after the start, when the address word and the commit number have been
+written, each copy loads the offer register from its own copies, and four cycles after that it flips its own
+toggle. The offer is voted, so one upset in the offer register never reaches host125. host125 synchronizes
+the toggles, so it can load the offer no earlier than 8 host125 cycles after it became stable.
+
+.. list-table:: Readout settings offer
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47:0
+     - destination MAC address
+   * - 63:48
+     - source MAC address bits 15:0
+   * - 95:64
+     - destination IP address
+   * - 111:96
+     - source IP address bits 15:0
+   * - 127:112
+     - UDP port
+   * - 131:128
+     - commit number
+
+The fixed parts are added in host125: source MAC bits 47:16 are 0x0250_5054, and source IP bits 31:16 equal
+destination IP bits 31:16.
+
+.. list-table:: Host62 ports of host_if towards host125
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Use
+   * - readout_offer
+     - 132
+     - the offer above, voted
+   * - readout_offer_toggle
+     - 3
+     - one per copy, each from its own flop
+   * - host_reset
+     - 3
+     - the host62 reset, one per copy, each from its own flop
+   * - readout_reset_toggle
+     - 3
+     - toggles at every COMMAND readout reset, one per copy
+   * - clear_counters
+     - 3
+     - the counter clear, held for three host62 cycles, one per copy
+
+The readout settings receiver in host125 (readout_settings) takes offer, offer_toggle and host_reset, the three
+copies of its request and event commit number from udp_tx (take_request[2:0], take_number[11:0]), and gives
+mac_destination, mac_source, ip_destination, ip_source and udp_port to udp_tx. Until it is in place udp_tx takes
+the readout addresses straight from host_if, which is a host62 to host125 path without a bound.

@@ -495,8 +495,8 @@ resolve a cycle apart, and the vote then gives the old or the new value.
      - ORBIT_LENGTH, static while running (it changes only in configure mode, when the arm frames are not used)
      - none needed
    * - host62 to core120, parameters
-     - the committed set is held stable in host62, a toggle request is synchronized, and core120 captures it into
-       its triplicated shadows
+     - the committed set and its commit number are held stable in host62, a toggle request is synchronized, and
+       core120 captures them into its triplicated shadows
      - the set is stable for at least 8 core cycles before and after capture
    * - host62 to and from core120, tables
      - request and reply FIFOs with Gray pointers (4 words each way), per copy, each request and its reply
@@ -505,11 +505,11 @@ resolve a cycle apart, and the vote then gives the old or the new value.
    * - core120 to host62, counters
      - a snapshot by four-phase handshake for the core counters and for each arm's counters, request and
        acknowledge per copy, the words held in the source until the acknowledge is seen
-     - one host125 period
+     - one host62 period
    * - core120 to host62, status flags
      - table path state, core alive, capture acknowledge (the commit crossing held while it is high), crossing
        synchronized, configuration loaded and both arm locks, registered in core120 and sent per copy
-     - one host125 period
+     - one host62 period
    * - host62 to core120, commands
      - table path request, scrub enable and counter clear (registered in host62), the core reset command
        toggle and the host62 reset, per copy
@@ -518,12 +518,13 @@ resolve a cycle apart, and the vote then gives the old or the new value.
      - the clock loss flag and the gearing hold, per copy
      - one core120 period
    * - host125 to host62
-     - the power-on reset and the clock loss flag, per copy, voted in host62; EVENTS_SENT and the derandomizer
-       state by a snapshot handshake
+     - the power-on reset per copy, as the asynchronous reset of the host62 reset chains, the clock loss flag
+       and the derandomizer not-empty flag, per copy, voted in host62, and EVENTS_SENT by a snapshot handshake
      - one host62 period
    * - host62 to host125
-     - the readout settings offer (held stable, toggle per copy), the readout reset command toggle and the
-       counter clear, per copy
+     - the readout settings offer (held stable, toggle per copy), the host62 reset, the readout reset command
+       toggle and the counter clear (held for three host62 cycles), per copy, and the EVENTS_SENT snapshot
+       request
      - one host125 period, the offer stable for 8 host125 cycles before it is taken
    * - core120 to host125, gearing hold request
      - the hold request of the core reset sequencer, per copy
@@ -586,7 +587,7 @@ Modes and configuration
 -----------------------
 
 The image has two modes. In configure mode the output link sends the idle frame and the host writes parameters
-and tables. Parameter writes go to a staging RAM in host125, one 16-bit word per parameter word, so a parameter
+and tables. Parameter writes go to a staging RAM in host62, one 16-bit word per parameter word, so a parameter
 wider than 16 bits is never seen half written. The run command drops master_stable, copies the staging words
 into the triplicated master copy and raises master_stable again, and core120 captures the master into its
 triplicated shadows only while master_stable is high. The commit crossing C is the first crossing whose inputs
@@ -611,14 +612,15 @@ has two ports:
   sign-extended on its way to the read data.
 - Port B serves, in this order, a host write, the copy of the run command and the scrubber.
 
-.. list-table:: Staging RAM sequence (host125 cycles)
+.. list-table:: Staging RAM sequence (host62 cycles)
    :header-rows: 1
 
    * - Step
      - Cycles
      - Action
-   * - power-on reset
-     - 255, one word per cycle
+   * - power-on pass
+     - one word per cycle, inside the host62 reset, until word 127 is written after the power-on reset and
+       PLL H lock have ended
      - every word is written with {c, 0}
    * - host write
      - 1, one cycle after the decision
@@ -688,9 +690,9 @@ Resets
    * - left arm, right arm
      - arm PLL lock, COMMAND arm reset
      - that arm's frames are missing, its pairs score zero and sync-error is set until it relocks and sees BC0.
-       A COMMAND arm reset finds the arm PLL locked, so the arm leaves reset 48 host125 cycles (0.4 us) after
+       A COMMAND arm reset finds the arm PLL locked, so the arm leaves reset 48 host62 cycles (0.8 us) after
        the command and hunts its word boundary again. After a loss of arm PLL lock the lock must first hold
-       for 255 host125 cycles.
+       for 255 host62 cycles.
      - bit-slip writes to that arm end with BERR
    * - readout
      - COMMAND readout reset
@@ -940,9 +942,9 @@ The core side must deliver or take all the words of one crossing in three core c
 one 18-bit word per cycle, or two words on the 36-bit write port of the pseudo dual-port mode.
 
 - Playback: 34 words per crossing at three per memory need 12 memories. Each holds 128 entries of four slots
-  (512 by 18 bits), with host125 reading and writing port A and core120 reading port B.
+  (512 by 18 bits), with host62 reading and writing port A and core120 reading port B.
 - Spy: 46 words per crossing at six per memory need 8 memories. Each holds 128 entries of four slots of two
-  words (512 by 36 bits), written by core120 and read by host125, which takes the half it needs.
+  words (512 by 36 bits), written by core120 and read by host62, which takes the half it needs.
 
 That is 20 DP16KD. Slot 3 of every entry is not used, so the address of a word is {entry, slot}.
 
@@ -995,10 +997,10 @@ and applies a trigger or stop is taken at the end of cycle 11.
 Commands and status
 ~~~~~~~~~~~~~~~~~~~
 
-The host side keeps the registers, one toggle per command and the memory access state in host125. The core
+The host side keeps the registers, one toggle per command and the memory access state in host62. The core
 takes a command at its next step, with the register values of that moment, which the host last wrote at
 least one bus cycle earlier. The core status (run state, crossings played, spy state, oldest entry and the last
-toggle of each command taken) is loaded every other crossing at phase 1 and taken by host125 behind its
+toggle of each command taken) is loaded every other crossing at phase 1 and taken by host62 behind its
 synchronized flag. A command that the core has not yet taken is shown in the status as taken, and keeps the
 memory busy for host accesses. During clock loss the status shows nothing armed, playing or capturing, and the
 memories are free.
@@ -1172,7 +1174,7 @@ codewords is corrected by the decoder behind it instead.
        host reply
    * - host interface
      - FIFO codewords on both sides, staging RAM output and write codewords, counter snapshot codewords
-       (reloaded at every handshake), read pipeline (rewritten every host125 cycle)
+       (reloaded at every handshake), read pipeline (rewritten every host62 cycle)
      - a single bit error that the decoder behind corrects, or one wrong host read
    * - playback and spy
      - played words held for the arm and vertex replacement, copy A run flags that steer the read address

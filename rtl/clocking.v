@@ -3,7 +3,7 @@ module ppt_clocking #(
     parameter VERTEX_PHASE_COARSE = 3,      // CLKOS2 delay in VCO periods of 2.079 ns, 0 to 5
     parameter VERTEX_PHASE_FINE = 0,        // CLKOS2 delay in eighths of a VCO period
     parameter POWER_ON_CYCLES = 1023,       // host125 cycles of power-on reset
-    parameter ARM_LOCK_CYCLES = 255,        // host125 cycles of stable arm PLL lock before its divider starts
+    parameter ARM_LOCK_CYCLES = 255,        // host62 cycles of stable arm PLL lock before its divider starts
     parameter LOSS_CYCLES = 7,              // host125 cycles without a crossing clock edge that declare it lost
     parameter RESET_COPIES = 1              // units that take their own registered core reset
 ) (
@@ -22,6 +22,8 @@ module ppt_clocking #(
     output wire       right_eclk,
     output wire       right_sclk,
     output wire       host125,
+    output wire       host62,
+    output wire       host_clock_locked,    // PLL H lock, asynchronous
 
     output wire [2:0] xing_toggle,          // xing40, one per copy
     output wire [2:0] align_reset,          // core120, until PLL C locks
@@ -34,7 +36,7 @@ module ppt_clocking #(
     output wire [2:0] left_reset,           // left_sclk
     output wire [2:0] right_reset,          // right_sclk
 
-    input  wire       command_core_reset,   // host125 pulses
+    input  wire       command_core_reset,   // host62 pulses
     input  wire       command_left_reset,
     input  wire       command_right_reset,
 
@@ -42,9 +44,9 @@ module ppt_clocking #(
     output wire [2:0] tx_ready,             // core120, divider running and tx reset released
     output wire       tx_hold,              // asynchronous hold of the output gearing
 
-    output wire       clock_lost,           // host125
+    output wire [2:0] clock_lost,           // host125, one per copy
     output wire [2:0] divider_restart,      // core120, one cycle per restart
-    output wire       left_clock_ready,     // host125
+    output wire       left_clock_ready,     // host62
     output wire       right_clock_ready
 );
 
@@ -150,6 +152,37 @@ module ppt_clocking #(
     );
 
     assign host125 = osc125;
+
+    // The oscillator reaches PLL H through the general routing, because its pin is not a PLL input of the
+    // LLC site. host62 therefore has no fixed phase to host125 and crosses it like an unrelated clock.
+    wire pll_h_lock;
+
+    EHXPLLL #(
+        .CLKI_DIV(2),
+        .CLKFB_DIV(1),
+        .FEEDBK_PATH("CLKOP"),
+        .CLKOP_ENABLE("ENABLED"),
+        .CLKOP_DIV(10),
+        .CLKOP_CPHASE(9),
+        .CLKOP_FPHASE(0),
+        .PLL_LOCK_MODE(0)
+    ) pll_h (
+        .CLKI(osc125),
+        .CLKFB(host62),
+        .CLKINTFB(),
+        .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
+        .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+        .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+        .CLKOP(host62),
+        .CLKOS(),
+        .CLKOS2(),
+        .CLKOS3(),
+        .LOCK(pll_h_lock),
+        .INTLOCK(),
+        .REFCLK()
+    );
+
+    assign host_clock_locked = pll_h_lock;
 
     // EDGE CLOCKS AND DIVIDERS
 
@@ -290,20 +323,28 @@ module ppt_clocking #(
     // reaches it.
     assign tx_hold = monitor_voted[5];
 
-    // The flag for the host interface gets a register stage of its own, so that it can be placed next
-    // to that interface rather than next to the monitor.
-    wire [2:0] lost_voted;
-
+    // The flag for host62 leaves from a register stage of its own, and each copy crosses on its own chain
+    // straight from its flop.
     tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b1)) lost_stage (
         .clk(host125),
         .reset(power_on_reset),
         .next({monitor_voted[2*MONITOR_W+4], monitor_voted[MONITOR_W+4], monitor_voted[4]}),
-        .voted(lost_voted)
+        .copies(clock_lost)
     );
 
-    assign clock_lost = lost_voted[0];
+    // MONITOR POWER-ON IN HOST62
 
-    // CORE RESETS FROM HOST125
+    // The core reset command and both arm divider starts run on host62 but keep their state through a
+    // host62 reset, so they take only the monitor power-on reset, through a chain per copy.
+    wire [2:0] power_on_host;
+
+    tmr_reset_sync #(.STAGES(2)) power_on_host_sync (
+        .clk(host62),
+        .async_reset(power_on_reset),
+        .reset(power_on_host)
+    );
+
+    // CORE RESETS FROM THE HOST CLOCKS
 
     wire [2:0] lock_lost_core;
 
@@ -318,8 +359,8 @@ module ppt_clocking #(
     wire [2:0] command_voted, command_copies;
 
     tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b0)) command_toggle (
-        .clk(host125),
-        .reset(power_on_reset),
+        .clk(host62),
+        .reset(power_on_host),
         .next(command_voted ^ {3{command_core_reset}}),
         .voted(command_voted),
         .copies(command_copies)
@@ -562,8 +603,8 @@ module ppt_clocking #(
     wire [2:0] left_reset_source, right_reset_source;
 
     arm_clock_start #(.LOCK_CYCLES(ARM_LOCK_CYCLES)) left_start (
-        .clk(host125),
-        .reset(power_on_reset),
+        .clk(host62),
+        .reset(power_on_host),
         .lock(pll_l_lock),
         .command(command_left_reset),
         .stop(left_stop),
@@ -573,8 +614,8 @@ module ppt_clocking #(
     );
 
     arm_clock_start #(.LOCK_CYCLES(ARM_LOCK_CYCLES)) right_start (
-        .clk(host125),
-        .reset(power_on_reset),
+        .clk(host62),
+        .reset(power_on_host),
         .lock(pll_r_lock),
         .command(command_right_reset),
         .stop(right_stop),
@@ -610,7 +651,7 @@ module core_reset_stage (
 
 endmodule
 
-// Start of one arm edge clock divider from host125.
+// Start of one arm edge clock divider from host62.
 module arm_clock_start #(
     parameter LOCK_CYCLES = 255
 ) (

@@ -6,13 +6,16 @@ module config_shadow #(
     input clk,                          // core120
     input [2:0] reset,                  // core reset
 
-    // host125 master set and handshake
+    // host62 master set and handshake
     input [672:0] master_params,
+    input [3:0] master_commit_number,
     input master_stable,
     input capture_request,
     input host_run,
     output capture_ack,
     output [11:0] commit_crossing,      // also carried in every event header
+    output [3:0] commit_number,         // of the set in the shadows
+    input [2:0] host_reset,             // host62, one per copy
 
     input [11:0] crossing,
     input crossing_synced,
@@ -45,6 +48,7 @@ module config_shadow #(
 );
 
     localparam PARAM_W = 673;
+    localparam SHADOW_W = PARAM_W + 4;  // {commit number, parameters}
 
     // FIELDS OF THE MASTER SET
 
@@ -85,6 +89,20 @@ module config_shadow #(
         .voted(host_voted)
     );
 
+    // Never reset, so that the first capture after a core reset already sees a host62 reset in progress.
+    wire [2:0] host_reset_seen;
+
+    tmr_sync #(
+        .WIDTH(1),
+        .STAGES(2),
+        .PER_COPY(1)
+    ) host_reset_sync (
+        .clk(clk),
+        .reset(3'b000),
+        .async_in(host_reset),
+        .voted(host_reset_seen)
+    );
+
     // CONTROL STATE
 
     localparam S_PHASE = 0;             // 2 bits
@@ -98,10 +116,11 @@ module config_shadow #(
     localparam S_TAKE_NEW = 28;         // that capture follows a core reset or a request
     localparam S_TAKE_REQUEST = 29;     // that capture answers a request
     localparam S_DELAY = 30;            // STATUS_CYCLE bits
-    localparam STATE_W = S_DELAY + STATUS_CYCLE;
+    localparam S_PAUSE = S_DELAY + STATUS_CYCLE;   // 4 bits, core cycles left of the pause after a host62 reset
+    localparam STATE_W = S_PAUSE + 4;
 
     wire [3*STATE_W-1:0] state_voted, state_next;
-    wire [3*PARAM_W-1:0] shadow_voted, shadow_next;
+    wire [3*SHADOW_W-1:0] shadow_voted, shadow_next;
 
     tmr_reg #(
         .WIDTH(STATE_W),
@@ -114,7 +133,7 @@ module config_shadow #(
     );
 
     tmr_reg #(
-        .WIDTH(PARAM_W),
+        .WIDTH(SHADOW_W),
         .RESET_VALUE(0)
     ) shadow_reg (
         .clk(clk),
@@ -134,11 +153,11 @@ module config_shadow #(
             reg [1:0] phase;
             reg [5:0] refresh;
             reg loaded, run, ack;
-            reg [3:0] wait_count;
+            reg [3:0] wait_count, pause;
             reg [11:0] commit;
             reg [STATUS_CYCLE-1:0] delay;
             reg take, take_new, take_request;
-            reg decide, request_capture, first_capture, refresh_capture;
+            reg decide, paused, request_capture, first_capture, refresh_capture;
 
             // Captures are decided in crossing phase 1 and made at the end of phase 2, so a new set applies
             // from the first cycle of the next crossing, which is C. The decision is registered to keep
@@ -155,8 +174,17 @@ module config_shadow #(
                 take = current[S_TAKE];
                 take_new = current[S_TAKE_NEW];
                 take_request = current[S_TAKE_REQUEST];
+                pause = current[S_PAUSE +: 4];
 
-                decide = phase == 2'd1;
+                // A host62 reset can leave a set half offered, so no capture is made while it is seen or
+                // in the 8 cycles after its release.
+                paused = host_reset_seen[copy] || pause != 4'd0;
+                if (host_reset_seen[copy])
+                    pause = 4'd8;
+                else if (pause != 4'd0)
+                    pause = pause - 4'd1;
+
+                decide = phase == 2'd1 && !paused;
                 request_capture = decide && stable && request && !ack && wait_count == 4'd0;
                 first_capture = decide && stable && !loaded;
                 refresh_capture = decide && stable && refresh == 6'd63 && run && run_requested;
@@ -170,7 +198,7 @@ module config_shadow #(
                     run = 1'b0;
 
                 phase = phase == 2'd2 ? 2'd0 : phase + 2'd1;
-                if (decide)
+                if (current[S_PHASE +: 2] == 2'd1)
                     refresh = refresh + 6'd1;
 
                 // the number of crossing C is taken once crossing_sync presents it
@@ -192,10 +220,10 @@ module config_shadow #(
                 take = take_new || refresh_capture;
             end
 
-            assign state_next[copy*STATE_W +: STATE_W] = {delay, take_request, take_new, take, commit, wait_count, ack,
-                                                          run, loaded, refresh, phase};
-            assign shadow_next[copy*PARAM_W +: PARAM_W] = current[S_TAKE] ? master_params :
-                                                          shadow_voted[copy*PARAM_W +: PARAM_W];
+            assign state_next[copy*STATE_W +: STATE_W] = {pause, delay, take_request, take_new, take, commit,
+                                                          wait_count, ack, run, loaded, refresh, phase};
+            assign shadow_next[copy*SHADOW_W +: SHADOW_W] = current[S_TAKE] ? {master_commit_number, master_params} :
+                                                            shadow_voted[copy*SHADOW_W +: SHADOW_W];
         end
     endgenerate
 
@@ -203,6 +231,8 @@ module config_shadow #(
 
     wire [STATE_W-1:0] state_a = state_voted[STATE_W-1:0];
     wire [PARAM_W-1:0] shadow = shadow_voted[PARAM_W-1:0];
+
+    assign commit_number = shadow_voted[PARAM_W +: 4];
 
     assign capture_ack = state_a[S_ACK];
     assign commit_crossing = state_a[S_COMMIT +: 12];

@@ -1,6 +1,8 @@
 // Host register file, staging RAM, master parameter copies, and the table request path to the core.
 module host_if (
-    input clk,                          // host125
+    input clk,                          // host62
+    input power_on_clk,                 // host125, for the power-on counter
+    input host_clock_locked,            // PLL H lock, asynchronous
     input core_clk,                     // core120
     input [2:0] core_reset,
     input left_clk,                     // left_sclk
@@ -31,18 +33,19 @@ module host_if (
     output vme_data_oe_n,
     output vme_ctrl_oe_n,
 
-    output [2:0] host_reset,            // power-on counter or SYSRESET, host125
+    output [2:0] host_reset,            // host62 reset, one per copy, each from its own flop
     output [2:0] power_on_reset,        // power-on counter only, host125
 
     // status from the other domains
-    input clock_lost,                   // host125, clock monitor
+    input [2:0] clock_lost,             // host125, clock monitor, one per copy
+    output clock_lost_seen,             // voted in host62
     input crossing_synced,              // core120
     input config_loaded,                // core120
     input left_locked,                  // left_sclk
     input right_locked,                 // right_sclk
     input left_ready,                   // left arm out of reset
     input right_ready,                  // right arm out of reset
-    input derandomizer_not_empty,
+    input [2:0] derandomizer_not_empty, // host125, one per copy, each from its own flop
 
     // counters, 16 bits each from bit 0 in core_counts: lane corrected, lane double, logarithm corrected,
     // logarithm double, output corrected, output double, vertex errors, BC0 errors, divider restarts,
@@ -50,10 +53,11 @@ module host_if (
     input [10*16-1:0] core_counts,      // core120
     input [23:0] left_counts,           // left_sclk, {lock losses[7:0], CRC errors[15:0]}
     input [23:0] right_counts,          // right_sclk, likewise
-    input [15:0] events_sent,           // host125
+    input [15:0] events_sent,           // host125, read through a snapshot
 
     // configuration
     output [672:0] master_params,
+    output [3:0] master_commit_number,
     output master_stable,
     output capture_request,
     output host_run,
@@ -62,23 +66,25 @@ module host_if (
     output [25:0] master_left_bit_slip,
     output [25:0] master_right_bit_slip,
 
-    // commands, one host125 cycle each unless marked
+    // commands, one host62 cycle each unless marked
     output core_reset_command,
     output left_reset_command,
     output right_reset_command,
-    output [2:0] readout_reset_command, // one per copy
-    output clear_counters,
+    output [2:0] readout_reset_toggle,  // one per copy, each from its own flop
+    output [2:0] clear_counters,        // held three cycles, one per copy, each from its own flop
     output [2:0] core_clear_counters,   // core120, one cycle, one per copy
     output core_scrub_enable,           // core120
 
-    // readout addresses, host125
+    // readout addresses, host62
     output [47:0] readout_mac_destination,
     output [47:0] readout_mac_source,
     output [31:0] readout_ip_destination,
     output [31:0] readout_ip_source,
     output [15:0] readout_port,
+    output [131:0] readout_offer,       // held stable from 4 cycles before its toggle until the next offer
+    output [2:0] readout_offer_toggle,  // one per copy, each from its own flop
 
-    // playback and spy unit, host125
+    // playback and spy unit, host62
     output aux_request,                 // one cycle per forwarded access
     output [18:1] aux_address,          // held from aux_request until aux_done
     output aux_write,
@@ -184,7 +190,7 @@ module host_if (
         .WIDTH(8),
         .RESET_VALUE(0)
     ) power_on_reg (
-        .clk(clk),
+        .clk(power_on_clk),
         .reset(3'b000),
         .next({power_on_step(power_on_voted[23:16]), power_on_step(power_on_voted[15:8]),
                power_on_step(power_on_voted[7:0])}),
@@ -198,6 +204,25 @@ module host_if (
     assign power_on = {power_on_voted[23:16] != POWER_ON_CYCLES, power_on_voted[15:8] != POWER_ON_CYCLES,
                        power_on_voted[7:0] != POWER_ON_CYCLES};
 
+    // The readout path and the PHY restart only at power-on, so they take these copies and not the host reset.
+    host_if_stage #(.WIDTH(1), .INIT(1'b1)) power_on_stage_a (.clk(power_on_clk), .d(power_on[0]),
+                                                             .q(power_on_reset[0]));
+    host_if_stage #(.WIDTH(1), .INIT(1'b1)) power_on_stage_b (.clk(power_on_clk), .d(power_on[1]),
+                                                             .q(power_on_reset[1]));
+    host_if_stage #(.WIDTH(1), .INIT(1'b1)) power_on_stage_c (.clk(power_on_clk), .d(power_on[2]),
+                                                             .q(power_on_reset[2]));
+
+    // HOST62 RESET
+
+    // Chain n starts from copy n of the power-on reset, and every chain from a loss of PLL H lock.
+    wire [2:0] clock_reset;
+
+    tmr_reset_sync #(.STAGES(2)) clock_reset_sync (
+        .clk(clk),
+        .async_reset(power_on_reset | {3{!host_clock_locked}}),
+        .reset(clock_reset)
+    );
+
     tmr_sync #(
         .WIDTH(1),
         .STAGES(2)
@@ -208,30 +233,28 @@ module host_if (
         .voted(sysreset_voted[2:0])
     );
 
-    // One flop per copy drives that copy's reset lines, so the wide reset nets start at a register.
-    host_if_stage #(.WIDTH(1), .INIT(1'b1)) reset_stage_a (.clk(clk), .d(power_on[0] | sysreset_voted[0]),
-                                                          .q(host_reset[0]));
-    host_if_stage #(.WIDTH(1), .INIT(1'b1)) reset_stage_b (.clk(clk), .d(power_on[1] | sysreset_voted[1]),
-                                                          .q(host_reset[1]));
-    host_if_stage #(.WIDTH(1), .INIT(1'b1)) reset_stage_c (.clk(clk), .d(power_on[2] | sysreset_voted[2]),
-                                                          .q(host_reset[2]));
+    // One flop per copy drives that copy's reset lines, so the wide reset nets start at a register. The
+    // reset also covers the first pass over the staging RAM after power-on.
+    wire [2:0] initializing_copy;
 
-    // The readout path and the PHY restart only at power-on, so they take these copies and not the host reset.
-    host_if_stage #(.WIDTH(1), .INIT(1'b1)) power_on_stage_a (.clk(clk), .d(power_on[0]), .q(power_on_reset[0]));
-    host_if_stage #(.WIDTH(1), .INIT(1'b1)) power_on_stage_b (.clk(clk), .d(power_on[1]), .q(power_on_reset[1]));
-    host_if_stage #(.WIDTH(1), .INIT(1'b1)) power_on_stage_c (.clk(clk), .d(power_on[2]), .q(power_on_reset[2]));
+    host_if_stage #(.WIDTH(1), .INIT(1'b1)) reset_stage_a (.clk(clk),
+        .d(clock_reset[0] | sysreset_voted[0] | initializing_copy[0]), .q(host_reset[0]));
+    host_if_stage #(.WIDTH(1), .INIT(1'b1)) reset_stage_b (.clk(clk),
+        .d(clock_reset[1] | sysreset_voted[1] | initializing_copy[1]), .q(host_reset[1]));
+    host_if_stage #(.WIDTH(1), .INIT(1'b1)) reset_stage_c (.clk(clk),
+        .d(clock_reset[2] | sysreset_voted[2] | initializing_copy[2]), .q(host_reset[2]));
 
     // CLOCK LOSS FLAG
 
     // The clock monitor sits at the other end of the device, so each copy takes the flag through two
     // registers of its own before any logic. The first can sit anywhere along the long route and the second
-    // next to the logic it feeds. A loss is seen two host125 cycles later.
+    // next to the logic it feeds. A loss is seen two host62 cycles later.
     wire [2:0] lost_far, lost_copy;
 
     genvar copy;
     generate
         for (copy = 0; copy < 3; copy = copy + 1) begin : lost_stage
-            (* keep *) host_if_stage #(.WIDTH(1)) stage (.clk(clk), .d(clock_lost), .q(lost_far[copy]));
+            (* keep *) host_if_stage #(.WIDTH(1)) stage (.clk(clk), .d(clock_lost[copy]), .q(lost_far[copy]));
         end
 
         for (copy = 0; copy < 3; copy = copy + 1) begin : lost_near
@@ -240,6 +263,8 @@ module host_if (
     endgenerate
 
     wire lost_voted = (lost_copy[0] & lost_copy[1]) | (lost_copy[0] & lost_copy[2]) | (lost_copy[1] & lost_copy[2]);
+
+    assign clock_lost_seen = lost_voted;
 
     // VME SLAVE
 
@@ -323,19 +348,34 @@ module host_if (
     );
 
     // Host flags, delayed like the core flags
+    wire [5:0] arm_flags_seen;
+    wire [2:0] derandomizer_seen;
+
     tmr_sync #(
-        .WIDTH(3),
+        .WIDTH(2),
         .STAGES(2)
     ) host_status_sync (
         .clk(clk),
         .reset(3'b000),
-        .async_in({right_ready, left_ready, derandomizer_not_empty}),
-        .voted(host_flags_seen)
+        .async_in({right_ready, left_ready}),
+        .voted(arm_flags_seen)
+    );
+
+    tmr_sync #(
+        .WIDTH(1),
+        .STAGES(2),
+        .PER_COPY(1)
+    ) derandomizer_sync (
+        .clk(clk),
+        .reset(3'b000),
+        .async_in(derandomizer_not_empty),
+        .voted(derandomizer_seen)
     );
 
     generate
         for (copy = 0; copy < 3; copy = copy + 1) begin : status_flags
             wire [CORE_FLAGS_W-1:0] core_seen = core_flags_seen[copy*CORE_FLAGS_W +: CORE_FLAGS_W];
+            assign host_flags_seen[3*copy +: 3] = {arm_flags_seen[2*copy +: 2], derandomizer_seen[copy]};
             assign sync_voted[copy*SYNC_W +: SYNC_W] = {core_seen[7:4], host_flags_seen[3*copy +: 3], core_seen[3:0]};
         end
     endgenerate
@@ -383,6 +423,20 @@ module host_if (
         .source_reset(right_reset),
         .source_data({8'd0, right_counts}),
         .data(right_code)
+    );
+
+    // EVENTS_SENT counts in host125 and is taken like the core counters.
+    wire [21:0] events_code;
+
+    host_if_snapshot #(
+        .WORDS(1)
+    ) events_counter_snapshot (
+        .clk(clk),
+        .reset(host_reset),
+        .source_clk(power_on_clk),
+        .source_reset(power_on_reset),
+        .source_data(events_sent),
+        .data(events_code)
     );
 
     // A counter that moved to a new non-zero value has counted, so a counter clear is not an event. The
@@ -463,7 +517,7 @@ module host_if (
     wire [2:0] host_request_voted;
     wire [2:0] scrub_voted;
 
-    // {clear, scrub, request} of each copy, registered in host125 so that each copy crosses from its flop
+    // {clear, scrub, request} of each copy, registered in host62 so that each copy crosses from its flop
     wire [8:0] core_request_next, core_request_copies;
     wire [2:0] request_copies = {core_request_copies[6], core_request_copies[3], core_request_copies[0]};
     wire [2:0] scrub_copies = {core_request_copies[7], core_request_copies[4], core_request_copies[1]};
@@ -539,10 +593,10 @@ module host_if (
     // TABLE REQUEST AND REPLY FIFOS
 
     // Both words cross as SECDED codewords, because the FIFO storage is a RAM.
-    localparam REQUEST_W = 41;          // {write, inject, table[6:0], lane[3:0], addr[9:0], wdata[17:0]}
-    localparam REPLY_W = 31;            // {error, code[17:0], data[11:0]}
-    localparam REQUEST_CODE_W = 48;
-    localparam REPLY_CODE_W = 38;
+    localparam REQUEST_W = 45;          // {tag[3:0], write, inject, table[6:0], lane[3:0], addr[9:0], wdata[17:0]}
+    localparam REPLY_W = 35;            // {tag[3:0], error, code[17:0], data[11:0]}
+    localparam REQUEST_CODE_W = 52;
+    localparam REPLY_CODE_W = 42;
 
     wire request_push, request_ready;
     wire [REQUEST_W-1:0] request_word;
@@ -618,8 +672,6 @@ module host_if (
     wire request_parity_error = ^core_request_code;
 
     secded_enc #(.DATA_W(REQUEST_W)) request_recoder (.data(core_request_code[REQUEST_W-1:0]), .code(request_recoded));
-
-    secded_enc #(.DATA_W(REPLY_W)) reply_encoder (.data({rsp_error, rsp_code, rsp_data}), .code(core_reply_code));
 
     reg [REPLY_CODE_W-1:0] core_reply_q = {REPLY_CODE_W{1'b0}};
     wire [2:0] reply_push_voted;
@@ -716,7 +768,7 @@ module host_if (
                 .WIDTH(REQUEST_W + 1)
             ) arrive_stage (
                 .clk(core_clk),
-                .d({read[SYNDROME_W-1], corrected[40:39], double ? 7'h7F : corrected[38:32], corrected[31:0]}),
+                .d({read[SYNDROME_W-1], corrected[44:39], double ? 7'h7F : corrected[38:32], corrected[31:0]}),
                 .q(arrived)
             );
 
@@ -749,12 +801,36 @@ module host_if (
 
     assign core_request_pop = pop_voted[0];
 
+    // The reply carries the tag of the request that the manager took, so a reply to a request made before a
+    // host reset can't answer a later access.
+    wire [11:0] reply_tag_voted, reply_tag_next;
+
+    generate
+        for (copy = 0; copy < 3; copy = copy + 1) begin : reply_tag_copy
+            assign reply_tag_next[4*copy +: 4] = core_take ? hold_voted[copy*(REQUEST_W+1) + REQUEST_W-4 +: 4] :
+                                                             reply_tag_voted[4*copy +: 4];
+        end
+    endgenerate
+
+    tmr_reg #(
+        .WIDTH(4),
+        .RESET_VALUE(0)
+    ) reply_tag_reg (
+        .clk(core_clk),
+        .reset(3'b000),
+        .next(reply_tag_next),
+        .voted(reply_tag_voted)
+    );
+
+    secded_enc #(.DATA_W(REPLY_W)) reply_encoder (.data({reply_tag_voted[3:0], rsp_error, rsp_code, rsp_data}),
+                                                  .code(core_reply_code));
+
     // The path state only leaves C_RUN on a clock edge, and the clock may just be returning.
     wire core_reset_voted = (core_reset[0] & core_reset[1]) | (core_reset[0] & core_reset[2]) |
                             (core_reset[1] & core_reset[2]);
 
     assign req_valid = hold_voted[REQUEST_W] && core_path_run && !core_reset_voted;
-    assign {req_write, req_inject, req_table, req_read_lane, req_addr, req_wdata} = hold_voted[REQUEST_W-1:0];
+    assign {req_write, req_inject, req_table, req_read_lane, req_addr, req_wdata} = hold_voted[REQUEST_W-5:0];
 
     // ACCESS DECODE
 
@@ -938,8 +1014,11 @@ module host_if (
     localparam K_POINTER = 54;          // 7 bits, word of the scrubber
     localparam K_SCRUB_STEP = 61;       // 3 bits
     localparam K_QUIET = 64;            // 3 bits, cycles since the last staging RAM write
-    localparam KEEP_W = 67;
-    localparam [KEEP_W-1:0] KEEP_RESET = (1 << K_SCRUB) | (1 << K_STABLE);
+    localparam K_INIT = 67;             // first pass over the staging RAM after power-on
+    localparam K_TAG = 68;              // 4 bits, tag of the last table request
+    localparam K_NUMBER = 72;           // 4 bits, commit number
+    localparam KEEP_W = 76;
+    localparam [KEEP_W-1:0] KEEP_RESET = ({{KEEP_W-1{1'b0}}, 1'b1} << K_INIT) | (1 << K_SCRUB) | (1 << K_STABLE);
 
     // Restarted by every host reset
     localparam A_DONE = 3;
@@ -965,7 +1044,7 @@ module host_if (
     localparam [2:0] A_PUSH = 3'd6;
     localparam [2:0] A_AUX = 3'd7;
 
-    // The playback unit answers within this many host125 cycles after aux_request.
+    // The playback unit answers within this many host62 cycles after aux_request.
     localparam [6:0] AUX_TIMEOUT = 7'd64;
 
     localparam [1:0] STEP_IDLE = 2'd0;
@@ -982,7 +1061,7 @@ module host_if (
     // The copy presents words 0 to 87 and ends three cycles after the last one, when it has loaded.
     localparam [6:0] COPY_END = 7'd91;
 
-    // Host125 cycles between dropping master_stable and copying the staging words into the master, and
+    // Host62 cycles between dropping master_stable and copying the staging words into the master, and
     // between the end of the copy and raising master_stable again. Both exceed 8 core cycles plus a
     // synchronizer delay.
     localparam [4:0] DROP_CYCLES = 5'd14;
@@ -1080,15 +1159,7 @@ module host_if (
     wire [6:0] write_chunk_voted = (write_chunk_all[6:0] & write_chunk_all[13:7]) |
                                    (write_chunk_all[6:0] & write_chunk_all[20:14]) |
                                    (write_chunk_all[13:7] & write_chunk_all[20:14]);
-    wire [2:0] powering;
-
-    generate
-        for (copy = 0; copy < 3; copy = copy + 1) begin : powering_stage
-            (* keep *) host_if_stage #(.WIDTH(1)) stage (.clk(clk), .d(power_on[copy]), .q(powering[copy]));
-        end
-    endgenerate
-
-    wire initializing = (powering[0] & powering[1]) | (powering[0] & powering[2]) | (powering[1] & powering[2]);
+    wire initializing = keep_a[K_INIT];
 
     wire copying_a = keep_a[K_STEP +: 2] == STEP_COPY;
     wire [6:0] pointer_a = keep_a[K_POINTER +: 7];
@@ -1221,7 +1292,6 @@ module host_if (
             6'd22: control_value = staging_corrected_voted[15:0];
             6'd23: control_value = staging_double_voted[15:0];
             6'd29: control_value = keep_a[K_LOSSES +: 16];
-            6'd32: control_value = events_sent;
             6'd40, 6'd41, 6'd42, 6'd43, 6'd44, 6'd45, 6'd46, 6'd47:
                 control_value = address_voted[16 * index[2:0] +: 16];
             default: control_value = 16'd0;
@@ -1243,6 +1313,7 @@ module host_if (
             6'd27: counter_code = {1'b1, 22'd0, core_code[7*22 +: 22]};
             6'd28: counter_code = {1'b1, right_code[43:22], left_code[43:22]};
             6'd30: counter_code = {1'b1, 22'd0, core_code[8*22 +: 22]};
+            6'd32: counter_code = {1'b1, 22'd0, events_code};
             6'd33: counter_code = {1'b1, 22'd0, core_code[9*22 +: 22]};
             default: counter_code = 45'd0;
         endcase
@@ -1310,11 +1381,13 @@ module host_if (
         (request_all[0 +: REQUEST_HELD_W] & request_all[2*REQUEST_HELD_W +: REQUEST_HELD_W]) |
         (request_all[REQUEST_HELD_W +: REQUEST_HELD_W] & request_all[2*REQUEST_HELD_W +: REQUEST_HELD_W]);
 
-    assign request_word = {request_held[REQUEST_HELD_W-1 -: 2], 1'b0, request_held[REQUEST_HELD_W-3:0]};
+    assign request_word = {request_held[REQUEST_HELD_W-1 -: 6], 1'b0, request_held[REQUEST_HELD_W-7:0]};
     assign request_push = access_a[A_PUSH_ON];
     assign reply_pop = access_a[A_POP_ON];
 
     // NEXT STATE, ONE COPY AT A TIME
+
+    wire [2:0] offer_start;             // settings offered to host125
 
     generate
         for (copy = 0; copy < 3; copy = copy + 1) begin : state_copy
@@ -1344,9 +1417,11 @@ module host_if (
             wire [ADDRESS_W-1:0] address_own = address_voted[copy*ADDRESS_W +: ADDRESS_W];
             wire [18:1] offset = fields_all[copy*FIELDS_W +: 18];
 
+            // The tag counts up at the decision, so the word takes the new tag already in that cycle.
             host_if_stage #(.WIDTH(REQUEST_HELD_W)) request_stage (
                 .clk(clk),
-                .d({table_op == T_WRITE, table_op == T_INJECT, offset[16:11], keep[K_LANE +: 4], offset[10:1],
+                .d({keep[K_TAG +: 4] + {3'd0, access[2:0] == A_DECIDE}, table_op == T_WRITE, table_op == T_INJECT,
+                    offset[16:11], keep[K_LANE +: 4], offset[10:1],
                     table_op == T_INJECT ? {keep[K_INJECT +: 2], wdata} : {6'd0, wdata[11:0]}}),
                 .q(request_all[copy*REQUEST_HELD_W +: REQUEST_HELD_W])
             );
@@ -1449,7 +1524,8 @@ module host_if (
                 .q({verdict_clear, verdict_commit, verdict_busy, verdict_error})
             );
 
-            reg run, stable, request, fault, clock_lost_prev, scrub;
+            reg run, stable, request, fault, clock_lost_prev, scrub, init;
+            reg [3:0] tag, number;
             reg [1:0] step, inject_high, raw_high;
             reg [2:0] scrub_step;
             reg [6:0] index, pointer;
@@ -1467,11 +1543,12 @@ module host_if (
             reg [3:0] aux_pulses;
             reg aux_on;
             reg [6:0] aux_wait;
-            reg address_write;
+            reg address_write, committed;
 
             always @* begin
-                {quiet, scrub_step, pointer, index, losses, clock_lost_prev, inject_high, scrub, lane, commit_crossing,
-                 fault, count, step, request, stable, run} = keep;
+                {number, tag, init, quiet, scrub_step, pointer, index, losses, clock_lost_prev, inject_high, scrub, lane,
+                 commit_crossing, fault, count, step, request, stable, run} = keep;
+                committed = 1'b0;
                 {aux_wait, aux_on, aux_pulses, pop_on, push_on, clear_hold, pulses, status, raw_high, rdata, error,
                  done, state} = access;
                 address_write = 1'b0;
@@ -1517,6 +1594,8 @@ module host_if (
                             step = STEP_IDLE;
                         else begin
                             run = 1'b1;
+                            number = number + 4'd1;
+                            committed = 1'b1;
                             count = SETTLE_CYCLES;
                             step = STEP_SETTLE;
                         end
@@ -1538,7 +1617,9 @@ module host_if (
                 scrub_double = 1'b0;
                 if (quiet != 3'd0)
                     quiet = quiet - 3'd1;
-                if (powering[copy]) begin
+                if (init) begin
+                    if (pointer == 7'd127 && !clock_reset[copy])
+                        init = 1'b0;
                     pointer = pointer + 7'd1;
                     scrub_step = SCRUB_ISSUE;
                 end else if (write_pending || keep[K_STEP +: 2] != STEP_IDLE) begin
@@ -1614,6 +1695,7 @@ module host_if (
                                 end
                                 K_TABLE:
                                     if (!verdict_error) begin
+                                        tag = tag + 4'd1;
                                         done = 1'b0;
                                         state = A_PATH;
                                     end
@@ -1674,19 +1756,21 @@ module host_if (
                         end else
                             push_on = 1'b1;
 
+                    // A reply with another tag answers a request made before a host reset, and is dropped. A
+                    // double error hides the tag, so that reply ends the access with BERR.
                     A_REPLY:
                         if (!path_ok || lost) begin
                             done = 1'b1;
                             error = 1'b1;
                             state = A_IDLE;
-                        end else if (reply_valid)
+                        end else if (reply_valid && (reply_double || reply_word[REPLY_W-1 -: 4] == tag))
                             state = A_ANSWER;
                         else
                             pop_on = 1'b1;
 
                     A_ANSWER: begin
                         done = 1'b1;
-                        error = reply_held[31];
+                        error = reply_held[REPLY_W];
                         state = A_IDLE;
                         if (table_op == T_RAW) begin
                             rdata = reply_held[27:12];
@@ -1708,8 +1792,10 @@ module host_if (
                 if (divider_event) status[3] = 1'b1;
             end
 
-            assign keep_next[copy*KEEP_W +: KEEP_W] = {quiet, scrub_step, pointer, index, losses, clock_lost_prev,
-                inject_high, scrub, lane, commit_crossing, fault, count, step, request, stable, run};
+            assign initializing_copy[copy] = keep[K_INIT];
+            assign offer_start[copy] = committed || (address_write && !keep[K_RUN]);
+            assign keep_next[copy*KEEP_W +: KEEP_W] = {number, tag, init, quiet, scrub_step, pointer, index, losses,
+                clock_lost_prev, inject_high, scrub, lane, commit_crossing, fault, count, step, request, stable, run};
             assign counter_clear_all[copy] = access[A_CLEAR +: 3] == 3'b111;
 
             // The counters count a cycle after the scrub decision, off its path.
@@ -1796,6 +1882,74 @@ module host_if (
 
     assign core_clear_counters = clear_seen & ~clear_voted;
 
+    // READOUT SETTINGS OFFER
+
+    // A run command that commits a set, and a readout address write in configure mode, offer the settings
+    // to host125. The offer is loaded two cycles after the start, once the address word and the commit
+    // number are written, and the toggle follows four cycles later, so host125 finds the offer stable for
+    // at least 8 of its cycles before it can see the toggle.
+    localparam OFFER_W = 132;
+
+    wire [3*4-1:0] offer_state_voted, offer_state_next, offer_state_copies;    // {toggle, count[2:0]} per copy
+    wire [3*OFFER_W-1:0] offer_voted, offer_next;
+
+    generate
+        for (copy = 0; copy < 3; copy = copy + 1) begin : offer_copy
+            wire [3:0] current = offer_state_voted[4*copy +: 4];
+            wire [ADDRESS_W-1:0] address_own = address_voted[copy*ADDRESS_W +: ADDRESS_W];
+            wire [3:0] number_own = keep_voted[copy*KEEP_W + K_NUMBER +: 4];
+
+            assign offer_state_next[4*copy +: 4] = offer_start[copy] ? {current[3], 3'd6} :
+                                                   current[2:0] == 3'd1 ? {!current[3], 3'd0} :
+                                                   current[2:0] != 3'd0 ? current - 4'd1 : current;
+            assign offer_next[copy*OFFER_W +: OFFER_W] = current[2:0] != 3'd5 ? offer_voted[copy*OFFER_W +: OFFER_W] :
+                {number_own, address_own[127:112], address_own[111:96], address_own[79:64], address_own[95:80],
+                 address_own[63:48], address_own[15:0], address_own[31:16], address_own[47:32]};
+        end
+    endgenerate
+
+    tmr_reg #(
+        .WIDTH(4),
+        .RESET_VALUE(0)
+    ) offer_state_reg (
+        .clk(clk),
+        .reset(3'b000),
+        .next(offer_state_next),
+        .voted(offer_state_voted),
+        .copies(offer_state_copies)
+    );
+
+    tmr_reg #(
+        .WIDTH(OFFER_W),
+        .RESET_VALUE(0)
+    ) offer_reg (
+        .clk(clk),
+        .reset(3'b000),
+        .next(offer_next),
+        .voted(offer_voted)
+    );
+
+    assign readout_offer = offer_voted[OFFER_W-1:0];
+    assign readout_offer_toggle = {offer_state_copies[11], offer_state_copies[7], offer_state_copies[3]};
+
+    // READOUT RESET COMMAND
+
+    // host125 takes the command as a toggle, because a pulse of one host62 cycle is too short to be sure
+    // of a synchronizer stage.
+    wire [2:0] readout_toggle_voted;
+
+    tmr_reg #(
+        .WIDTH(1),
+        .RESET_VALUE(0)
+    ) readout_toggle_reg (
+        .clk(clk),
+        .reset(3'b000),
+        .next(readout_toggle_voted ^ {access_voted[2*ACCESS_W + A_PULSES + 3], access_voted[ACCESS_W + A_PULSES + 3],
+                                      access_voted[A_PULSES + 3]}),
+        .voted(readout_toggle_voted),
+        .copies(readout_reset_toggle)
+    );
+
     // OUTPUTS
 
     generate
@@ -1805,10 +1959,8 @@ module host_if (
             assign access_rdata[copy*16 +: 16] = access_voted[copy*ACCESS_W + A_RDATA +: 16];
         end
     endgenerate
-    assign {clear_counters, right_reset_command, left_reset_command, core_reset_command} =
-        {access_a[A_PULSES + 4], access_a[A_PULSES +: 3]};
-    assign readout_reset_command = {access_voted[2*ACCESS_W + A_PULSES + 3], access_voted[ACCESS_W + A_PULSES + 3],
-                                    access_voted[A_PULSES + 3]};
+    assign {right_reset_command, left_reset_command, core_reset_command} = access_a[A_PULSES +: 3];
+    assign clear_counters = clear_copies;
 
     assign aux_request = access_a[A_AUX_ON];
     assign aux_command = access_a[A_AUX_COMMAND +: 4];
@@ -1824,6 +1976,7 @@ module host_if (
     assign readout_port = address_voted[127:112];
 
     assign master_params = master_voted[PARAM_W-1:0];
+    assign master_commit_number = keep_a[K_NUMBER +: 4];
     assign master_left_bit_slip = master_params[chunk_lsb(LEFT_SLIP_FIRST) +: 26];
     assign master_right_bit_slip = master_params[chunk_lsb(RIGHT_SLIP_FIRST) +: 26];
     assign master_stable = keep_a[K_STABLE];
@@ -1836,7 +1989,7 @@ endmodule
 module host_if_snapshot #(
     parameter WORDS = 1
 ) (
-    input clk,                          // host125
+    input clk,                          // host62
     input [2:0] reset,
     input source_clk,
     input [2:0] source_reset,

@@ -13,6 +13,8 @@ module ppt_core #(
     input  wire        right_eclk,
     input  wire        right_sclk,
     input  wire        host125,
+    input  wire        host62,
+    input  wire        host_clock_locked,   // PLL H lock, asynchronous
 
     input  wire [2:0]  xing_toggle,         // xing40
     input  wire [2:0]  align_reset,         // core120
@@ -24,12 +26,12 @@ module ppt_core #(
     input  wire [2:0]  left_reset,          // left_sclk
     input  wire [2:0]  right_reset,         // right_sclk
     input  wire        tx_hold,             // asynchronous
-    input  wire        clock_lost,          // host125
+    input  wire [2:0]  clock_lost,          // host125, one per copy
     output wire        divider_slip,        // core120
     input  wire [2:0]  divider_restart,     // core120
-    input  wire        left_clock_ready,    // host125
+    input  wire        left_clock_ready,    // host62
     input  wire        right_clock_ready,
-    output wire        core_reset_command,  // host125
+    output wire        core_reset_command,  // host62
     output wire        left_reset_command,
     output wire        right_reset_command,
 
@@ -88,8 +90,10 @@ module ppt_core #(
     // SHADOW PARAMETERS
 
     wire [672:0] master_params;
+    wire [3:0] master_commit_number, commit_number;
     wire master_stable, capture_request, host_run, capture_ack;
     wire [11:0] commit_crossing;
+    wire [2:0] host_reset, power_on_reset;
     wire config_loaded, running;
     wire [11:0] orbit_length;
     wire [8:0] accept_latency;
@@ -111,11 +115,14 @@ module ppt_core #(
         .clk(core120),
         .reset(shadow_reset),
         .master_params(master_params),
+        .master_commit_number(master_commit_number),
         .master_stable(master_stable),
         .capture_request(capture_request),
         .host_run(host_run),
         .capture_ack(capture_ack),
         .commit_crossing(commit_crossing),
+        .commit_number(commit_number),
+        .host_reset(host_reset),
         .crossing(crossing),
         .crossing_synced(synced),
         .config_loaded(config_loaded),
@@ -553,22 +560,27 @@ module ppt_core #(
     // HOST INTERFACE
 
     // The arm counters are kept in core120, where arm_rx reports, so their snapshots run on core120.
-    wire [2:0] readout_reset_command;
-    wire host_clear_counters;
-    wire [2:0] host_reset, power_on_reset;
+    wire [2:0] readout_reset_toggle;
+    wire [2:0] host_clear_counters;         // host62, held three cycles, one per copy
+    wire clock_lost_host;                   // host62, voted
     wire [25:0] master_left_bit_slip, master_right_bit_slip;
     wire [47:0] mac_destination, mac_source;
     wire [31:0] ip_destination, ip_source;
     wire [15:0] udp_port;
+    wire [131:0] readout_offer;             // host62, held stable while its toggle crosses
+    wire [2:0] readout_offer_toggle;
     wire [15:0] events_sent, events_dropped;
     wire readout_not_empty;
+    wire [2:0] readout_not_empty_copies;    // host125 flops, one per copy
     wire aux_request, aux_write, aux_done, aux_error;
     wire [18:1] aux_address;
     wire [15:0] aux_write_data, aux_read_data;
     wire [3:0] aux_command;
 
     host_if host (
-        .clk(host125),
+        .clk(host62),
+        .power_on_clk(host125),
+        .host_clock_locked(host_clock_locked),
         .core_clk(core120),
         .core_reset(host_core_reset),
         .left_clk(core120),
@@ -599,13 +611,14 @@ module ppt_core #(
         .host_reset(host_reset),
         .power_on_reset(power_on_reset),
         .clock_lost(clock_lost),
+        .clock_lost_seen(clock_lost_host),
         .crossing_synced(synced),
         .config_loaded(config_loaded),
         .left_locked(left_locked),
         .right_locked(right_locked),
         .left_ready(left_clock_ready),
         .right_ready(right_clock_ready),
-        .derandomizer_not_empty(readout_not_empty),
+        .derandomizer_not_empty(readout_not_empty_copies),
         .core_counts({events_dropped, divider_restarts_voted[15:0], bc0_errors, vertex_errors_voted[15:0],
                       output_double, output_corrected, log_double, log_corrected, lane_double,
                       lane_corrected}),
@@ -613,6 +626,7 @@ module ppt_core #(
         .right_counts({right_losses_voted[7:0], right_crc_voted[15:0]}),
         .events_sent(events_sent),
         .master_params(master_params),
+        .master_commit_number(master_commit_number),
         .master_stable(master_stable),
         .capture_request(capture_request),
         .host_run(host_run),
@@ -623,7 +637,7 @@ module ppt_core #(
         .core_reset_command(core_reset_command),
         .left_reset_command(left_reset_command),
         .right_reset_command(right_reset_command),
-        .readout_reset_command(readout_reset_command),
+        .readout_reset_toggle(readout_reset_toggle),
         .clear_counters(host_clear_counters),
         .core_clear_counters(counter_clear),
         .core_scrub_enable(core_scrub_enable),
@@ -632,6 +646,8 @@ module ppt_core #(
         .readout_ip_destination(ip_destination),
         .readout_ip_source(ip_source),
         .readout_port(udp_port),
+        .readout_offer(readout_offer),
+        .readout_offer_toggle(readout_offer_toggle),
         .aux_request(aux_request),
         .aux_address(aux_address),
         .aux_write(aux_write),
@@ -657,10 +673,10 @@ module ppt_core #(
     // PLAYBACK AND SPY
 
     playback_spy playback (
-        .host_clk(host125),
+        .host_clk(host62),
         .host_reset(host_reset),
-        .clock_lost(clock_lost),
-        .counter_clear({3{host_clear_counters}}),
+        .clock_lost(clock_lost_host),
+        .counter_clear(host_clear_counters),
         .aux_request(aux_request),
         .aux_address(aux_address),
         .aux_write(aux_write),
@@ -697,6 +713,25 @@ module ppt_core #(
     // follows through a synchronizer, and the host side stays in reset until it has seen the core side
     // released, so the core side of the derandomizer always leaves the reset first.
     localparam [3:0] READOUT_HOLD = 4'd15;
+
+    // The command arrives from host62 as a toggle per copy, each on its own chain.
+    wire [2:0] readout_toggle_seen, readout_toggle_last, readout_reset_command;
+
+    tmr_sync #(.WIDTH(1), .STAGES(2), .PER_COPY(1)) readout_toggle_sync (
+        .clk(host125),
+        .reset(3'b000),
+        .async_in(readout_reset_toggle),
+        .voted(readout_toggle_seen)
+    );
+
+    tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b0)) readout_toggle_last_reg (
+        .clk(host125),
+        .reset(3'b000),
+        .next(readout_toggle_seen),
+        .voted(readout_toggle_last)
+    );
+
+    assign readout_reset_command = readout_toggle_seen ^ readout_toggle_last;
 
     wire [11:0] readout_hold_voted, readout_hold_next;
 
@@ -815,6 +850,16 @@ module ppt_core #(
     wire [7:0] tx_data;
     wire tx_enable;
 
+    // The counter clear is held three host62 cycles, and each copy crosses on its own chain.
+    wire [2:0] readout_clear;
+
+    tmr_sync #(.WIDTH(1), .STAGES(2), .PER_COPY(1)) readout_clear_sync (
+        .clk(host125),
+        .reset(3'b000),
+        .async_in(host_clear_counters),
+        .voted(readout_clear)
+    );
+
     udp_tx mac (
         .clk(host125),
         .reset(readout_host_reset),
@@ -824,7 +869,7 @@ module ppt_core #(
         .ip_source(ip_source),
         .port_destination(udp_port),
         .port_source(udp_port),
-        .counter_clear(host_clear_counters),
+        .counter_clear(readout_clear[0]),
         .events_sent(events_sent),
         .not_empty(readout_not_empty),
         .written_gray(written_gray),
@@ -833,6 +878,14 @@ module ppt_core #(
         .read_data(derandomizer_data),
         .tx_data(tx_data),
         .tx_enable(tx_enable)
+    );
+
+    // The flag crosses into host62 from a flop of each copy, with no logic ahead of the chains.
+    tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b0)) readout_not_empty_stage (
+        .clk(host125),
+        .reset(3'b000),
+        .next({3{readout_not_empty}}),
+        .copies(readout_not_empty_copies)
     );
 
     rgmii_tx phy_port (

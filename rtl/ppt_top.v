@@ -42,13 +42,15 @@ module ppt_top #(
 
     localparam RESET_COPIES = 25;           // registered core resets, one per unit of the core
 
-    wire xing40, core120, vtx80, tx_eclk, tx_sclk, left_eclk, left_sclk, right_eclk, right_sclk, host125;
+    wire xing40, core120, vtx80, tx_eclk, tx_sclk, left_eclk, left_sclk, right_eclk, right_sclk, host125, host62;
+    wire host_clock_locked;
     wire [2:0] xing_toggle, align_reset, phase_aligned;
     wire [5:0] phase;
     wire [3*RESET_COPIES-1:0] core_reset;
     wire [2:0] tx_core_reset, tx_reset, left_reset, right_reset;
     wire [2:0] tx_ready;
-    wire tx_hold, clock_lost, divider_slip;
+    wire tx_hold, divider_slip;
+    wire [2:0] clock_lost;
     wire [2:0] divider_restart;
     wire left_clock_ready, right_clock_ready;
     wire core_reset_command, left_reset_command, right_reset_command;
@@ -72,6 +74,8 @@ module ppt_top #(
         .right_eclk(right_eclk),
         .right_sclk(right_sclk),
         .host125(host125),
+        .host62(host62),
+        .host_clock_locked(host_clock_locked),
         .xing_toggle(xing_toggle),
         .align_reset(align_reset),
         .phase_aligned(phase_aligned),
@@ -116,6 +120,8 @@ module ppt_top #(
         .right_eclk(right_eclk),
         .right_sclk(right_sclk),
         .host125(host125),
+        .host62(host62),
+        .host_clock_locked(host_clock_locked),
         .xing_toggle(xing_toggle),
         .align_reset(align_reset),
         .phase_aligned(phase_aligned),

@@ -5,7 +5,7 @@ import sys
 
 # A DELAYF tap count sits in the I/O cell, where it cannot be triplicated or read back, so the arm lanes use
 # fixed DELAYG delays and no DELAYF may appear anywhere in the image.
-EXPECTED = {"DELAYG": 27, "IDDRX2F": 26, "ODDRX2F": 10, "EHXPLLL": 3, "CLKDIVF": 3}
+EXPECTED = {"DELAYG": 27, "IDDRX2F": 26, "ODDRX2F": 10, "EHXPLLL": 4, "CLKDIVF": 3}
 FORBIDDEN = ("DELAYF",)
 
 

@@ -11,7 +11,7 @@ mkdir -p "$out"
 rm -f "$out"/*.json "$out"/*.log
 
 lib="rtl/lib/tmr_vote.v rtl/lib/tmr_reg.v rtl/lib/tmr_sync.v rtl/lib/secded_enc.v rtl/lib/secded_dec.v"
-lib="$lib rtl/lib/async_fifo.v rtl/lib/tmr_counter.v"
+lib="$lib rtl/lib/async_fifo.v rtl/lib/tmr_counter.v rtl/lib/tmr_reset_sync.v"
 
 # nextpnr and yosys use one core each
 wait_for_slot() {
@@ -41,7 +41,8 @@ done
 # CLOCKS, EACH AIMED A THIRD ABOVE ITS FREQUENCY
 
 cat > "$out/host_if.sdc" <<EOF
-create_clock -period 6.000 -name host125 [get_ports clk]
+create_clock -period 12.000 -name host62 [get_ports clk]
+create_clock -period 6.000 -name host125 [get_ports power_on_clk]
 create_clock -period 6.237 -name core120 [get_ports core_clk]
 create_clock -period 6.237 -name left_sclk [get_ports left_clk]
 create_clock -period 6.237 -name right_sclk [get_ports right_clk]

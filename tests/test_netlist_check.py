@@ -6,7 +6,7 @@ import sys
 import tempfile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-GOOD = {"DELAYG": 27, "IDDRX2F": 26, "ODDRX2F": 10, "EHXPLLL": 3, "CLKDIVF": 3, "TRELLIS_FF": 5}
+GOOD = {"DELAYG": 27, "IDDRX2F": 26, "ODDRX2F": 10, "EHXPLLL": 4, "CLKDIVF": 3, "TRELLIS_FF": 5}
 
 
 def netlist(counts):

@@ -118,7 +118,7 @@ module tb_inject;
 
     // LAST EDGE OF EVERY DESIGN CLOCK
     // A flip that falls on a clock edge would race with the flops of that clock, so it is reported.
-    real edge_time [0:10];
+    real edge_time [0:11];
 
     always @(tb_ppt_top.dut.core120)    edge_time[0] = $realtime;
     always @(tb_ppt_top.dut.host125)    edge_time[1] = $realtime;
@@ -131,6 +131,7 @@ module tb_inject;
     always @(tb_ppt_top.dut.right_sclk) edge_time[8] = $realtime;
     always @(tb_ppt_top.dut.xing40)     edge_time[9] = $realtime;
     always @(tb_ppt_top.dut.xing_clk)   edge_time[10] = $realtime;
+    always @(tb_ppt_top.dut.host62)     edge_time[11] = $realtime;
 
     // MOMENT PROBES
     // The shadow state bits follow the layout of config_shadow (S_TAKE 27, S_TAKE_REQUEST 29).
@@ -189,9 +190,9 @@ module tb_inject;
                 end
                 RELOCK: begin
                     wait (stream_on);
-                    wait (tb_ppt_top.dut.clock_lost === 1'b1);
+                    wait (tb_ppt_top.dut.clock_lost[0] === 1'b1);
                     loss_seen = 1'b1;
-                    wait (tb_ppt_top.dut.clock_lost === 1'b0);
+                    wait (tb_ppt_top.dut.clock_lost[0] === 1'b0);
                     repeat (occurrence) step;
                 end
             endcase
@@ -305,7 +306,7 @@ module tb_inject;
     task automatic check_clash(input real at);
         integer k;
         begin
-            for (k = 0; k <= 10; k = k + 1)
+            for (k = 0; k <= 11; k = k + 1)
                 if (edge_time[k] == at)
                     note($sformatf("INJECT clash: clock %0d has an edge at %.6f us", k, at / 1000.0));
         end

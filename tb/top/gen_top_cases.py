@@ -175,16 +175,19 @@ def build_reset_core():
 
 
 # ARM RESETS
+# The arm leaves reset 48 host62 cycles (31 crossings) after the command is decided and then hunts its word
+# boundary, so each command sits 90 crossings before a BC0. The crossings until the model's own reset, 30
+# after the command, are uncertain.
 def build_reset_arm():
     case, _ = random_case("reset_arm", 1303, "left and right arm resets by command in mid-traffic", 400)
     latency = 6
     accepts = []
-    for arm, start in ((LEFT, 124), (RIGHT, 252)):
-        arm_bc0 = next_bc0(case, start + 30)
-        case.arm_resets.append((arm, start + 10))
-        case.uncertain |= set(range(start, start + 18))
+    for arm, start in ((LEFT, 142), (RIGHT, 270)):
+        arm_bc0 = next_bc0(case, start + 40)
+        case.arm_resets.append((arm, start + 30))
+        case.uncertain |= set(range(start, start + 38))
         case.hunt.append((arm, start - 1, arm_bc0 + 2))
-        accepts += [start + 14, start + 30, arm_bc0 + latency + 3]
+        accepts += [start + 14, start + 40, arm_bc0 + latency + 3]
         operations(case, start, command(COMMAND_ARM_RESET[arm]), f"E {BIT_SLIP[arm]:05x} 0000", "R 00000 5054")
     gen_cases.place_accepts(case, latency, accepts)
     case.checks = [("six events", events_of(6)),
@@ -199,7 +202,7 @@ def build_reset_readout():
     case, _ = random_case("reset_readout", 1404, "readout reset by command in mid-traffic, with accepts right after "
                           "it", 800)
     start = 420
-    gen_cases.place_accepts(case, 8, (60, 63, 66, 69, start + 14, start + 17, start + 20, start + 23, start + 300))
+    gen_cases.place_accepts(case, 8, (60, 63, 66, 69, start + 34, start + 37, start + 40, start + 43, start + 300))
     case.readout_resets = [start + 1]
     case.checks = [("nine events", events_of(9)),
                    ("event count restarts", lambda r: r["events"][4]["bytes"][4:8] == bytes(4))]
@@ -334,10 +337,10 @@ def playback_words(frames):
 
 def build_playback():
     case, source = random_case("playback_run", 1808, "playback of left, right and vertex frames in crossings whose "
-                               "links carry other data", 360)
+                               "links carry other data", 360, orbit_length=128)
     latency = 3
     length = 16
-    arm_at = 200
+    arm_at = 150
     start = 236
     for k in range(length):
         i = start + k
@@ -368,10 +371,10 @@ def build_playback():
 
 # SPY
 # First a capture that an accept triggers, then one that the arm command triggers at once. The checks read
-# 46 words per entry, about 700 crossings each, so the stream runs on long after the second capture.
+# 46 words per entry, about 1000 crossings each, so the stream runs on long after the second capture.
 def build_spy():
     case, _ = random_case("spy_capture", 1909, "spy captures on an accept and on command, read back and compared "
-                          "with the pins", 4200)
+                          "with the pins", 6500, orbit_length=128)
     latency = 5
     trigger = 300
     gen_cases.place_accepts(case, latency, (trigger,))

@@ -74,12 +74,14 @@ module tb_clocking;
 
     // DEVICE UNDER TEST
 
-    wire xing40, core120, vtx80, tx_eclk, tx_sclk, left_eclk, left_sclk, right_eclk, right_sclk, host125;
+    wire xing40, core120, vtx80, tx_eclk, tx_sclk, left_eclk, left_sclk, right_eclk, right_sclk, host125, host62;
+    wire host_clock_locked;
     wire [2:0] xing_toggle, align_reset, phase_aligned;
     wire [5:0] phase;
     wire [2:0] core_reset, tx_core_reset, tx_reset, left_reset, right_reset;
     wire [2:0] tx_ready;
-    wire tx_hold, clock_lost, left_clock_ready, right_clock_ready;
+    wire tx_hold, left_clock_ready, right_clock_ready;
+    wire [2:0] clock_lost;
     wire [2:0] divider_restart;
     reg divider_slip = 1'b0;
     reg command_core = 1'b0;
@@ -103,6 +105,8 @@ module tb_clocking;
         .right_eclk(right_eclk),
         .right_sclk(right_sclk),
         .host125(host125),
+        .host62(host62),
+        .host_clock_locked(host_clock_locked),
         .xing_toggle(xing_toggle),
         .align_reset(align_reset),
         .phase_aligned(phase_aligned),
@@ -403,6 +407,15 @@ module tb_clocking;
             fail("core reset or output hold released before lock");
         wait_running("first lock");
 
+        // host62 from PLL H, exactly half of the oscillator
+        checks = checks + 1;
+        @(posedge host62);
+        start_time = $time;
+        @(posedge host62);
+        if (host_clock_locked !== 1'b1 || $time - start_time < 2 * HOST_PS - TOLERANCE_PS ||
+            $time - start_time > 2 * HOST_PS + TOLERANCE_PS)
+            fail("host62 is not locked at half the oscillator rate");
+
         // relocks at random phases
         for (relock = 0; relock < RELOCKS; relock = relock + 1) begin
             repeat (3 + random_below(5)) @(posedge xing40);
@@ -415,7 +428,7 @@ module tb_clocking;
             reset_delay_ps = random_below(6000);
             #(2 * XING_PS + 150000);
             checks = checks + 1;
-            if (!tx_hold || !clock_lost)
+            if (!tx_hold || clock_lost !== 3'b111)
                 fail("crossing clock loss not declared within two crossings and the monitor latency");
             expect_hold = 1'b1;
             gap = 200000 + random_below(2000000);
@@ -491,9 +504,9 @@ module tb_clocking;
         if (!plant_running_release) begin
             flip_stopped = 1'b1;
             repeat (3) @(posedge xing40);
-            @(posedge host125);
+            @(posedge host62);
             command_core <= 1'b1;
-            @(posedge host125);
+            @(posedge host62);
             command_core <= 1'b0;
             @(posedge core_reset[0]);
             start_time = $time;
@@ -513,21 +526,21 @@ module tb_clocking;
 
         // arm reset by command: the PLL stays locked, so the lock is not counted again
         if (!plant_running_release) begin
-            @(posedge host125);
+            @(posedge host62);
             command_left <= 1'b1;
-            @(posedge host125);
+            @(posedge host62);
             command_left <= 1'b0;
-            @(posedge host125);
+            @(posedge host62);
             checks = checks + 1;
             if (left_clock_ready !== 1'b0 || left_reset !== 3'b111)
                 fail("left arm reset command did not restart the arm");
             start_time = $time;
-            while (!left_clock_ready && $time - start_time < 200 * HOST_PS)
-                @(posedge host125);
+            while (!left_clock_ready && $time - start_time < 400 * HOST_PS)
+                @(posedge host62);
             checks = checks + 1;
-            if ($time - start_time > 50 * HOST_PS)
-                fail("left arm back later than 50 host125 cycles after its reset command");
-            @(negedge left_reset[0]);
+            if ($time - start_time > 100 * HOST_PS)
+                fail("left arm back later than 50 host62 cycles after its reset command");
+            wait (left_reset[0] === 1'b0);
             #1;
             checks = checks + 1;
             if (left_reset !== 3'b000 || !right_clock_ready)

@@ -21,8 +21,12 @@ module tb_host_if;
 
     // CLOCKS
 
+    reg power_clk = 1'b0;
+    always #4.0 power_clk = !power_clk;
+
     reg host_clk = 1'b0;
-    always #4.0 host_clk = !host_clk;
+    initial #1.7 forever #8.0 host_clk = !host_clk;
+    reg host_clock_locked = 1'b1;
 
     reg core_enable = 1'b1;
     reg core_clk = 1'b0;
@@ -98,8 +102,11 @@ module tb_host_if;
     wire master_stable, capture_request, host_run, capture_ack;
     wire [11:0] commit_crossing;
     wire [25:0] master_left_bit_slip, master_right_bit_slip;
-    wire core_reset_command, left_reset_command, right_reset_command, clear_counters;
-    wire [2:0] readout_reset_command;
+    wire core_reset_command, left_reset_command, right_reset_command;
+    wire [2:0] clear_counters, readout_reset_toggle, readout_offer_toggle, power_on_reset;
+    wire [131:0] readout_offer;
+    wire [3:0] master_commit_number, commit_number;
+    wire clock_lost_seen;
     wire core_scrub_enable;
     wire [2:0] core_clear_counters;
     wire config_loaded, running;
@@ -148,6 +155,8 @@ module tb_host_if;
 
     host_if dut (
         .clk(host_clk),
+        .power_on_clk(power_clk),
+        .host_clock_locked(host_clock_locked),
         .core_clk(core_clk),
         .core_reset(core_reset),
         .left_clk(left_clk),
@@ -176,19 +185,22 @@ module tb_host_if;
         .vme_data_oe_n(vme_data_oe_n),
         .vme_ctrl_oe_n(vme_ctrl_oe_n),
         .host_reset(host_reset),
-        .clock_lost(clock_lost),
+        .power_on_reset(power_on_reset),
+        .clock_lost({3{clock_lost}}),
+        .clock_lost_seen(clock_lost_seen),
         .crossing_synced(crossing_synced),
         .config_loaded(config_loaded),
         .left_locked(left_locked),
         .right_locked(right_locked),
         .left_ready(!left_reset_q),
         .right_ready(!right_reset_q),
-        .derandomizer_not_empty(derandomizer_not_empty),
+        .derandomizer_not_empty({3{derandomizer_not_empty}}),
         .core_counts(core_counts),
         .left_counts(left_counts),
         .right_counts(right_counts),
         .events_sent(events_sent),
         .master_params(master_params),
+        .master_commit_number(master_commit_number),
         .master_stable(master_stable),
         .capture_request(capture_request),
         .host_run(host_run),
@@ -199,10 +211,12 @@ module tb_host_if;
         .core_reset_command(core_reset_command),
         .left_reset_command(left_reset_command),
         .right_reset_command(right_reset_command),
-        .readout_reset_command(readout_reset_command),
+        .readout_reset_toggle(readout_reset_toggle),
         .clear_counters(clear_counters),
         .core_clear_counters(core_clear_counters),
         .core_scrub_enable(core_scrub_enable),
+        .readout_offer(readout_offer),
+        .readout_offer_toggle(readout_offer_toggle),
         .aux_request(aux_request),
         .aux_address(aux_address),
         .aux_write(aux_write),
@@ -241,11 +255,14 @@ module tb_host_if;
         .clk(core_clk),
         .reset(core_reset),
         .master_params(master_params),
+        .master_commit_number(master_commit_number),
         .master_stable(master_stable),
         .capture_request(capture_request),
         .host_run(host_run),
         .capture_ack(capture_ack),
         .commit_crossing(commit_crossing),
+        .commit_number(commit_number),
+        .host_reset(host_reset),
         .crossing(crossing),
         .crossing_synced(crossing_synced),
         .config_loaded(config_loaded),
@@ -514,6 +531,19 @@ module tb_host_if;
     // COMMAND PULSES
 
     integer core_commands = 0, left_commands = 0, right_commands = 0, readout_commands = 0, clears = 0;
+    reg [2:0] readout_toggle_last = 3'b000;
+    reg clear_last = 1'b0;
+    integer offers = 0, commits = 0;
+    reg [2:0] offer_toggle_last = 3'b000;
+    reg run_before, run_last = 1'b0;
+
+    // every rise of host_run is a run command that committed a set
+    always @(posedge host_clk) begin
+        if (readout_offer_toggle[0] != offer_toggle_last[0]) offers = offers + 1;
+        offer_toggle_last = readout_offer_toggle;
+        if (host_run && !run_last) commits = commits + 1;
+        run_last = host_run;
+    end
 
     always @(posedge host_clk) begin
         if (core_reset_command) begin
@@ -522,8 +552,10 @@ module tb_host_if;
         end
         if (left_reset_command) left_commands = left_commands + 1;
         if (right_reset_command) right_commands = right_commands + 1;
-        if (readout_reset_command) readout_commands = readout_commands + 1;
-        if (clear_counters) clears = clears + 1;
+        if (readout_reset_toggle != readout_toggle_last) readout_commands = readout_commands + 1;
+        if (clear_counters[0] && !clear_last) clears = clears + 1;
+        readout_toggle_last = readout_reset_toggle;
+        clear_last = clear_counters[0];
     end
 
     // PARAMETER MAP OF THE INTERFACE DOCUMENT
@@ -723,6 +755,10 @@ module tb_host_if;
             check(!berr && data == expected_c, "COMMIT_CROSSING is the first crossing after the capture");
             check(commit_crossing == expected_c, "core commit crossing");
             check(running_rise == 3 * capture_crossing + 16, "running rises at cycle 16 of crossing C");
+            check(commit_number == commits[3:0] && master_commit_number == commits[3:0],
+                  "the shadows take the commit number of the committed set");
+            check(readout_offer[131:128] == commits[3:0] && readout_offer_toggle == {3{offer_toggle_last[0]}},
+                  "the readout settings are offered with the new commit number");
             $display("     %0s: C = %0d (read %0d), capture before local crossing %0d, running from cycle %0d",
                      label, expected_c, data, capture_crossing, running_rise);
             previous_set = committed_set;
@@ -1011,7 +1047,7 @@ module tb_host_if;
         for (first = 0; first < 32; first = first + 1) begin
             write_ok(19'h19C, 16'h00AA);
             @(posedge host_clk);
-            while (!(dut.keep_a[60:54] == 7'd46 && dut.keep_a[62:61] == 2'd0))
+            while (!(dut.keep_a[60:54] == 7'd50 && dut.keep_a[62:61] == 2'd0))
                 @(posedge host_clk);
             dut.staging_ram.memory[58] = dut.staging_ram.memory[58] ^ 29'h0000010;
             host_cycles(first);
@@ -1163,8 +1199,12 @@ module tb_host_if;
 
         // offsets next to the windows stay with host_if
         t = aux_requests;
+        run_before = dut.keep_a[0];
+        k = offers;
         write_ok(19'h05E, 16'h1234);
         expect_read(19'h05E, 16'h1234);
+        check(offers == k + (run_before ? 0 : 1) && (run_before || readout_offer[127:112] == 16'h1234),
+              "a READOUT write is offered in configure mode only");
         expect_read_berr(19'h080);
         expect_read_berr(19'h07FFE);
         expect_read_berr(19'h20000);
@@ -1262,10 +1302,10 @@ module tb_host_if;
                 bfm.vme_cycle({SLOT, 19'h40000 + 19'h800 * 19'd8 + 19'd2 * (19'd200 + t[18:0])}, 6'h39, 1'b1, 16'h0EEE, 2'b11,
                               1'b1, 1'b1, data, response);
                 begin
-                    repeat (30 + 7 * t) @(posedge host_clk);
+                    repeat (15 + 7 * t / 2) @(posedge host_clk);
                     bfm.vme_sysreset_n = 1'b0;
                     bfm.abort = 1'b1;
-                    repeat (10) @(posedge host_clk);
+                    repeat (5) @(posedge host_clk);
                     bfm.vme_sysreset_n = 1'b1;
                     bfm.abort = 1'b0;
                 end
@@ -1276,7 +1316,44 @@ module tb_host_if;
             for (k = 0; k < 21; k = k + 1)
                 expect_read(19'h40000 + 19'h800 * 8 + 2 * (100 + k), 16'h100 * t + k);
         end
+
+        // SYSRESET at 16 points of a table read that waits for a slow reply, then a read of another word,
+        // which must return its own word and never the reply to the cut read
+        for (t = 0; t < 16; t = t + 1) begin
+            manager_latency = 20 + 3 * t;
+            fork
+                bfm.vme_cycle({SLOT, 19'h40000 + 19'h800 * 19'd8 + 19'd2 * (19'd100 + t[18:0])}, 6'h39, 1'b0, 16'h0,
+                              2'b11, 1'b1, 1'b1, data, response);
+                begin
+                    repeat (8 + 2 * t) @(posedge host_clk);
+                    bfm.vme_sysreset_n = 1'b0;
+                    bfm.abort = 1'b1;
+                    repeat (3) @(posedge host_clk);
+                    bfm.vme_sysreset_n = 1'b1;
+                    bfm.abort = 1'b0;
+                end
+            join
+            wait (host_reset === 3'b000);
+            manager_latency = 3;
+            expect_read(19'h40000 + 19'h800 * 8 + 2 * (116 - t), 16'h500 + 16 - t);
+        end
         manager_latency = 3;
+
+        // a reply with another tag is dropped, and the access waits until a core reset ends it with BERR
+        force dut.reply_tag_voted[3:0] = (dut.keep_a[71:68] + 4'd1) ^ 4'd8;
+        fork
+            bfm.vme_cycle({SLOT, 19'h40000 + 19'h800 * 19'd8 + 19'd200}, 6'h39, 1'b0, 16'h0, 2'b11, 1'b1, 1'b1, data,
+                          response);
+            begin
+                repeat (100) @(posedge host_clk);
+                check(dut.access_a[2:0] == 3'd4, "a reply with another tag is dropped");
+                release dut.reply_tag_voted[3:0];
+                core_reset_wanted <= 1'b1;
+            end
+        join
+        check(response == bfm.RESP_BERR, "the access left without its reply ends with BERR at a core reset");
+        wait (!core_reset_q);
+        core_cycles(100);
 
         // CORE RESET
 
