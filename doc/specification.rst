@@ -873,6 +873,73 @@ flagged in the next event header.
   reset and steps at every crossing 0, and the header carries that of crossing N.
 - Every counter of the image is 16 bits wide and saturates at 0xFFFF.
 
+Readout settings in host125
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+host125 holds two triplicated copies of the readout settings. The pending copy takes every offer of host62
+together with its commit number, and the active copy feeds the MAC. The fixed bits of the source MAC address
+(0x0250_5054) and the upper half of the source IPv4 address (that of the destination) are added in host125.
+
+The event builder writes the commit number into bits 3:0 of word 25 of the event's slot, at the edge at which the
+header takes COMMIT_CROSSING, so the two always belong to one commit. It counts the event a core cycle after that
+write. Between frames the MAC reads word 25 of the next slot, and before a frame it holds three reads of it, one
+for each copy of the number. Cycles below are host125 cycles of a frame, with cycle 0 the first preamble byte.
+
+.. list-table:: Settings take in a frame
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - -3, -2, -1
+     - word 25 of the slot read at the edge that starts the cycle, one read per copy of the number
+   * - 2
+     - take request with the three numbers, each compared with the number of the pending copy at the end of
+       the cycle
+   * - 3
+     - the active copy loads the pending copy at the end of the cycle when the voted compare matched
+   * - 4
+     - header loaded at the end of the cycle
+   * - 5 .. 9
+     - IPv4 header checksum formed from the loaded header
+
+The active settings therefore change only at the end of cycle 3 of a frame, and every datagram is sent under
+one set. A change of the voted offer toggle loads the offer into the pending copy at the sixth host125 edge
+after host62 changes the toggle, or the seventh when a synchronizer resolves late. The toggle passes two stages
+more than the host62 reset, so a toggle that host62 drops at its reset is never seen ahead of the reset.
+
+host62 must keep these rules:
+
+- the offer is unchanged from the host62 cycle before its toggle until four host62 cycles after it, so two
+  toggles are at least four host62 cycles apart,
+- no toggle changes in the first four host62 cycles after the host62 reset ends.
+
+.. list-table:: Power-on values
+   :header-rows: 1
+
+   * - Output
+     - Value
+   * - destination MAC, destination IPv4 address, source IPv4 address, UDP port
+     - 0
+   * - source MAC
+     - 0x0250_5054_0000
+   * - commit number of the pending copy
+     - 0
+
+Special cases:
+
+- A compare made at the edge that loads the pending copy does not match, so that datagram is sent under the
+  active settings.
+- While the synchronized host62 reset is asserted, and for three host125 cycles after it is seen released, the
+  toggle is ignored and both copies are kept. The readout reset does not change either copy, and only the
+  host125 power-on reset restores the values above.
+- A write of a READOUT register in configure mode is offered with the current number, so it becomes active at
+  the next frame whose event carries that number.
+- The pending copy holds one set. When a second run command commits before any event of the first has started
+  a frame, its offer replaces the first, and the events of the first commit are sent under the set before it.
+- The number is 4 bits wide, so an event that waits through 16 further commits matches the pending copy again.
+- Each copy of the take request and of the number reaches one copy of the compare, and the compares are voted,
+  so an upset in the derandomizer read pipeline or in one copy of the MAC state is outvoted.
+
 Playback and spy
 ----------------
 

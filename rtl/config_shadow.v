@@ -117,7 +117,8 @@ module config_shadow #(
     localparam S_TAKE_REQUEST = 29;     // that capture answers a request
     localparam S_DELAY = 30;            // STATUS_CYCLE bits
     localparam S_PAUSE = S_DELAY + STATUS_CYCLE;   // 4 bits, core cycles left of the pause after a host62 reset
-    localparam STATE_W = S_PAUSE + 4;
+    localparam S_NUMBER = S_PAUSE + 4;  // 4 bits, commit number of the set named by S_COMMIT
+    localparam STATE_W = S_NUMBER + 4;
 
     wire [3*STATE_W-1:0] state_voted, state_next;
     wire [3*SHADOW_W-1:0] shadow_voted, shadow_next;
@@ -153,7 +154,7 @@ module config_shadow #(
             reg [1:0] phase;
             reg [5:0] refresh;
             reg loaded, run, ack;
-            reg [3:0] wait_count, pause;
+            reg [3:0] wait_count, pause, number;
             reg [11:0] commit;
             reg [STATUS_CYCLE-1:0] delay;
             reg take, take_new, take_request;
@@ -175,6 +176,7 @@ module config_shadow #(
                 take_new = current[S_TAKE_NEW];
                 take_request = current[S_TAKE_REQUEST];
                 pause = current[S_PAUSE +: 4];
+                number = current[S_NUMBER +: 4];
 
                 // A host62 reset can leave a set half offered, so no capture is made while it is seen or
                 // in the 8 cycles after its release.
@@ -208,6 +210,7 @@ module config_shadow #(
                     wait_count = wait_count - 4'd1;
                     if (wait_count == 4'd0) begin
                         commit = crossing_synced ? crossing : 12'd0;
+                        number = shadow_voted[copy*SHADOW_W + PARAM_W +: 4];
                         ack = 1'b1;
                     end
                 end
@@ -215,12 +218,17 @@ module config_shadow #(
                 if (ack && !request && wait_count == 4'd0)
                     ack = 1'b0;
 
+                // The number of a set taken after a core reset applies at once, because no commit
+                // crossing is reported for it.
+                if (current[S_TAKE] && current[S_TAKE_NEW] && !current[S_TAKE_REQUEST])
+                    number = master_commit_number;
+
                 take_request = request_capture;
                 take_new = request_capture || first_capture;
                 take = take_new || refresh_capture;
             end
 
-            assign state_next[copy*STATE_W +: STATE_W] = {pause, delay, take_request, take_new, take, commit,
+            assign state_next[copy*STATE_W +: STATE_W] = {number, pause, delay, take_request, take_new, take, commit,
                                                           wait_count, ack, run, loaded, refresh, phase};
             assign shadow_next[copy*SHADOW_W +: SHADOW_W] = current[S_TAKE] ? {master_commit_number, master_params} :
                                                             shadow_voted[copy*SHADOW_W +: SHADOW_W];
@@ -232,7 +240,9 @@ module config_shadow #(
     wire [STATE_W-1:0] state_a = state_voted[STATE_W-1:0];
     wire [PARAM_W-1:0] shadow = shadow_voted[PARAM_W-1:0];
 
-    assign commit_number = shadow_voted[PARAM_W +: 4];
+    // The number changes at the edge that reports the commit crossing, so an event header never pairs an
+    // old crossing with a new number.
+    assign commit_number = state_a[S_NUMBER +: 4];
 
     assign capture_ack = state_a[S_ACK];
     assign commit_crossing = state_a[S_COMMIT +: 12];

@@ -8,7 +8,8 @@ module event_builder (
     input              synced,              // held from cycle 5
     input  [8:0]       accept_latency,
     input  [11:0]      commit_crossing,
-    input              counter_clear,
+    input  [3:0]       commit_number,       // from the shadows, with commit_crossing
+    input  [2:0]       counter_clear,       // one per copy
     output [15:0]      events_dropped,
 
     input  [35:0]      crossing_index,      // from ring_buffer
@@ -32,7 +33,8 @@ module event_builder (
     // SLOT LAYOUT
     // A slot is 32 words of 8 bytes, event byte 8w+k in bits 63-8k:56-8k of word w. Words 0 and 1 hold the
     // header, block m (crossing N-1+m) fills words 2+8m to 8+8m with its ring entry, whose last two bytes
-    // are not sent, and word 9+8m is unused. Even and odd words sit in two banks written together.
+    // are not sent, and words 9 and 17 are unused. Word 25 holds the commit number of the event in bits
+    // 3:0 for the MAC, and is not sent either. Even and odd words sit in two banks written together.
 
     // COPY STEPS
     // Step s reads ring entry base + s/4 (s < 12). Entry m is on ring_code in steps 2+4m to 5+4m, and pair
@@ -153,11 +155,13 @@ module event_builder (
             wire        finished = busy && step == LAST + 5'd1;
 
             // flags of the entry on the ring bus and of the one decoded
-            wire [1:0]  block = step[3:2] - 2'd2;
-            wire [11:0] decoded_index = base + {10'd0, block};
             wire        ring_used = busy && RING_STEPS[step];
             wire        padding_valid = busy && PADDING_STEPS[step];
-            wire        tag_wrong = padding[15:13] != decoded_index[11:9];
+
+            // Entry 1 is decoded in step 12, and its tag is that of the base plus the carry out of the low
+            // nine bits. This keeps the 12-bit sum of the entry index out of the flag path.
+            wire [2:0]  decoded_tag = base[11:9] + {2'd0, step[2] && base[8:0] == 9'h1FF};
+            wire        tag_wrong = padding[15:13] != decoded_tag;
 
             reg [47:0]  queue_n;
             reg [1:0]   head_n;
@@ -224,7 +228,7 @@ module event_builder (
             wire [3:0]  increment = discarded + {3'd0, drop} + {3'd0, refused};
 
             assign dropped_next[copy*DROPPED_W +: DROPPED_W] =
-                {increment, counter_clear ? 16'd0 : dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0]};
+                {increment, counter_clear[copy] ? 16'd0 : dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0]};
         end
     endgenerate
 
@@ -338,10 +342,13 @@ module event_builder (
     end
 
     // ENCODE
+    // The commit number enters the zero word of pair 12 at the edge that takes commit_crossing into the
+    // header, so the number always belongs to the commit crossing that the event carries.
     wire [71:0] even_code, odd_code;
+    wire [63:0] odd_input = {decoded[63:4], header_step ? commit_number : decoded[3:0]};
 
     secded_enc #(.DATA_W(64)) even_encoder (.data(decoded[127:64]), .code(even_code));
-    secded_enc #(.DATA_W(64)) odd_encoder (.data(decoded[63:0]), .code(odd_code));
+    secded_enc #(.DATA_W(64)) odd_encoder (.data(odd_input), .code(odd_code));
 
     reg [143:0] write_code;                 // {odd, even}
 

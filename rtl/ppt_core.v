@@ -831,7 +831,8 @@ module ppt_core #(
         .synced(synced),
         .accept_latency(accept_latency),
         .commit_crossing(commit_crossing),
-        .counter_clear(counter_clear[0]),
+        .commit_number(commit_number),
+        .counter_clear(counter_clear),
         .events_dropped(events_dropped),
         .crossing_index(crossing_index),
         .orbit(orbit),
@@ -860,16 +861,39 @@ module ppt_core #(
         .voted(readout_clear)
     );
 
+    wire [2:0] take_request;
+    wire [11:0] take_number;
+    wire [47:0] active_mac_destination, active_mac_source;
+    wire [31:0] active_ip_destination, active_ip_source;
+    wire [15:0] active_udp_port;
+
+    readout_settings settings (
+        .clk(host125),
+        .reset(power_on_reset),
+        .offer(readout_offer),
+        .offer_toggle(readout_offer_toggle),
+        .host_reset(host_reset),
+        .take_request(take_request),
+        .take_number(take_number),
+        .mac_destination(active_mac_destination),
+        .mac_source(active_mac_source),
+        .ip_destination(active_ip_destination),
+        .ip_source(active_ip_source),
+        .udp_port(active_udp_port)
+    );
+
     udp_tx mac (
         .clk(host125),
         .reset(readout_host_reset),
-        .mac_destination(mac_destination),
-        .mac_source(mac_source),
-        .ip_destination(ip_destination),
-        .ip_source(ip_source),
-        .port_destination(udp_port),
-        .port_source(udp_port),
-        .counter_clear(readout_clear[0]),
+        .mac_destination(active_mac_destination),
+        .mac_source(active_mac_source),
+        .ip_destination(active_ip_destination),
+        .ip_source(active_ip_source),
+        .port_destination(active_udp_port),
+        .port_source(active_udp_port),
+        .take_request(take_request),
+        .take_number(take_number),
+        .counter_clear(readout_clear),
         .events_sent(events_sent),
         .not_empty(readout_not_empty),
         .written_gray(written_gray),

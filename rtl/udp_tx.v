@@ -10,7 +10,10 @@ module udp_tx (
     input  [15:0]     port_destination,
     input  [15:0]     port_source,
 
-    input             counter_clear,
+    output [2:0]      take_request,         // one per copy, in the third cycle of a frame
+    output [11:0]     take_number,          // commit number of the event of the frame, {c, b, a}
+
+    input  [2:0]      counter_clear,        // one per copy
     output [15:0]     events_sent,
     output            not_empty,
 
@@ -33,24 +36,25 @@ module udp_tx (
     localparam [7:0] PAYLOAD_END   = 8'd227;
     localparam [7:0] CHECK_END     = 8'd231;
     localparam [7:0] FRAME_END     = 8'd243;
+    localparam [4:0] NUMBER_WORD   = 5'd25;       // slot word that holds the commit number of the event
 
     localparam [15:0] IP_LENGTH  = 16'd206;
     localparam [15:0] UDP_LENGTH = 16'd186;
     localparam [18:0] IP_CONSTANT_SUM = 19'h4500 + 19'd206 + 19'h4000 + 19'h4011;
 
     // CONTROL STATE
-    // {in payload, available after, available, at end, just done, following[7:0] Gray, read[7:0] Gray,
-    // read[7:0], lane[2:0], word[4:0], position[7:0], sending}. The read count is kept in both codes, so
-    // the Gray copy sent to core120 is a register. The start decision uses flags registered a cycle
+    // {taking, in payload, available after, available, at end, just done, following[7:0] Gray, read[7:0]
+    // Gray, read[7:0], lane[2:0], word[4:0], position[7:0], sending}. The read count is kept in both codes,
+    // so the Gray copy sent to core120 is a register. The start decision uses flags registered a cycle
     // earlier, and a frame never starts in the cycle after one ended without a start, when the flags
     // are stale.
-    localparam STATE_W = 46;
+    localparam STATE_W = 47;
     localparam [7:0] GRAY_ONE = 8'd1;
 
     wire [3*STATE_W-1:0] state_voted, state_next;
     wire [3*STATE_W-1:0] state_copies;
     wire [23:0]          written_sync;     // {c,b,a}
-    wire [2:0]           frame_done, frame_start;
+    wire [2:0]           frame_done;
     wire [47:0]          sent_voted;
 
     function [7:0] binary_to_gray;
@@ -71,6 +75,7 @@ module udp_tx (
     generate
         for (copy = 0; copy < 3; copy = copy + 1) begin : copies
             wire [STATE_W-1:0] own = state_voted[copy*STATE_W +: STATE_W];
+            wire       taking = own[46];
             wire       in_payload = own[45];
             wire       available_after = own[44];
             wire       available = own[43];
@@ -94,6 +99,7 @@ module udp_tx (
 
             always @* begin
                 next = own;
+                next[46] = sending && position == 8'd1;
                 next[44] = written != following;
                 next[43] = written != read_gray_own;
                 next[42] = sending && position == FRAME_END - 8'd1;
@@ -124,11 +130,11 @@ module udp_tx (
 
             assign state_next[copy*STATE_W +: STATE_W] = next;
             assign frame_done[copy] = done;
-            assign frame_start[copy] = start;
+            assign take_request[copy] = taking;
         end
     endgenerate
 
-    tmr_reg #(.WIDTH(STATE_W), .RESET_VALUE({5'd0, GRAY_ONE, 8'd0, 8'd0, 3'd0, 5'd0, 8'd0, 1'b0})) state_reg (
+    tmr_reg #(.WIDTH(STATE_W), .RESET_VALUE({6'd0, GRAY_ONE, 8'd0, 8'd0, 3'd0, 5'd0, 8'd0, 1'b0})) state_reg (
         .clk(clk),
         .reset(reset),
         .next(state_next),
@@ -147,7 +153,7 @@ module udp_tx (
     tmr_counter #(.WIDTH(16), .SATURATE(1)) sent_count (
         .clk(clk),
         .reset(3'b000),
-        .clear({3{counter_clear}}),
+        .clear(counter_clear),
         .enable(frame_done),
         .voted(sent_voted)
     );
@@ -169,13 +175,39 @@ module udp_tx (
 
     // The address is registered on its way to the derandomizer. It changes at most once every six bytes,
     // and the payload register takes a word at least six cycles after its address first appears, so the
-    // extra edge still leaves the three edges the read needs.
+    // extra edge still leaves the three edges the read needs. Between frames it shows the commit number of
+    // the next slot, which is read again from the gap on, because the next frame may start at the end of
+    // this one.
     reg [11:0] read_address_q;
 
+    wire       after_payload_a = sending_a && position_a > PAYLOAD_END;
+    wire [6:0] next_slot_a = after_payload_a ? read_a[6:0] + 7'd1 : read_a[6:0];
+
+    wire reset_voted = reset[0] && reset[1] || reset[0] && reset[2] || reset[1] && reset[2];
+
     always @(posedge clk)
-        read_address_q <= {read_a[6:0], in_payload_a ? word_after(word_a) : 5'd0};
+        if (reset_voted)
+            read_address_q <= {7'd0, NUMBER_WORD};
+        else
+            read_address_q <= {next_slot_a, in_payload_a ? word_after(word_a) :
+                                            sending_a && !after_payload_a ? 5'd0 : NUMBER_WORD};
 
     assign read_address = read_address_q;
+
+    // COMMIT NUMBER
+    // Each copy of the number comes from its own read of the slot, so an upset in the read pipeline
+    // reaches one copy only. The earliest of the three reads is taken at the first edge at which the
+    // event counter's synchronizer can see the event, and the builder writes the number a core cycle
+    // before it counts the event. The voted readout reset sets the address, so a frame that starts soon
+    // after a short reset still reads its own slot.
+    reg [3:0] number_late, number_later;
+
+    always @(posedge clk) begin
+        number_late <= read_data[3:0];
+        number_later <= number_late;
+    end
+
+    assign take_number = {number_later, number_late, read_data[3:0]};
 
     // FRAME PIPELINE
     // Pipeline data, rewritten every byte. The byte path runs one cycle behind the voted state, from
@@ -199,7 +231,7 @@ module udp_tx (
         checksum_high_q <= position_a == CHECKSUM_AT;
         checksum_low_q <= position_a == CHECKSUM_AT + 8'd1;
         header_byte_q <= position_a < PAYLOAD_START;
-        sum_enable_q <= position_a < HEADER_START;
+        sum_enable_q <= position_a <= HEADER_START;
         enable_early_q <= sending_a && position_a <= CHECK_END;
         crc_run_early_q <= position_a <= PAYLOAD_END;
     end
@@ -210,16 +242,17 @@ module udp_tx (
         for (slice_flags = 0; slice_flags < HEADER_SLICES; slice_flags = slice_flags + 1) begin : header_control
             (* keep *) udp_tx_flags flags (
                 .clk(clk),
-                .d({frame_start[0], position_a >= HEADER_START}),
+                .d({sending_a && position_a == 8'd3, position_a >= HEADER_START}),
                 .q({header_load[slice_flags], header_shift[slice_flags]})
             );
         end
     endgenerate
 
     // HEADERS
-    // Loaded when a frame starts, so a host write never tears a header, and shifted out from position 8.
-    // The IPv4 checksum is computed from the loaded addresses in four stages during the preamble and
-    // sent at positions 32 and 33 in place of the header bits there.
+    // Loaded at the end of position 4, a cycle after the settings have taken the set of the commit
+    // number of the frame, and shifted out from position 8. The IPv4 checksum is computed from the loaded
+    // addresses in four stages up to position 9 and sent at positions 32 and 33 in place of the header
+    // bits there.
     wire [335:0] header_frame = {mac_destination, mac_source, 16'h0800,
                                  8'h45, 8'h00, IP_LENGTH, 16'h0000, 16'h4000, 8'h40, 8'h11, 16'h0000,
                                  ip_source, ip_destination, port_source, port_destination, UDP_LENGTH, 16'h0000};
@@ -281,7 +314,7 @@ module udp_tx (
 
         position_qq <= position_q;
         enable_q <= enable_early_q;
-        crc_start_q <= sum_enable_q;
+        crc_start_q <= preamble_q || delimiter_q;
         crc_run_q <= crc_run_early_q;
     end
 

@@ -43,6 +43,23 @@ module tb_event_builder;
     integer              expected_count;
     reg [EVENT_BITS-1:0] smoke_events [0:SMOKE_EVENTS-1];
 
+    // PLANTED ERRORS
+    reg plant_expected, plant_smoke, plant_readout, plant_count, plant_gray, plant_stall, plant_number;
+
+    // COMMIT NUMBER
+    // The shadows change the number and the commit crossing together, here at random core cycles. The
+    // commit crossing carries the number in its low bits, so the header shows which number the event
+    // must hold in word 25.
+    reg [3:0] commit_number = 4'd0;
+    reg [3:0] commit_number_late = 4'd0;
+    integer   number_seed = 11;
+
+    always @(negedge clk) begin
+        commit_number_late <= commit_number;
+        if (($random(number_seed) & 31) == 0)
+            commit_number <= commit_number + 4'd1;
+    end
+
     // DUT
     reg  [2:0]   core_reset = 3'b111;
     reg  [2:0]   readout_reset = 3'b111;
@@ -99,8 +116,9 @@ module tb_event_builder;
         .vertex_accept(vertex_accept),
         .synced(synced),
         .accept_latency(accept_latency),
-        .commit_crossing(12'd0),
-        .counter_clear(counter_clear),
+        .commit_crossing({8'd0, plant_number ? commit_number_late : commit_number}),
+        .commit_number(commit_number),
+        .counter_clear({3{counter_clear}}),
         .events_dropped(events_dropped),
         .crossing_index(crossing_index),
         .orbit(orbit),
@@ -118,6 +136,7 @@ module tb_event_builder;
     integer failures = 0;
     integer received = 0;
     integer expected_next = 0;
+    reg [15:0] numbers_seen = 16'd0;
 
     task fail;
         input [8*96-1:0] what;
@@ -143,9 +162,6 @@ module tb_event_builder;
         input [7:0] binary;
         binary_to_gray = binary ^ (binary >> 1);
     endfunction
-
-    // PLANTED ERRORS
-    reg plant_expected, plant_smoke, plant_readout, plant_count, plant_gray, plant_stall;
 
     // GRAY MONITOR
     // Every change of the event counter seen by host125 moves one bit and counts up by one.
@@ -212,7 +228,7 @@ module tb_event_builder;
                     end
                 2'd1: begin
                     read_address <= {slot, issue_word};
-                    if (issue_word == 5'd24)
+                    if (issue_word == 5'd25)
                         reader_state <= 2'd2;
                     else
                         issue_word <= issue_word + 5'd1;
@@ -257,6 +273,12 @@ module tb_event_builder;
         begin
             assemble;
             number = event_bytes[EVENT_BITS-33 -: 32];
+
+            // commit number against the commit crossing of the header, which the model gives as 0
+            if (words[25][63:4] !== 60'd0 || byte_of(event_bytes, 11) !== {4'd0, words[25][3:0]})
+                fail("commit number of word 25 differs from the header, event", number);
+            event_bytes[EVENT_BITS-1-8*11 -: 8] = event_bytes[EVENT_BITS-1-8*11 -: 8] ^ {4'd0, words[25][3:0]};
+            numbers_seen = numbers_seen | (16'd1 << words[25][3:0]);
 
             if (received < SMOKE_EVENTS && event_bytes !== smoke_events[received])
                 fail("event differs from tests/cases/smoke/events.hex, event", received);
@@ -448,6 +470,7 @@ module tb_event_builder;
         plant_count = $test$plusargs("plant_count");
         plant_gray = $test$plusargs("plant_gray");
         plant_stall = $test$plusargs("plant_stall");
+        plant_number = $test$plusargs("plant_number");
         load;
         if (plant_expected)
             expected_bytes[10][EVENT_BITS-1-8*100] = ~expected_bytes[10][EVENT_BITS-1-8*100];
@@ -548,6 +571,8 @@ module tb_event_builder;
             fail("EVENTS_DROPPED at the end, reads", events_dropped);
         if (gray_steps < 3 * 256)
             fail("event counter turned fewer than three times, steps", gray_steps);
+        if (numbers_seen !== 16'hFFFF)
+            fail("events did not carry every commit number, seen", numbers_seen);
 
         if (failures == 0)
             $display("PASS tb_event_builder: %0d events compared with the model over %0d crossings, %0d Gray steps",

@@ -2,8 +2,6 @@
 
 module tb_rgmii_tx;
 
-    parameter integer TXC_TAPS = 80;
-
     localparam integer LINES_MAX = 40000;
     localparam integer EXPECTED_MAX = 512;
     localparam integer EVENT_BITS = 178 * 8;
@@ -17,12 +15,25 @@ module tb_rgmii_tx;
     localparam [3:0] NONE = 0, CORE_RESET = 3, READOUT_ON = 4, READOUT_OFF = 5, LATENCY = 6;
     localparam [3:0] SENT = 1, DROPPED = 2, REFUSED = 3, TOTAL = 4;
 
-    localparam [47:0] MAC_DESTINATION = 48'h00_1B_21_3C_4D_5E;
-    localparam [47:0] MAC_SOURCE = 48'h02_50_50_54_00_07;
-    localparam [31:0] IP_DESTINATION = 32'hC0_A8_2A_01;
-    localparam [31:0] IP_SOURCE = 32'hC0_A8_2A_17;
-    localparam [15:0] PORT_DESTINATION = 16'd50123;
-    localparam [15:0] PORT_SOURCE = 16'd50124;
+    // READOUT SETTINGS
+    // Set n is offered with commit number n, as {port, source IP low, destination IP, source MAC low,
+    // destination MAC}. Sets 1 to 3 are committed in the middle of accept bursts, so events of the old
+    // number wait in the derandomizer across each commit.
+    localparam integer SETS = 4;
+    localparam integer COMMIT_DELAY = 6;            // crossings from an offer to the new number in the core
+
+    reg [127:0] set_fields [0:SETS-1];
+    integer     commit_accepts [1:SETS-1];
+
+    initial begin
+        set_fields[0] = {16'd50123, 16'h2A17, 32'hC0_A8_2A_01, 16'h0007, 48'h00_1B_21_3C_4D_5E};
+        set_fields[1] = {16'd50200, 16'h2A18, 32'hC0_A8_2A_02, 16'h0008, 48'h00_1B_21_3C_4D_5F};
+        set_fields[2] = {16'd50201, 16'h0101, 32'h0A_00_00_01, 16'h1234, 48'h02_00_00_00_00_01};
+        set_fields[3] = {16'd1024, 16'hFFFE, 32'hC0_A8_FF_FF, 16'hBEEF, 48'hFF_FF_FF_FF_FF_FF};
+        commit_accepts[1] = 75;
+        commit_accepts[2] = 175;
+        commit_accepts[3] = 280;
+    end
 
     // CLOCKS
     reg clk = 1'b0;
@@ -69,6 +80,10 @@ module tb_rgmii_tx;
     reg          left_good = 1'b0;
     reg          right_good = 1'b0;
     reg  [8:0]   accept_latency = 9'd2;
+    reg  [3:0]   commit_number = 4'd0;
+    reg  [2:0]   power_on_reset = 3'b111;
+    reg  [131:0] offer = 132'd0;
+    reg  [2:0]   offer_toggle = 3'b000;
 
     wire [35:0]  crossing_index;
     wire [31:0]  orbit;
@@ -80,6 +95,11 @@ module tb_rgmii_tx;
     wire [63:0]  read_data;
     wire [15:0]  events_dropped, events_sent;
     wire         not_empty;
+    wire [2:0]   take_request;
+    wire [11:0]  take_number;
+    wire [47:0]  mac_destination, mac_source;
+    wire [31:0]  ip_destination, ip_source;
+    wire [15:0]  udp_port;
     wire [7:0]   tx_data;
     wire         tx_enable;
     wire         rgmii_txc, rgmii_tx_ctl;
@@ -112,8 +132,9 @@ module tb_rgmii_tx;
         .vertex_accept(vertex_accept),
         .synced(synced),
         .accept_latency(accept_latency),
-        .commit_crossing(12'd0),
-        .counter_clear(1'b0),
+        .commit_crossing({8'd0, commit_number}),
+        .commit_number(commit_number),
+        .counter_clear(3'b000),
         .events_dropped(events_dropped),
         .crossing_index(crossing_index),
         .orbit(orbit),
@@ -127,16 +148,33 @@ module tb_rgmii_tx;
         .read_data(read_data)
     );
 
+    readout_settings settings (
+        .clk(host_clk),
+        .reset(power_on_reset),
+        .offer(offer),
+        .offer_toggle(offer_toggle),
+        .host_reset(3'b000),
+        .take_request(take_request),
+        .take_number(take_number),
+        .mac_destination(mac_destination),
+        .mac_source(mac_source),
+        .ip_destination(ip_destination),
+        .ip_source(ip_source),
+        .udp_port(udp_port)
+    );
+
     udp_tx mac (
         .clk(host_clk),
         .reset(host_reset),
-        .mac_destination(MAC_DESTINATION),
-        .mac_source(MAC_SOURCE),
-        .ip_destination(IP_DESTINATION),
-        .ip_source(IP_SOURCE),
-        .port_destination(PORT_DESTINATION),
-        .port_source(PORT_SOURCE),
-        .counter_clear(1'b0),
+        .mac_destination(mac_destination),
+        .mac_source(mac_source),
+        .ip_destination(ip_destination),
+        .ip_source(ip_source),
+        .port_destination(udp_port),
+        .port_source(udp_port),
+        .take_request(take_request),
+        .take_number(take_number),
+        .counter_clear(3'b000),
         .events_sent(events_sent),
         .not_empty(not_empty),
         .written_gray(written_gray),
@@ -147,7 +185,7 @@ module tb_rgmii_tx;
         .tx_enable(tx_enable)
     );
 
-    rgmii_tx #(.TXC_DELAY_TAPS(TXC_TAPS)) phy_port (
+    rgmii_tx phy_port (
         .clk(host_clk),
         .data(tx_data),
         .enable(tx_enable),
@@ -171,6 +209,79 @@ module tb_rgmii_tx;
 
     // PLANTED ERRORS
     reg plant_payload, plant_smoke, plant_fcs, plant_checksum, plant_address, plant_gap;
+
+    // The settings take the pending copy on every request, whatever the number.
+    genvar k;
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : plants
+            wire any_number = settings.take_request[k] && !settings.copies[k].loading;
+
+            initial begin
+                #1;
+                if ($test$plusargs("plant_early_take"))
+                    force settings.copies[k].match = any_number;
+            end
+        end
+    endgenerate
+
+    // HOST62
+    // Offers leave on a clock of half the MAC's, as from PLL H.
+    reg host62_clk = 1'b0;
+
+    always @(posedge host_clk)
+        host62_clk <= ~host62_clk;
+
+    task make_offer;
+        input [3:0] number;
+        begin
+            @(posedge host62_clk);
+            offer <= {number, set_fields[number]};
+            @(posedge host62_clk);
+            offer_toggle <= ~offer_toggle;
+            repeat (4) @(posedge host62_clk);
+        end
+    endtask
+
+    // COMMITS
+    // The new number reaches the event builder COMMIT_DELAY crossings after its offer, at a core cycle.
+    integer accepts_seen = 0;
+    integer commits = 0;
+    integer queued_least = 999;
+
+    function [7:0] gray_to_binary;
+        input [7:0] gray;
+        integer g;
+        begin
+            gray_to_binary[7] = gray[7];
+            for (g = 6; g >= 0; g = g - 1)
+                gray_to_binary[g] = gray_to_binary[g + 1] ^ gray[g];
+        end
+    endfunction
+
+    reg accept_last = 1'b0;
+
+    always @(posedge clk) begin
+        accept_last <= vertex_accept;
+        if (vertex_accept && !accept_last && !core_reset[0]) begin
+            accepts_seen = accepts_seen + 1;
+            if (commits < SETS - 1 && accepts_seen == commit_accepts[commits + 1]) begin
+                commits = commits + 1;
+                fork
+                    begin : commit_step
+                        reg [3:0] next_number;
+                        reg [7:0] queued;
+                        next_number = commits;
+                        make_offer(next_number);
+                        repeat (3 * COMMIT_DELAY) @(negedge clk);
+                        commit_number = next_number;
+                        queued = gray_to_binary(written_gray[7:0]) - gray_to_binary(read_gray[7:0]);
+                        if (queued < queued_least)
+                            queued_least = queued;
+                    end
+                join_none
+            end
+        end
+    end
 
     // PIN TIMING
     // Every data or control change must keep MARGIN_PS from both TXC edges, from the first microsecond on.
@@ -257,11 +368,21 @@ module tb_rgmii_tx;
     reg [31:0]           crc;
     reg [31:0]           sum;
     reg [47:0]           address;
+    reg [127:0]          fields;
+    reg [3:0]            commit_seen;
+    reg [SETS-1:0]       sets_seen = 0;
 
     task check_frame;
         integer b, wrong;
         reg [31:0] number;
         begin
+            // The commit crossing carries the commit number, which selects the settings of the datagram.
+            for (b = 0; b < 178; b = b + 1)
+                payload[EVENT_BITS-1-8*b -: 8] = frame[50+b];
+            commit_seen = payload[EVENT_BITS-8*12 +: 4];
+            payload[EVENT_BITS-1-8*11 -: 8] = payload[EVENT_BITS-1-8*11 -: 8] ^ {4'd0, commit_seen};
+            fields = set_fields[commit_seen < SETS ? commit_seen : 0];
+
             if (frame_length != FRAME_BYTES) begin
                 if (frame_length < FRAME_BYTES && aborted < readout_resets)
                     aborted = aborted + 1;
@@ -276,10 +397,12 @@ module tb_rgmii_tx;
                     fail("start frame delimiter", frame[7]);
 
                 address = {frame[8], frame[9], frame[10], frame[11], frame[12], frame[13]};
-                if (address !== MAC_DESTINATION)
+                if (commit_seen >= SETS || payload[EVENT_BITS-1-8*10 -: 12] !== 12'd0)
+                    fail("commit crossing of the header, frame", frames);
+                if (address !== fields[47:0])
                     fail("destination MAC, frame", frames);
                 address = {frame[14], frame[15], frame[16], frame[17], frame[18], frame[19]};
-                if (address !== (plant_address ? MAC_SOURCE ^ 48'd1 : MAC_SOURCE))
+                if (address !== {32'h0250_5054, fields[63:48] ^ (plant_address ? 16'd1 : 16'd0)})
                     fail("source MAC, frame", frames);
                 if (field16(20) !== 16'h0800)
                     fail("EtherType, frame", frames);
@@ -288,7 +411,8 @@ module tb_rgmii_tx;
                 if (frame[22] !== 8'h45 || field16(24) !== 16'd206 || field16(28) !== 16'h4000 ||
                     frame[30] !== 8'd64 || frame[31] !== 8'd17)
                     fail("IPv4 header field, frame", frames);
-                if ({field16(34), field16(36)} !== IP_SOURCE || {field16(38), field16(40)} !== IP_DESTINATION)
+                if ({field16(34), field16(36)} !== {fields[95:80], fields[111:96]} ||
+                    {field16(38), field16(40)} !== fields[95:64])
                     fail("IPv4 address, frame", frames);
                 sum = plant_checksum ? 1 : 0;
                 for (b = 22; b < 42; b = b + 2)
@@ -298,7 +422,7 @@ module tb_rgmii_tx;
                 if (sum[15:0] !== 16'hFFFF)
                     fail("IPv4 header checksum, frame", frames);
 
-                if (field16(42) !== PORT_SOURCE || field16(44) !== PORT_DESTINATION ||
+                if (field16(42) !== fields[127:112] || field16(44) !== fields[127:112] ||
                     field16(46) !== 16'd186 || field16(48) !== 16'd0)
                     fail("UDP header, frame", frames);
 
@@ -308,8 +432,7 @@ module tb_rgmii_tx;
                 if (~crc !== {frame[231], frame[230], frame[229], frame[228]})
                     fail("Ethernet frame check sequence, frame", frames);
 
-                for (b = 0; b < 178; b = b + 1)
-                    payload[EVENT_BITS-1-8*b -: 8] = frame[50+b];
+                sets_seen[commit_seen % SETS] = 1'b1;
                 number = payload[EVENT_BITS-33 -: 32];
 
                 if (received < SMOKE_EVENTS && payload !== smoke_events[received])
@@ -506,6 +629,8 @@ module tb_rgmii_tx;
         readout_reset = 3'b000;
         @(negedge host_clk);
         host_reset = 3'b000;
+        power_on_reset = 3'b000;
+        make_offer(4'd0);
         finished = 0;
         segment_base = 0;
 
@@ -584,10 +709,15 @@ module tb_rgmii_tx;
             fail("frames cut by a readout reset", aborted);
         if (not_empty)
             fail("derandomizer not empty at the end", 1);
+        if (commits != SETS - 1 || sets_seen !== {SETS{1'b1}})
+            fail("datagrams did not use every settings set, sets seen", sets_seen);
+        if (queued_least < 8)
+            fail("a commit found few events queued, least", queued_least);
 
         if (failures == 0)
-            $display("PASS tb_rgmii_tx: %0d frames decoded and checked, %0d cut by a readout reset, TXC %0d taps",
-                     frames, aborted, TXC_TAPS);
+            $display({"PASS tb_rgmii_tx: %0d frames decoded and checked, %0d cut by a readout reset, %0d commits ",
+                      "with at least %0d events queued, TXC %0d taps"},
+                     frames, aborted, commits, queued_least, phy_port.TXC_DELAY_TAPS);
         else begin
             $display("FAIL tb_rgmii_tx: %0d failures, %0d frames decoded", failures, frames);
             $fatal(1);
