@@ -605,6 +605,42 @@ def event_bytes(number, flags, accepted, commit, orbit, blocks):
     return bytes(out)
 
 
+# DATAGRAM HEADER
+READOUT_REGISTERS = [("READOUT_DESTINATION_MAC_HIGH", 0x050), ("READOUT_DESTINATION_MAC_MIDDLE", 0x052),
+                     ("READOUT_DESTINATION_MAC_LOW", 0x054), ("READOUT_SOURCE_MAC_LOW", 0x056),
+                     ("READOUT_DESTINATION_IP_HIGH", 0x058), ("READOUT_DESTINATION_IP_LOW", 0x05A),
+                     ("READOUT_SOURCE_IP_LOW", 0x05C), ("READOUT_UDP_PORT", 0x05E)]
+SOURCE_MAC_HIGH = 0x0250_5054
+HEADER_BYTES = 42
+
+
+def readout_settings(words):
+    """Addresses and port of the datagrams from the READOUT register words, in offset order."""
+    if len(words) != len(READOUT_REGISTERS) or any(not 0 <= w <= 0xFFFF for w in words):
+        raise ValueError("the readout settings are eight 16-bit words")
+    return {"mac_destination": words[0] << 32 | words[1] << 16 | words[2],
+            "mac_source": SOURCE_MAC_HIGH << 16 | words[3],
+            "ip_destination": words[4] << 16 | words[5],
+            "ip_source": words[4] << 16 | words[6],
+            "port": words[7]}
+
+
+def datagram_header(settings, payload=EVENT_BYTES):
+    """Ethernet, IPv4 and UDP header of a datagram: identifier 0, DF set, TTL 64, UDP checksum 0."""
+    ip = bytearray([0x45, 0x00]) + (20 + 8 + payload).to_bytes(2, "big") + bytes([0, 0, 0x40, 0x00, 64, 17, 0, 0])
+    ip += settings["ip_source"].to_bytes(4, "big") + settings["ip_destination"].to_bytes(4, "big")
+    total = sum(int.from_bytes(ip[k:k + 2], "big") for k in range(0, 20, 2))
+    while total >> 16:
+        total = (total & 0xFFFF) + (total >> 16)
+    ip[10:12] = (~total & 0xFFFF).to_bytes(2, "big")
+    ethernet = settings["mac_destination"].to_bytes(6, "big") + settings["mac_source"].to_bytes(6, "big") + \
+        b"\x08\x00"
+    udp = settings["port"].to_bytes(2, "big") * 2 + (8 + payload).to_bytes(2, "big") + bytes(2)
+    header = ethernet + bytes(ip) + udp
+    assert len(header) == HEADER_BYTES
+    return header
+
+
 # The drain runs in host125 and the model does not fix its timing, so the readout is run at both
 # timing bounds. From the first event whose drop or overwrite differs between them, every event is
 # marked uncertain.

@@ -292,5 +292,26 @@ class SecdedTest(unittest.TestCase):
         self.assertEqual(model.secded_decode(word, 12), (0x80F ^ 0x801, False, True))
 
 
+class DatagramHeaderTest(unittest.TestCase):
+    # The IPv4 header of a common textbook example, 192.168.0.1 to 192.168.0.199 with 87 UDP payload bytes,
+    # carries checksum 0xB861.
+    def test_known_checksum(self):
+        settings = {"mac_destination": 0, "mac_source": 0, "ip_source": 0xC0A80001, "ip_destination": 0xC0A800C7,
+                    "port": 0}
+        header = model.datagram_header(settings, payload=87)
+        self.assertEqual(header[14:34].hex(), "45000073000040004011b861c0a80001c0a800c7")
+
+    def test_fields_follow_the_registers(self):
+        words = [0x0011, 0x2233, 0x4455, 0x6677, 0x0A01, 0x0203, 0x0405, 0x1234]
+        header = model.datagram_header(model.readout_settings(words))
+        self.assertEqual(header[0:6].hex(), "001122334455")
+        self.assertEqual(header[6:12].hex(), "025050546677")
+        self.assertEqual(header[12:14].hex(), "0800")
+        self.assertEqual(header[26:34].hex(), "0a0104050a010203")
+        self.assertEqual(header[34:42].hex(), "1234123400ba0000")
+        words_sum = sum(int.from_bytes(header[k:k + 2], "big") for k in range(14, 34, 2))
+        self.assertEqual((words_sum & 0xFFFF) + (words_sum >> 16), 0xFFFF)
+
+
 if __name__ == "__main__":
     unittest.main()

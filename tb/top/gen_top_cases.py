@@ -24,6 +24,7 @@ COMMAND_CORE_RESET = 0x0004
 COMMAND_ARM_RESET = {LEFT: 0x0008, RIGHT: 0x0010}
 COMMAND_READOUT_RESET = 0x0020
 COMMAND_PLAYBACK_ARM = 0x0080
+COMMAND_PLAYBACK_STOP = 0x0100
 COMMAND_SPY_ARM = 0x0200
 BIT_SLIP = {LEFT: 0x1B0, RIGHT: 0x1D0}
 REG_STATUS = 0x00A
@@ -50,6 +51,7 @@ class TopCase(gen_cases.Case):
         self.replace = {}
         self.commit_placeholder = False
         self.after_frames = None
+        self.readout_words = []
 
     def simulate(self, tables, stimulus):
         return scenario.simulate(self.params, tables, stimulus, self.core_resets,
@@ -94,6 +96,9 @@ class TopCase(gen_cases.Case):
             for i, (flags, frame) in enumerate(self.result["frames"])]
         files["events.hex"] = [gen_cases.HEX_HEADER] + [scenario.event_hex(event, commit)
                                                         for event in self.result["events"]]
+        if self.readout_words:
+            files["headers.hex"] = [gen_cases.HEX_HEADER] + [
+                model.datagram_header(model.readout_settings(words)).hex() for words in self.readout_words]
         if self.after_frames is not None:
             files["expected_after.hex"] = [gen_cases.HEX_HEADER] + [f"{flags << 120 | frame:031x}"
                                                                     for flags, frame in self.after_frames]
@@ -387,10 +392,215 @@ def build_spy():
     return case
 
 
+# READOUT SETTINGS
+# Eight READOUT register words with a unicast destination MAC and a private destination address
+def readout_words(rng):
+    return [rng.getrandbits(16) & 0xFEFF, rng.getrandbits(16), rng.getrandbits(16), rng.getrandbits(16),
+            0x0A00 | rng.getrandbits(8), rng.getrandbits(16), rng.getrandbits(16), rng.randint(1024, 65535)]
+
+
+def readout_lines(words):
+    return [f"W {offset:05x} {word:04x}" for (_, offset), word in zip(model.READOUT_REGISTERS, words)]
+
+
+def set_readout(case):
+    case.readout_words = [readout_words(case.rng)]
+    case.setup_extra += readout_lines(case.readout_words[0])
+
+
+# Table words that the case writes, with values that differ from each other, so that a reply to one
+# read can never pass for another
+def distinct_words(case, count):
+    seen, words = set(), []
+    for name, table_id in model.TABLES:
+        for address in sorted(case.used[name]):
+            value = case.written_tables[name][address]
+            if value not in seen:
+                seen.add(value)
+                words.append(f"{model.table_address(table_id, address):05x} {value:04x}")
+    if len(words) < count:
+        raise AssertionError(f"{case.name}: {len(words)} distinct table words, {count} needed")
+    return [words[(k * len(words)) // count] for k in range(count)]
+
+
+# HOST62 RESET ALONE
+# The reset starts while the derandomizer holds a burst and takes accepts while it is held. The first
+# access after it is a table read in the first host cycle after the reset ends.
+def build_host62_reset(name, seed, operation, description):
+    case, _ = random_case(name, seed, description, 1000)
+    set_readout(case)
+    start, hold = 300, 12000
+    release = start + int(hold / XING_NS) + 1
+    accepts = (270, 273, 276, 279, start + 60, start + 200, start + 400, release + 5, release + 40)
+    gen_cases.place_accepts(case, 10, accepts)
+    case.checks = [("nine events", events_of(len(accepts)))]
+    case.finalize()
+    orbit = f"R {model.PARAMETERS[0][1]:05x} {case.params['ORBIT_LENGTH']:04x}"
+    operations(case, start, f"{operation} {hold}", f"F {table_read(case)}", "R 00000 5054", f"R {REG_STATUS:05x} 0000",
+               orbit)
+    operations(case, case.crossings - 20, "R 00042 0000")
+    return case
+
+
+def build_host62_sysreset():
+    return build_host62_reset("host62_sysreset", 2101, "S", "SYSRESET alone in mid-traffic with events queued and "
+                              "accepted during it, then a table read in the first host cycle after it")
+
+
+def build_host62_pll_lock():
+    return build_host62_reset("host62_pll_lock", 2102, "P", "PLL H lock lost alone in mid-traffic with events "
+                              "queued and accepted during it, then a table read in the first host cycle after it")
+
+
+# TABLE READS CUT BY RESETS
+# SYSRESET is asserted at delays after the data strobes of a table read that sweep the whole read, held
+# long and then short enough to end before the core answers the read. A core
+# reset command on the same bus always ends before the next read starts, so each command is followed by a
+# read at a few gaps, and PLL C lock losses at delays that sweep a read reset the core with the request on
+# its way. Every read after a reset is of another word.
+RESET_READ_DELAYS = list(range(0, 930, 30))
+SHORT_RESET = 100                        # ns
+CORE_READ_GAPS = [0, 40, 80]
+LOCK_READ_DELAYS = list(range(40, 940, 60))
+
+
+def build_table_resets():
+    reset_start = 300
+    short_start = reset_start + 200 * len(RESET_READ_DELAYS)
+    core_start = short_start + 150 * len(RESET_READ_DELAYS) + 100
+    lock_start = core_start + 200 * len(CORE_READ_GAPS) + 100
+    crossings = lock_start + 320 * len(LOCK_READ_DELAYS) + 100
+    case, _ = random_case("table_resets", 2201, "table reads cut by SYSRESET, after core reset commands and cut by "
+                          "PLL C lock losses, each followed by reads of other words", crossings)
+    set_readout(case)
+    latency = 8
+    accepts = [200, 203, 206, 209, core_start - 60]
+    # A core reset command is followed by a BC0 36 crossings later, where the core may or may not be ready
+    # to synchronize, so the frames up to the next BC0 are not compared. The recovery itself is the subject
+    # of the core reset case.
+    core_crossings = []
+    for k in range(len(CORE_READ_GAPS)):
+        start = next_bc0(case, core_start + 200 * k) - 36
+        resync = next_bc0(case, start + 30)
+        core_crossings.append(start)
+        case.core_resets.append((start + 16, resync))
+        case.idle_allowed |= set(range(start - 17, start + 16))
+        case.uncertain |= set(range(resync, next_bc0(case, resync + 1)))
+
+    # A PLL C lock loss falls at most lag crossings after its operation starts, 20 crossings ahead of a BC0,
+    # so the core restarts between two BC0s and synchronizes on the second.
+    lock_crossings = []
+    for k, delay in enumerate(LOCK_READ_DELAYS):
+        lag = 4 + int(delay / XING_NS) + 1
+        start = next_bc0(case, lock_start + 320 * k) - 20 - lag
+        lock_crossings.append(start)
+        case.core_resets.append((start + lag, next_bc0(case, start + lag + 30)))
+        case.uncertain |= set(range(start - 17, start + lag))
+    gen_cases.place_accepts(case, latency, accepts)
+    case.checks = [("five events", events_of(len(accepts)))]
+    case.finalize()
+
+    words = distinct_words(case, 3)
+    for k, delay in enumerate(RESET_READ_DELAYS):
+        first, second, third = words[k % 3], words[(k + 1) % 3], words[(k + 2) % 3]
+        operations(case, reset_start + 200 * k, f"Q {first} {delay} {second}", f"R {third}")
+        operations(case, short_start + 150 * k, f"Q {second} {delay} {third} {SHORT_RESET}", f"R {first}")
+    for k, gap in enumerate(CORE_READ_GAPS):
+        first, second, third = words[k % 3], words[(k + 1) % 3], words[(k + 2) % 3]
+        operations(case, core_crossings[k], f"K {first} {gap} {second}", f"R {third}")
+    for k, delay in enumerate(LOCK_READ_DELAYS):
+        first, second, third = words[k % 3], words[(k + 1) % 3], words[(k + 2) % 3]
+        operations(case, lock_crossings[k], f"C {first} {delay} {second}", f"R {third}")
+    return case
+
+
+# READOUT SETTINGS ACROSS A COMMIT
+# New READOUT settings are written in run mode, which offers them to the MAC only with the next run
+# command. Two bursts are queued in the derandomizer around the configure and run commands, so several
+# events built before the commit crossing C leave after it, and a burst after C follows. The run command
+# takes about 100 crossings, so the orbit is longer than that to leave one crossing with the number of C.
+def build_readout_commit():
+    case, _ = random_case("readout_commit", 2301, "run-mode commit of new READOUT settings with events queued in "
+                          "the derandomizer across the commit crossing", 1000, orbit_length=400)
+    set_readout(case)
+    latency = 6
+    configure_at = 420
+    write_at = configure_at - 200
+    run_estimate = configure_at + WRITE_CROSSINGS * 2 + 60
+    new = readout_words(case.rng)
+    if any(before == after for before, after in zip(case.readout_words[0], new)):
+        raise AssertionError("readout_commit: a READOUT register keeps its value")
+    case.readout_words.append(new)
+    accepts = [write_at - 20, write_at - 17, write_at - 14, write_at - 11,
+               configure_at - 12, configure_at - 9, configure_at - 6, configure_at - 3,
+               run_estimate + 200, run_estimate + 203, run_estimate + 206]
+    gen_cases.place_accepts(case, latency, accepts)
+    case.commit_placeholder = True
+    case.checks = [("eleven events", events_of(len(accepts)))]
+    case.finalize()
+    case.after_frames = case.result["frames"]
+    operations(case, write_at, *readout_lines(new))
+    operations(case, configure_at, command(COMMAND_CONFIGURE), command(COMMAND_RUN))
+    return case
+
+
+# PLAYBACK ORDER
+# A full run fixes the count at its length. An arm and a stop in one write are then sent as they come,
+# and with the arm or the stop resolving a core cycle late at the synchronizer at each of the three
+# cycles of a crossing, and the stop must win every time. Last, a longer run is stopped while it plays,
+# and the status read right after the stop must already hold the final count.
+def build_playback_order():
+    case, source = random_case("playback_order", 2401, "playback arm and stop in one write with both "
+                               "synchronizer outcomes, and the count after a stop", 2000)
+    set_readout(case)
+    control, length, long_length = 0x3, 20, 80
+    first_start, last_start = 240, 1840
+    stop_lead, stop_window = 10, 30
+    entries = []
+    for k in range(length):
+        i = first_start + k
+        bc0 = int(crossing_number(case, i) == 0)
+        entries.append((model.pack_arm_frame(source.arm(LEFT, 6)["cands"], bc0),
+                        model.pack_arm_frame(source.arm(RIGHT, 6)["cands"], bc0)))
+        words = playback_words((entries[k][0], entries[k][1], 0, 0))[:26]
+        for w, word in enumerate(words):
+            case.setup_extra.append(f"W {PLAYBACK_WINDOW + ENTRY_STRIDE * k + 2 * w:05x} {word:04x}")
+    if crossing_number(case, first_start) != crossing_number(case, last_start):
+        raise AssertionError("playback_order: the two runs start at different crossing numbers")
+    case.setup_extra += [f"W {REG_PLAYBACK_CONTROL:05x} {control:04x}",
+                         f"W {REG_PLAYBACK_START:05x} {crossing_number(case, first_start):04x}",
+                         f"W {REG_PLAYBACK_LENGTH:05x} {length:04x}"]
+    stop_at = last_start + stop_lead
+    pins = case.stimulus()
+    for i, (left, right) in enumerate(entries):
+        case.replace[first_start + i] = (left, right, *pins[first_start + i][2:])
+        if i < stop_lead:
+            case.replace[last_start + i] = (left, right, *pins[last_start + i][2:])
+    case.uncertain |= set(range(stop_at, stop_at + stop_window))
+    gen_cases.place_accepts(case, 4, (150, 1950))
+    case.checks = [("two events", events_of(2))]
+    case.finalize()
+    if all(case.model_frames[i] == case.stimulus_frames[i] for i in case.replace):
+        raise AssertionError("playback_order: the pins carry the played-back frames")
+
+    both = f"{COMMAND_PLAYBACK_ARM | COMMAND_PLAYBACK_STOP:04x}"
+    operations(case, 200, command(COMMAND_PLAYBACK_ARM))
+    operations(case, 300, f"R {REG_PLAYBACK_STATUS:05x} {length << 4:04x}")
+    operations(case, 340, f"V {both} {length} {length}")
+    outcomes = [(late, hold) for late in (0, 1) for hold in range(3)]
+    for k, (late, hold) in enumerate(outcomes):
+        operations(case, 540 + 200 * k, f"L {late} {hold}", f"V {both} {length} {length}")
+    operations(case, 1760, f"W {REG_PLAYBACK_LENGTH:05x} {long_length:04x}", command(COMMAND_PLAYBACK_ARM))
+    operations(case, stop_at, f"V {COMMAND_PLAYBACK_STOP:04x} {stop_lead} {stop_lead + stop_window}")
+    return case
+
+
 BUILDERS = {"reset_host": build_reset_host, "reset_core": build_reset_core, "reset_arm": build_reset_arm,
             "reset_readout": build_reset_readout, "latency_limit": build_latency_limit,
             "loss_readout": build_loss_readout, "commit_run": build_commit_run, "playback_run": build_playback,
-            "spy_capture": build_spy}
+            "spy_capture": build_spy, "host62_sysreset": build_host62_sysreset,
+            "host62_pll_lock": build_host62_pll_lock, "table_resets": build_table_resets,
+            "readout_commit": build_readout_commit, "playback_order": build_playback_order}
 
 
 def main():

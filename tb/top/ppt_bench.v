@@ -101,6 +101,10 @@ module ppt_bench (
     integer    op_data [0:MAX_OPS-1];
     integer    op_at [0:MAX_OPS-1];       // stream crossing, -1 before the stream
     integer    op_line [0:MAX_OPS-1];
+    integer    op_delay [0:MAX_OPS-1];    // "Q", "K", "C": ns; "V": lowest count
+    integer    op_offset2 [0:MAX_OPS-1];  // "Q", "K", "C": second read; "V": highest count
+    integer    op_data2 [0:MAX_OPS-1];
+    integer    op_hold [0:MAX_OPS-1];     // "Q": ns of SYSRESET
     integer    stream_op_order [0:MAX_OPS-1];
     integer    stream_op_count;
     integer    stream_op_weight;          // host accesses the stream operations make, for the watchdog
@@ -161,6 +165,21 @@ module ppt_bench (
     integer     host_reset_errors;
     integer     loss_at_key, loss_length_key;
     integer     spy_arm_stream;
+
+    // RESETS DURING ACCESSES, PLAYBACK ORDER AND DATAGRAM HEADERS
+    localparam integer HEADER_BYTES = 42;
+    reg [7:0]   header_data [];              // headers.hex line k, byte b at HEADER_BYTES * k + b
+    integer     header_lines;                // -1 when the datagram headers are not checked
+    reg [7:0]   event_header [];             // header of received event e
+    integer     event_run [];                // run command whose commit crossing event e carries, -1 unknown
+    integer     host_reset_seen;             // host reset edges seen through the hook since the last "F"
+    integer     reads_cut, reads_answered, reads_refused;
+    integer     core_reads_answered, core_reads_refused;
+    integer     lock_reads_answered, lock_reads_refused;
+    integer     playback_late_bit;           // 0 arm, 1 stop: that toggle resolves a cycle late
+    integer     playback_late_hold;          // extra core cycles both toggles are held back
+    reg         playback_late_armed;
+    integer     playback_late_fired;
 
     // RESULTS
     integer    frames_compared;
@@ -742,6 +761,7 @@ module ppt_bench (
                 if (event_count >= 0 && count != event_count)
                     fail_now($sformatf("events.hex has %0d events, case.txt says %0d", count, event_count));
                 event_data = new[(count > 0 ? count : 1) * EVENT_BYTES];
+                event_header = new[(count > 0 ? count : 1) * HEADER_BYTES];
                 event_commit = new[count > 0 ? count : 1];
                 event_kind = new[(count > 0 ? count : 1) * EVENT_BYTES];
                 fd = $fopen({case_dir, "/events.hex"}, "r");
@@ -782,8 +802,111 @@ module ppt_bench (
         end
     endtask
 
+    // Optional headers.hex: the Ethernet, IPv4 and UDP header of a datagram under the readout settings of
+    // each run command, the one before the stream first
+    task automatic read_headers;
+        integer fd, line_number, ok, b;
+        string line;
+        reg [399:0] value;
+        begin
+            fd = $fopen({case_dir, "/headers.hex"}, "r");
+            if (fd != 0) begin
+                header_lines = 0;
+                header_data = new[8 * HEADER_BYTES];
+                line_number = 0;
+                while ($fgets(line, fd) > 0) begin
+                    line_number = line_number + 1;
+                    line = trim(line);
+                    if (line.len() == 0 || (line.len() >= 2 && line[0] == "/" && line[1] == "/"))
+                        continue;
+                    parse_hex_line(line, 2 * HEADER_BYTES, value, ok);
+                    if (!ok || header_lines >= 8)
+                        fail_now($sformatf("headers.hex line %0d is not %0d hex digits, or one line too many", line_number,
+                                           2 * HEADER_BYTES));
+                    for (b = 0; b < HEADER_BYTES; b = b + 1)
+                        header_data[HEADER_BYTES * header_lines + b] = value[8 * (HEADER_BYTES - 1 - b) +: 8];
+                    header_lines = header_lines + 1;
+                end
+                $fclose(fd);
+                if (header_lines == 0)
+                    fail_now("headers.hex holds no header");
+            end
+        end
+    endtask
+
+    // Every datagram header must be that of the readout settings of the run command whose commit crossing
+    // its event carries, or of the settings before the stream when no commit is checked.
+    task automatic check_headers;
+        integer e, k, b, set, differences, first;
+        begin
+            for (e = 0; e < events_received; e = e + 1) begin
+                set = 0;
+                if (commit_check)
+                    set = (event_run.size() > e) ? event_run[e] : -1;
+                differences = 0;
+                first = -1;
+                if (set >= 0 && set < header_lines)
+                    for (b = 0; b < HEADER_BYTES; b = b + 1)
+                        if (event_header[HEADER_BYTES * e + b] !== header_data[HEADER_BYTES * set + b]) begin
+                            differences = differences + 1;
+                            if (first < 0)
+                                first = b;
+                        end
+                if (set < 0 || set >= header_lines || differences > 0) begin
+                    readout_errors = readout_errors + 1;
+                    if (set < 0 || set >= header_lines)
+                        $display("ERROR datagram %0d carries commit crossing %0d, which names no header of headers.hex", e,
+                                 event_commit[e]);
+                    else
+                        $display("ERROR datagram %0d header differs from that of settings %0d in %0d bytes, first at byte %0d (expected %02h, got %02h)",
+                                 e, set, differences, first, header_data[HEADER_BYTES * set + first],
+                                 event_header[HEADER_BYTES * e + first]);
+                    note_problem($sformatf("readout: datagram %0d header", e));
+                end else if (verbose)
+                    $display("HEADER datagram %0d matches settings %0d", e, set);
+            end
+            $display("HEADERS %0d datagram headers checked against %0d settings", events_received, header_lines);
+        end
+    endtask
+
+    // The reset sweeps must have met their window at least once
+    task automatic check_sweeps;
+        integer i, cut_reads, core_reads, lock_reads;
+        begin
+            cut_reads = 0;
+            core_reads = 0;
+            lock_reads = 0;
+            for (i = 0; i < op_count; i = i + 1) begin
+                cut_reads = cut_reads + (op_code[i] == "Q");
+                core_reads = core_reads + (op_code[i] == "K");
+                lock_reads = lock_reads + (op_code[i] == "C");
+            end
+            if (cut_reads > 0)
+                $display("SWEEP %0d table reads with SYSRESET: %0d answered, %0d refused, %0d without response", cut_reads,
+                         reads_answered, reads_refused, reads_cut);
+            if (core_reads > 0)
+                $display("SWEEP %0d table reads after a core reset command: %0d answered, %0d refused", core_reads,
+                         core_reads_answered, core_reads_refused);
+            if (lock_reads > 0)
+                $display("SWEEP %0d table reads with a PLL C lock loss: %0d answered, %0d refused", lock_reads,
+                         lock_reads_answered, lock_reads_refused);
+            if (cut_reads > 0 && (reads_cut + reads_refused == 0 || reads_answered == 0)) begin
+                vme_errors = vme_errors + 1;
+                note_problem("the SYSRESET delays did not sweep a table read");
+            end
+            if (core_reads > 0 && core_reads_refused == 0) begin
+                vme_errors = vme_errors + 1;
+                note_problem("no table read met the core reset");
+            end
+            if (lock_reads > 0 && (lock_reads_refused == 0 || lock_reads_answered == 0)) begin
+                vme_errors = vme_errors + 1;
+                note_problem("the PLL C lock losses did not sweep a table read");
+            end
+        end
+    endtask
+
     task automatic read_setup;
-        integer fd, line_number, pos, ok, at, offset, data, code, i, j, t;
+        integer fd, line_number, pos, ok, at, offset, data, code, i, j, t, delay, offset2, data2, hold;
         string line, token;
         begin
             fd = $fopen({case_dir, "/setup.txt"}, "r");
@@ -807,13 +930,81 @@ module ppt_bench (
                     next_token(line, pos, token);
                 end
                 if (token == "W" || token == "R" || token == "E" || token == "X" || token == "U" || token == "B" ||
-                    token == "S" || token == "Y")
+                    token == "S" || token == "Y" || token == "F" || token == "P" || token == "Q" || token == "K" ||
+                    token == "L" || token == "V" || token == "C")
                     code = token[0];
                 else
                     fail_now($sformatf("setup.txt line %0d: unknown operation '%s'", line_number, token));
                 offset = 0;
                 data = 0;
-                if (code == "S") begin
+                delay = 0;
+                offset2 = 0;
+                data2 = 0;
+                hold = 0;
+                if (code == "P") begin
+                    // PLL H lock held low for the given ns
+                    next_token(line, pos, token);
+                    parse_int(token, data, ok);
+                    if (!ok || data < 1000 || data > 1000000)
+                        fail_now($sformatf("setup.txt line %0d: lock loss of '%s' ns, 1000 to 1000000 allowed", line_number, token));
+                end else if (code == "L") begin
+                    // late toggle (0 arm, 1 stop) and extra core cycles both are held (0 to 2)
+                    next_token(line, pos, token);
+                    parse_int(token, data, ok);
+                    if (ok) begin
+                        next_token(line, pos, token);
+                        parse_int(token, t, ok);
+                    end
+                    if (!ok || data < 0 || data > 1 || t < 0 || t > 2)
+                        fail_now($sformatf("setup.txt line %0d: 'L toggle cycles' expected", line_number));
+                    data = data + 4 * t;
+                end else if (code == "V") begin
+                    // playback command, then the lowest and highest count PLAYBACK_STATUS may show after it
+                    next_token(line, pos, token);
+                    parse_hex(token, data, ok);
+                    if (ok) begin
+                        next_token(line, pos, token);
+                        parse_int(token, delay, ok);
+                    end
+                    if (ok) begin
+                        next_token(line, pos, token);
+                        parse_int(token, offset2, ok);
+                    end
+                    if (!ok || data < 0 || data > 32'hffff || delay < 0 || offset2 < delay || offset2 > 4095)
+                        fail_now($sformatf("setup.txt line %0d: 'V command lowest highest' expected", line_number));
+                end else if (code == "Q" || code == "K" || code == "C") begin
+                    // table read and its word, ns after its strobes (Q, C) or after the core reset (K), another read
+                    next_token(line, pos, token);
+                    parse_hex(token, offset, ok);
+                    if (ok) begin
+                        next_token(line, pos, token);
+                        parse_hex(token, data, ok);
+                    end
+                    if (ok) begin
+                        next_token(line, pos, token);
+                        parse_int(token, delay, ok);
+                    end
+                    if (ok) begin
+                        next_token(line, pos, token);
+                        parse_hex(token, offset2, ok);
+                    end
+                    if (ok) begin
+                        next_token(line, pos, token);
+                        parse_hex(token, data2, ok);
+                    end
+                    if (!ok || offset[0] || offset2[0] || offset > 32'h7ffff || offset2 > 32'h7ffff || data > 32'hffff ||
+                        data2 > 32'hffff || delay < 0 || delay > 100000)
+                        fail_now($sformatf("setup.txt line %0d: '%s offset data ns offset data' expected", line_number, token));
+                    hold = 1500;
+                    next_token(line, pos, token);
+                    if (code == "Q" && token != "") begin
+                        // SYSRESET hold, 1500 ns unless given
+                        parse_int(token, hold, ok);
+                        if (!ok || hold < 50 || hold > 100000)
+                            fail_now($sformatf("setup.txt line %0d: SYSRESET of '%s' ns, 50 to 100000 allowed", line_number, token));
+                    end else if (token != "")
+                        fail_now($sformatf("setup.txt line %0d: unexpected '%s'", line_number, token));
+                end else if (code == "S") begin
                     // host reset held for the given ns, long enough for one unanswered access
                     next_token(line, pos, token);
                     parse_int(token, data, ok);
@@ -852,7 +1043,13 @@ module ppt_bench (
                 if (op_count >= MAX_OPS)
                     fail_now("setup.txt has too many lines");
                 if (at >= 0)
-                    stream_op_weight = stream_op_weight + (code == "Y" ? 50 * offset + 300 : (code == "U" || code == "B") ? 100 : 1);
+                    stream_op_weight = stream_op_weight + (code == "Y" ? 50 * offset + 300 :
+                                                           (code == "U" || code == "B" || code == "K" || code == "C") ? 100 :
+                                                           (code == "Q" || code == "V") ? 10 : 1);
+                op_delay[op_count] = delay;
+                op_offset2[op_count] = offset2;
+                op_data2[op_count] = data2;
+                op_hold[op_count] = hold;
                 op_code[op_count] = code;
                 op_offset[op_count] = offset;
                 op_data[op_count] = data;
@@ -996,6 +1193,14 @@ module ppt_bench (
             "E":     op_name = "E";
             "U":     op_name = "U";
             "B":     op_name = "B";
+            "S":     op_name = "S";
+            "P":     op_name = "P";
+            "F":     op_name = "F";
+            "Q":     op_name = "Q";
+            "K":     op_name = "K";
+            "C":     op_name = "C";
+            "L":     op_name = "L";
+            "V":     op_name = "V";
             default: op_name = "X";
         endcase
     endfunction
@@ -1036,6 +1241,20 @@ module ppt_bench (
 
             if (code == "S")
                 host_reset_op(index);
+            else if (code == "P")
+                lock_loss_op(index);
+            else if (code == "F")
+                first_access_op(index, where);
+            else if (code == "Q")
+                reset_read_op(index, where);
+            else if (code == "K")
+                core_reset_read_op(index, where);
+            else if (code == "C")
+                lock_read_op(index, where);
+            else if (code == "L")
+                late_toggle_op(index);
+            else if (code == "V")
+                playback_command_op(index, where);
             else if (code == "U" || code == "B")
                 poll_op(index, where);
             else if (code == "Y")
@@ -1130,6 +1349,417 @@ module ppt_bench (
             host_reset_watch = 1'b0;
             host.vme_sysreset_n = 1'b1;
             $display("HOST RESET released at stream crossing %0d", edge_stream);
+        end
+    endtask
+
+    // HIERARCHY HOOKS
+    // Only the cases that watch or force signals inside the design are built with PPT_HOOKS, so that a
+    // renamed signal never stops the other cases from building. Each name can be given on the command line.
+    // The PLL H lock is reached only with PPT_PLL_H_HOOK as well, which the PLL H case alone needs.
+`ifdef PPT_HOOKS
+`ifdef PPT_PLL_H_HOOK
+`ifndef PPT_PLL_H_LOCK
+`define PPT_PLL_H_LOCK tb_ppt_top.dut.clocks.pll_h.LOCK
+`endif
+`endif
+`ifndef PPT_HOST_CLOCK
+`define PPT_HOST_CLOCK tb_ppt_top.dut.core.host.clk
+`endif
+`ifndef PPT_HOST_RESET
+`define PPT_HOST_RESET tb_ppt_top.dut.core.host.host_reset
+`endif
+`ifndef PPT_PLL_C_LOCK
+`define PPT_PLL_C_LOCK tb_ppt_top.dut.clocks.pll_c.LOCK
+`endif
+`ifndef PPT_PLAYBACK_CLOCK
+`define PPT_PLAYBACK_CLOCK tb_ppt_top.dut.core.playback.playback.clk
+`endif
+`ifndef PPT_PLAYBACK_SYNC_A
+`define PPT_PLAYBACK_SYNC_A tb_ppt_top.dut.core.playback.playback.command_sync.copy_a.chain
+`endif
+`ifndef PPT_PLAYBACK_SYNC_B
+`define PPT_PLAYBACK_SYNC_B tb_ppt_top.dut.core.playback.playback.command_sync.copy_b.chain
+`endif
+`ifndef PPT_PLAYBACK_SYNC_C
+`define PPT_PLAYBACK_SYNC_C tb_ppt_top.dut.core.playback.playback.command_sync.copy_c.chain
+`endif
+`ifndef PPT_PLAYBACK_FIRST_BITS
+`define PPT_PLAYBACK_FIRST_BITS 3
+`endif
+`ifndef PPT_PLAYBACK_ARM_MASK
+`define PPT_PLAYBACK_ARM_MASK 3'b001
+`endif
+`ifndef PPT_PLAYBACK_STOP_MASK
+`define PPT_PLAYBACK_STOP_MASK 3'b010
+`endif
+
+    wire [2:0] hook_host_reset = `PPT_HOST_RESET;
+    wire       hook_host_clock = `PPT_HOST_CLOCK;
+
+    always @(hook_host_reset)
+        if (hook_host_reset !== 3'b000)
+            host_reset_seen = host_reset_seen + 1;
+`endif
+
+    // PLL H lock held low for op_data ns, watched like a host reset
+    task automatic lock_loss_op(input integer index);
+        integer fault;
+        reg [1:0] response;
+        reg [15:0] value;
+        real release_at;
+        begin
+`ifdef PPT_PLL_H_LOCK
+            release_at = $realtime + op_data[index];
+            $display("PLL H LOCK LOSS from %.3f us to %.3f us (stream crossing %0d)", $realtime / 1000.0,
+                     release_at / 1000.0, edge_stream);
+            force `PPT_PLL_H_LOCK = 1'b0;
+            #(200.0);
+            host_reset_watch = 1'b1;
+            host_access(32'h000, 1'b0, 0, response, value, fault);
+            vme_ops_done = vme_ops_done + 1;
+            if (response != RESP_NONE) begin
+                vme_errors = vme_errors + 1;
+                $display("ERROR setup.txt line %0d: ID read during the PLL H lock loss answered with %s", op_line[index],
+                         response_name(response));
+                note_problem("access answered during the PLL H lock loss");
+            end
+            wait_until(release_at);
+            host_reset_watch = 1'b0;
+            release `PPT_PLL_H_LOCK;
+            $display("PLL H LOCK released at stream crossing %0d", edge_stream);
+`else
+            vme_errors = vme_errors + 1;
+            $display("ERROR setup.txt line %0d: no PLL H lock to force, build with +define+PPT_PLL_H_HOOK",
+                     op_line[index]);
+            note_problem("PLL H lock loss not run: no hook");
+`endif
+        end
+    endtask
+
+    // The read starts just after the first host clock edge that finds every reset copy released, so its
+    // strobes reach the first synchronizer stage in the first host cycle after the reset.
+    task automatic first_access_op(input integer index, input string where);
+        integer fault, edges, was_held;
+        reg [1:0] response;
+        reg [15:0] value;
+        begin
+`ifdef PPT_HOOKS
+            was_held = (hook_host_reset !== 3'b000);
+            edges = 0;
+            while (hook_host_reset !== 3'b000 && edges < 100000) begin
+                @(posedge hook_host_clock);
+                #0.1;
+                edges = edges + 1;
+            end
+            if (!was_held || host_reset_seen == 0) begin
+                vme_errors = vme_errors + 1;
+                $display("ERROR %s: the host reset had ended before the access (%0d reset edges seen)", where,
+                         host_reset_seen);
+                note_problem({where, ": not the first cycle after a host reset"});
+            end else begin
+                host.address_setup = 1.0;
+                host.strobe_delay = 1.0;
+                host.data_setup = 1.0;
+                host_access(op_offset[index], 1'b0, 0, response, value, fault);
+                host.address_setup = 40.0;
+                host.strobe_delay = 10.0;
+                host.data_setup = 30.0;
+                vme_ops_done = vme_ops_done + 1;
+                $display("FIRST ACCESS %s: strobes 2 ns after the host clock edge that ended the reset, %s, data %04h",
+                         where, response_name(response), value);
+                if (response != RESP_DTACK || value !== op_data[index][15:0]) begin
+                    vme_errors = vme_errors + 1;
+                    $display("ERROR %s: first access after the host reset answered with %s, data %04h", where,
+                             response_name(response), value);
+                    note_problem({where, ": first access after the host reset"});
+                end
+            end
+            host_reset_seen = 0;
+`else
+            vme_errors = vme_errors + 1;
+            $display("ERROR %s: the host reset is not visible, build with +define+PPT_HOOKS", where);
+            note_problem({where, ": no host reset hook"});
+`endif
+        end
+    endtask
+
+    // Table read A with SYSRESET asserted op_delay ns after its data strobes and held op_hold ns. The read may
+    // be answered with word A or end with BERR or no response, and read B, made 500 ns after the reset, must
+    // return word B. A short hold ends the reset before the core has answered read A.
+    task automatic reset_read_op(input integer index, input string where);
+        integer fault;
+        reg [1:0] response;
+        reg [15:0] value;
+        real asserted_at;
+        begin
+            asserted_at = -1.0;
+            fork
+                host_access(op_offset[index], 1'b0, 0, response, value, fault);
+                begin
+                    @(negedge vme_ds0_n);
+                    #(op_delay[index]);
+                    asserted_at = $realtime;
+                    host.abort = 1'b1;
+                    host.vme_sysreset_n = 1'b0;
+                end
+            join
+            vme_ops_done = vme_ops_done + 1;
+            if (op_hold[index] > 150) begin
+                wait_until(asserted_at + 150.0);
+                host_reset_watch = 1'b1;
+            end
+            wait_until(asserted_at + op_hold[index]);
+            host_reset_watch = 1'b0;
+            host.vme_sysreset_n = 1'b1;
+            host.abort = 1'b0;
+            $display("RESET READ %s: SYSRESET %0d ns after the strobes for %0d ns, read %s, data %04h", where,
+                     op_delay[index], op_hold[index], response_name(response), value);
+            if (response == RESP_NONE)
+                reads_cut = reads_cut + 1;
+            else if (response == RESP_BERR)
+                reads_refused = reads_refused + 1;
+            else if (response == RESP_DTACK && value === op_data[index][15:0])
+                reads_answered = reads_answered + 1;
+            else begin
+                vme_errors = vme_errors + 1;
+                $display("ERROR %s: read cut by SYSRESET answered with %s, data %04h", where, response_name(response), value);
+                note_problem({where, ": read cut by SYSRESET"});
+            end
+
+            #(500.0);
+            host_access(op_offset2[index], 1'b0, 0, response, value, fault);
+            vme_ops_done = vme_ops_done + 1;
+            if (response != RESP_DTACK || value !== op_data2[index][15:0]) begin
+                vme_errors = vme_errors + 1;
+                $display("ERROR %s: read of %05h after the reset answered with %s, data %04h, word %04h expected", where,
+                         op_offset2[index], response_name(response), value, op_data2[index][15:0]);
+                note_problem({where, ": read after a read cut by SYSRESET"});
+            end
+        end
+    endtask
+
+    // COMMAND core reset, table read A op_delay ns after it, which must return word A or end with BERR,
+    // then read B until it is served, which must return word B
+    task automatic core_reset_read_op(input integer index, input string where);
+        integer fault, tries;
+        reg [1:0] response;
+        reg [15:0] value;
+        begin
+            host_access(32'h006, 1'b1, 32'h0004, response, value, fault);
+            vme_ops_done = vme_ops_done + 1;
+            if (response != RESP_DTACK) begin
+                vme_errors = vme_errors + 1;
+                $display("ERROR %s: core reset command answered with %s", where, response_name(response));
+                note_problem({where, ": core reset command refused"});
+            end
+            #(op_delay[index]);
+            host_access(op_offset[index], 1'b0, 0, response, value, fault);
+            vme_ops_done = vme_ops_done + 1;
+            $display("CORE RESET READ %s: read %0d ns after the command, %s, data %04h", where, op_delay[index],
+                     response_name(response), value);
+            if (response == RESP_BERR)
+                core_reads_refused = core_reads_refused + 1;
+            else if (response == RESP_DTACK && value === op_data[index][15:0])
+                core_reads_answered = core_reads_answered + 1;
+            else begin
+                vme_errors = vme_errors + 1;
+                $display("ERROR %s: read during the core reset answered with %s, data %04h", where,
+                         response_name(response), value);
+                note_problem({where, ": read during a core reset"});
+            end
+
+            tries = 0;
+            response = RESP_BERR;
+            while (response == RESP_BERR && tries < 2000) begin
+                host_access(op_offset2[index], 1'b0, 0, response, value, fault);
+                vme_ops_done = vme_ops_done + 1;
+                tries = tries + 1;
+            end
+            if (response != RESP_DTACK || value !== op_data2[index][15:0]) begin
+                vme_errors = vme_errors + 1;
+                $display("ERROR %s: read of %05h after the core reset answered with %s after %0d tries, data %04h, word %04h expected",
+                         where, op_offset2[index], response_name(response), tries, value, op_data2[index][15:0]);
+                note_problem({where, ": read after a core reset"});
+            end
+        end
+    endtask
+
+    // Table read A with PLL C lock held low for 200 ns from op_delay ns after its data strobes, which resets
+    // the core while the request is on its way. The read must return word A or end with BERR, and read B is
+    // repeated until it is served and must return word B.
+    task automatic lock_read_op(input integer index, input string where);
+        integer fault, tries;
+        reg [1:0] response;
+        reg [15:0] value;
+        begin
+`ifdef PPT_HOOKS
+            fork
+                host_access(op_offset[index], 1'b0, 0, response, value, fault);
+                begin
+                    @(negedge vme_ds0_n);
+                    #(op_delay[index]);
+                    force `PPT_PLL_C_LOCK = 1'b0;
+                    #(200.0);
+                    release `PPT_PLL_C_LOCK;
+                end
+            join
+            vme_ops_done = vme_ops_done + 1;
+            $display("LOCK READ %s: PLL C lock lost %0d ns after the strobes, read %s, data %04h", where, op_delay[index],
+                     response_name(response), value);
+            if (response == RESP_BERR)
+                lock_reads_refused = lock_reads_refused + 1;
+            else if (response == RESP_DTACK && value === op_data[index][15:0])
+                lock_reads_answered = lock_reads_answered + 1;
+            else begin
+                vme_errors = vme_errors + 1;
+                $display("ERROR %s: read during the PLL C lock loss answered with %s, data %04h", where,
+                         response_name(response), value);
+                note_problem({where, ": read during a PLL C lock loss"});
+            end
+
+            tries = 0;
+            response = RESP_BERR;
+            while (response == RESP_BERR && tries < 2000) begin
+                host_access(op_offset2[index], 1'b0, 0, response, value, fault);
+                vme_ops_done = vme_ops_done + 1;
+                tries = tries + 1;
+            end
+            $display("LOCK READ %s: read of %05h served after %0d tries at stream crossing %0d", where, op_offset2[index],
+                     tries, edge_stream);
+            if (response != RESP_DTACK || value !== op_data2[index][15:0]) begin
+                vme_errors = vme_errors + 1;
+                $display("ERROR %s: read of %05h after the PLL C lock loss answered with %s after %0d tries, data %04h, word %04h expected",
+                         where, op_offset2[index], response_name(response), tries, value, op_data2[index][15:0]);
+                note_problem({where, ": read after a PLL C lock loss"});
+            end
+`else
+            vme_errors = vme_errors + 1;
+            $display("ERROR %s: PLL C lock not reachable, build with +define+PPT_HOOKS", where);
+            note_problem({where, ": no PLL C hook"});
+`endif
+        end
+    endtask
+
+    // PLAYBACK ORDER
+    // The next change of the playback toggles at the first synchronizer stage (the low PPT_PLAYBACK_FIRST_BITS
+    // bits of each copy's chain) is held back in all three copies for 1 to 3 core cycles, and the bits of the
+    // arm or the stop mask for one cycle more. A force is released half a cycle before the edge at which the
+    // stage is to load the new value. The hold moves the pair across the three cycles of a crossing, so one of
+    // the holds puts the core step between the two toggles.
+    task automatic late_toggle_op(input integer index);
+        begin
+`ifdef PPT_HOOKS
+            playback_late_bit = op_data[index] % 4;
+            playback_late_hold = op_data[index] / 4;
+            playback_late_armed = 1'b1;
+            playback_late_fired = 0;
+`else
+            vme_errors = vme_errors + 1;
+            $display("ERROR setup.txt line %0d: no playback synchronizer to force, build with +define+PPT_HOOKS",
+                     op_line[index]);
+            note_problem("playback order not run: no hook");
+`endif
+        end
+    endtask
+
+`ifdef PPT_HOOKS
+    localparam integer LATE_BITS = `PPT_PLAYBACK_FIRST_BITS;
+
+    reg [LATE_BITS-1:0] late_before_a, late_before_b, late_before_c;
+    reg [LATE_BITS-1:0] late_now_a, late_now_b, late_now_c;
+    reg [LATE_BITS-1:0] late_force;           // bits held in every copy
+    reg [LATE_BITS-1:0] late_value_a, late_value_b, late_value_c;
+    integer             late_hold;
+
+    initial late_force = {LATE_BITS{1'b0}};
+
+    genvar late_index;
+    generate
+        for (late_index = 0; late_index < LATE_BITS; late_index = late_index + 1) begin : late_stage
+            always @(late_force[late_index])
+                if (late_force[late_index]) begin
+                    force `PPT_PLAYBACK_SYNC_A[late_index] = late_value_a[late_index];
+                    force `PPT_PLAYBACK_SYNC_B[late_index] = late_value_b[late_index];
+                    force `PPT_PLAYBACK_SYNC_C[late_index] = late_value_c[late_index];
+                end else begin
+                    release `PPT_PLAYBACK_SYNC_A[late_index];
+                    release `PPT_PLAYBACK_SYNC_B[late_index];
+                    release `PPT_PLAYBACK_SYNC_C[late_index];
+                end
+        end
+    endgenerate
+
+    initial begin
+        late_before_a = {LATE_BITS{1'b0}};
+        late_before_b = {LATE_BITS{1'b0}};
+        late_before_c = {LATE_BITS{1'b0}};
+        forever begin
+            @(posedge `PPT_PLAYBACK_CLOCK);
+            #0.1;
+            late_now_a = `PPT_PLAYBACK_SYNC_A[LATE_BITS-1:0];
+            late_now_b = `PPT_PLAYBACK_SYNC_B[LATE_BITS-1:0];
+            late_now_c = `PPT_PLAYBACK_SYNC_C[LATE_BITS-1:0];
+            if (playback_late_armed && (late_now_a != late_before_a || late_now_b != late_before_b ||
+                                        late_now_c != late_before_c)) begin
+                late_value_a = late_before_a;
+                late_value_b = late_before_b;
+                late_value_c = late_before_c;
+                late_force = {LATE_BITS{1'b1}};
+                for (late_hold = 0; late_hold < playback_late_hold; late_hold = late_hold + 1)
+                    @(posedge `PPT_PLAYBACK_CLOCK);
+                @(negedge `PPT_PLAYBACK_CLOCK);
+                late_force = playback_late_bit ? `PPT_PLAYBACK_STOP_MASK : `PPT_PLAYBACK_ARM_MASK;
+                @(negedge `PPT_PLAYBACK_CLOCK);
+                late_force = {LATE_BITS{1'b0}};
+                playback_late_armed = 1'b0;
+                playback_late_fired = playback_late_fired + 1;
+                $display("LATE playback toggles %b %b %b held %0d core cycles, toggle %0d (0 arm, 1 stop) one more, at %.3f us",
+                         late_now_c ^ late_before_c, late_now_b ^ late_before_b, late_now_a ^ late_before_a,
+                         playback_late_hold + 1, playback_late_bit, $realtime / 1000.0);
+                @(posedge `PPT_PLAYBACK_CLOCK);
+                #0.1;
+                late_now_a = `PPT_PLAYBACK_SYNC_A[LATE_BITS-1:0];
+                late_now_b = `PPT_PLAYBACK_SYNC_B[LATE_BITS-1:0];
+                late_now_c = `PPT_PLAYBACK_SYNC_C[LATE_BITS-1:0];
+            end
+            late_before_a = late_now_a;
+            late_before_b = late_now_b;
+            late_before_c = late_now_c;
+        end
+    end
+`endif
+
+    // A playback command, then PLAYBACK_STATUS at once and 1 us later. Both reads must show nothing armed
+    // or playing and the same count, within op_delay to op_offset2.
+    task automatic playback_command_op(input integer index, input string where);
+        integer fault;
+        reg [1:0] response, later_response;
+        reg [15:0] value, status, later;
+        begin
+            host_access(32'h006, 1'b1, op_data[index], response, value, fault);
+            vme_ops_done = vme_ops_done + 1;
+            host_access(32'h066, 1'b0, 0, response, status, fault);
+            vme_ops_done = vme_ops_done + 1;
+            #(1000.0);
+            host_access(32'h066, 1'b0, 0, later_response, later, fault);
+            vme_ops_done = vme_ops_done + 1;
+            $display("PLAYBACK %s: status %04h at once, %04h 1 us later (stream crossing %0d)", where, status, later,
+                     edge_stream);
+            if (response != RESP_DTACK || later_response != RESP_DTACK || status[1:0] != 2'b00 || later[1:0] != 2'b00 ||
+                status[15:4] != later[15:4] || later[15:4] < op_delay[index] || later[15:4] > op_offset2[index]) begin
+                vme_errors = vme_errors + 1;
+                $display("ERROR %s: PLAYBACK_STATUS %04h then %04h, neither armed nor playing and a final count of %0d to %0d expected",
+                         where, status, later, op_delay[index], op_offset2[index]);
+                note_problem({where, ": playback status after the command"});
+            end
+`ifdef PPT_HOOKS
+            if (playback_late_armed) begin
+                vme_errors = vme_errors + 1;
+                $display("ERROR %s: the playback toggle to hold back never changed at the synchronizer", where);
+                note_problem({where, ": late toggle not applied"});
+                playback_late_armed = 1'b0;
+            end
+`endif
         end
     endtask
 
@@ -1426,6 +2056,19 @@ module ppt_bench (
         host_reset_watch = 1'b0;
         host_reset_errors = 0;
         spy_arm_stream = -1;
+        header_lines = -1;
+        host_reset_seen = 0;
+        reads_cut = 0;
+        reads_answered = 0;
+        reads_refused = 0;
+        core_reads_answered = 0;
+        core_reads_refused = 0;
+        lock_reads_answered = 0;
+        lock_reads_refused = 0;
+        playback_late_bit = 0;
+        playback_late_hold = 0;
+        playback_late_armed = 1'b0;
+        playback_late_fired = 0;
         frames_compared = 0;
         frames_skipped = 0;
         frame_mismatches = 0;
@@ -1512,6 +2155,7 @@ module ppt_bench (
         for (main_i = 0; main_i < crossings + LATENCY; main_i = main_i + 1)
             pin_frame_valid[main_i] = 1'b0;
         read_events;
+        read_headers;
         read_setup;
         if ($test$plusargs("no_events") && events_expected >= 0) begin
             $display("NOTE readout events not checked (+no_events)");
@@ -1632,7 +2276,10 @@ module ppt_bench (
             end
             if (commit_check && commit_events > 0)
                 check_event_commits;
+            if (header_lines >= 0)
+                check_headers;
         end
+        check_sweeps;
         finish_test;
     end
 
@@ -2065,6 +2712,9 @@ module ppt_bench (
         integer commit_lines [$];
         begin
             wrong = 0;
+            event_run = new[events_received > 0 ? events_received : 1];
+            for (e = 0; e < events_received; e = e + 1)
+                event_run[e] = -1;
             for (k = 0; k < commit_history.size(); k = k + 1) begin
                 commit_lines.push_back(-1);
                 if (commit_history_start[k] >= 0) begin
@@ -2104,6 +2754,7 @@ module ppt_bench (
                                 carried = k;
                         $display("COMMIT event %0d accepted at stream crossing %0d carries %0d, run commands %0d to %0d allowed",
                                  e, accept, event_commit[e], lowest, highest);
+                        event_run[e] = carried;
                         if (carried < 0) begin
                             wrong = wrong + 1;
                             $display("ERROR event %0d carries commit crossing %0d, expected that of run command %0d (%0d) to %0d (%0d)",
@@ -2301,6 +2952,8 @@ module ppt_bench (
                         end
                     end
                     event_commit[events_received] = {wire_bytes[60], wire_bytes[61]};
+                    for (i = 0; i < HEADER_BYTES; i = i + 1)
+                        event_header[HEADER_BYTES * events_received + i] = wire_bytes[8 + i];
                     if (differences > 0) begin
                         $display("  got event number %0d, flags %02h, crossing %0d, commit %0d, orbit %0d",
                                  {wire_bytes[54], wire_bytes[55], wire_bytes[56], wire_bytes[57]}, wire_bytes[53],

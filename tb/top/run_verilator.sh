@@ -37,7 +37,7 @@ mkdir -p "$build"
 
 # build
 prims=$(ls "$root"/tb/prims/*.v | grep -v '/tb_')
-verilator --binary --timing -j "${VERILATOR_JOBS:-0}" $coverage_flags --top-module tb_ppt_top --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j "${VERILATOR_JOBS:-0}" $coverage_flags ${BENCH_DEFINES:-} --top-module tb_ppt_top --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -I"$root/rtl" -I"$root/rtl/lib" --Mdir "$build/obj" -o tb_ppt_top \
     "$root/tb/top/tb_ppt_top.v" "$root/tb/top/ppt_bench.v" "$root/tb/unit/vme_master_bfm.v" \
     $design $prims > "$build/build.log" 2>&1
