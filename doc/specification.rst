@@ -556,9 +556,9 @@ resolve a cycle apart, and the vote then gives the old or the new value.
        last write
      - two core120 periods
    * - core120 to host62, playback and spy status
-     - a status word loaded every other crossing, flagged by a toggle that host62 synchronizes before it takes
+     - a status word loaded every fourth crossing, flagged by a toggle that host62 synchronizes before it takes
        the word
-     - the word is stable for six core120 periods
+     - the word is stable for twelve core120 periods
    * - host62 and core120, playback and spy memories
      - dual-clock block RAM, host access refused while the core side uses the memory
      - none needed
@@ -1067,9 +1067,12 @@ Commands and status
 The host side keeps the registers, one toggle per command and the memory access state in host62. The core
 takes a command at its next step, with the register values of that moment, which the host last wrote at
 least one bus cycle earlier. The core status (run state, crossings played, spy state, oldest entry and the last
-toggle of each command taken) is loaded every other crossing at phase 1 and taken by host62 behind its
-synchronized flag. A command that the core has not yet taken is shown in the status as taken, and keeps the
-memory busy for host accesses. During clock loss the status shows nothing armed, playing or capturing, and the
+toggle of each command taken) is loaded at phase 1 of every fourth crossing and taken by host62 behind its
+synchronized flag, so the word is held 99.8 ns, longer than the 64 ns that host62 can take to see the flag
+move. A PLAYBACK_STATUS read waits in its second access cycle, for at most 31 host62 cycles, while a command is
+on its way to the core, so a read after a stop returns the final count. When the wait runs out (during a core
+reset) the command is shown as taken. A command that the core has not yet taken keeps the memory busy for host
+accesses. During clock loss the status shows nothing armed, playing or capturing, and the
 memories are free.
 
 - The core reset ends a run and a capture. A stopped spy stays stopped with its oldest entry, and the number of
@@ -1083,7 +1086,7 @@ Protection of the unit
 The registers, command toggles, access state, playback write enables, correction counter, run and capture
 state, crossing phase and the spy write address are triplicated, each copy loading from its own voter. The core
 reset enters copy n of the run and capture state through copy n of the unit's reset. Not protected, because
-they are rewritten every cycle, every crossing or every other crossing: the playback read address, the played
+they are rewritten every cycle, every crossing or every fourth crossing: the playback read address, the played
 words and frames, the phase strobes of the frame registers, the spy field delays and samples, the core status
 word and its host copy, and the read data. An upset there spoils one played crossing, one spy entry or one
 status read.
