@@ -19,7 +19,7 @@ builddir:
 # SYNTHESIS
 
 synth: builddir
-	$(STAGE) synth --in $(RTL) --out build/ppt_top.json --tool yosys -- \
+	$(STAGE) synth --in $(RTL) rtl/lib/*.vh --out build/ppt_top.json --tool yosys -- \
 	    yosys -q -l build/synth.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
 	        read_verilog -defer $(RTL); \
 	        hierarchy -check -top ppt_top $(TOP_PARAMS); \

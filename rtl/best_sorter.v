@@ -103,9 +103,10 @@ module best_sorter #(
 
     // STAGE 2 best NSURV of the group
 
-    // Only the upper bits are selected here, because the merge compares need them at once. The address
-    // selects are registered, and the addresses are selected in stage 3. Each slot select is one-hot over
-    // the records, so a slot bit is the OR of six two-record terms, taken along a carry chain.
+    // The upper bits and the addresses are selected here, each half from its own copy of the half counts,
+    // so that no select reaches more than twenty carry chains and stage 3 reads the group from registers.
+    // Each slot select is one-hot over the records, so a slot bit is the OR of six two-record terms, taken
+    // along a carry chain.
     wire [12*3-1:0] first_half_address, second_half_address;
 
     best_sorter_copy #(.WIDTH(2*12*3)) half_address_copy (
@@ -120,8 +121,8 @@ module best_sorter #(
         .first_half(first_half_address), .second_half(second_half_address), .pick(pick_address));
 
     wire [NSURV*UPPER_W-1:0] group_next;
+    wire [NSURV*ADDRESS_W-1:0] group_address_next;
     reg [NSURV*18-1:0] group_key_next;
-    reg [12*ADDRESS_W-1:0] addresses;
 
     integer slot;
 
@@ -143,35 +144,32 @@ module best_sorter #(
                     .pick(pick_upper[12*t +: 12]), .data(column),
                     .selected(group_next[UPPER_W*t+e]));
             end
+
+            for (e = 0; e < ADDRESS_W; e = e + 1) begin : address_bit
+                wire [11:0] column;
+
+                for (q = 0; q < 12; q = q + 1) begin : gather
+                    assign column[q] = records_1[38*q+e];
+                end
+
+                best_sorter_gather choose (
+                    .pick(pick_address[12*t +: 12]), .data(column),
+                    .selected(group_address_next[ADDRESS_W*t+e]));
+            end
         end
     endgenerate
 
-    always @* begin
+    always @*
         for (slot = 0; slot < NSURV; slot = slot + 1)
             group_key_next[18*slot +: 18] = group_next[UPPER_W*slot +: 18];
-        for (i = 0; i < 12; i = i + 1)
-            addresses[ADDRESS_W*i +: ADDRESS_W] = records_1[38*i +: ADDRESS_W];
-    end
 
     reg [NSURV*UPPER_W-1:0] group_2;
-    reg [NSURV*12-1:0] pick_2;
-    reg [12*ADDRESS_W-1:0] addresses_2;
+    reg [NSURV*ADDRESS_W-1:0] group_address_2;
 
     always @(posedge clk) begin
         group_2 <= group_next;
-        pick_2 <= pick_address;
-        addresses_2 <= addresses;
+        group_address_2 <= group_address_next;
     end
-
-    // Each half of the merge, the upper bits and the addresses, has its own compares and its own copy of
-    // the keys, so that each can be placed next to the data it steers.
-    wire [NSURV*18-1:0] group_key_upper, group_key_address;
-
-    best_sorter_copy #(.WIDTH(NSURV*18)) group_key_upper_copy (
-        .clk(clk), .clear(1'b0), .d(group_key_next), .q(group_key_upper));
-
-    best_sorter_copy #(.WIDTH(NSURV*18)) group_key_address_copy (
-        .clk(clk), .clear(1'b0), .d(group_key_next), .q(group_key_address));
 
     // STAGE 3 running merge
 
@@ -180,33 +178,42 @@ module best_sorter #(
     // anti-diagonal of the compares. Slot s then holds the better of running entry c and group entry s-c.
     // So only the compares with i+k < NSURV are needed, and every select of a slot is a compare bit.
     reg [NSURV*ENTRY_W-1:0] running;
-    wire [NSURV*18-1:0] running_key_upper, running_key_address;
-    wire [NSURV*NSURV-1:0] first_upper, first_address;  // bit NSURV*i+k: group entry k before running entry i
+    reg [NSURV*18-1:0] running_key;
 
-    best_sorter_order #(.NSURV(NSURV)) upper_order (
-        .running_key(running_key_upper), .group_key(group_key_upper), .group_first(first_upper));
+    always @*
+        for (slot = 0; slot < NSURV; slot = slot + 1)
+            running_key[18*slot +: 18] = running[ENTRY_W*slot+ADDRESS_W +: 18];
 
-    best_sorter_order #(.NSURV(NSURV)) address_order (
-        .running_key(running_key_address), .group_key(group_key_address), .group_first(first_address));
+    // The entry bits are steered in parts of ten, each with its own compares, so that a compare bit drives
+    // at most twenty slot bits and can sit next to them. Two parts share a copy of the group keys, which
+    // keeps the load on the stage 2 selects low. The compares read the running keys from the running list.
+    localparam PART_W = 10;
+    localparam PARTS = (ENTRY_W + PART_W - 1) / PART_W;
 
-    // Group addresses
+    wire [(PARTS+1)/2*NSURV*18-1:0] group_key;      // copy h at bit NSURV*18*h
+    wire [PARTS*NSURV*NSURV-1:0] group_first;       // bit NSURV*NSURV*p + NSURV*i+k: group entry k before
+                                                    // running entry i, in part p
+    genvar p;
+    generate
+        for (p = 0; p < PARTS; p = p + 1) begin : part
+            if (p % 2 == 0) begin : key
+                best_sorter_copy #(.WIDTH(NSURV*18)) group_key_copy (
+                    .clk(clk), .clear(1'b0), .d(group_key_next), .q(group_key[NSURV*18*(p/2) +: NSURV*18]));
+            end
+
+            best_sorter_order #(.NSURV(NSURV)) order (
+                .running_key(running_key), .group_key(group_key[NSURV*18*(p/2) +: NSURV*18]),
+                .group_first(group_first[NSURV*NSURV*p +: NSURV*NSURV]));
+        end
+    endgenerate
+
+    // Group entries
     wire [NSURV*ENTRY_W-1:0] group_entry;
 
     generate
-        for (t = 0; t < NSURV; t = t + 1) begin : group_address
-            assign group_entry[ENTRY_W*t+ADDRESS_W +: UPPER_W] = group_2[UPPER_W*t +: UPPER_W];
-
-            for (e = 0; e < ADDRESS_W; e = e + 1) begin : address_bit
-                wire [11:0] column;
-
-                for (q = 0; q < 12; q = q + 1) begin : gather
-                    assign column[q] = addresses_2[ADDRESS_W*q+e];
-                end
-
-                best_sorter_gather choose (
-                    .pick(pick_2[12*t +: 12]), .data(column),
-                    .selected(group_entry[ENTRY_W*t+e]));
-            end
+        for (t = 0; t < NSURV; t = t + 1) begin : group_entries
+            assign group_entry[ENTRY_W*t +: ENTRY_W] = {group_2[UPPER_W*t +: UPPER_W],
+                                                        group_address_2[ADDRESS_W*t +: ADDRESS_W]};
         end
     endgenerate
 
@@ -215,22 +222,22 @@ module best_sorter #(
 
     generate
         for (t = 0; t < NSURV; t = t + 1) begin : merge_slot
-            wire [t:0] diagonal_upper, diagonal_address;    // bit c: group entry t-c before running entry c
-            wire [t:0] previous_upper, previous_address;    // bit c: group entry t-c before running entry c-1
+            wire [PARTS*(t+1)-1:0] diagonal;    // part p at bit (t+1)p + c: group entry t-c before running entry c
+            wire [PARTS*(t+1)-1:0] previous;    // part p at bit (t+1)p + c: group entry t-c before running entry c-1
 
-            for (e = 0; e <= t; e = e + 1) begin : compare_bits
-                assign diagonal_upper[e] = first_upper[NSURV*e+t-e];
-                assign diagonal_address[e] = first_address[NSURV*e+t-e];
-                if (e == 0) begin : none
-                    assign previous_upper[e] = 1'b0;
-                    assign previous_address[e] = 1'b0;
-                end else begin : one
-                    assign previous_upper[e] = first_upper[NSURV*(e-1)+t-e];
-                    assign previous_address[e] = first_address[NSURV*(e-1)+t-e];
+            for (p = 0; p < PARTS; p = p + 1) begin : part_bits
+                for (e = 0; e <= t; e = e + 1) begin : compare_bits
+                    assign diagonal[(t+1)*p+e] = group_first[NSURV*NSURV*p+NSURV*e+t-e];
+                    if (e == 0) begin : none
+                        assign previous[(t+1)*p+e] = 1'b0;
+                    end else begin : one
+                        assign previous[(t+1)*p+e] = group_first[NSURV*NSURV*p+NSURV*(e-1)+t-e];
+                    end
                 end
             end
 
             for (e = 0; e < ENTRY_W; e = e + 1) begin : entry_bit
+                localparam PART = e / PART_W;
                 wire [t:0] running_bits, group_bits;
 
                 for (q = 0; q <= t; q = q + 1) begin : gather
@@ -241,8 +248,8 @@ module best_sorter #(
                 best_sorter_slot #(.SLOT(t)) choose (
                     .running(running_bits),
                     .group(group_bits),
-                    .diagonal(e >= ADDRESS_W ? diagonal_upper : diagonal_address),
-                    .previous(e >= ADDRESS_W ? previous_upper : previous_address),
+                    .diagonal(diagonal[(t+1)*PART +: t+1]),
+                    .previous(previous[(t+1)*PART +: t+1]),
                     .merged(merged[ENTRY_W*t+e])
                 );
             end
@@ -253,23 +260,11 @@ module best_sorter #(
 
     // Group j of crossing N is merged in cycle 36+j, so the list is cleared after phase 2, and the
     // survivors are loaded from the third merge and held from cycle 39.
-    reg [NSURV*18-1:0] merged_key;
-
-    always @*
-        for (slot = 0; slot < NSURV; slot = slot + 1)
-            merged_key[18*slot +: 18] = merged[ENTRY_W*slot+ADDRESS_W +: 18];
-
     always @(posedge clk)
         if (phase_a == 2'd2)
             running <= {NSURV*ENTRY_W{1'b0}};
         else
             running <= merged;
-
-    best_sorter_copy #(.WIDTH(NSURV*18)) running_key_upper_copy (
-        .clk(clk), .clear(phase_a == 2'd2), .d(merged_key), .q(running_key_upper));
-
-    best_sorter_copy #(.WIDTH(NSURV*18)) running_key_address_copy (
-        .clk(clk), .clear(phase_c == 2'd2), .d(merged_key), .q(running_key_address));
 
     genvar s;
     generate

@@ -7,7 +7,7 @@ module crossing_sync (
     input  wire [2:0]  xing_toggle,         // xing40, one per copy
 
     input  wire [11:0] orbit_length,
-    input  wire        counter_clear,
+    input  wire [2:0]  counter_clear,       // one per copy
     input  wire        vertex_good,         // vertex status, held from cycle 4
     input  wire        vertex_bc0,
 
@@ -62,7 +62,7 @@ module crossing_sync (
     tmr_reg #(.WIDTH(1), .RESET_VALUE(0)) clear_hold (
         .clk(clk),
         .reset(reset),
-        .next({3{counter_clear}}),
+        .next(counter_clear),
         .voted(clear_voted)
     );
 

@@ -143,7 +143,9 @@ module output_stage #(
     // The first register holds the frame of a crossing for a whole crossing from cycle 42+TABLE_LATENCY,
     // and each further one keeps it a cycle later. The idle frame is sent when the crossing is not running.
     // The frame registers are cleared by the vote of the three resets.
-    wire reset_voted = reset[0] && reset[1] || reset[0] && reset[2] || reset[1] && reset[2];
+    wire reset_voted;
+
+    tmr_vote #(.WIDTH(1)) reset_vote (.a(reset[0]), .b(reset[1]), .c(reset[2]), .y(reset_voted));
 
     reg [120*ALIGN_DELAY-1:0] delay_line;
 

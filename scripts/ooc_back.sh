@@ -6,25 +6,31 @@ export TMPDIR=/tmp
 
 out=${OOC_BACK_DIR:-build/ooc/back}
 seeds=${OOC_BACK_SEEDS:-"1 2 3"}
+units=${OOC_BACK_UNITS:-"best_sorter best_sorter_nsurv5 output_stage"}
 mkdir -p "$out"
 
 # HARNESS
 # In the image the inputs of both units come straight from registers (lane records, sorter survivors,
-# table manager), so the harness registers them here and the first stage is timed from a flop as well.
+# table manager, reset synchronizers), so the harness registers them here and the first stage is timed from
+# a flop as well.
 cat > "$out/ooc_back_harness.v" <<'EOF'
 module best_sorter_ooc #(parameter NSURV = 4) (
-    input clk, input [2:0] reset, input [12*38-1:0] records_in,
+    input clk, input [2:0] reset_in, input [12*38-1:0] records_in,
     output [NSURV*38-1:0] survivors, output [NSURV-1:0] survivor_valid);
+    reg [2:0] reset;
     reg [12*38-1:0] records;
-    always @(posedge clk) records <= records_in;
+    always @(posedge clk) begin
+        reset <= reset_in; records <= records_in;
+    end
     best_sorter #(.NSURV(NSURV)) unit (.clk(clk), .reset(reset), .records(records),
         .survivors(survivors), .survivor_valid(survivor_valid));
 endmodule
 
 module output_stage_ooc (
-    input clk, input [2:0] reset, input [4*38-1:0] survivors_in, input [3:0] valid_in, input [4:0] status_in,
+    input clk, input [2:0] reset_in, input [4*38-1:0] survivors_in, input [3:0] valid_in, input [4:0] status_in,
     input [9:0] b_addr_in, input [17:0] b_wcode_in, input [3:0] b_we_in,
     output [4*18-1:0] tbl_b_rcode, output [119:0] frame);
+    reg [2:0] reset;
     reg [4*38-1:0] survivors;
     reg [3:0] valid;
     reg [4:0] status;
@@ -32,7 +38,7 @@ module output_stage_ooc (
     reg [17:0] b_wcode;
     reg [3:0] b_we;
     always @(posedge clk) begin
-        survivors <= survivors_in; valid <= valid_in; status <= status_in;
+        reset <= reset_in; survivors <= survivors_in; valid <= valid_in; status <= status_in;
         b_addr <= b_addr_in; b_wcode <= b_wcode_in; b_we <= b_we_in;
     end
     output_stage unit (.clk(clk), .reset(reset), .survivors(survivors), .survivor_valid(valid),
@@ -58,20 +64,26 @@ synthesize() {
         { echo "FAIL ooc_back $name TMR netlist check, see $out/$name.tmr_check.log"; failed=1; }
 }
 
-synthesize best_sorter best_sorter_ooc ""
-synthesize best_sorter_nsurv5 best_sorter_ooc "chparam -set NSURV 5 best_sorter_ooc"
-synthesize output_stage output_stage_ooc ""
+for name in $units; do
+    case $name in
+        best_sorter) synthesize best_sorter best_sorter_ooc "" ;;
+        best_sorter_nsurv5) synthesize best_sorter_nsurv5 best_sorter_ooc "chparam -set NSURV 5 best_sorter_ooc" ;;
+        output_stage) synthesize output_stage output_stage_ooc "" ;;
+        *) echo "FAIL ooc_back: unknown unit $name"; failed=1 ;;
+    esac
+done
 
 # PLACE AND ROUTE, OOC_BACK_JOBS AT A TIME
+# The static placer is the one the image uses, and the router aims at the 160 MHz target.
 jobs_max=${OOC_BACK_JOBS:-3}
-for name in best_sorter best_sorter_nsurv5 output_stage; do
+for name in $units; do
     for seed in $seeds; do
         [ -f "$out/$name.json" ] || continue
         rm -f "$out/$name.report_$seed.json"
         while [ "$(jobs -pr | wc -l)" -ge "$jobs_max" ]; do
             wait -n
         done
-        nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 120.24 --seed $seed \
+        nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 160 --seed $seed \
             --json "$out/$name.json" --report "$out/$name.report_$seed.json" -l "$out/$name.pnr_$seed.log" \
             > /dev/null 2>&1 &
     done
@@ -80,10 +92,10 @@ wait
 
 # TARGET
 # 160 MHz is a third above the 120.24 MHz core clock, the margin kept for the full image.
-python3 - "$out" "$seeds" "$failed" <<'EOF'
+python3 - "$out" "$seeds" "$failed" "$units" <<'EOF'
 import json, sys
 out, seeds, failed = sys.argv[1], sys.argv[2].split(), int(sys.argv[3])
-for name in ("best_sorter", "best_sorter_nsurv5", "output_stage"):
+for name in sys.argv[4].split():
     figures = []
     for seed in seeds:
         try:

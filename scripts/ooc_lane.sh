@@ -17,29 +17,26 @@ python3 scripts/tmr_check.py "$out/pair_lane.json" > "$out/tmr_check.log" 2>&1 |
     { echo "FAIL ooc_lane TMR netlist check, see $out/tmr_check.log"; exit 1; }
 
 # PLACE AND ROUTE, OOC_LANE_JOBS SEEDS SIDE BY SIDE
+# The static placer is the one the image uses, and the router aims at the 160 MHz target.
+seeds=${OOC_LANE_SEEDS:-"1 2 3 4"}
 jobs_max=${OOC_LANE_JOBS:-3}
-started=()
-for seed in 1 2 3; do
-    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 120.24 --seed $seed \
+for seed in $seeds; do
+    rm -f "$out/report_$seed.json"
+    while [ "$(jobs -pr | wc -l)" -ge "$jobs_max" ]; do
+        wait -n
+    done
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 160 --seed $seed \
         --json "$out/pair_lane.json" --report "$out/report_$seed.json" -l "$out/pnr_$seed.log" \
         > /dev/null 2>&1 &
-    pids[$seed]=$!
-    started+=($seed)
-    if [ ${#started[@]} -ge "$jobs_max" ] || [ $seed -eq 3 ]; then
-        for done_seed in "${started[@]}"; do
-            wait ${pids[$done_seed]}
-            echo "seed $done_seed nextpnr exit status $?"
-        done
-        started=()
-    fi
 done
+wait
 
 # TARGET
 # 160 MHz is a third above the 120.24 MHz core clock, the margin kept for the full image.
-python3 - "$out" <<'EOF'
+python3 - "$out" "$seeds" <<'EOF'
 import json, sys
 out, failed = sys.argv[1], 0
-for seed in (1, 2, 3):
+for seed in sys.argv[2].split():
     try:
         fmax = json.load(open(f"{out}/report_{seed}.json"))["fmax"]["clk"]["achieved"]
     except (OSError, ValueError, KeyError) as error:

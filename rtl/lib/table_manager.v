@@ -4,7 +4,7 @@
 // address at the ISSUE edge and the word passes three register stages on its way back (the block RAM
 // output, a group OR and the final OR), so it is decoded four edges after ISSUE, five when port B passes a
 // register in the tables (B_REGISTERED, set alike in the tables) or in a group bus. A scrub step that finds a
-// single error writes the re-encoded word back before the next operation reads anything. Every accepted
+// single error writes the corrected word back before the next operation reads anything. Every accepted
 // request gets exactly one rsp_valid pulse.
 module table_manager #(
     parameter LANES         = 12,
@@ -36,7 +36,7 @@ module table_manager #(
 
     // Scrubbing and counters
     input                  scrub_enable,
-    input                  counter_clear,
+    input  [2:0]           counter_clear,      // one per copy
     output [15:0]          lane_corrected,
     output [15:0]          lane_double,
     output [15:0]          log_corrected,
@@ -140,16 +140,7 @@ module table_manager #(
     endfunction
 
     // PORT B BUS MAP
-    function integer bus_of(input integer index);
-        if (B_UNIT_BUSES == 0)
-            bus_of = index % BUSES;
-        else if (index < LOG_BASE)
-            bus_of = index % LANES;
-        else if (index < OUTPUT_BASE)
-            bus_of = LANES + (index - LOG_BASE) / LOG_COPIES;
-        else
-            bus_of = LANES + 2;
-    endfunction
+`include "table_bus_map.vh"
 
     // Position of a table among the tables of its bus
     function integer bus_rank(input integer index);
@@ -402,14 +393,21 @@ module table_manager #(
     // The word of the selected table is kept and every other one cleared, then ORed in two registered steps,
     // because the tables are spread over the whole device. With unit buses the first OR takes the tables of
     // one unit, so it can sit next to them.
+    // Every word is registered without a gate, so that nothing but its block RAM pulls the register, and
+    // is cleared one edge later in the first OR. The near mask holds from the cycle after ISSUE until the
+    // word is taken in WAIT3, so the later gate keeps the same word.
+    reg  [TABLES*18-1:0] table_word;
     reg  [TABLES*18-1:0] gated;
     reg  [GROUPS*18-1:0] grouped;
     reg  [17:0]          raw;
     integer t;
 
-    always @(posedge clk) begin
+    always @(posedge clk)
+        table_word <= b_rcode;
+
+    always @* begin
         for (t = 0; t < TABLES; t = t + 1)
-            gated[t*18 +: 18] <= near_a[t] ? b_rcode[t*18 +: 18] : 18'd0;
+            gated[t*18 +: 18] = near_a[t] ? table_word[t*18 +: 18] : 18'd0;
     end
 
     generate
@@ -440,23 +438,37 @@ module table_manager #(
             raw <= combined;
 
     // DECODE
-    // A write-back is re-encoded before its register, so an upset there leaves one bit error in the
-    // written word, which its next read corrects, rather than a wrong word with valid check bits.
+    // A write-back is corrected as a whole codeword before its register, so an upset there leaves one bit
+    // error in the written word, which its next read corrects, rather than a wrong word with valid check bits.
+    // The check and parity bits are flipped where the syndrome points, which gives the word that encoding the
+    // decoded data again would give after a single error, without an encoder behind the decoder.
     wire [11:0] decoded_data;
-    wire [17:0] reencoded;
+    wire [17:0] raw_encoded;
+    wire [4:0]  syndrome = raw_encoded[12 +: 5] ^ raw[12 +: 5];
+    wire        parity_error = ^raw;
+    wire [4:0]  check_flip;
+    wire [17:0] corrected;
     reg  [11:0] decoded_data_q;
     wire [17:0] corrected_q;
 
     secded_dec #(.DATA_W(12)) decoder (
         .code(raw), .data(decoded_data), .single(decoded_single), .double(decoded_double));
-    secded_enc #(.DATA_W(12)) reencoder (.data(decoded_data), .code(reencoded));
+    secded_enc #(.DATA_W(12)) syndrome_encoder (.data(raw[11:0]), .code(raw_encoded));
+
+    generate
+        for (g = 0; g < 5; g = g + 1) begin : check_bit
+            assign check_flip[g] = parity_error && syndrome == 5'd1 << g;
+        end
+    endgenerate
+
+    assign corrected = {raw[17] ^ (parity_error && syndrome == 5'd0), raw[16:12] ^ check_flip, decoded_data};
 
     always @(posedge clk)
         if (phase_a[DECODE])
             decoded_data_q <= decoded_data;
 
     codeword_register #(.WIDTH(18)) corrected_register (
-        .clk(clk), .enable(phase_a[DECODE]), .d(reencoded), .q(corrected_q));
+        .clk(clk), .enable(phase_a[DECODE]), .d(corrected), .q(corrected_q));
 
     // WRITE DATA AND RESPONSE
     wire [17:0] encoded_request;
@@ -506,10 +518,10 @@ module table_manager #(
     generate
         for (g = 0; g < 3; g = g + 1) begin : counters
             tmr_counter #(.WIDTH(16), .SATURATE(1)) corrected_counter (
-                .clk(clk), .reset(reset), .clear({3{counter_clear}}), .enable(count_corrected[3*g +: 3]),
+                .clk(clk), .reset(reset), .clear(counter_clear), .enable(count_corrected[3*g +: 3]),
                 .voted(corrected_voted[48*g +: 48]));
             tmr_counter #(.WIDTH(16), .SATURATE(1)) double_counter (
-                .clk(clk), .reset(reset), .clear({3{counter_clear}}), .enable(count_double[3*g +: 3]),
+                .clk(clk), .reset(reset), .clear(counter_clear), .enable(count_double[3*g +: 3]),
                 .voted(double_voted[48*g +: 48]));
         end
     endgenerate

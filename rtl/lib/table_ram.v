@@ -1,20 +1,10 @@
 // Host-loaded table in one block RAM, read by the pipeline with SECDED correction.
-//
-// With A_LATENCY = 2, a_addr is sampled at edge t, the block RAM drives the word during the next cycle, and
-// the corrected data and flags are registered at edge t+1. They are valid after edge t+1 and stay stable for
-// one cycle. A_LATENCY = 3 registers the block RAM word at edge t+1 and the decoded result at edge t+2, which
-// the block RAM clock-to-output time needs at 120.24 MHz. Port B writes b_wcode at an edge with b_we set.
-// b_rcode is the raw block RAM output, not registered, valid during the cycle after the edge that sampled
-// b_addr. It is not defined after an edge that also wrote. With B_REGISTERED = 1 the port B inputs pass a
-// register first, so every port B event happens one edge later. When port A samples the address that port
-// B writes at the same block RAM edge, the block RAM read is undefined, so the written word is decoded and
-// returned.
 module table_ram #(
     parameter ADDR_W = 10,
     parameter DATA_W = 12,
     parameter CODE_W = 18,
-    parameter A_LATENCY = 3,            // 2 or 3
-    parameter B_REGISTERED = 0          // 1 registers port B inputs next to the block RAM
+    parameter A_LATENCY = 3,            // edges from a_addr to a_data, 2 or 3
+    parameter B_REGISTERED = 0          // 1 registers port B inputs next to the block RAM, one edge later
 ) (
     input               clk,
 
@@ -28,7 +18,7 @@ module table_ram #(
     input  [ADDR_W-1:0] b_addr,
     input               b_we,
     input  [CODE_W-1:0] b_wcode,
-    output [CODE_W-1:0] b_rcode
+    output [CODE_W-1:0] b_rcode         // raw, in the cycle after b_addr is sampled, undefined after a write
 );
 
     (* no_rw_check *) reg [CODE_W-1:0] memory [0:(1 << ADDR_W) - 1];
@@ -81,40 +71,29 @@ module table_ram #(
 
     assign b_rcode = b_raw;
 
-    // WRITE BYPASS AND DECODE
-    // The bypass flag picks the word every lane read decodes, so it is triplicated and voted where used. With
-    // A_LATENCY 3 the register holds the port B address and write enable instead, and the compare follows it
-    // one edge later, because the port B bus arrives from far away late in its cycle. Each copy is compared
-    // on its own into its copy of the delayed flag.
+    // WRITE BYPASS
+    // The block RAM read is undefined when port A samples the address that port B writes at the same edge,
+    // so the written word is returned instead. The bypass flag picks the word every lane read decodes, so it
+    // is triplicated and voted where used. With A_LATENCY 3 the register holds the port B address and write
+    // enable instead, and the compare follows it one edge later, because the port B bus arrives from far away
+    // late in its cycle. Each copy is compared on its own into its copy of the delayed flag.
     localparam BYPASS_W = A_LATENCY == 3 ? ADDR_W + 1 : 1;
 
     wire [3*BYPASS_W-1:0] bypass_next, bypass_voted;
-    wire [CODE_W-1:0]     decode_code;
-    wire [DATA_W-1:0]     read_data;
-    wire                  read_single, read_double;
-    reg  [DATA_W-1:0]     data_out;
-    reg                   single_out, double_out;
+    wire [CODE_W-1:0]     read_code;
+    wire [CODE_W-1:0]     written_code;     // port B word of the read that may collide
+    wire                  bypass;
 
     tmr_reg #(.WIDTH(BYPASS_W)) bypass_register (
         .clk(clk), .reset(3'b000), .next(bypass_next), .voted(bypass_voted));
 
-    secded_dec #(.DATA_W(DATA_W)) read_decoder (
-        .code(decode_code), .data(read_data), .single(read_single), .double(read_double));
-
     genvar k;
     generate
         if (A_LATENCY == 3) begin : raw_stage
-            // The written word is decoded while the collision is compared, so the delayed flag only drives
-            // the select ahead of the output register.
             reg  [CODE_W-1:0] raw;
-            reg  [CODE_W-1:0] bypass_code;
+            reg  [CODE_W-1:0] port_code;
             reg  [ADDR_W-1:0] read_addr;     // port A address as the block RAM sampled it
-            wire [DATA_W-1:0] written_data;
-            wire              written_single, written_double;
-            reg  [DATA_W-1:0] delayed_data;
-            reg               delayed_single, delayed_double;
             wire [2:0]        collide;
-            wire              delayed_bypass;
             wire [2:0]        delayed_voted;
 
             assign bypass_next = {3{port_we, port_addr}};
@@ -122,16 +101,7 @@ module table_ram #(
             always @(posedge clk) begin
                 raw <= a_raw;
                 read_addr <= a_addr;
-                bypass_code <= port_wcode;
-            end
-
-            secded_dec #(.DATA_W(DATA_W)) written_decoder (
-                .code(bypass_code), .data(written_data), .single(written_single), .double(written_double));
-
-            always @(posedge clk) begin
-                delayed_data <= written_data;
-                delayed_single <= written_single;
-                delayed_double <= written_double;
+                port_code <= port_wcode;
             end
 
             for (k = 0; k < 3; k = k + 1) begin : compare
@@ -142,47 +112,77 @@ module table_ram #(
             tmr_reg #(.WIDTH(1)) delayed_bypass_register (
                 .clk(clk), .reset(3'b000), .next(collide), .voted(delayed_voted));
 
-            assign delayed_bypass = delayed_voted[0];
-
-            assign decode_code = raw;
-
-            always @(posedge clk) begin
-                data_out <= delayed_bypass ? delayed_data : read_data;
-                single_out <= delayed_bypass ? delayed_single : read_single;
-                double_out <= delayed_bypass ? delayed_double : read_double;
-            end
+            assign read_code = raw;
+            assign written_code = port_code;
+            assign bypass = delayed_voted[0];
         end else begin : direct
-            // The written word is decoded a cycle early, so the select is the only logic it adds after the
-            // block RAM.
-            wire [DATA_W-1:0] written_data;
-            wire              written_single, written_double;
-            wire              bypass = bypass_voted[0];
-            reg  [DATA_W-1:0] bypass_data;
-            reg               bypass_single, bypass_double;
-
             assign bypass_next = {3{port_we && port_addr == a_addr}};
-
-            secded_dec #(.DATA_W(DATA_W)) written_decoder (
-                .code(port_wcode), .data(written_data), .single(written_single), .double(written_double));
-
-            always @(posedge clk) begin
-                bypass_data <= written_data;
-                bypass_single <= written_single;
-                bypass_double <= written_double;
-            end
-
-            assign decode_code = a_raw;
-
-            always @(posedge clk) begin
-                data_out <= bypass ? bypass_data : read_data;
-                single_out <= bypass ? bypass_single : read_single;
-                double_out <= bypass ? bypass_double : read_double;
-            end
+            assign read_code = a_raw;
+            assign written_code = port_wcode;
+            assign bypass = bypass_voted[0];
         end
     endgenerate
+
+    // DECODE AND SELECT
+    // The written word is decoded a cycle early, so the bypass flag only drives the select ahead of the
+    // output register.
+    wire [DATA_W-1:0] written_data, next_data;
+    wire              written_single, written_double, next_single, next_double;
+    reg  [DATA_W-1:0] held_data;
+    reg               held_single, held_double;
+    reg  [DATA_W-1:0] data_out;
+    reg               single_out, double_out;
+
+    secded_dec #(.DATA_W(DATA_W)) written_decoder (
+        .code(written_code), .data(written_data), .single(written_single), .double(written_double));
+
+    always @(posedge clk) begin
+        held_data <= written_data;
+        held_single <= written_single;
+        held_double <= written_double;
+    end
+
+    table_ram_read #(.DATA_W(DATA_W), .CODE_W(CODE_W)) read_stage (
+        .code(read_code), .bypass(bypass), .held_data(held_data), .held_single(held_single),
+        .held_double(held_double), .data(next_data), .single(next_single), .double(next_double));
+
+    always @(posedge clk) begin
+        data_out <= next_data;
+        single_out <= next_single;
+        double_out <= next_double;
+    end
 
     assign a_data = data_out;
     assign a_single = single_out;
     assign a_double = double_out;
+
+endmodule
+
+// Read decode and bypass select of table_ram. It is kept as a cell of its own, because synthesis mapped this
+// cone to seven LUT levels inside the flat table manager harness and to five alone.
+(* keep_hierarchy *)
+module table_ram_read #(
+    parameter DATA_W = 12,
+    parameter CODE_W = 18
+) (
+    input  [CODE_W-1:0] code,
+    input               bypass,
+    input  [DATA_W-1:0] held_data,
+    input               held_single,
+    input               held_double,
+    output [DATA_W-1:0] data,
+    output              single,
+    output              double
+);
+
+    wire [DATA_W-1:0] read_data;
+    wire              read_single, read_double;
+
+    secded_dec #(.DATA_W(DATA_W)) decoder (
+        .code(code), .data(read_data), .single(read_single), .double(read_double));
+
+    assign data = bypass ? held_data : read_data;
+    assign single = bypass ? held_single : read_single;
+    assign double = bypass ? held_double : read_double;
 
 endmodule

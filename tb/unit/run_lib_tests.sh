@@ -76,7 +76,7 @@ run_bad() {
 simulate() {
     local name=$1
     shift
-    iverilog -g2012 -Wall -Wno-timescale -o "$out/$name.vvp" "$@" && stdbuf -oL vvp -n "$out/$name.vvp"
+    iverilog -g2012 -Wall -Wno-timescale -I rtl/lib -o "$out/$name.vvp" "$@" && stdbuf -oL vvp -n "$out/$name.vvp"
 }
 
 # PRIMITIVE MODELS
@@ -175,7 +175,7 @@ if [ $timing -eq 1 ]; then
     done
     wait
 
-    yosys -q -p "read_verilog $lib/secded_enc.v $lib/secded_dec.v $tmr $lib/table_ram.v $lib/codeword_register.v $lib/table_manager.v tb/unit/table_manager_timing_top.v; chparam -set B_UNIT_BUSES 1 table_manager_timing_top; synth_ecp5 -top table_manager_timing_top -json $out/table_manager_timing.json" \
+    yosys -q -p "read_verilog -I rtl/lib $lib/secded_enc.v $lib/secded_dec.v $tmr $lib/table_ram.v $lib/codeword_register.v $lib/table_manager.v tb/unit/table_manager_timing_top.v; chparam -set B_UNIT_BUSES 1 table_manager_timing_top; synth_ecp5 -top table_manager_timing_top -json $out/table_manager_timing.json" \
         >/dev/null 2>&1
     run table_manager_tmr_check python3 scripts/tmr_check.py $out/table_manager_timing.json
     for seed in 1 2 3 4; do

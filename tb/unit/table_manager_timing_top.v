@@ -22,7 +22,7 @@ module table_manager_timing_top #(
     output [17:0] rsp_code,
     output        rsp_error,
     input         scrub_enable,
-    input         counter_clear,
+    input  [2:0]  counter_clear,
     output [15:0] lane_corrected,
     output [15:0] lane_double,
     input  [9:0]  lane_addr,
@@ -34,17 +34,7 @@ module table_manager_timing_top #(
     localparam OUTPUT_BASE = LOG_BASE + 2 * LOG_COPIES;
     localparam BUSES = B_UNIT_BUSES != 0 ? LANES + 3 : B_GROUPS > 0 ? B_GROUPS : 1;
 
-    // Bus of each table, as the manager assigns them
-    function integer bus_of(input integer index);
-        if (B_UNIT_BUSES == 0)
-            bus_of = index % BUSES;
-        else if (index < LOG_BASE)
-            bus_of = index % LANES;
-        else if (index < OUTPUT_BASE)
-            bus_of = LANES + (index - LOG_BASE) / LOG_COPIES;
-        else
-            bus_of = LANES + 2;
-    endfunction
+`include "table_bus_map.vh"
 
     wire [2:0] reset;
     wire [BUSES*10-1:0] b_addr;

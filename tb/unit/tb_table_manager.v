@@ -14,7 +14,8 @@ module tb_table_manager;
     localparam OUTPUT_BASE = LOG_BASE + 2 * LOG_COPIES;
     localparam BUSES = B_UNIT_BUSES != 0 ? LANES + 3 : B_GROUPS > 0 ? B_GROUPS : 1;
 
-    // port B bus of each table
+    // The bus map is written out from the specification here and not included from the design, so that the
+    // testbench checks the design's own map.
     function integer bus_of(input integer index);
         if (B_UNIT_BUSES == 0)
             bus_of = index % BUSES;
@@ -45,7 +46,7 @@ module tb_table_manager;
     wire [17:0] rsp_code;
     wire        rsp_error;
     reg         scrub_enable = 1'b0;
-    reg         counter_clear = 1'b0;
+    reg  [2:0]  counter_clear = 3'b000;
     wire [15:0] lane_corrected, lane_double, log_corrected, log_double, output_corrected, output_double;
     wire [BUSES*10-1:0] b_addr;
     wire [BUSES*18-1:0] b_wcode;
@@ -324,9 +325,15 @@ module tb_table_manager;
         check(log_double == LOG_COPIES && log_corrected == 0, "logarithm double errors counted");
         check(output_corrected == 1 && output_double == 1, "output table counts");
 
+        // A clear of one copy alone is outvoted
+        @(negedge clk) counter_clear = 3'b010;
+        @(negedge clk) counter_clear = 3'b000;
+        repeat (2) @(negedge clk);
+        check(lane_corrected == LANES && output_double == 1, "clear of one copy outvoted");
+
         // Second pass finds nothing new to correct
-        @(negedge clk) counter_clear = 1'b1;
-        @(negedge clk) counter_clear = 1'b0;
+        @(negedge clk) counter_clear = 3'b111;
+        @(negedge clk) counter_clear = 3'b000;
         check(lane_corrected == 0 && output_double == 0 && log_double == 0, "counters cleared");
 
         // Host writes while the scrubber repairs the same words: every host write must survive

@@ -535,3 +535,111 @@ and the netlist check pass on a full synthesis (45,698 LUT4, 4,945 CCU2C, 45,210
 equivalence proof shows calibration and output_tx unchanged by the voter cells. The arm_rx testbench failed on
 a planted fault in each of the step flag, the early BC0 bit, the split CRC part, the split check bits and the
 registered groups, but not on a step flag that ignores the link reset, which the SAT proof covers instead.
+
+## Core units with the static placer
+
+The core120 units were placed again with the placer of the image and the router aimed at the 160 MHz target
+(`nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 160 --seed S`), seeds
+1 to 4. scripts/ooc_lane.sh and scripts/ooc_back.sh now use these options (`OOC_BACK_SEEDS="1 2 3 4"
+OOC_BACK_JOBS=4 bash scripts/ooc_back.sh`, `OOC_LANE_JOBS=2 bash scripts/ooc_lane.sh`), ooc_back.sh takes
+OOC_BACK_UNITS, and its harness registers the three resets, as the reset synchronizers do in the image. The
+table manager harness was synthesized as in tb/unit/run_lib_tests.sh --timing (B_UNIT_BUSES 1) and placed
+with the same nextpnr command. The before figures come from the sources of commit 539a25e with the same
+scripts and commands, the after figures from the worktree of commit 539a25e with the changes below.
+
+| Unit | Tree | Fmax by seed 1, 2, 3, 4 (MHz) | Aim 160 |
+|---|---|---|---|
+| table_manager with 44 tables | 539a25e | 154.23, 146.46, 147.95, 153.99 | missed |
+| table_manager with 44 tables | changed | 165.32, 169.61, 169.46, 160.03 | met |
+| best_sorter, NSURV 4 | 539a25e | 153.33, 170.07, 144.38, 153.35 | missed on three seeds |
+| best_sorter, NSURV 4 | changed | 165.15, 173.85, 173.40, 162.42 | met |
+| best_sorter, NSURV 5 | 539a25e | 135.04, 135.01, 139.72, 140.15 | missed |
+| best_sorter, NSURV 5 | changed | 164.39, 166.64, 163.48, 166.94 | met |
+| output_stage | 539a25e | 195.69, 195.20, 191.20, 197.01 | met |
+| output_stage | changed | 196.97, 193.95, 192.01, 192.72 | met |
+| pair_lane (-nowidelut) | 539a25e | 185.43, 185.19, 181.00, 184.43 | met |
+| pair_lane (-nowidelut) | changed | 184.47, 184.57, 184.88, 176.83 | met |
+
+The static placer spreads the sorter far more than the default placer of the earlier records, so the sorter
+figures of 539a25e are lower here than there. The lane, which reached 157.6 MHz on seed 3 with the default
+placer, passes on every seed with the static one and is limited by a multiplier (5.39 to 5.66 ns) or by the
+table decode.
+
+### Table manager
+
+The seeds of 539a25e failed on three paths:
+
+    seeds 1, 2  tables[4].ram.raw -> read decode and bypass select, 7 LUT levels -> data_out
+                (6.48 ns, 1.48 logic, 5.01 routing)
+    seed 3      tables[3].ram.memory DOA0, 4.10 clock to output -> 2.66 route -> manager.gated
+    seed 4      manager.raw -> decode -> encode again -> corrected_register, 8 LUT levels
+
+- The read decode of a table maps to five LUT levels when the table is synthesized alone and to seven in the
+  flat harness, probably because the mapper relaxes every cone towards the longest path of the design. The
+  decode and the bypass select now form a kept cell (table_ram_read), which keeps the five levels.
+- A single error is no longer repaired by decoding and encoding again. The data bits come from the decoder,
+  and the check and parity bits are flipped where the syndrome points, with the syndrome taken from an encoder
+  of the raw data beside the decoder. For each of the 73,728 words of 2^18 that decode as a single error the
+  result equals the word encoded again (exhaustive simulation), and no other word is written back. The
+  register still holds a whole codeword.
+- The read-back register took the table select on its reset input, so the placer kept it beside the manager,
+  away from the block RAM. Each word is now registered ungated (table_word) and cleared in the first OR. The
+  near mask holds from the cycle after ISSUE until WAIT3, so the word taken is the same.
+
+The phases of a request and of a scrub step are unchanged. The harness grows from 9,044 to 10,434 LUT4 (553 to
+1,329 PFUMX, 111 to 496 L6MUX21) and from 5,830 to 5,832 flip-flops, most of it in the faster decode of each of
+the 44 tables, which the image has as well. Seed 4 is limited by one block RAM output placed far from its
+register:
+
+    clk-to-q  4.10  4.10 Source tables[1].ram.memory.0.0.DOA11
+     routing  2.15  6.25 Net b_rcode[29] (100,46) -> (70,47)
+
+### Sorter
+
+On 539a25e both sizes were limited in stage 3 by the address compare: the key copy, the compare chain, a route
+of 2.8 to 3.1 ns to the slot trees, whose other inputs came from the address gather chains of the same stage.
+
+    routing  3.08  6.12 Net unit.first_address[16] (117,65) -> (76,85)
+
+Two changes keep the five cycles of the sorter and the cycle of every result:
+
+- The addresses are gathered in stage 2 from their own half counts, like the upper bits, so stage 3 reads
+  the group from registers (group_address_2 replaces pick_2 and addresses_2).
+- The entry bits are steered in four parts of ten, each with its own compares, so a compare bit drives at
+  most twenty slot bits. Two parts share a copy of the group keys, and the compares read the running keys
+  from the running list, so the running key copies are gone.
+
+NSURV 5 now uses 1,842 CCU2C, 1,499 LUT4 and 1,830 flip-flops (1,542, 1,500 and 2,207 before), NSURV 4 1,486,
+1,077 and 1,677 (1,286, 1,078 and 2,026). Trials that were not kept, NSURV 5 on seeds 1 and 2 unless noted:
+
+| Trial | Fmax (MHz) | Limit |
+|---|---|---|
+| addresses gathered in stage 2 only | 150.85, 143.95 | address compare to the fifth slot, 2.8 to 2.9 ns of route |
+| and two address compares with their own running key copies | 152.11, 152.42 | key copy, upper compare, slot, running key copies |
+| parts of ten, a group key copy each | 157.01, 158.10, 158.98, 149.75 (seeds 1 to 4) | stage 2 select into five key copies (NSURV 4 at 156.91 and 158.53 on seeds 3 and 4) |
+| parts of five | 150.06, 137.55 | compare to slot |
+| parts of seven | 157.78, 159.97 | compare to slot |
+
+A placement of NSURV 4 with the resets straight from the harness ports put the crossing phase register at
+the edge of the device (129.47 MHz on seed 2, 6.97 ns of routing into the survivor load enable), which is why
+the harness now registers them. The worst remaining paths on every seed are the merge loop, from a group
+key copy or the running list through a compare to the running list or the survivors (5.75 to 6.16 ns, 3.8
+to 4.3 ns of routing). NSURV 5 on seed 3:
+
+    clk-to-q  0.40  0.40 Source unit.part[2].key.group_key_copy.q_TRELLIS_FF_Q_17.Q
+     routing  1.86  2.26 Net unit.group_key[108] (68,21) -> (75,6)
+     routing  1.49  4.87 Net unit.group_first[91] (77,6) -> (84,16)
+     routing  0.58  6.12 Net unit.merged[188] (84,16) -> (83,15)
+
+### Checks and what is open
+
+- The table RAM, table manager (four port B arrangements), sorter (RTL and netlist), output stage and lane
+  unit tests pass. A table RAM without the bypass select fails at both latencies (935 errors), and a manager
+  whose counters take one clear copy for all three fails the check that a clear of one copy is outvoted.
+- The output stage reset vote is now a tmr_vote cell, so the TMR netlist check accepts a lone voter whose
+  three inputs are distinct nets from input ports, flip-flops or kept cells with state. The run above
+  reported the output stage as failing the earlier form of that check, and the same netlist passes now. A
+  voter with two equal inputs, or with one input from a voter, still fails.
+- The image was synthesized with these changes (with counter_clear of the table manager and the crossing
+  sync still driven by one bit). The flip-flop, TMR and netlist checks pass on it. It has not been routed,
+  and the crossing sync counter clear has no unit test.
