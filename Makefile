@@ -77,7 +77,8 @@ release: builddir
 	python3 scripts/release_summary.py --seeds $(SEEDS) --committed $(COMMITTED_SEED) \
 	    --inject-set $(INJECT_SET) $(RELEASE)
 
-# The long simulations run beside the four seeds, one core each but inject, which takes INJECT_JOBS.
+# The long simulations run beside the four seeds, one core each but inject and coverage, which take INJECT_JOBS
+# and COVERAGE_JOBS.
 RELEASE_RUNS = readout-rate coverage netlist-smoke inject
 RELEASE_JOBS = 8
 
@@ -135,17 +136,20 @@ COVERAGE_TAGS = smoke ties edges errors relock playback $(foreach i,0 1 2 3 4 5 
     reset_host reset_core reset_arm reset_readout latency_limit loss_readout playback_run $(COVERAGE_GENERATED)
 COVERAGE_DATA = $(foreach t,$(COVERAGE_TAGS),$(COVERAGE_RUNS)/$(t).dat)
 
-# Every top-level Verilator run of CI, with line coverage. A failed run still lets the report print, then
-# fails the target. The report must also refuse a data file cut in half.
+# Every top-level Verilator run of CI, with line coverage, COVERAGE_JOBS cases side by side on one model and
+# the longest first. A failed run still lets the report print, then fails the target. The report must also
+# refuse a data file cut in half.
+COVERAGE_JOBS ?= 4
+COVERAGE_LONG = playback empty
+
 coverage: builddir
 	rm -f $(COVERAGE_RUNS)/*.dat
 	@status=0; \
-	for c in $(COVERAGE_CASES); do COVERAGE=1 BUILD_DIR=$(COVERAGE_DIR) tb/top/run_verilator.sh $$c || status=1; done; \
 	python3 tb/top/gen_relock_case.py $(COVERAGE_DIR)/relocks || status=1; \
-	COVERAGE=1 BUILD_DIR=$(COVERAGE_DIR) tb/top/run_verilator.sh $(COVERAGE_DIR)/relocks || status=1; \
 	python3 tb/top/gen_top_cases.py $(COVERAGE_GENERATED:%=--only %) --out $(COVERAGE_DIR)/cases || status=1; \
-	for c in $(COVERAGE_GENERATED); do \
-	    COVERAGE=1 BUILD_DIR=$(COVERAGE_DIR) tb/top/run_verilator.sh $(COVERAGE_DIR)/cases/$$c || status=1; done; \
+	printf '%s\n' $(COVERAGE_LONG) $(filter-out $(COVERAGE_LONG),$(COVERAGE_CASES)) $(COVERAGE_DIR)/relocks $(COVERAGE_GENERATED:%=$(COVERAGE_DIR)/cases/%) | \
+	    xargs -P $(COVERAGE_JOBS) -I CASE env COVERAGE=1 BUILD_DIR=$(COVERAGE_DIR) tb/top/run_verilator.sh CASE \
+	    || status=1; \
 	python3 scripts/coverage_report.py --work $(COVERAGE_DIR) $(COVERAGE_DATA) | tee $(COVERAGE_DIR)/report.txt; \
 	grep -q '^PASS coverage' $(COVERAGE_DIR)/report.txt || status=1; \
 	size=$$(wc -c < $(COVERAGE_RUNS)/smoke.dat); head -c $$((size / 2)) $(COVERAGE_RUNS)/smoke.dat \

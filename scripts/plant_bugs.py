@@ -132,9 +132,12 @@ LIB_TESTS = {
 }
 
 
+# CI splits the library tests over several checks, and a row that names unit_lib runs every one of them.
 def check_command(name, command, path):
     if name == "unit_lib" and path in LIB_TESTS:
         return "bash tb/unit/run_lib_tests.sh --only " + " ".join(shlex.quote(test) for test in LIB_TESTS[path])
+    if name == "unit_lib":
+        return "bash tb/unit/run_lib_tests.sh"
     return command
 
 
@@ -205,7 +208,9 @@ def run(args):
         print("FAIL planted table is empty")
         return 1
     checks = {name: (limit, command) for name, limit, command in read_checks()}
-    tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
+    # Files not yet added are part of the tree under test as well, so a new check script reaches the copies.
+    tracked = subprocess.run(["git", "ls-files", "--cached", "--others", "--exclude-standard"], capture_output=True,
+                             text=True, check=True).stdout.split()
     equivalent = read_equivalent()
     wanted = [row for row in rows if not args.only or row["id"] in args.only]
 
@@ -261,7 +266,9 @@ def run_row(row, args, checks, tracked, equivalent):
 
     caught = None
     undecided = []
+    done = []
     for name in row["checks"]:
+        run_after(name, row, checks, work, logs, done)
         limit, command = checks[name]
         status, output = run_check(check_command(name, command, row["file"]), float(limit), work)
         with open(os.path.join(logs, "%s_%s.log" % (row["id"], name)), "w") as handle:
@@ -282,9 +289,32 @@ def run_row(row, args, checks, tracked, equivalent):
     return ["FAIL %s not caught by %s" % (label, " ".join(row["checks"]))], 1
 
 
-def run_check(command, limit, folder):
+# A check that reads another's output names it with tests/ci_after.sh. The copy runs those checks to their end
+# first and leaves their status where tests/run_ci.sh would, so the check reads the mutant's own outputs.
+AFTER = re.compile(r"tests/ci_after\.sh((?: +\w+)+)")
+
+
+def run_after(name, row, checks, work, logs, done):
+    match = AFTER.search(checks[name][1])
+    for other in match.group(1).split() if match else []:
+        if other in done or other not in checks:
+            continue
+        run_after(other, row, checks, work, logs, done)
+        limit, command = checks[other]
+        status, output = run_check(check_command(other, command, row["file"]), float(limit), work, stop=False)
+        with open(os.path.join(logs, "%s_%s.log" % (row["id"], other)), "w") as handle:
+            handle.write(output)
+        with open(os.path.join(work, "build", "ci", other + ".status"), "w") as handle:
+            handle.write("%d 0\n" % status)
+        done.append(other)
+    with open(os.path.join(work, "build", "ci", "selected"), "w") as handle:
+        handle.write("".join(other + "\n" for other in done + [name]))
+
+
+def run_check(command, limit, folder, stop=True):
     """Exit status and output of one check. The check is stopped at its first verdict line, which already
-    decides the row, and after its time limit, which gives status 124 as timeout(1) does."""
+    decides the row, unless stop is false, and after its time limit, which gives status 124 as timeout(1)
+    does."""
     process = subprocess.Popen(["bash", "-c", command], cwd=folder, stdout=subprocess.PIPE,
                                stderr=subprocess.STDOUT, text=True, start_new_session=True)
     lines = []
@@ -293,7 +323,7 @@ def run_check(command, limit, folder):
     def read():
         for line in process.stdout:
             lines.append(line)
-            if VERDICT.match(line) and not NOT_VERDICT.search(line):
+            if stop and VERDICT.match(line) and not NOT_VERDICT.search(line):
                 stopped.set()
                 break
         stopped.set()

@@ -15,28 +15,76 @@ if [ ! -f "$list" ]; then
     exit 1
 fi
 
-# Each check runs in the background with its own log and status file
-names=()
+# Selection in list order. A check that reads another's output names it with tests/ci_after.sh, and the
+# checks it names are selected with it.
+all=()
+declare -A limit_of command_of after position selected
 while IFS='|' read -r name limit command; do
     name=$(echo $name)
     case "$name" in ''|\#*) continue ;; esac
-    if [ -n "${CI_ONLY:-}" ] && ! echo " $CI_ONLY " | grep -q " $name "; then continue; fi
-    names+=("$name")
-    rm -f "build/ci/$name.status"
-    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do sleep 1; done
-    (
-        begin=$SECONDS
-        timeout --kill-after=30 $(echo $limit) bash -c "$command" >"build/ci/$name.log" 2>&1 </dev/null
-        echo "$? $((SECONDS - begin))" >"build/ci/$name.status"
-    ) &
+    position[$name]=${#all[@]}
+    all+=("$name")
+    limit_of[$name]=$(echo $limit)
+    command_of[$name]=$command
+    after[$name]=$(echo "$command" | grep -oE 'tests/ci_after\.sh( +[A-Za-z0-9_]+)+' | cut -d' ' -f2- | tr '\n' ' ')
+    if [ -z "${CI_ONLY:-}" ] || echo " $CI_ONLY " | grep -q " $name "; then selected[$name]=1; fi
 done <"$list"
-wait
-
+added=1
+while [ $added -eq 1 ]; do
+    added=0
+    for name in "${!selected[@]}"; do
+        for other in ${after[$name]}; do
+            if [ -n "${position[$other]:-}" ] && [ -z "${selected[$other]:-}" ]; then
+                selected[$other]=1
+                added=1
+            fi
+        done
+    done
+done
+names=()
+for name in "${all[@]}"; do
+    [ -n "${selected[$name]:-}" ] && names+=("$name")
+done
 if [ ${#names[@]} -eq 0 ]; then
     echo "FAIL no check selected from $list${CI_ONLY:+ by CI_ONLY=$CI_ONLY}"
     echo "0 passed, 1 failed"
     exit 1
 fi
+for name in "${names[@]}"; do
+    rm -f "build/ci/$name.status"
+done
+printf '%s\n' "${names[@]}" >build/ci/selected
+
+# Each check runs in the background with its own log and status file. A check waits for a free job and
+# for the end of every earlier check that it reads from, so that it does not hold a job while it waits.
+ready() {
+    local other
+    for other in ${after[$1]}; do
+        if [ -n "${selected[$other]:-}" ] && [ "${position[$other]}" -lt "${position[$1]}" ] &&
+            [ ! -f "build/ci/$other.status" ]; then
+            return 1
+        fi
+    done
+}
+pending=("${names[@]}")
+while [ ${#pending[@]} -gt 0 ]; do
+    waiting=()
+    for name in "${pending[@]}"; do
+        if [ "$(jobs -rp | wc -l)" -ge "$jobs" ] || ! ready "$name"; then
+            waiting+=("$name")
+            continue
+        fi
+        (
+            begin=$SECONDS
+            CI_CHECK=$name timeout --kill-after=30 ${limit_of[$name]} bash -c "${command_of[$name]}" \
+                >"build/ci/$name.log" 2>&1 </dev/null
+            echo "$? $((SECONDS - begin))" >"build/ci/$name.status"
+        ) &
+    done
+    pending=("${waiting[@]}")
+    [ ${#pending[@]} -gt 0 ] && sleep 1
+done
+wait
 
 # Checks that fail for a reason given in tests/known_misses.txt and the README's known issues
 declare -A known

@@ -17,11 +17,21 @@ if [ ! -d "$case_dir" ]; then
 fi
 build=${BUILD_DIR:-$root/build}/tb_top/verilator
 
+# Every run of the RTL with the same flags uses one model in build/models, so checks side by side build it
+# once. The lock holds each later build until the first has finished, and Verilator then finds it up to date.
+model=$root/build/models/tb_top_verilator
+
 # COVERAGE=1 builds with line coverage in a folder of its own and writes one data file per run
 coverage_flags=
 if [ "${COVERAGE:-0}" = 1 ]; then
     build=${build}_coverage
+    model=${model}_coverage
     coverage_flags=--coverage-line
+fi
+
+# Bench defines give a model of their own
+if [ -n "${BENCH_DEFINES:-}" ]; then
+    model=${model}_$(echo "$BENCH_DEFINES" | cksum | cut -d' ' -f1)
 fi
 
 # NETLIST=file.v runs the synthesized netlist in place of the RTL, with the logic cells of the Yosys library.
@@ -29,21 +39,23 @@ fi
 design="$root/rtl/*.v $root/rtl/lib/*.v"
 if [ -n "${NETLIST:-}" ]; then
     build=${build}_netlist
+    model=$build
     cells=$(yosys-config --datdir)/ecp5
     design="$NETLIST $cells/common_sim.vh $cells/ccu2c_sim.vh $root/tb/netlist/ecp5_dp16kd.v"
     design="$design $root/tb/netlist/netlist_cells.v -DNO_INCLUDES"
 fi
-mkdir -p "$build"
+mkdir -p "$build" "$model"
 
 # build
+command -v flock > /dev/null || { echo "FAIL $name: flock not found"; exit 1; }
 prims=$(ls "$root"/tb/prims/*.v | grep -v '/tb_')
-verilator --binary --timing -j "${VERILATOR_JOBS:-0}" $coverage_flags ${BENCH_DEFINES:-} --top-module tb_ppt_top --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -I"$root/rtl" -I"$root/rtl/lib" --Mdir "$build/obj" -o tb_ppt_top \
+flock "$model/lock" verilator --binary --timing -j "${VERILATOR_JOBS:-0}" $coverage_flags ${BENCH_DEFINES:-} --top-module tb_ppt_top --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -I"$root/rtl" -I"$root/rtl/lib" --Mdir "$model/obj" -o tb_ppt_top \
     "$root/tb/top/tb_ppt_top.v" "$root/tb/top/ppt_bench.v" "$root/tb/unit/vme_master_bfm.v" \
-    $design $prims > "$build/build.log" 2>&1
+    $design $prims > "$build/$name.build.log" 2>&1
 status=$?
 if [ $status -ne 0 ]; then
-    grep -E "%Error" "$build/build.log" | head -40
+    grep -E "%Error" "$build/$name.build.log" | head -40
     echo "FAIL $name does not build"
     exit 1
 fi
@@ -62,7 +74,7 @@ while [ $index -lt "$runs" ]; do
     coverage_file=
     [ -n "$coverage_flags" ] && coverage_file=+verilator+coverage+file+$build/$tag.dat
     start=$(date +%s.%N)
-    "$build/obj/tb_ppt_top" +case="$case_dir" +name="$tag" +offset_index=$index +result="$result" $coverage_file "$@" \
+    "$model/obj/tb_ppt_top" +case="$case_dir" +name="$tag" +offset_index=$index +result="$result" $coverage_file "$@" \
         > "$log" 2>&1
     status=$?
     end=$(date +%s.%N)

@@ -1,21 +1,22 @@
 #!/usr/bin/env bash
 # Library unit tests. Prints PASS or FAIL per test and exits non-zero on any failure.
 # With --timing it also places the library timing harnesses out of context. With --only, followed by test
-# names or shell patterns, it runs those tests alone.
+# names or shell patterns, it runs those tests alone, and with --except it runs all others.
 set -u
 timing=0
 only=()
-only_given=0
+except=()
+list=
 for argument in "$@"; do
     case "$argument" in
         --timing) timing=1 ;;
-        --only) only_given=1 ;;
+        --only|--except) list=${argument#--} ;;
         -*) echo "FAIL run_lib_tests: unknown option $argument"; exit 2 ;;
-        *) only+=("$argument") ;;
+        *) if [ "$list" = except ]; then except+=("$argument"); else only+=("$argument"); fi ;;
     esac
 done
-if [ $only_given -eq 1 ] && [ ${#only[@]} -eq 0 ]; then
-    echo "FAIL run_lib_tests: --only without test names"
+if [ -n "$list" ] && [ ${#only[@]} -eq 0 ] && [ ${#except[@]} -eq 0 ]; then
+    echo "FAIL run_lib_tests: --$list without test names"
     exit 2
 fi
 cd "$(dirname "$0")/../.."
@@ -24,13 +25,27 @@ out=build/lib_tests
 mkdir -p "$out"
 lib=rtl/lib
 tmr="$lib/tmr_vote.v $lib/tmr_reg.v $lib/tmr_reg_load.v $lib/tmr_counter.v $lib/tmr_sync.v $lib/tmr_reset_sync.v"
-rm -f $out/failed $out/selected
+# Several runs of this script may share the folder, so the marks carry the process number
+failed_mark=$out/failed.$$
+selected_mark=$out/selected.$$
+rm -f $failed_mark $selected_mark
 
 selected() {
     local pattern
+    for pattern in "${except[@]}"; do
+        case "$1" in $pattern) return 1 ;; esac
+    done
     [ ${#only[@]} -eq 0 ] && return 0
     for pattern in "${only[@]}"; do
         case "$1" in $pattern) return 0 ;; esac
+    done
+    return 1
+}
+
+any_selected() {
+    local name
+    for name in "$@"; do
+        selected "$name" && return 0
     done
     return 1
 }
@@ -43,7 +58,7 @@ run() {
     local name=$1
     shift
     selected "$name" || return 0
-    touch $out/selected
+    touch $selected_mark
     local log=$out/$name.log
     "$@" 2>&1 | tee "$log" | grep --line-buffered -E '(^|: )(FAIL|ERROR)' | sed -u -n '1,5s/^/    /p'
     local status=${PIPESTATUS[0]}
@@ -51,7 +66,7 @@ run() {
         echo "PASS $name"
     else
         echo "FAIL $name (status $status, see $log)"
-        touch $out/failed
+        touch $failed_mark
     fi
 }
 
@@ -60,7 +75,7 @@ run_bad() {
     local name=$1 reason=$2
     shift 2
     selected "$name" || return 0
-    touch $out/selected
+    touch $selected_mark
     local log=$out/$name.log
     "$@" >"$log" 2>&1
     local status=$?
@@ -68,7 +83,7 @@ run_bad() {
         echo "PASS $name (rejected with status $status)"
     else
         echo "FAIL $name (accepted, see $log)"
-        touch $out/failed
+        touch $failed_mark
     fi
 }
 
@@ -93,16 +108,22 @@ run secded_52 simulate secded_52 -Ptb_secded.DATA_W=52 -Ptb_secded.WORDS=100 \
 # TRIPLICATION
 run tmr simulate tmr $tmr tb/unit/tmr_demo.v tb/unit/tb_tmr.v
 
-yosys -q -l $out/tmr_demo_synth.log -p "read_verilog $tmr tb/unit/tmr_demo.v; synth_ecp5 -top tmr_demo -json $out/tmr_demo.json" \
-    >/dev/null 2>&1
+if any_selected tmr_check tmr_check_missing_copy; then
+    yosys -q -l $out/tmr_demo_synth.log -p "read_verilog $tmr tb/unit/tmr_demo.v; synth_ecp5 -top tmr_demo -json $out/tmr_demo.json" \
+        >/dev/null 2>&1
+fi
 run tmr_check python3 scripts/tmr_check.py $out/tmr_demo.json
 
-yosys -q -p "read_json $out/tmr_demo.json; delete tmr_demo/held_register.register.copy_b; write_json $out/tmr_demo_no_copy.json" \
-    >/dev/null 2>&1
+if selected tmr_check_missing_copy; then
+    yosys -q -p "read_json $out/tmr_demo.json; delete tmr_demo/held_register.register.copy_b; write_json $out/tmr_demo_no_copy.json" \
+        >/dev/null 2>&1
+fi
 run_bad tmr_check_missing_copy "missing copy_b" python3 scripts/tmr_check.py $out/tmr_demo_no_copy.json
 
-yosys -q -p "read_verilog $tmr tb/unit/tmr_demo.v; hierarchy -top tmr_demo; setattr -mod -unset keep_hierarchy *; synth_ecp5 -top tmr_demo -json $out/tmr_demo_flat.json" \
-    >/dev/null 2>&1
+if selected tmr_check_flattened; then
+    yosys -q -p "read_verilog $tmr tb/unit/tmr_demo.v; hierarchy -top tmr_demo; setattr -mod -unset keep_hierarchy *; synth_ecp5 -top tmr_demo -json $out/tmr_demo_flat.json" \
+        >/dev/null 2>&1
+fi
 run_bad tmr_check_flattened "no triplicated cell found" python3 scripts/tmr_check.py $out/tmr_demo_flat.json
 
 # TABLE RAM
@@ -124,6 +145,7 @@ one_block_ram() {
         ! grep -q TRELLIS_DPR16X4 "$1" && echo PASS
 }
 for latency in 2 3; do
+    selected table_ram_block_ram_$latency || continue
     yosys -q -p "read_verilog $lib/secded_dec.v $lib/tmr_vote.v $lib/tmr_reg.v $lib/table_ram.v; chparam -set A_LATENCY $latency table_ram; synth_ecp5 -top table_ram; tee -q -o $out/table_ram_$latency.stat stat" \
         >/dev/null 2>&1
     run table_ram_block_ram_$latency one_block_ram $out/table_ram_$latency.stat
@@ -184,8 +206,12 @@ if [ $timing -eq 1 ]; then
     wait
 fi
 
-if [ ! -e $out/selected ]; then
-    echo "FAIL run_lib_tests: no test matches ${only[*]}"
+if [ ! -e $selected_mark ]; then
+    echo "FAIL run_lib_tests: no test is selected"
     exit 2
 fi
-[ ! -e $out/failed ]
+rm -f $selected_mark
+if [ -e $failed_mark ]; then
+    rm -f $failed_mark
+    exit 1
+fi

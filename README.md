@@ -38,7 +38,9 @@ and SECDED.
 It runs every check of tests/ci_checks.txt side by side (CI_JOBS, default 8; CI_ONLY="name ..." selects) and
 ends with `N passed, N failed`. A check that exits badly, times out or reports nothing counts as failed. A check
 listed in tests/known_misses.txt is reported as a known miss and not counted as passed, and it fails the run if
-it starts to pass. .ci/run installs any missing tool from Debian's packages and then calls the test command.
+it starts to pass. A check that reads the output of an earlier one names it with tests/ci_after.sh, is started
+after it and fails when it failed, and CI_ONLY selects it with the checks it reads. .ci/run installs any missing
+tool from Debian's packages and then calls the test command.
 
 The checks are: the model's self-check and 71 tests written from the specification, the committed cases
 against their generator, every unit testbench (the playback and spy unit included), the pin check with four
@@ -47,9 +49,12 @@ testbench in Verilator on all model cases (with the twelve R6 word offsets, a 20
 playback case), the top-level tests of a run-mode commit, each reset in mid-traffic, ACCEPT_LATENCY 480 with
 bursts at the trigger-rule limit, clock loss during readout, playback and spy, one Icarus run with the
 four-state check, synthesis of the whole image with the TMR and DELAYF netlist checks and packing for the
-device, the flop classification of a second synthesis and its test, line coverage of the top-level runs, the
-block RAM and multiplier simulation models, the synthesized sorter netlist against the model, and the
-planted-bug table.
+device, the flop classification of that synthesis and its test, line coverage of the top-level runs, the
+block RAM and multiplier simulation models, the playback and spy unit testbench on the unit as synthesis reads
+it (its DP16KD instances on the project's block RAM model, its check bit trees on the LUT4 model), the
+synthesized sorter netlist against the model, and the planted-bug table. Each `ifdef SYNTHESIS` branch of
+rtl/ is thereby simulated in CI: those of the playback and spy unit by that testbench and the block RAM model
+check, and those of the sorter by the sorter netlist check.
 
 ## Full-size flow
 
@@ -72,9 +77,9 @@ readout-rate about two hours, netlist-smoke about 45 minutes, and inject about 1
 
 Figures name the run that made them. The CI figures are from a clean clone of commit c6db80a run with
 `CI=true bash .ci/run`, an empty HOME and no other environment: 265 passed, 0 failed and one known miss (the
-planted check, row 11), 1,483 s of wall time on a machine that was also routing. The longest checks are synthesis
-with pack, the flop check's own synthesis, coverage and unit_lib, each about 16 minutes. Later commits change
-only documents and run records.
+planted check, row 11), 1,483 s of wall time on a machine that was also routing. The longest checks were synthesis
+with pack, the flop check's own synthesis, coverage and unit_lib, each about 16 minutes. The flop check now
+reads the synthesis of synth_pack, and runs/ci-time.md gives the checks' times since.
 
 The release figures are from `make release INJECT_SET=reduced` started from an empty build folder on commit
 9cb936a, whose RTL differs from c6db80a only by the coverage pragmas (runs/full-route.md). Its synthesis (45,841
@@ -132,7 +137,8 @@ Met:
 - The pin plan puts every port on its bank and I/O type (R11), and the hand-off documents are written:
   doc/pin_plan.rst (generated tables), doc/clock_reset_plan.rst, doc/floorplan.rst and doc/vme_timing.rst.
 - The planted-bug table has 13 rows: nine are caught by their checks' own verdicts (a time-out or crash counts
-  as undecided), three are listed as equivalent with their argument, and row 11 is missed (Known issues).
+  as undecided), three are listed as equivalent with their argument, and the line of row 8 is gone (it was
+  re-indented). Row 11 is caught by the playback unit testbench on the DP16KD branch.
 
 Open: every item of the list below.
 
@@ -184,16 +190,13 @@ Open: every item of the list below.
   and a RAM run flips every word, not one.
 - The netlist smoke test (about 45 minutes) is outside CI and is simulated two-state only. The sorter netlist
   check in CI uses 400 random crossings, not the unit test's 2,000.
-- Planted row 11 (the port B output register of a playback block RAM held in reset) is not caught, because it
-  sits in the SYNTHESIS branch that no RTL simulation of CI reads. The planted check is listed in
-  tests/known_misses.txt. The netlist smoke test reads that RAM but runs outside CI.
 - make release has been run from an empty build folder on 9cb936a, but its summary fails: the missed clocks,
   the two seeds that failed routing in the run (routed again with the fixed pass), coverage before the pragmas
   and the injection step. The full injection set needs about 10 hours and is not part of any run so far.
 - The later change (fifth-best pair on one more output pair) is not built.
 - The arm dividers start on a free edge (doc/clock_reset_plan.rst), and the word boundary hunt absorbs either
   phase; a phase change by one edge-clock period once made one frame be lost in the arm testbench.
-- unit_lib takes about 16 minutes on a loaded machine (limit 1,500 s), because the table manager runs four
-  configurations side by side.
+- CI has not been timed on a quiet machine since its checks were split. At a load average of 40 to 64 it took
+  2,152 s, and the table manager checks and playback_cells timed out at their former limits (runs/ci-time.md).
 - CI uses the tools installed under /usr/local. The Debian packages that .ci/run falls back to (Yosys 0.52,
   nextpnr 0.7) have not been tried.

@@ -1,0 +1,64 @@
+# CI wall time
+
+CI ran in 913 s with `CI_JOBS=8 bash tests/run_ci.sh` on the tree of 539a25e (load average about 22 at the
+start). Four checks set that time: synth_pack (912 s), flop_check (902 s), coverage (837 s) and unit_lib
+(741 s). Every other check ended within 330 s.
+
+## Causes and fixes
+
+flop_check ran a second synthesis of the whole image. Its Yosys script was that of `make synth` without the
+closing `tee -o build/synth_stat.txt stat`, which only reads the design after the JSON is written, and with an
+empty TOP_PARAMS, as in CI. The two netlists of the run were byte-identical (sha256 452adc80e0a3..., 86,000,818
+bytes). flop_check now waits for synth_pack through tests/ci_after.sh and reads build/ppt_top.json. It fails
+when synth_pack fails or times out, and tests/run_ci.sh starts it only after synth_pack has ended, so it holds
+no job while it waits.
+
+unit_lib ran the four table manager configurations side by side inside one check, after the other library
+tests. Each configuration is now a check of its own (unit_lib_table_manager_direct, _registered, _groups and
+_units), and unit_lib runs the rest (`--except 'table_manager_*'`, 44 s alone). One configuration alone took
+461 s at a load average of 22.
+
+coverage built its model once but ran its 28 runs one after another, about 680 s of simulation. The runs now go
+four at a time (COVERAGE_JOBS) with the two longest cases first. Each top-level check also built its own copy
+of the same Verilator model. tb/top/run_verilator.sh now keeps one model per variant in build/models, and a
+lock holds later builds until the first has finished, after which Verilator finds the model up to date.
+
+The new check playback_cells runs the playback and spy unit testbench on rtl/playback_spy.v with SYNTHESIS
+defined, so its 20 DP16KD instances run on tb/netlist/ecp5_dp16kd.v and its check bit trees on the Yosys LUT4
+model. It catches planted row 11:
+
+    PASS planted_11 rtl/playback_spy.v:bit_flip caught by playback_cells in 168 s: FAIL 648667000: vertex playback frames
+
+## Result
+
+| Check | Before (s) | After, partial runs (s) | After, full run (s) |
+|---|---|---|---|
+| synth_pack | 912 | 1008 | 2139 |
+| flop_check | 902 | 10 | 11 |
+| coverage | 837 | 552 (2 jobs) | 1317 |
+| unit_lib | 741 | 72 | 84 |
+| unit_lib_table_manager_units | (in unit_lib) | 461 | time-out at 1200 |
+| playback_cells | (new) | 565 | time-out at 900 |
+| planted | 274 | | 564 |
+| top_cases | 277 | | 837 |
+| Wall time | 913 | | 2152 |
+
+The partial runs were made with CI_ONLY at a load average of 35 to 42. The full run (`CI_JOBS=8 nice -n 5 bash
+tests/run_ci.sh` from an empty build folder) shared the machine with other CI runs, five nextpnr routes and an
+injection run, at a load average of 40 to 64 on 15 cores. The Verilator builds took 451 s and 439 s in it
+against about 60 s in the run before the changes, synthesis took 2,103 s, and the run ended with 274 passed and 7 failed.
+
+    stage synth: done in 2103.1 s
+    [flop_check] PASS flop_check: build/ppt_top.json: 11748 in TMR copies, 654 synchronizer stages, 2073 in hand-made copies, 30736 listed (225 patterns), 0 unclassed in 0 registers, 0 stale patterns, 0 bad lines, 0 unknown cells
+    wall time 2152 s
+
+## Not met or not checked
+
+- The full run did not meet the twenty-minute aim, and its table manager checks and playback_cells timed out.
+  Their limits are now 1,500 s, the old limit of unit_lib. The full run has not been repeated on a quiet machine.
+- In the full run the planted check failed on row 11, because its copies held only the files known to git and
+  playback_cells was not yet added. The copies now also take files not yet added, and row 11 alone then
+  passed (caught by playback_cells in 206 s).
+- pincheck fails on this tree in both runs, because constraints/ppt.lpf lacks the host62 frequency line that
+  scripts/gen_pins.py writes. Planted row 3 is counted as caught by that same difference.
+- The line of planted row 8 is gone (re-indented), so the row leaves the table.
