@@ -2,7 +2,7 @@
 module vme_slave #(
     parameter SETTLE_CYCLES = 3         // data strobe skew allowance after the first strobe is seen
 ) (
-    input clk,                          // host125
+    input clk,                          // host62
     input [2:0] reset,                  // host reset, one line per copy
 
     input [23:1] vme_a,
