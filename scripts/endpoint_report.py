@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import crossing_report as report                                        # noqa: E402
 
 # Periods of the clocks that have register paths inside their own domain
-PERIODS = {"core120": 1000 / 120.24, "host125": 8.0, "left_sclk": 1000 / 120.24, "right_sclk": 1000 / 120.24,
+PERIODS = {"core120": 1000 / 120.24, "host62": 16.0, "host125": 8.0, "left_sclk": 1000 / 120.24, "right_sclk": 1000 / 120.24,
            "tx_sclk": 1000 / 120.24, "vtx80": 1000 / 80.16}
 
 

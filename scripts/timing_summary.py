@@ -16,6 +16,7 @@ CLOCKS = (
     ("left_eclk", "left_eclk", 240.48),
     ("right_eclk", "right_eclk", 240.48),
     ("vtx80", "vtx80", 80.16),
+    ("host62", "host62", 62.50),
     ("host125", "osc125", 125.00),
 )
 EDGE_CLOCKS = ("tx_eclk", "left_eclk", "right_eclk")
