@@ -34,21 +34,29 @@ pack: synth
 	python3 scripts/check_pnr_log.py --stage pack build/pack.log
 
 # The calibration multipliers are bound next to their arms first, the static placer legalises the rest with
-# nothing confined, and constraints/place.py then keeps the copies of every protected bit in separate tiles,
-# the STOP stages next to their gate and the divider monitor's first stage next to its tx_sclk flops.
+# nothing confined, and constraints/place.py then keeps the copies of every protected bit in separate tiles
+# (hand-made copies found in the synthesized netlist), the STOP stages next to their gate and the divider
+# monitor's first stage next to its tx_sclk flops. The core120 floorplan is left out, because it cost core120
+# 23 to 36 MHz on the routed seeds. FLOORPLAN=constraints/floorplan.py adds it, and RUN names a run's outputs.
+FLOORPLAN ?=
+SEPARATION ?= 1
+RUN ?= s$(SEED)
+
 pnr: synth
 	@status=0; \
-	$(STAGE) pnr_s$(SEED) --in build/ppt_top.json $(LPF) constraints/dsp_sites.py constraints/place.py \
-	    scripts/route_report.py \
-	    --out build/ppt_top_s$(SEED).config build/route_s$(SEED).txt build/routed_s$(SEED).json \
-	        build/ppt_top_s$(SEED).sdf build/report_s$(SEED).json --tool nextpnr-ecp5 -- \
-	    env ROUTE_REPORT=build/route_s$(SEED).txt PLACE_REPORT=build/place_s$(SEED).txt \
+	$(STAGE) pnr_$(RUN) --in build/ppt_top.json $(LPF) constraints/dsp_sites.py $(FLOORPLAN) constraints/place.py \
+	    scripts/tmr_placecheck.py scripts/tmr_check.py scripts/route_report.py \
+	    --out build/ppt_top_$(RUN).config build/route_$(RUN).txt build/routed_$(RUN).json \
+	        build/ppt_top_$(RUN).sdf build/report_$(RUN).json --tool nextpnr-ecp5 -- \
+	    env ROUTE_REPORT=build/route_$(RUN).txt PLACE_REPORT=build/place_$(RUN).txt \
+	        PLACE_NETLIST=build/ppt_top.json PLACE_SEPARATION=$(SEPARATION) \
 	    nextpnr-ecp5 $(DEVICE) --json build/ppt_top.json --lpf $(LPF) --placer static --seed $(SEED) --threads 1 \
-	        --pre-place constraints/dsp_sites.py --pre-route constraints/place.py --post-route scripts/route_report.py \
-	        --textcfg build/ppt_top_s$(SEED).config --write build/routed_s$(SEED).json \
-	        --sdf build/ppt_top_s$(SEED).sdf --report build/report_s$(SEED).json --detailed-timing-report \
-	        --log build/pnr_s$(SEED).log || status=$$?; \
-	python3 scripts/check_pnr_log.py --stage pnr --routes build/route_s$(SEED).txt build/pnr_s$(SEED).log \
+	        --pre-place constraints/dsp_sites.py $(FLOORPLAN:%=--pre-place %) --pre-route constraints/place.py \
+	        --post-route scripts/route_report.py \
+	        --textcfg build/ppt_top_$(RUN).config --write build/routed_$(RUN).json \
+	        --sdf build/ppt_top_$(RUN).sdf --report build/report_$(RUN).json --detailed-timing-report \
+	        --log build/pnr_$(RUN).log || status=$$?; \
+	python3 scripts/check_pnr_log.py --stage pnr --routes build/route_$(RUN).txt build/pnr_$(RUN).log \
 	    || status=1; \
 	exit $$status
 
@@ -89,7 +97,8 @@ release-seed-%:
 	$(MAKE) pnr SEED=$* > $(RELEASE)/pnr_s$*.out 2>&1; echo $$? > $(RELEASE)/pnr_s$*.status
 	python3 scripts/timing_summary.py build/report_s$*.json build/pnr_s$*.log \
 	    > $(RELEASE)/timing_s$*.out 2>&1; echo $$? > $(RELEASE)/timing_s$*.status
-	python3 scripts/tmr_placecheck.py build/routed_s$*.json > $(RELEASE)/placecheck_s$*.out 2>&1; \
+	python3 scripts/tmr_placecheck.py build/routed_s$*.json --netlist build/ppt_top.json \
+	    > $(RELEASE)/placecheck_s$*.out 2>&1; \
 	    echo $$? > $(RELEASE)/placecheck_s$*.status
 	python3 scripts/crossing_report.py --netlist build/routed_s$*.json --sdf build/ppt_top_s$*.sdf \
 	    --report build/report_s$*.json --crossings constraints/crossings.txt \

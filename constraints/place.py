@@ -3,10 +3,14 @@
 # next to a pin are moved here instead, and an error stops the run before routing when one cannot be.
 import os
 import re
+import sys
 
-COPY = re.compile(r"^(?P<group>(?:.*\.)?)(?P<kind>copy|sync)_(?P<letter>[abc])\.(?P<cell>.+)$")
+sys.path.insert(0, os.path.abspath("scripts"))
+import tmr_placecheck  # noqa: E402
+
 LOGIC_BELS = ("TRELLIS_COMB", "TRELLIS_FF")
 SEARCH_DISTANCE = 24                    # tiles, Manhattan
+SEPARATION = int(os.environ.get("PLACE_SEPARATION", "1"))   # tiles between copies of one bit, Chebyshev
 
 # The STOP stages of the output edge clock gate cross from core120 to the edge clock in 2.08 ns, so the
 # voter that drives STOP, its edge-clock copies and the core120 copies that feed them sit in these tiles
@@ -53,17 +57,34 @@ for bel in ctx.getBels():
         where = ctx.getBelLocation(bel)
         sites.setdefault((where.x, where.y), {})[where.z] = bel
 
+# COPIES OF EVERY PROTECTED BIT
+# The hand-made copies are known only from the tmr_hand attribute of the synthesized netlist, because the
+# Python API shows no net attributes.
+netlist = os.environ.get("PLACE_NETLIST")
+if not netlist:
+    raise RuntimeError("place: PLACE_NETLIST does not name the synthesized netlist")
+try:
+    hand = tmr_placecheck.hand_copies(netlist)
+except tmr_placecheck.CopyError as error:
+    raise RuntimeError("place: %s" % error)
+
 cells = {item.first: item.second for item in listed(ctx.cells)}
 owner = {}
 for name in cells:
-    match = COPY.match(name)
-    if match:
-        # The copies are instances of one kept module, so a cell name inside a copy names the same bit in
-        # all three.
-        bit = match.group("group") + match.group("kind") + "_?." + match.group("cell")
-        owner[name] = (bit, match.group("letter"))
+    found = tmr_placecheck.library_copy(name) or hand.get(name)
+    if found:
+        owner[name] = found
 if not owner:
     raise RuntimeError("place: no copy of a triplicated register found")
+missing = sorted(set(hand) - set(owner))
+if missing:
+    raise RuntimeError("place: %d hand-made copies of %s are not in the design (first %s)"
+                       % (len(missing), netlist, missing[0]))
+hand_bits = {bit for bit, _ in hand.values()}
+del hand
+members = {}
+for name, (bit, _) in owner.items():
+    members.setdefault(bit, []).append(name)
 
 # Letters of every copied bit in every tile
 contents = {}
@@ -123,11 +144,41 @@ def unit_of(cell):
     return None
 
 
+WINDOW = [(dx, dy) for dx in range(1 - SEPARATION, SEPARATION) for dy in range(1 - SEPARATION, SEPARATION)]
+
+
+def letters_near(bit, tile):
+    found = set()
+    for dx, dy in WINDOW:
+        found.update(contents.get((bit, (tile[0] + dx, tile[1] + dy)), {}))
+    return found
+
+
+def crowded(bit, tile):
+    return bool(contents.get((bit, tile))) and len(letters_near(bit, tile)) > 1
+
+
+# A cell in leading takes its site first and sees only the copies already fixed. The other copies of its bit
+# then make way in a second separation.
+leading = set()
+
+
+def settled_near(bit, tile):
+    found = set()
+    for name in members[bit]:
+        if name in fixed:
+            where = location(cells[name])
+            if max(abs(where[0] - tile[0]), abs(where[1] - tile[1])) < SEPARATION:
+                found.add(owner[name][1])
+    return found
+
+
 def accepts(unit, tile):
     for cell, _ in unit:
         if cell.name in owner:
             bit, letter = owner[cell.name]
-            if set(contents.get((bit, tile), {})) - {letter}:
+            near = settled_near(bit, tile) if cell.name in leading else letters_near(bit, tile)
+            if near - {letter}:
                 return False
     return True
 
@@ -299,88 +350,119 @@ for cell in stop_cells:
         print("place: STOP driver %s at X%d/Y%d" % ((member.name,) + location(member)[:2]))
 
 # COPY SEPARATION
-# Where a tile holds two copies of one bit, the copy with most cells there stays and the others go to the
-# nearest tile that holds no other copy of that bit.
-members = {}
-for name, (bit, _) in owner.items():
-    members.setdefault(bit, []).append(name)
-
-shared = sorted(key for key, letters in contents.items() if len(letters) > 1)
+# Where a tile holds two copies of one bit, or copies closer than the separation, the copy with most cells
+# there stays and the others go to the nearest tile that holds no other copy of that bit within the separation.
 failed = []
 distances = []
-for bit, tile in shared:
-    letters = contents.get((bit, tile), {})
-    if len(letters) < 2:
-        continue
-    here = [name for name in members[bit] if location(cells[name])[:2] == tile]
-    pinned = sorted({owner[name][1] for name in here if name in fixed})
-    if len(pinned) > 1:
-        failed.append("%s copies %s both drive STOP from X%d/Y%d" % ((bit, "".join(pinned)) + tile))
-        continue
-    # A copy whose flip-flop is tied to a carry or wide-function cell stays, and the others move
-    stuck = sorted({owner[name][1] for name in here if unit_of(cells[name]) is None} - set(pinned))
-    if len(stuck) + len(pinned) > 1:
-        failed.append("%s copies %s cannot leave X%d/Y%d" % ((bit, "".join(pinned + stuck)) + tile))
-        continue
-    keep = (pinned + stuck)[0] if pinned or stuck else max(sorted(letters), key=letters.get)
-    tiles = [(tile[0] + dx, tile[1] + dy) for dx, dy in OFFSETS]
-    for name in here:
-        if owner[name][1] == keep:
+
+
+def separate():
+    keys = sorted(key for key in contents if crowded(*key))
+    for bit, tile in keys:
+        if not crowded(bit, tile):
             continue
-        unit = unit_of(cells[name])
-        if unit is None:
-            failed.append("%s (%s) cannot be moved" % (name, cells[name].type))
+        window = {(tile[0] + dx, tile[1] + dy) for dx, dy in WINDOW}
+        here = [name for name in members[bit] if location(cells[name])[:2] in window]
+        letters = {}
+        for name in here:
+            letters[owner[name][1]] = letters.get(owner[name][1], 0) + 1
+        pinned = sorted({owner[name][1] for name in here if name in fixed})
+        if len(pinned) > 1:
+            failed.append("%s copies %s are both fixed near X%d/Y%d" % ((bit, "".join(pinned)) + tile))
             continue
-        target = move(unit, tiles)
-        if target is None:
-            target = make_room(unit, tiles, set())
-        if target is None:
-            failed.append("%s has no legal site within %d tiles of X%d/Y%d" % ((name, SEARCH_DISTANCE) + tile))
+        # A copy whose flip-flop is tied to a carry or wide-function cell stays, and the others move
+        stuck = sorted({owner[name][1] for name in here if unit_of(cells[name]) is None} - set(pinned))
+        if len(stuck) + len(pinned) > 1:
+            failed.append("%s copies %s cannot leave X%d/Y%d" % ((bit, "".join(pinned + stuck)) + tile))
             continue
-        moved.append(unit)
-        distances.append(abs(target[0] - tile[0]) + abs(target[1] - tile[1]))
+        keep = (pinned + stuck)[0] if pinned or stuck else max(sorted(letters), key=letters.get)
+        for name in here:
+            if owner[name][1] == keep:
+                continue
+            origin = location(cells[name])[:2]
+            unit = unit_of(cells[name])
+            if unit is None:
+                failed.append("%s (%s) cannot be moved" % (name, cells[name].type))
+                continue
+            tiles = [(origin[0] + dx, origin[1] + dy) for dx, dy in OFFSETS]
+            target = move(unit, tiles)
+            if target is None:
+                target = make_room(unit, tiles, set())
+            if target is None:
+                failed.append("%s has no legal site within %d tiles of X%d/Y%d"
+                              % ((name, SEARCH_DISTANCE) + origin))
+                continue
+            moved.append(unit)
+            distances.append(abs(target[0] - origin[0]) + abs(target[1] - origin[1]))
+    return keys
+
+
+shared = separate()
 
 # MONITOR FIRST STAGES NEXT TO THEIR SOURCES
+# The first stages are copies made by hand, so each one leads and the other copies of its bit make way.
 monitor_cells = [cell for name, cell in sorted(cells.items()) if MONITOR_FIRST.match(name) and cell.type == "TRELLIS_FF"]
 if not monitor_cells:
     raise RuntimeError("place: no first stage of the divider monitor found")
+
+
+def blocked(unit, tiles):
+    found = []
+    for tile in tiles:
+        for cell, _ in unit:
+            if cell.name in owner:
+                bit, letter = owner[cell.name]
+                near = settled_near(bit, tile) - {letter}
+                if near:
+                    found.append("X%d/Y%d near copy %s" % (tile + ("".join(sorted(near)),)))
+    return found
+
+
 for cell in monitor_cells:
     sources = flops_feeding(cell, ("DI", "M"))
     if len(sources) != 1:
         raise RuntimeError("place: %s samples %d flops, not one" % (cell.name, len(sources)))
     target = location(sources[0])[:2]
     here = location(cell)[:2]
-    if abs(here[0] - target[0]) + abs(here[1] - target[1]) > MONITOR_DISTANCE:
-        unit = unit_of(cell)
+    unit = unit_of(cell)
+    for member, _ in unit or []:
+        leading.add(member.name)
+    if abs(here[0] - target[0]) + abs(here[1] - target[1]) > MONITOR_DISTANCE or not accepts(unit or [], here):
         tiles = [(target[0] + dx, target[1] + dy) for dx, dy in [(0, 0)] + OFFSETS
                  if abs(dx) + abs(dy) <= MONITOR_DISTANCE and (target[0] + dx, target[1] + dy) in sites]
         tile = move(unit, tiles) if unit is not None else None
         if tile is None and unit is not None:
-            tile = make_room(unit, tiles, set(tiles))
+            tile = make_room(unit, tiles, set(tiles), len(tiles))
         if tile is None:
-            raise RuntimeError("place: no site for %s within %d tiles of %s" %
-                               (cell.name, MONITOR_DISTANCE, sources[0].name))
+            raise RuntimeError("place: no site for %s within %d tiles of %s (%s)" %
+                               (cell.name, MONITOR_DISTANCE, sources[0].name,
+                                ", ".join(blocked(unit or [], tiles)) or "every tile full or of another clock"))
         moved.append(unit)
-    for member, _ in unit_of(cell) or [(cell, 1)]:
+    for member, _ in unit or [(cell, 1)]:
         fixed.add(member.name)
     print("place: monitor stage %s at X%d/Y%d" % ((cell.name,) + location(cell)[:2]))
 
-remaining = sum(1 for letters in contents.values() if len(letters) > 1)
+displaced = separate()
+
+remaining = sum(1 for key in contents if crowded(*key))
 total_after = placed_length()
 moved_cells = sum(len(unit) for unit in moved)
-print("place: %d of %d copied bits shared a tile, %d cells moved (mean %.1f, largest %d tiles), %d remain shared"
-      % (len({bit for bit, _ in shared}), len(members), moved_cells,
+shared_bits = {bit for bit, _ in shared}
+print("place: %d of %d copied bits (%d of %d hand-made) closer than %d tiles, %d cells moved (mean %.1f, largest %d "
+      "tiles), %d remain shared"
+      % (len(shared_bits), len(members), len(shared_bits & hand_bits), len(hand_bits), SEPARATION, moved_cells,
          sum(distances) / max(1, len(distances)), max(distances, default=0), remaining))
+print("place: %d tiles cleared of copies after the monitor stages took their sites" % len(displaced))
 print("place: placed wirelength %d before the moves, %d after (%+.2f%%)"
       % (total_before, total_after, 100.0 * (total_after - total_before) / max(1, total_before)))
 
 report = os.environ.get("PLACE_REPORT")
 if report:
     with open(report, "w") as handle:
-        handle.write("shared_tiles %d\nshared_bits %d\nbits %d\nmoved_cells %d\nremaining %d\n"
-                     "wirelength_before %d\nwirelength_after %d\n"
-                     % (len(shared), len({bit for bit, _ in shared}), len(members), moved_cells,
-                        remaining, total_before, total_after))
+        handle.write("separation %d\nshared_tiles %d\nshared_bits %d\nshared_hand_bits %d\nbits %d\nhand_bits %d\n"
+                     "moved_cells %d\ndisplaced_tiles %d\nremaining %d\nwirelength_before %d\nwirelength_after %d\n"
+                     % (SEPARATION, len(shared), len(shared_bits), len(shared_bits & hand_bits), len(members),
+                        len(hand_bits), moved_cells, len(displaced), remaining, total_before, total_after))
 
 if failed or remaining:
     for line in failed[:20]:

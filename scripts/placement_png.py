@@ -16,6 +16,7 @@ UNITS = [
     (r"^core\.(host|shadow)", (110, 110, 110)),
     (r"^core\.(tables|manager)", (60, 200, 200)),
     (r"^core\.(ring|builder|mac|phy_port)", (200, 120, 40)),
+    (r"^core\.playback", (230, 150, 190)),
     (r"^clocks", (0, 0, 0)),
 ]
 LANE_SHADES = [(40 + 12 * k, 160 + 6 * k, 60 + 5 * k) for k in range(12)]

@@ -507,3 +507,67 @@ its target generator (see the injection record); readout-rate PASS (5,004 accept
 byte-exact, none dropped, at most 5 held, 195.2 Mb/s; 58 minutes to generate the case and 5,496 s to simulate
 on the loaded machine). The release summary fails, as it must, on the missed clocks, the routing failures of
 seeds 1 and 4 in the run itself, coverage and inject.
+
+## Routes with the core120 floorplan
+
+Commit 539a25e with the floorplan and the separation of hand-made copies, `make pnr SEED=n
+FLOORPLAN=constraints/floorplan.py` and `make pnr SEED=n RUN=sn_free` (without it), seeds 1 to 3, up to four seeds
+side by side on a machine shared with simulations and other routes (load 10 to 58). Synthesis: 45,841 LUT4, 4,948
+CCU2C, 44,944 TRELLIS_FF, 100 DP16KD, 78 MULT18X18D. constraints/floorplan.py binds the block RAMs of the arms, the
+calibration tables and the output tables next to their banks and hands the lane blocks out from left to right
+around column 64 (the floorplan document has the sites). The static placer legalised with every block bound, on
+every seed.
+
+    floorplan: 36 DP16KD of 12 lanes at X24 to X105, Y 46
+    floorplan: 60 MULT18X18D of 12 lanes at X31 to X97, Y 34/58
+    place: 1722 of 4825 copied bits (329 of 691 hand-made) closer than 1 tiles, 3611 cells moved (mean 2.2, largest 13 tiles), 0 remain shared
+
+| Seed | Floorplan | core120 | core120 failing (worst ns) | host125 | left_sclk | right_sclk | tx_sclk | vtx80 | Placed wirelength | Routed pips | Router (s) | Placement check | Crossing report |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | no | 111.07 | 82 (-0.686) | 101.82 | 147.43 | 145.33 | 215.24 | 199.76 | 500,543 | 1,044,756 | 1,347 | PASS | PASS |
+| 1 | yes | 75.42 | 882 (-4.942) | 93.62 | 151.70 | 144.82 | 225.43 | 163.08 | 493,076 | 1,052,319 | 4,070 | PASS | PASS |
+| 2 | no | 110.18 | 78 (-0.759) | 105.16 | 139.18 | 147.58 | 150.01 | 208.46 | 490,112 | 1,042,730 | 983 | PASS | PASS |
+| 2 | yes | 87.53 | 638 (-3.108) | 101.46 | 140.19 | 138.72 | 233.32 | 193.69 | 484,753 | 1,047,590 | 2,368 | PASS | PASS |
+| 3 | no | 107.94 | 228 (-0.947) | 111.82 | 143.60 | 142.86 | 243.19 | 185.60 | 482,394 | 1,038,569 | 1,701 | PASS | PASS |
+| 3 | yes | stopped in routing | | | | | | | 494,299 | | | | |
+
+Clock figures are the routed Fmax in MHz against 120.24 (core120 and the edge-clock domains), 125.00 (host125)
+and 80.16 (vtx80). The placed wirelength is nextpnr's half-perimeter measure after the separation pass, and the
+routed pips are counted from the ROUTING attribute of every net in the routed netlist. Every finished run passed
+scripts/tmr_placecheck.py with --netlist (382 registers, 4,825 bits, 691 of them hand-made, no shared tile) and
+the crossing report (11,182 crossings in 51 rows). No run met core120 or host125.
+
+The floorplan does what it is meant to do, and the left arm's logic moves from a median column of 51 to 18 on
+seed 2, but core120 falls on seed 2 from 110.18 to 87.53 MHz and its failing endpoints rise from 78 to 638. The
+worst groups of seed 2 with the floorplan (endpoint report):
+
+| From | To | Worst slack (ns) |
+|---|---|---|
+| vertex status | crossing counter count state | -3.11 |
+| crossing counter length register | crossing counter count state | -2.80 |
+| event builder state | derandomizer odd bank | -1.95 |
+| crossing counter count state | event builder state | -1.76 |
+| event builder state | event counter copies | -1.57 |
+| vertex status | vertex error counter | -1.54 |
+
+Without the floorplan the worst core120 group of seed 2 is the crossing counter into the playback state (-0.76
+ns), then the left arm's cand_early into the left calibration multipliers (-0.40 ns). The crossing counter and
+the event builder are left free. With the lanes laid across the full width between rows 34 and 58, the counter
+settles at X41/Y83, far from the vertex receiver at X86/Y12 whose status it reads, and the builder stretches
+between the ring buffer and the output side. The router also needed 2,368 s on seed 2 against 983 s for the run
+without the floorplan routed beside it.
+
+make pnr now leaves the floorplan out (FLOORPLAN=constraints/floorplan.py adds it). A lighter variant that binds
+only the arm, calibration and output blocks and leaves the lanes free was placed on seed 2 and stopped with
+30,820 arcs left to route, so it gives no figure.
+
+What failed or went unchecked:
+
+- The first attempt of all four seeds stopped in the pass after 30 minutes of placement on a missing import, and
+  the second attempt of seed 1 with the floorplan stopped in the pass when a divider monitor first stage found no
+  tile beside its source (the separation record has the fix). Both were placed again on the same netlist.
+- Seed 3 with the floorplan (16,968 arcs left after 3,035 s of routing) and the lighter variant on seed 2 were
+  stopped before routing finished, so the floorplan has two routed seeds.
+- Hold was not read per clock, and no run was made of make release.
+- Only the two runs of seed 2 routed at the same time. The other router times come from different loads (the
+  machine's load changed by a factor of five during the runs) and compare only roughly.

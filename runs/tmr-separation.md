@@ -152,11 +152,65 @@ crossings in 45 rows and 4 problems (5 on seed 2):
 - The rising divider monitor copy has half a core period, and seed 2 misses it by 0.022 ns with the full 1.5 ns
   of assumed CLKDIVF and ECLKSYNCB delay on tx_sclk.
 
+## Hand-made copies
+
+A register triplicated by hand carries the attribute tmr_hand and no copy or sync instance name, so the pass and
+the check used to miss it. Both now take the synthesized netlist and group its flip-flops as the TMR netlist
+check does: by the copy mark of the register name (_a, _b, _c or index 0, 1, 2) for vote and stage registers, and
+by thirds of the register for vote_bits and stage_bits. A bit is then named by its group and its place in the
+copy, as in core.transmitter.sample_first_?[2]. The attribute must come from the synthesized netlist, because
+nextpnr's Python API shows no net attributes and the routed design keeps one merged set of attributes per net, in
+which tmr_hand can come from an alias. make pnr passes the netlist to the pass in PLACE_NETLIST, and the check
+takes it as --netlist. Both stop with an error when a hand-made flip-flop of the netlist is not in the design.
+
+The netlist of this worktree (commit 539a25e) has 2,073 hand-made flip-flops in 691 bits, beside 4,134 bits in
+library copies. On seeds 1 and 3 the static placer left 302 to 329 of the 691 hand-made bits with two copies in
+one tile, which the earlier pass and check did not see:
+
+    place: 1685 of 4825 copied bits (326 of 691 hand-made) closer than 1 tiles, 3504 cells moved (mean 2.3, largest 18 tiles), 0 remain shared
+    tmr_placecheck: PASS build/routed_s2_free.json: 382 registers, 4825 bits (691 hand-made), 14475 copy cells, 0 shared tiles in 0 registers, 0 bits without three copies
+
+The first run with hand-made copies stopped in the pass on seed 1 (floorplan) and on the wider separation below:
+
+    place: no site for core.transmitter.sample_first_b_TRELLIS_FF_Q within 2 tiles of core.transmitter.tx_phase_reg.copy_b.state_TRELLIS_FF_Q_1
+
+The divider monitor's first stages (sample_first_a, _b and _c) are hand-made copies, each kept within 2 tiles of
+the tx_sclk flop it samples, and the tiles there that take a core120 flop are few. A first stage could not take
+a tile next to a sibling copy that the separation had just put there and that would itself move next. The
+first stages now take their sites first and see only the copies already fixed, and a second separation then
+moves any other copy of their bits out of the way. That seed placed all twelve first stages on the rerun.
+
+A small design placed three ways checks the check: every copy in its own tile (pass), copies a and b of one
+hand-made bit in one tile (fail) and the two in neighbouring tiles (pass, and fail with --separation 2). The
+test was seen to fail with the previous check, which cannot read the netlist, with copy letters wrongly
+grouped, and with the distance compared off by one.
+
+    python3 tests/test_tmr_placecheck.py     (4 s)
+
+## Copies two tiles apart
+
+The rule of separate tiles leaves an upset that spans the edge between two tiles free to reach two copies
+(design review S11). We tried a wider rule in the pass, no other copy of a bit in the eight tiles around a
+copy (PLACE_SEPARATION=2), on the placement of seed 1 without the floorplan, which is the same placement as
+that of the run s1_free below (the placer's wirelength matched at every iteration):
+
+| | Separate tiles | Two tiles apart |
+|---|---|---|
+| Bits with copies too close | 1,699 | 4,020 (505 of 691 hand-made) |
+| Cells moved | 3,528 | 10,207 |
+| Placed wirelength | 490,739 to 500,543 (+2.0%) | 490,739 to 530,314 (+8.1%) |
+| Tiles left too close | 0 | 133, stopped before routing |
+
+    place: core.builder.event_reg.copy_?.state_TRELLIS_FF_Q_20 copies bc cannot leave X108/Y63
+    RuntimeError: place: 266 cells could not be separated, 133 tiles still hold two copies
+
+The copies of a counter bit whose flop is fed by its own carry chain can't be moved by the pass, and the placer
+puts the three chains of a counter side by side. Two tiles apart costs four times the wirelength of separate
+tiles and can't be met without moving carry chains, so the pass keeps separate tiles. The floorplan document
+gives the reason this is enough.
+
 ## What was not checked
 
-- Registers triplicated by hand (the readout request and reset bits, the transmit fall and sample flops,
-  the core reset stages) carry no copy or sync name, so neither the pass nor the check sees them (design
-  review S8).
 - The pass moves copies by up to 17 tiles on these seeds. Which of the worst paths of core120 and host125 it
   lengthened was not traced path by path. Neither clock closes with or without it.
 - Timing and hold per clock from scripts/timing_summary.py did not run, because that script is not in this
