@@ -6,7 +6,8 @@ from the same two documents. Each row gives a failing case that the review worke
 fix now in the specification or the reason for none, and the test or run that covers it.
 Where a covering run has not been made, the row says so and the README lists it as open.
 Rows H1 to H8 come from failing cases worked through the change that moved the staging copy of the parameters
-into a block RAM under a scrubber, and the counter snapshots into SECDED codewords.
+into a block RAM under a scrubber, and the counter snapshots into SECDED codewords. Rows HC1 to HC4 come from
+the review of the host clock split, which moved the host side onto host62.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -225,8 +226,11 @@ into a block RAM under a scrubber, and the counter snapshots into SECDED codewor
        the core reset stages) have no copy or sync instance name. Two of their copies can share a tile while
        the pass and the placement check both see nothing.
      - medium
-     - None yet. The pass and the check cover the library copies only.
-     - not covered
+     - The pass and the placement check read the hand-made copies from the synthesized netlist, grouped by
+       their tmr_hand attribute and names as the TMR netlist check groups them, and keep them in separate tiles
+       like the library copies.
+     - tests/test_tmr_placecheck.py (fails on two hand-made copies in one tile); scripts/tmr_placecheck.py on
+       every routed seed
    * - S9
      - A Gray pointer copy crosses through voter A. The first synchronizer stage then samples a LUT that
        combines three flops with three different routes, which the crossing report cannot bound as a single
@@ -248,8 +252,11 @@ into a block RAM under a scrubber, and the counter snapshots into SECDED codewor
      - A particle upsets flops in two neighbouring tiles that hold copy a and copy b of one bit. Neither the
        interleaved sets nor the per-bit rule keep copies of one bit more than one tile apart.
      - low
-     - None. The requirement names the placement site, and no distance between sites is kept.
-     - not covered
+     - Separate tiles are kept. A single upset reaches one copy, a configuration upset reaches one slice, and a
+       multiple-cell upset reaches two copies only across a tile edge. A distance of two tiles moved three times
+       as many cells, added 8.1% wirelength and still left 133 tiles too close (doc/floorplan.rst). The
+       multiple-cell case across a tile edge stays open.
+     - scripts/tmr_placecheck.py --separation 2 counts such pairs on a route; not required to pass
    * - S12
      - STOP of the output gate had half an edge period (2.079 ns) from a falling core120 flop through voter A,
        with 0 to 0.5 ns of unmodelled global insertion on top. Every routed seed of 5b57676 and 51db24d missed
@@ -279,3 +286,37 @@ into a block RAM under a scrubber, and the counter snapshots into SECDED codewor
      - high
      - Unnumbered frames go to the spare slot 5, which is never read, and the counter is removed.
      - top_cases relock at 17 stream start offsets, top_relocks
+   * - HC1
+     - With the clock monitor on host62 and PLL H lock in the host and readout resets, a PLL H relock or a
+       200 ms SYSRESET either holds the crossing clock lost (core reset, trigger down for up to one orbit) or
+       blinds the edge check, and the readout reset throws away up to 128 queued events.
+     - high
+     - host125 stays on the oscillator pin and keeps the power-on counter, the clock monitor and the readout.
+       PLL H lock and SYSRESET reset host62 alone. host125 keeps its copy of the readout settings, and the core
+       pauses its shadow refresh while host62 is in reset and for 8 core cycles after.
+     - top_host62_resets (SYSRESET and a PLL H lock loss in mid-traffic, each with a read in the first host62
+       cycle after, outputs and datagrams bit-exact throughout)
+   * - HC2
+     - A host reset 35 ns after a table read request resets the FIFOs, but the core's reply to word A is pushed
+       after release, so the next read of word B returns A and every later read the previous word. A core
+       reset with an access waiting gives neither DTACK nor BERR.
+     - medium
+     - Every table request carries a 4-bit tag that its reply echoes, and a reply with another tag is dropped.
+       An access waiting when the table FIFOs reset or core-ready falls ends with BERR.
+     - top_table_resets (reads cut by SYSRESET and by PLL C lock loss, then reads of other words, every reply
+       its own word; fails with the tag check and the reply FIFO reset removed); tb/unit/tb_host_if.v
+   * - HC3
+     - A core reset empties the derandomizer mid-datagram without counting.
+     - medium
+     - None needed. The derandomizer is kept through a core reset, and only the event being written is
+       discarded and counted.
+     - top_loss_readout
+   * - HC4
+     - Readout settings copied into host125 change a few cycles after the master, with no link to the commit
+       crossing C, so a datagram can carry fields from two sets and queued events go out under the new set.
+     - medium
+     - host125 keeps pending and active copies. A run command offers the settings with a commit number, which
+       the core stores with every event, and the MAC makes the pending copy active before a datagram whose
+       event carries its number. The number changes at the edge that reports C.
+     - top_readout_commit (events queued across C, every datagram header against the set of its event's
+       commit crossing); tb/unit/tb_readout_settings.v with its planted faults
