@@ -211,13 +211,15 @@ readout-rate: $(RATE_CASE)/case.txt
 	python3 tb/top/check_rate.py build/readout_rate/tb_top/verilator/readout_rate.log --accepts $(RATE_ACCEPTS)
 
 # UPSET INJECTION
-# Every flip moment with each copy alone and every RAM codeword position, 462 Icarus runs.
+# Every flip moment with each copy alone and every RAM codeword position, 465 runs in Verilator.
+# INJECT_SIM=icarus runs them in Icarus, about eight times slower.
 
 INJECT_JOBS ?= 4
 INJECT_SET ?= all
+INJECT_SIM ?= verilator
 
 inject: builddir
-	JOBS=$(INJECT_JOBS) sh tb/inject/run_inject.sh smoke $(INJECT_SET)
+	SIM=$(INJECT_SIM) JOBS=$(INJECT_JOBS) sh tb/inject/run_inject.sh smoke $(INJECT_SET)
 
 clean:
 	rm -rf build/*

@@ -35,9 +35,34 @@ iverilog -g2012 -s tb_ppt_top -o "$build/design.vvp" -I "$root/rtl" -I "$root/rt
     > "$build/compile.log" 2>&1 || { cat "$build/compile.log"; echo "FAIL inject design does not compile"; exit 1; }
 python3 "$root/tb/inject/gen_targets.py" "$build/design.vvp" --include "$build/inject_targets.vh" \
     --inventory "$build/inventory.txt" || { echo "FAIL inject target list not generated"; exit 1; }
-iverilog -g2012 -s tb_ppt_top -s tb_inject -o "$build/tb_inject.vvp" -I "$root/rtl" -I "$root/rtl/lib" -I "$build" \
-    "$root/tb/inject/tb_inject.v" $sources > "$build/compile_inject.log" 2>&1 \
-    || { cat "$build/compile_inject.log"; echo "FAIL inject testbench does not compile"; exit 1; }
+
+# BUILD THE INJECTION TESTBENCH
+# Verilator runs the bench about eight times faster than Icarus. SIM=icarus keeps the Icarus build, and each
+# simulator has its own run folder, because traces are only compared within one simulator.
+sim=${SIM:-verilator}
+runs_dir=$build/$sim
+mkdir -p "$runs_dir"
+case "$sim" in
+    icarus)
+        iverilog -g2012 -s tb_ppt_top -s tb_inject -o "$build/tb_inject.vvp" -I "$root/rtl" -I "$root/rtl/lib" \
+            -I "$build" "$root/tb/inject/tb_inject.v" $sources > "$build/compile_inject.log" 2>&1 \
+            || { cat "$build/compile_inject.log"; echo "FAIL inject testbench does not compile"; exit 1; }
+        simulate="vvp -n $build/tb_inject.vvp"
+        ;;
+    verilator)
+        verilator --cc --exe --build --timing -j "${VERILATOR_JOBS:-2}" --top-module tb_inject_top --timescale 1ns/1ps \
+            -Wno-fatal -Wno-lint -Wno-style -I"$root/rtl" -I"$root/rtl/lib" -I"$build" --Mdir "$runs_dir/obj" \
+            -o tb_inject "$root/tb/inject/inject_main.cpp" "$root/tb/inject/tb_inject_top.v" \
+            "$root/tb/inject/tb_inject.v" $sources > "$build/compile_verilator.log" 2>&1 \
+            || { grep -E "%Error" "$build/compile_verilator.log" | head -40; echo "FAIL inject testbench does not build"; exit 1; }
+        simulate=$runs_dir/obj/tb_inject
+        ;;
+    *)
+        echo "FAIL inject unknown simulator SIM=$sim"
+        exit 1
+        ;;
+esac
+
 widest=$(sed -n 's/^localparam integer RAM_WIDEST = \([0-9]*\);/\1/p' "$build/inject_targets.vh")
 kinds=$(sed -n 's|^// RAM kinds present: ||p' "$build/inject_targets.vh")
 [ -n "$widest" ] && [ -n "$kinds" ] || { echo "FAIL inject no RAM width or kind in the target list"; exit 1; }
@@ -70,8 +95,10 @@ moments="stream table_load scrub commit rgmii relock"
     done
 } > "$build/runs.all"
 
-# A word of the selection is all, reduced, copies, a moment, or a shell pattern of run names.
+# A word of the selection is all, reduced, copies, a moment, or a shell pattern of run names. Globbing is off
+# while the patterns are expanded, or "*" would turn into the file names of the current folder.
 : > "$build/runs"
+set -f
 for wanted in $selection; do
     case "$wanted" in
         all) patterns="*" ;;
@@ -90,6 +117,7 @@ for wanted in $selection; do
     done < "$build/runs.all"
     [ $found -eq 1 ] || { echo "FAIL inject no run matches $wanted"; exit 1; }
 done
+set +f
 for moment in $(cut -d' ' -f1 "$build/runs" | sed 's/\..*//' | sort -u); do
     grep -q "^$moment.none " "$build/runs" || grep "^$moment.none " "$build/runs.all" >> "$build/runs"
 done
@@ -98,52 +126,52 @@ done
 # Every run is independent, so they go side by side, JOBS at a time. REUSE=1 keeps the finished runs of an
 # earlier call on the same design and runs only the rest.
 if [ "${REUSE:-0}" != 1 ]; then
-    rm -f "$build"/*.result "$build"/*.report "$build"/*.trace "$build"/*.wall
+    rm -f "$runs_dir"/*.result "$runs_dir"/*.report "$runs_dir"/*.trace "$runs_dir"/*.wall
 fi
 cut -d' ' -f1 "$build/runs" | xargs -P "${JOBS:-4}" -I RUN sh -c '
-    build=$1; case_dir=$2; run=$3; shift 3
-    [ -s "$build/$run.wall" ] && [ -s "$build/$run.report" ] && exit 0
+    build=$1; runs_dir=$2; simulate=$3; case_dir=$4; run=$5; shift 5
+    [ -s "$runs_dir/$run.wall" ] && [ -s "$runs_dir/$run.report" ] && exit 0
     [ "${run%%.*}" = relock ] && case_dir=$build/relock_case
     args=$(grep "^$run " "$build/runs" | cut -d" " -f3-)
     start=$(date +%s.%N)
-    vvp -n "$build/tb_inject.vvp" +case="$case_dir" +name="$run" +result="$build/$run.result" \
-        +inject_report="$build/$run.report" +trace="$build/$run.trace" +diagnose $args "$@" > "$build/$run.log" 2>&1
+    $simulate +case="$case_dir" +name="$run" +result="$runs_dir/$run.result" +inject_report="$runs_dir/$run.report" \
+        +trace="$runs_dir/$run.trace" +diagnose $args "$@" > "$runs_dir/$run.log" 2>&1
     end=$(date +%s.%N)
-    awk -v a="$start" -v b="$end" "BEGIN { printf \"%.1f\n\", b - a }" > "$build/$run.wall"
-' sh "$build" "$case_dir" RUN "$@"
+    awk -v a="$start" -v b="$end" "BEGIN { printf \"%.1f\n\", b - a }" > "$runs_dir/$run.wall"
+' sh "$build" "$runs_dir" "$simulate" "$case_dir" RUN "$@"
 
 # VERDICTS
 failed=0
 verdict() {
-    printf '%s %s (%s s wall, log %s)\n' "$1" "$2" "$(cat "$build/$run.wall" 2>/dev/null || echo ?)" "$build/$run.log"
-    printf '%s %s %s\n' "$run" "$1" "$(cat "$build/$run.wall" 2>/dev/null || echo ?)" >> "$build/summary.txt"
+    printf '%s %s (%s s wall in %s, log %s)\n' "$1" "$2" "$(cat "$runs_dir/$run.wall" 2>/dev/null || echo ?)" "$sim" "$runs_dir/$run.log"
+    printf '%s %s %s\n' "$run" "$1" "$(cat "$runs_dir/$run.wall" 2>/dev/null || echo ?)" >> "$runs_dir/summary.txt"
     [ "$1" = PASS ] || failed=1
 }
 bench_line() {
-    sed "s/^\(PASS\|FAIL\) $1 /\1 /" "$build/$1.result" 2>/dev/null || echo "no result"
+    sed "s/^\(PASS\|FAIL\) $1 /\1 /" "$runs_dir/$1.result" 2>/dev/null || echo "no result"
 }
 counters() {
-    grep "^COUNTERS" "$build/$1.report" 2>/dev/null || echo "COUNTERS missing"
+    grep "^COUNTERS" "$runs_dir/$1.report" 2>/dev/null || echo "COUNTERS missing"
 }
 point() {
-    sed -n 's/^INJECT at \(stream crossing -\{0,1\}[0-9]*, [0-9.]* us\).*/\1/p' "$build/$1.report" 2>/dev/null
+    sed -n 's/^INJECT at \(stream crossing -\{0,1\}[0-9]*, [0-9.]* us\).*/\1/p' "$runs_dir/$1.report" 2>/dev/null
 }
-: > "$build/summary.txt"
+: > "$runs_dir/summary.txt"
 while read -r run expect args; do
     base=${run%%.*}.none
     bench=$(bench_line "$run")
     base_bench=$(bench_line "$base")
     base_counters=$(counters "$base")
     base_point=$(point "$base")
-    if ! grep -q "^COUNTERS" "$build/$run.report" 2>/dev/null || [ ! -s "$build/$run.trace" ]; then
+    if ! grep -q "^COUNTERS" "$runs_dir/$run.report" 2>/dev/null || [ ! -s "$runs_dir/$run.trace" ]; then
         verdict FAIL "$run: no report or trace, bench: $bench"
         continue
     fi
     # A stream run that flips only FIFO words does so before the stream, so its flip point may move.
-    stream_bits=$(sed -n 's/^INJECT at .*, \([0-9]*\) bits flipped$/\1/p' "$build/$run.report" 2>/dev/null)
-    if grep -q "^INJECT \(clash\|not done\|missed\)" "$build/$run.report" || [ -z "$(point "$run")" ] \
+    stream_bits=$(sed -n 's/^INJECT at .*, \([0-9]*\) bits flipped$/\1/p' "$runs_dir/$run.report" 2>/dev/null)
+    if grep -q "^INJECT \(clash\|not done\|missed\)" "$runs_dir/$run.report" || [ -z "$(point "$run")" ] \
             || { [ "$(point "$run")" != "$base_point" ] && [ "$stream_bits" != 0 ]; }; then
-        verdict FAIL "$run: injection point not usable: $(grep '^INJECT' "$build/$run.report" | tr '\n' ' ')"
+        verdict FAIL "$run: injection point not usable: $(grep '^INJECT' "$runs_dir/$run.report" | tr '\n' ' ')"
         continue
     fi
     if [ "$expect" = baseline ]; then
@@ -153,15 +181,15 @@ while read -r run expect args; do
         esac
         continue
     fi
-    flip=$(grep "^INJECT" "$build/$run.report" | sed 's/^INJECT //' | tr '\n' ';' | sed 's/;$//')
-    if cmp -s "$build/$base.trace" "$build/$run.trace"; then
+    flip=$(grep "^INJECT" "$runs_dir/$run.report" | sed 's/^INJECT //' | tr '\n' ';' | sed 's/;$//')
+    if cmp -s "$runs_dir/$base.trace" "$runs_dir/$run.trace"; then
         same=1
         difference="outputs unchanged"
     else
         same=0
-        first=$(cmp "$build/$base.trace" "$build/$run.trace" 2>&1 | sed -n 's/.* line \([0-9]*\).*/\1/p')
+        first=$(cmp "$runs_dir/$base.trace" "$runs_dir/$run.trace" 2>&1 | sed -n 's/.* line \([0-9]*\).*/\1/p')
         if [ -n "$first" ]; then
-            difference="outputs differ from $(sed -n "${first}p" "$build/$run.trace" | cut -d' ' -f1) ns"
+            difference="outputs differ from $(sed -n "${first}p" "$runs_dir/$run.trace" | cut -d' ' -f1) ns"
         else
             difference="outputs differ, one trace ends early"
         fi
@@ -184,5 +212,5 @@ while read -r run expect args; do
         fi
     fi
 done < "$build/runs"
-echo "runs $(wc -l < "$build/summary.txt"), failed $(grep -c ' FAIL ' "$build/summary.txt"), wall times in $build/summary.txt"
+echo "runs $(wc -l < "$runs_dir/summary.txt"), failed $(grep -c ' FAIL ' "$runs_dir/summary.txt"), wall times in $runs_dir/summary.txt"
 exit $failed

@@ -233,3 +233,87 @@ about 60 ns earlier than in the undisturbed run, and the cycles after it shift. 
 session. The host interface's request, reply and staging paths were reworked in 57e4d5e and 91c8f7f (per-copy
 decode stages, the two-step scrub write-back, the second FIFO storage), and a corrected word taking a different
 number of cycles than a clean one in one of them would give this difference. The full set was not run.
+
+## Verilator build of the injection bench
+
+A run in Icarus takes 120 to 200 s on this machine, and the full set was estimated at about 10 hours on four
+cores. Nearly all of that time is the simulation itself (131.8 us per run in the smoke case), so the same bench
+is now built with Verilator 5.046 and Icarus is kept for comparison (SIM=icarus, or INJECT_SIM=icarus for
+make). What a run tests has not changed. tb_inject.v, the target list (still generated from the Icarus
+elaboration), the run list, the plusargs, the flip moments and the verdict code are the same in both
+simulators.
+
+Two changes were needed for Verilator:
+
+- Verilator takes one top module, so tb/inject/tb_inject_top.v holds the bench and the injector side by side.
+  The absolute names of the target list (tb_ppt_top.dut and below) resolve upwards from the injector.
+- A failing bench ends with $fatal, and Verilator exits on it without running final blocks. The injector then
+  wrote no COUNTERS line, so the caught run stream.copy_ab would be judged "no report or trace". The injection
+  bench now has a main of its own (tb/inject/inject_main.cpp), which turns fatalOnError off, so $fatal stops
+  the simulation like $finish and the final blocks run as they do in Icarus.
+
+Each simulator writes its runs to a folder of its own (build/tb_inject/verilator, build/tb_inject/icarus),
+because traces are only compared within one simulator.
+
+The selection `all` never selected a run. Its pattern "*" was expanded to the file names of the current
+folder, so `make inject` stopped at once with `FAIL inject no run matches all`. Globbing is now off while the
+selection is expanded.
+
+### Agreement with Icarus
+
+The reduced set was run on the same tree with the previous script and Icarus (`JOBS=1 sh
+tb/inject/run_inject.sh smoke reduced` in a copy of the tree) and with Verilator.
+
+| Run | Icarus | Verilator |
+|---|---|---|
+| stream.none | PASS, 141.7 s | PASS, 17.0 s |
+| stream.copy_a | masked, 130.1 s | masked, 17.5 s |
+| stream.copy_b | masked, 141.9 s | masked, 16.4 s |
+| stream.copy_c | masked, 118.4 s | masked, 16.8 s |
+| stream.ram_bit0 | FAIL, outputs differ from 125521.289950 ns, 78 corrected, 169.6 s | FAIL, outputs differ from 125521.289950 ns, 78 corrected, 17.3 s |
+
+The flip points (stream crossing 100 at 122.464646 us) and the flipped bit counts (4,727 per copy, 59,584 RAM
+bits, 16 FIFO bits and 7,680 readout bits) are the same. The traces agree beyond the verdicts. With X and Z
+read as 0 and repeated values dropped, each of the five traces holds the same sequence of pin values in both
+simulators from 1 us on (37,887 entries, 37,542 for ram_bit0), with edge times within 0.7 ps. Before 1 us
+Icarus shows X and Z on the pins during reset, where the two-state Verilator shows 0.
+
+We then ran 30 more runs in Icarus with the previous script, so that every moment is compared: the undisturbed
+run and copies A, B and C of each moment, one RAM position on each side of the 29-bit staging codeword
+(stream 0 and 29, table load 20 and 40, scrub 28, commit 0, rgmii 5, relock 40) and the staging, playback and
+spy double-error checks. In all 35 runs the verdicts of the two simulators are the same (28 pass, 7 fail), the
+flip points agree to the printed picosecond, and the traces hold the same value sequence from 1 us on, with
+edge times within 0.7 ps.
+
+### Seen to fail
+
+- stream.copy_ab, which flips copies A and B, is reported caught: outputs differ from 122464.645621 ns, and the
+  bench mismatches 116 of 200 frames.
+- stream.ram_bit5 run with `+inject_ram_second_bit=6 +inject_ram_kinds=1` appended (two bits in every table
+  word, which the run list expects to be masked) fails with `outputs differ from 122532.318896 ns,
+  double-error counters moved`, and the bench mismatches 100 frames.
+- Without that main, the report of stream.copy_ab had no COUNTERS line (see above).
+
+### Time
+
+| Step | Icarus | Verilator |
+|---|---|---|
+| build | about 1 min | 2.7 min at one compile job |
+| one run, reduced set, one job | 118 to 170 s | 16 to 18 s |
+| full set, 465 runs | about 10 hours on 4 cores (estimate) | 41 min at JOBS=6, build included |
+
+The full set was run with `VERILATOR_JOBS=4 JOBS=6 nice -n 10 sh tb/inject/run_inject.sh smoke all` while other
+jobs held the load average at 57 to 75 on 15 cores, so each run got about a third of a core. It used 120 min of
+CPU with the build, about 15 s per run, which gives about 15 minutes for the full set on eight free cores. Its
+verdicts belong to the RTL of this tree, which changes before the release, so they are not recorded here.
+
+We did not build a checkpoint after the configuration. The stream, scrub, commit and rgmii flips fall late in
+the run (stream crossing 100 is at 122.5 us of 131.8 us), so forking the simulator there would save most of
+the rest, but the FIFO words of the stream moment are flipped at 45.8 us and the table load flip is at 55.1 us,
+and the full set already fits without it.
+
+### Not checked
+
+- A flip that Verilator loses on one target would show only as a masked run. The caught runs show that flips
+  reach the logic, and the 35 compared traces agree with Icarus, but no run checks each target alone.
+- Verilator is two-state, so an X that a flip drives onto a pin is not seen. Only the Icarus runs would show it.
