@@ -175,10 +175,11 @@ the review of the host clock split, which moved the host side onto host62.
      - Port A reads the addressed word every cycle. A scrub write-back to that word in the same edge gives an
        undefined read, which could reach the host as read data.
      - medium
-     - Every port B write starts a quiet count of 7 cycles and no access is decided while it runs, since port A
-       data take 5 cycles to reach the read data.
-     - tb/unit/tb_host_if.v (read-back after every write of the race loop); no test places a write-back in the
-       exact edge of a port A read
+     - A scrub write-back waits while the VME slave is away from IDLE, and the read that an access is decided on
+       is made after the slave has left IDLE. The earlier quiet count of 7 cycles after every port B write held
+       every access for a whole pass when every word was corrected, so the count now follows host writes only.
+     - tb/unit/tb_host_if.v (read-back after every write of the race loop, read times with every word under
+       correction); no test places a write-back in the exact edge of a port A read
    * - H6
      - After configuration the RAM holds zeros, which is a valid codeword of chunk 0 only, so every other
        parameter word reads as foreign and the first run command fails.

@@ -509,8 +509,8 @@ Requests on one resource
    * - host write to a staging word and a scrub step on the same word
      - the write stands. The scrub step stops and starts again on that word after the write.
    * - host read of a staging word and a scrub write-back of it
-     - the read returns the written-back word, because no access is decided within 7 host62 cycles of a
-       staging RAM write
+     - the read returns the corrected word, and its response time is unchanged, because the write-back waits
+       until the slave is back in IDLE
    * - run command and a scrub step
      - the scrub step stops and the scrubber waits until the copy into the master has ended
    * - answer of the playback and spy unit after the 64-cycle time-out

@@ -626,7 +626,7 @@ has two ports:
      - 1, one cycle after the decision
      - the word is written with {c, data}
    * - scrub step
-     - 3, or 4 with a write-back
+     - 4, or 5 with a write-back, which waits while the VME slave is in a bus cycle
      - read, decode, and write back the corrected word when it has a single error and its own c
    * - drop
      - 15
@@ -639,10 +639,12 @@ has two ports:
      - master_stable rises at the end, with the capture request
 
 A host write stops the scrub step in progress, which starts again on the same word, so a write-back never
-overwrites a newer host write. Every port B write starts a quiet count of 7 cycles, and no access is decided
-while it runs, because a word read on port A takes 5 cycles to reach the read data. The scrubber counts the
-words it corrects in STAGING_CORRECTED and the words it finds with a double error or another word's c in
-STAGING_DOUBLE. A host read of such a word ends with BERR. When the copy meets such a word, the run command ends
+overwrites a newer host write. Every host write starts a quiet count of 7 cycles, and no access is decided
+while it runs, because a word read on port A takes 5 cycles to reach the read data. A scrub write-back never
+holds an access. It waits while the slave is away from IDLE, because a port B write can spoil a port A read of
+the same word, and the read that an access is decided on is made after the slave has left IDLE. The scrubber
+counts the words it corrects in STAGING_CORRECTED and the words it finds with a double error or another word's c
+in STAGING_DOUBLE. A host read of such a word ends with BERR. When the copy meets such a word, the run command ends
 with BERR, the mode stays configure and master_stable stays low, so the core never captures the set. The host
 then rewrites the word and repeats the run command.
 
@@ -772,9 +774,11 @@ pass uncorrected.
 The table manager in core120 owns the second port of every table. It serves host requests one at a time and
 scrubs every table word in the background, writing the corrected word back when a single error is found, and
 counts corrections and double errors per table group. A scrub step and a host request never overlap, so a
-scrub write-back never overwrites a newer host write. When a lane reads a word in the same cycle as the manager
-writes it, the lane sees the written word. An error-injection write reads a word, XORs an 18-bit pattern into
-the stored codeword and writes it back, so the corrected value is unchanged for a pattern of one bit.
+scrub write-back never overwrites a newer host write. Every scrub step passes the write phases, with the write
+enable only for a corrected word, so the wait of a host request never depends on the data. When a lane reads a
+word in the same cycle as the manager writes it, the lane sees the written word. An error-injection write reads
+a word, XORs an 18-bit pattern into the stored codeword and writes it back, so the corrected value is unchanged
+for a pattern of one bit.
 
 Tables
 ------

@@ -2,18 +2,20 @@ VME timing budget
 =================
 
 The host reaches the image through a VME64x A24/D16 slave (vme_slave inside host_if) that runs entirely on
-host125. The bus is asynchronous and fully handshaken: the slave synchronizes the strobes, decodes the cycle,
-waits for the register file or the table path, and answers with DTACK or BERR, which the master waits for. The
-budget therefore has two parts. The response time sets the margin to the bus timer of the crate. A few edge
-relations on the board are not covered by the handshake and need margins of their own: write data through the
-data transceiver, read data ahead of DTACK, and the release of the bus at the end of a cycle.
+host62, 62.5 MHz from PLL H, so one cycle is 16 ns. The bus is asynchronous and fully handshaken: the slave
+synchronizes the strobes, decodes the cycle, waits for the register file or the table path, and answers with
+DTACK or BERR, which the master waits for. The budget therefore has two parts. The response time sets the margin
+to the bus timer of the crate. A few edge relations on the board are not covered by the handshake and need
+margins of their own: write data through the data transceiver, read data ahead of DTACK, and the release of
+the bus at the end of a cycle.
 
 Board path
 ----------
 
 - Address, modifier, data, the strobes, DTACK and BERR sit on bank 0 (top side of the device).
-- The transceiver controls (vme_data_dir, vme_data_oe_n, vme_ctrl_oe_n), the geographic address, SYSRESET and
-  the interrupt daisy chain sit on bank 4 (bottom side), because bank 0 is full. Their routes cross the die.
+- The transceiver controls (vme_data_dir, vme_data_oe_n, vme_ctrl_oe_n), the geographic address, IACK,
+  SYSRESET and the interrupt daisy chain sit on bank 4 (bottom side), because bank 0 is full. Their routes cross
+  the die.
 - Data passes one bidirectional transceiver, turned by vme_data_dir (1 drives the bus) and enabled by
   vme_data_oe_n. Address, modifier and strobes pass input transceivers enabled by vme_ctrl_oe_n. DTACK and BERR
   leave through open-collector drivers.
@@ -23,10 +25,10 @@ Board path
 Assumed figures
 ---------------
 
-Every figure in this table is assumed, none has been measured on a board. The bus figures are the ones we take
-for a slave from the VME64 standard (ANSI/VITA 1-1994) and its VME64x extensions (ANSI/VITA 1.1), and must be
-checked against their timing tables. The transceiver figures stand for the board's parts, which are not chosen
-yet. nextpnr does not model the I/O buffers, so their delays are assumed as well.
+Every figure in this table is assumed, and none has been measured on a board. The bus figures are the ones we
+take for a slave from the VME64 standard (ANSI/VITA 1-1994) and its VME64x extensions (ANSI/VITA 1.1), and must
+be checked against their timing tables. The transceiver figures stand for the board's parts, which are not
+chosen yet. nextpnr does not model the I/O buffers, so their delays are assumed as well.
 
 .. list-table:: Assumed figures
    :header-rows: 1
@@ -71,41 +73,48 @@ seen both released. No other bus rule is used below.
 Routed delays in the logic array
 --------------------------------
 
-These are the routed delays of seed 1 of commit 3fb27cd (the run record Place and route of the whole image,
-section Routes of the complete image), read from its SDF from the launching flop to the pad or from the pad to
-the first flop, without the I/O buffers. The placement of the
-slave may move with every route, so the figures show the size of the effect, not a bound.
+These are routed figures, not assumed ones. They come from seed 1 of the first full route with the host side on
+host62, whose vme_slave and host_if are those of commit eb3521a. They were read from its SDF by adding the
+interconnect and cell delays from the clock pin of the launching flop, through the voter, to the pad, or from
+the pad to the first flop. The I/O buffers and the clock network are not included. The present slave drives its
+pins from the same state bits, but the placement may move with every route, so the figures show the size of the
+effect and are not a bound.
 
-.. list-table:: Routed delays, seed 1 of 3fb27cd
+.. list-table:: Routed delays, seed 1 with the host side on host62
    :header-rows: 1
 
    * - Path
      - Delay (ns)
    * - cycle state to vme_dtack_n, vme_berr_n
-     - 5.05 to 6.20
+     - 2.19 to 3.56
    * - cycle state to vme_data_oe_n (bank 4)
-     - 9.18 to 10.80
+     - 8.01 to 9.81
    * - cycle state to vme_data_dir (bank 4)
-     - 7.94 to 9.03
+     - 7.47 to 8.85
    * - cycle state to vme_ctrl_oe_n (bank 4)
-     - 8.56 to 9.95
+     - 8.17 to 10.01
    * - cycle state to vme_d output and output enable
-     - 3.63 to 5.26
+     - 2.04 to 3.70
    * - vme_d pad to its pin registers
-     - 1.05 to 3.22
+     - 0.63 to 1.73
    * - AS, DS0, DS1, WRITE pad to the first synchronizer stage
-     - 3.06 to 4.65
-   * - address and modifier pad to their pin registers
-     - 0.68 to 3.01
+     - 0.88 to 1.82
+   * - address, modifier and LWORD pad to their pin registers
+     - 0.67 to 2.40
+   * - IACK pad (bank 4) to its pin registers
+     - 6.13 to 7.03
    * - setup of a logic array flop
-     - 0.23
+     - 0 (hold 0.21 to 0.23)
+
+The paths to the bank 0 pins take 2 to 4 ns, while the three transceiver controls take 8 to 10 ns to reach
+bank 4.
 
 Slave cycle
 -----------
 
-E1 is the first host125 edge that takes the falling data strobe into the first stage of its synchronizer. It
-comes 0 to 8 ns after the strobe reaches that flop, or 8 ns later still when the first stage resolves late. The
-strobes are seen by the logic after E2. The edges below are counted from E1 and are those of the RTL.
+E1 is the first host62 edge that takes the falling data strobe into the first stage of its synchronizer. It
+comes 0 to 16 ns after the strobe reaches that flop, or 16 ns later still when the first stage resolves late.
+The strobes are seen by the logic after E2. The edges below are counted from E1 and are those of the RTL.
 
 .. list-table:: Edges of a register access
    :header-rows: 1
@@ -117,8 +126,11 @@ strobes are seen by the logic after E2. The edges below are counted from E1 and 
      - IDLE to SETTLE, which waits 3 cycles for the second strobe and the address match
      - same
    * - E6
-     - start pulse to host_if
+     - start pulse to host_if, vme_data_dir set and the pins driven with the last read word
      - transceiver enabled towards the logic (vme_data_oe_n low), ENABLE
+   * - E7
+     - transceiver enabled towards the bus (vme_data_oe_n low)
+     -
    * - E8
      -
      - write data captured in the pin registers
@@ -132,11 +144,8 @@ strobes are seen by the logic after E2. The edges below are counted from E1 and 
      - the slave sees done through its two answer registers
      - host_if in A_DECIDE
    * - E13
-     - ACCESS to DRIVE: read data on vme_d, vme_data_dir set
+     - ACCESS to DRIVE, read data on vme_d
      - decision in host_if
-   * - E14
-     - transceiver enabled (vme_data_oe_n low)
-     -
    * - E15
      - DTACK
      - the slave sees done
@@ -144,10 +153,21 @@ strobes are seen by the logic after E2. The edges below are counted from E1 and 
      -
      - DTACK or BERR
 
+A read turns the transceiver towards the bus at E7, long before its data is known, so that DTACK has to wait
+only for the data and not for the long route of the enable to bank 4. Until E13 the pins carry the word of the
+previous read. When the strobes rise before the access has been decided, the slave drops the drivers and the
+enable at once and waits for host_if to finish the access before it returns to IDLE.
+
 An access that is decided with an error in host_if (unmapped offset, a core counter while the core is not ready,
 a lane table read with TABLE_READ_LANE above 11) skips DRIVE, so a read ends with BERR at E13. A byte access or
-LWORD low ends with BERR at E6. When the strobes rise, the slave sees it 2 to 3 cycles later and releases DTACK,
-BERR and the transceiver enable at the same edge, and the data drivers one cycle after that.
+LWORD low ends with BERR at E6 and never drives the data pins. When the strobes rise, the slave sees it 2 to 3
+cycles later and releases DTACK, BERR and the transceiver enable at the same edge, and the data drivers one cycle
+after that.
+
+The staging scrubber never delays an access. A scrub write-back waits while the slave is away from IDLE, because
+a write on port B can spoil a port A read of the same word in that cycle, and the port A read that a decision at
+E10 uses is made at E5, after the slave has left IDLE. Only a host write to the staging RAM holds the next
+decision, for 7 cycles.
 
 Table accesses
 ~~~~~~~~~~~~~~
@@ -162,100 +182,96 @@ A table access is decided at E10 (E13 for a write) and then crosses into core120
   5 for a write, 11 for an injection into a single table and 8 more for every further copy (99 for a lane
   table with its 12 copies),
 - while scrubbing is on, a scrub step may be running when the request arrives, which delays it by up to
-  8 core cycles, or 10 when the step writes a corrected word back,
-- the reply pointer reaches host125 through its synchronizer, and DTACK or BERR follows 8 host125 cycles after
+  11 core cycles. Every scrub step passes the write phases whether or not it writes a corrected word back, so
+  the delay depends on the phase of the request and never on the data,
+- the reply pointer reaches host62 through its synchronizer, and DTACK or BERR follows 8 host62 cycles after
   the first host edge that sees it (6 for a write).
 
 Response times
 --------------
 
 Each figure runs from the falling data strobe at the first synchronizer flop to DTACK or BERR leaving the slave's
-register. The simulated column is the range over 40 cycles of each kind at spread phases, with vme_slave,
-host_if and table_manager and the bus model of the unit testbench. The run command row comes from the four run
-commands of the host_if unit testbench, measured from the falling data strobe at its port. The worst case adds
-the phase of every crossing, one late resolution in each synchronizer on the way, and the longest scrub step.
+register. The worst case adds the phase of every crossing, one late resolution in each synchronizer on the way,
+and the longest scrub step. It is (host62 cycles + 2) x 16 ns for an access that stays in host62, and
+(host62 cycles + 4) x 16 ns + (core120 cycles + 13) x 8.32 ns for a table access. The simulated column is the
+range over the accesses of the host_if unit testbench, which models the table manager, so the table rows were
+not simulated at 62.5 MHz.
 
 .. list-table:: Response times
    :header-rows: 1
 
    * - Access
-     - host125 cycles
+     - host62 cycles
      - core120 cycles
      - Simulated (ns)
      - Worst case (ns)
    * - byte access or LWORD low, BERR
      - 5
      - 0
-     - not simulated
-     - 56
+     - 94.0
+     - 112
    * - read decided with BERR
      - 12
      - 0
-     - 96.2 to 104.0
-     - 112
+     - 205.5 to 206.0
+     - 224
    * - register read
      - 14
      - 0
-     - 112.1 to 119.9
-     - 128
+     - 225.5 to 239.6
+     - 256
    * - register or parameter write
      - 15
      - 0
-     - 120.0 to 128.0
-     - 136
+     - 242.0 to 254.0
+     - 272
    * - run command (COMMAND bit 1 in configure mode)
      - 135
      - 0
-     - 1080.1 to 1085.5
-     - 1096
+     - 2161.6 to 2173.9
+     - 2192
    * - table read
      - 19
      - 13 to 14
-     - 256.1 to 279.9 (scrub off), 287.3 to 309.8 (scrub on)
-     - 401
+     - not simulated
+     - 593
    * - table write (every copy at once)
      - 20
      - 9 to 10
-     - 233.7 to 250.8
-     - 376
+     - not simulated
+     - 576
    * - injection into a single table
      - 20
      - 15 to 16
-     - 281.5 to 303.7
-     - 426
+     - not simulated
+     - 626
    * - injection into a lane table (12 copies)
      - 20
      - 103 to 104
-     - 1016.1 to 1039.8 (scrub off), 1023.2 to 1053.7 (scrub on)
-     - 1158
+     - not simulated
+     - 1358
    * - access forwarded to the playback and spy unit, answered in the last cycle before its 64-cycle time-out
      - 79 (read), 80 (write)
      - 0
-     - not simulated
-     - 656
+     - 1277.5 (read)
+     - 1312
 
-The core120 cycles include the pointer synchronizer and the holding register but not the scrub step, which is
-counted in the worst case only. The simulated ranges of table accesses were taken with a single decode stage
-in front of the holding register, so each is one core120 cycle (8.3 ns) shorter than the present RTL gives,
-while the cycle counts and the worst case include the second stage.
-
-The run command keeps master_stable low for 15 cycles, copies for 92 and settles for 12. It ends one cycle
+The first access after SYSRESET, whose strobes fall as the reset ends, took 256.0 ns in the simulation. The
+run command keeps master_stable low for 15 cycles, copies for 92 and settles for 12. It ends one cycle
 after that sequence, because host_if takes the registered step and fault to end it. It also waits for the core
-to drop the acknowledge of a previous commit, which the simulation did not exercise. The first table access
-after a host or core reset waits until the table path has finished its reset handshake, and took 271.4 to
-322.5 ns in the simulation when the data strobe fell 100 ns after SYSRESET was released.
-
-The playback and spy unit was not part of the RTL measured here. Its row follows from the time-out alone: an
-access that the unit does not answer ends with BERR 65 host125 cycles after it was forwarded, and it must be
-measured once the unit is in the image.
+to drop the acknowledge of a previous commit. An access that the playback and spy unit does not answer ends
+with BERR 65 host62 cycles after it was forwarded. The first table access after a host or core reset waits
+until the table path has finished its reset handshake.
 
 The longest response is the injection into a lane table, because table_manager reads, corrects and writes back
-every copy in turn. At 1149 ns in the worst case it leaves 2.85 us against a 4 us bus timer.
+every copy in turn. At 1358 ns in the worst case it leaves 2.64 us against a 4 us bus timer.
 
 Margins
 -------
 
-The margins below add the routed delays, the assumed figures and the edge counts. A negative margin is not met.
+The margins below add the routed delays, the assumed figures and the edge counts. Each takes the slow end of
+every figure on the path that must come first and the fast end on the other, and a negative margin would not be
+met.
 
 .. list-table:: Edge margins
    :header-rows: 1
@@ -264,59 +280,61 @@ The margins below add the routed delays, the assumed figures and the edge counts
      - Requirement
      - Available
      - Margin
-   * - address, modifier and LWORD before their use at E3 and E5
-     - at the pin registers before E3
-     - stable from t_as_setup before AS, and E3 is at least 16 ns after the first strobe
-     - 16.8 ns or more
+   * - address, modifier, LWORD and IACK in the pin registers at E3
+     - valid t_as_setup before AS, then t_xcvr, t_ibuf and the pad route (7.03 ns for IACK)
+     - E3 comes 32 ns after the first strobe reaches its synchronizer, which is at least t_xcvr, t_ibuf and
+       0.88 ns after AS reaches the connector
+     - 31.6 ns
    * - DS0 to DS1 skew
-     - t_ds_skew, 10 ns
-     - SETTLE takes the second strobe up to 16 ns after the first, even with a late first stage
-     - 6 ns
+     - t_ds_skew, and 3.5 ns of t_xcvr, 0.7 ns of t_ibuf and 0.92 ns of pad routes between the strobes
+     - SETTLE takes the second strobe up to 32 ns after the first
+     - 16.9 ns
    * - write data into the pin registers at E8
-     - transceiver enabled at E6, so vme_data_oe_n route, t_obuf, t_xcvr_en, t_ibuf, vme_d route and setup
-       within 16 ns
-     - 13.76 to 24.75 ns needed
-     - +2.24 to -8.75 ns, not met
+     - transceiver enabled at E6, then the vme_data_oe_n route, t_obuf, t_xcvr_en, t_ibuf and the vme_d route,
+       11.94 to 22.04 ns
+     - 32 ns
+     - 9.96 ns
    * - read data at the connector before DTACK
-     - t_read_valid, 0 ns
-     - enable at E14 through 9.18 to 10.80 ns, t_obuf and t_xcvr_en, DTACK at E15 through 5.05 to 6.07 ns,
-       t_obuf and t_oc
-     - +10.4 to -4.25 ns, not met
+     - data on the pins at E13, then the vme_d route, t_obuf and t_xcvr, at most 11.09 ns, with the transceiver
+       enabled since E7
+     - DTACK at E15, then its route, t_obuf and t_oc, at least 36.86 ns after E13
+     - 25.77 ns
    * - direction before enable (read)
-     - vme_data_dir settled before vme_data_oe_n falls
-     - direction set at E13, enable at E14
-     - 6.65 ns or more
-   * - read data on vme_d before the transceiver is enabled
-     - FPGA drives vme_d before vme_data_oe_n falls
-     - vme_d at E13 through 5.26 ns, enable at E14 through 9.18 ns
-     - 10.4 ns or more
+     - vme_data_dir settled at the transceiver before vme_data_oe_n falls there
+     - direction at E6 within 11.85 ns, enable at E7 no earlier than 25.51 ns after E6
+     - 13.66 ns
+   * - data pins driven before the transceiver is enabled (read)
+     - the FPGA drives vme_d before vme_data_oe_n falls, so the bus never sees a floating input
+     - drivers on at E6 within 6.70 ns, enable at E7 no earlier than 25.51 ns after E6
+     - 18.81 ns
    * - data bus released at the end of a read
      - released before the master drives the next write
-     - the transceiver is disabled at the edge that releases DTACK, but its route is 4.1 to 4.7 ns longer
-     - up to 12.25 ns of overlap after DTACK starts to rise, covered only by its rise time on the backplane
+     - the transceiver is disabled at the edge that releases DTACK, but its route is 4.4 to 7.5 ns longer
+     - up to 13.95 ns of overlap after DTACK starts to rise, covered only by its rise time on the backplane
    * - response against the bus timer
      - t_bus_timer, 4 us
-     - 1149 ns
-     - 2.85 us
+     - 1358 ns
+     - 2.64 us
 
-Two relations miss in the worst case, and both come from the long route to the transceiver enable on bank 4:
+Every relation is met with the worst assumed figures. The two relations that failed on host125, write data at
+the transceiver enable and read data before DTACK, are met as follows:
 
-- A write takes its data two host125 cycles after enabling the transceiver. With the enable 10.8 ns away in the
-  routed design, only 1.75 ns remain for the output buffer, the transceiver and the input buffer. One more cycle
-  in ENABLE (a count of 3 instead of 2) still leaves -0.75 ns with the worst figures, and two more give +7.25 ns.
-- A read raises DTACK one host125 cycle after the transceiver enable. One more DRIVE cycle gives +3.75 ns in the
-  worst case.
+- A write still takes its data two cycles after enabling the transceiver, which at 16 ns per cycle leaves 9.96 ns
+  beyond the slowest path through the enable on bank 4.
+- A read enables the transceiver at E7 instead of one cycle before DTACK, so DTACK waits only for the data path
+  on bank 0, which has two cycles. The response time is the same as before.
 
-Each added cycle costs 8 ns of response time, and none has been made. The other way is to place the logic that
-drives the three controls next to bank 4, which must then still meet the host125 period from the cycle state.
+The release at the end of a read is the one relation that rests on the backplane. Moving the enable off one
+cycle ahead of DTACK would remove the overlap and cost 16 ns of every response, and has not been done.
 
 What was run
 ------------
 
 - The edge counts were read from rtl/vme_slave.v, rtl/host_if.v, rtl/lib/async_fifo.v and
-  rtl/lib/table_manager.v, and the simulated column confirms every one of them within its phase range.
-- The simulation bench that measured the response times is not part of the repository.
-- The routed delays come from one seed of one commit without the I/O buffers, and no timing of the VME pins is
+  rtl/lib/table_manager.v. The simulated column confirms those of the host62 rows within their phase range.
+- The simulation bench that measured the response times is not part of the repository. It watched the pins of
+  the host_if unit testbench.
+- The routed delays come from one seed of one image without the I/O buffers, and no timing of the VME pins is
   checked by nextpnr, which has no input or output constraints for them.
 - Nothing has been measured on a board, and none of the assumed figures has been checked against a data sheet or
   the standard's tables.

@@ -269,7 +269,7 @@ module host_if (
     // VME SLAVE
 
     wire parity_fault;
-    wire [2:0] access_start, access_write, access_done, access_error;
+    wire [2:0] cycle_idle, access_start, access_write, access_done, access_error;
     wire [3*18-1:0] access_offset;
     wire [3*16-1:0] access_wdata, access_rdata;
 
@@ -297,6 +297,7 @@ module host_if (
         .vme_data_oe_n(vme_data_oe_n),
         .vme_ctrl_oe_n(vme_ctrl_oe_n),
         .parity_fault(parity_fault),
+        .cycle_idle(cycle_idle),
         .access_start(access_start),
         .access_write(access_write),
         .access_offset(access_offset),
@@ -1187,7 +1188,7 @@ module host_if (
 
     assign port_address = write_voted ? write_chunk_voted : copying_a ? keep_a[K_INDEX +: 7] : pointer_a;
     assign port_write = write_voted || initializing ||
-                        (!copying_a && keep_a[K_SCRUB_STEP +: 3] == SCRUB_WRITE);
+                        (!copying_a && keep_a[K_SCRUB_STEP +: 3] == SCRUB_WRITE && cycle_idle[0]);
     assign port_wcode = write_voted ? write_code_q : initializing ? init_code : corrected_q;
 
     host_if_staging_ram #(
@@ -1613,6 +1614,10 @@ module host_if (
 
                 // scrubbing, one word at a time, stopped by a host write or a commit and then restarted on the
                 // same word, so a write-back never follows a newer host write
+
+                // A write-back waits while the slave is in a bus cycle, because it can spoil a port A read of
+                // the same word, and an access is decided on a read made after the slave left IDLE. No access
+                // then waits for the scrubber, whose steps are longer when a word is corrected.
                 scrub_corrected = 1'b0;
                 scrub_double = 1'b0;
                 if (quiet != 3'd0)
@@ -1643,11 +1648,11 @@ module host_if (
                                 pointer = pointer + 7'd1;
                                 scrub_step = SCRUB_ISSUE;
                             end
-                        default: begin
-                            quiet = 3'd7;
-                            pointer = pointer + 7'd1;
-                            scrub_step = SCRUB_ISSUE;
-                        end
+                        default:
+                            if (cycle_idle[copy]) begin
+                                pointer = pointer + 7'd1;
+                                scrub_step = SCRUB_ISSUE;
+                            end
                     endcase
 
                 // access

@@ -28,6 +28,7 @@ module vme_slave #(
 
     // one of each per copy, {c, b, a}
     output parity_fault,
+    output [2:0] cycle_idle,
     output [2:0] access_start,          // one cycle, fields below held until access_done
     output [2:0] access_write,
     output [3*18-1:0] access_offset,    // byte offset bits 18:1
@@ -235,6 +236,8 @@ module vme_slave #(
                                 n_count = 2'd2;
                                 n_state = ENABLE;
                             end else begin
+                                n_dir = 1'b1;
+                                n_drive = 1'b1;
                                 n_start = 1'b1;
                                 n_state = ACCESS;
                             end
@@ -250,7 +253,14 @@ module vme_slave #(
                             n_state = ACCESS;
                         end
 
-                    ACCESS:
+                    // A read drives the pins and turns the transceiver towards the bus long before its data
+                    // is known, so DTACK waits only for the data through the transceiver and not for the
+                    // enable, which crosses the device to bank 4. Both are dropped when the master gives up.
+                    ACCESS: begin
+                        if (!write) begin
+                            n_drive = current[S_DRIVE] && !strobes_gone;
+                            n_data_on = current[S_DRIVE] && !strobes_gone;
+                        end
                         if (done_seen) begin
                             if (strobes_gone) begin
                                 n_data_on = 1'b0;
@@ -263,19 +273,19 @@ module vme_slave #(
                                 n_state = RESPOND;
                             end else begin
                                 n_rdata = rdata_seen;
-                                n_dir = 1'b1;
-                                n_drive = 1'b1;
+                                n_count = 2'd1;
                                 n_state = DRIVE;
                             end
                         end
+                    end
 
-                    // direction first, then the transceiver, then DTACK
+                    // read data through the transceiver before DTACK
                     DRIVE:
                         if (strobes_gone) begin
                             n_data_on = 1'b0;
                             n_state = RELEASE;
-                        end else if (!data_on)
-                            n_data_on = 1'b1;
+                        end else if (count != 2'd0)
+                            n_count = count - 2'd1;
                         else begin
                             n_dtack = 1'b1;
                             n_state = RESPOND;
@@ -305,6 +315,7 @@ module vme_slave #(
             assign state_next[copy*STATE_W +: STATE_W] = {n_warm, n_start, n_drive, n_dir, n_data_on, n_berr,
                                                           n_dtack, n_rdata, n_wdata, n_write, n_count, n_state};
 
+            assign cycle_idle[copy] = state == IDLE;
             assign access_start[copy] = current[S_START];
             assign access_write[copy] = write;
             assign access_wdata[copy*16 +: 16] = current[S_WDATA +: 16];

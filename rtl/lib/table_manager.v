@@ -252,13 +252,13 @@ module table_manager #(
                     phase[WAIT2]:   following[S_PHASE +: PHASES] = one_hot(WAIT3);
                     phase[WAIT3]:   following[S_PHASE +: PHASES] = one_hot(DECODE);
                     phase[DECODE]:  following[S_PHASE +: PHASES] = one_hot(ACT);
+                    // A scrub step passes WRITE with or without a write-back, so a request never waits longer
+                    // because of the data.
                     phase[ACT]:
                         if (op == OP_READ)
                             following[S_PHASE +: PHASES] = one_hot(RESPOND);
-                        else if (op == OP_INJECT || decoded_single_q)
-                            following[S_PHASE +: PHASES] = one_hot(WRITE);
                         else
-                            following[S_PHASE +: PHASES] = one_hot(IDLE);
+                            following[S_PHASE +: PHASES] = one_hot(WRITE);
                     phase[WRITE]:   following[S_PHASE +: PHASES] = one_hot(PORT_DELAY ? WHOLD : WRITTEN);
                     phase[WHOLD]:   following[S_PHASE +: PHASES] = one_hot(WRITTEN);
                     phase[WRITTEN]:
@@ -273,7 +273,7 @@ module table_manager #(
                 endcase
 
                 // Scrub position moves on after every finished step
-                if (op == OP_SCRUB && (phase[WRITTEN] || (phase[ACT] && !decoded_single_q))) begin
+                if (op == OP_SCRUB && phase[WRITTEN]) begin
                     following[S_SADDR +: 10] = state[S_SPLUS +: 10];
                     if (state[S_WRAP])
                         following[S_TABLE +: 6] = state[S_TPLUS +: 6];
@@ -306,7 +306,7 @@ module table_manager #(
             assign request_next[k*RW +: RW] = {req_valid && ready && !reset_voted, request_more, request_last,
                                                request_first, req_addr, request_op};
             assign flags_next[2*k +: 2] = phase[DECODE] ? {decoded_double, decoded_single} : flags_voted[2*k +: 2];
-            assign strobe_next[k] = phase[WRITE];
+            assign strobe_next[k] = phase[WRITE] && (op != OP_SCRUB || decoded_single_q);
 
             // Counter enables of this copy
             wire found = phase[ACT] && op == OP_SCRUB;

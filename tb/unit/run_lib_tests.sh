@@ -87,11 +87,14 @@ run_bad() {
     fi
 }
 
-# vvp buffers its output when it writes to a pipe, so a hung run would show nothing
+# vvp buffers its output when it writes to a pipe, so a hung run would show nothing. vvp also exits with
+# status 0 when it is stopped by a signal, so a run counts only when its testbench reached $finish.
 simulate() {
     local name=$1
     shift
-    iverilog -g2012 -Wall -Wno-timescale -I rtl/lib -o "$out/$name.vvp" "$@" && stdbuf -oL vvp -n "$out/$name.vvp"
+    iverilog -g2012 -Wall -Wno-timescale -I rtl/lib -o "$out/$name.vvp" "$@" || return 1
+    stdbuf -oL vvp -n "$out/$name.vvp" | tee "$out/$name.vvp.log"
+    grep -q '\$finish called' "$out/$name.vvp.log" || { echo "FAIL $name: the simulation stopped before \$finish"; return 1; }
 }
 
 # PRIMITIVE MODELS

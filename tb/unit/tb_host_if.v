@@ -847,6 +847,8 @@ module tb_host_if;
     reg [28:0] staged;
     reg [15:0] value;
     real release_time;
+    real read_start, read_clean;
+    reg [28:0] clean_words [0:127];
 
     initial begin
         $timeformat(-9, 1, " ns", 10);
@@ -1059,6 +1061,43 @@ module tb_host_if;
         bfm.vme_read(19'h02C, data, berr);
         check(!berr && data >= 16'd4, "STAGING_CORRECTED counts the corrections");
         write_ok(19'h19C, chunk_value[58]);
+
+        // register and staging reads take the same time while the scrubber writes back every word
+        host_cycles(20);
+        @(posedge host_clk);
+        #3.0;
+        read_start = $realtime;
+        bfm.vme_read(19'h004, data, berr);
+        read_clean = $realtime - read_start;
+        check(!berr, "MODE read");
+        @(posedge host_clk);
+        #3.0;
+        read_start = $realtime;
+        expect_read(19'h19C, read_form(58, chunk_value[58]));
+        check($realtime - read_start == read_clean, "staging read takes as long as a register read");
+        for (i = 0; i < 128; i = i + 1) begin
+            clean_words[i] = dut.staging_ram.memory[i];
+            dut.staging_ram.memory[i] = dut.staging_ram.memory[i] ^ 29'h0000001;
+        end
+        for (t = 0; t < 24; t = t + 1) begin
+            @(posedge host_clk);
+            #3.0;
+            read_start = $realtime;
+            if (t % 2 == 0) begin
+                bfm.vme_read(19'h004, data, berr);
+                check(!berr, "MODE read");
+            end else
+                expect_read(19'h19C, read_form(58, chunk_value[58]));
+            check($realtime - read_start == read_clean, "read time unchanged by scrub write-backs");
+            if ($realtime - read_start != read_clean)
+                $display("     read %0d took %.1f ns, %.1f ns without errors", t, $realtime - read_start, read_clean);
+        end
+        host_cycles(800);
+        count_after = 0;
+        for (i = 0; i < 128; i = i + 1)
+            if (dut.staging_ram.memory[i] != clean_words[i])
+                count_after = count_after + 1;
+        check(count_after == 0, "scrubber restores every word");
 
         // TABLES
 

@@ -169,10 +169,9 @@ Open: every item of the list below.
   in a block RAM's write address register is detected but not masked (H7).
 - The crossing sync, table manager, event builder, playback unit and MAC still take a single copy of the
   counter clear or host clear.
-- The VME timing budget (doc/vme_timing.rst) shows two board relations failing with the assumed worst-case
-  figures: write data at the transceiver enable and read data before DTACK. The fix (four enable cycles, one
-  more drive cycle) once made one relock frame differ. That difference matches the deskew slot fault fixed in
-  1f24206 (design review S14), but the fix has not been applied or rerun since.
+- The VME timing budget (doc/vme_timing.rst) meets every board relation with the assumed worst-case figures and
+  the routed delays of one seed on host62. No VME pin timing is checked by nextpnr, and the release of the data
+  bus after a read rests on the rise time of DTACK on the backplane.
 - An arm and a stop of one playback side in the same COMMAND write cross on two bits of one synchronizer, so
   under metastability the core can take the stop a crossing before the arm, against the interface document's
   "the stop wins". Delaying the stop toggle by two host cycles fixes the order, but with it tb_playback_spy read a
@@ -183,11 +182,10 @@ Open: every item of the list below.
   working with CE left open, and on the global networks of one PLL differing by less than 0.5 ns
   (doc/clock_reset_plan.rst). None of them is checked on a device.
 - Injection is outside CI, and the full make inject set has not been run on the present tree. In the release
-  run the reduced set stopped in its target generator, which did not know the second FIFO storage. Rerun on the
-  next tree, copies A, B and C pass, and the run that flips bit 0 of every RAM word fails: data, events and VME
-  reads are unchanged, but a VME bus cycle ends about 60 ns early 3 us after the flip, cause not found
-  (runs/injection.md). Three RAM runs of the table-load moment failed from the flip model on an earlier tree,
-  and a RAM run flips every word, not one.
+  run the reduced set stopped in its target generator, which did not know the second FIFO storage. On the
+  present tree the reduced set (copies A, B and C, and bit 0 of every RAM word, at the stream moment) passes,
+  since the staging scrubber no longer holds a VME access (runs/injection.md). Three RAM runs of the table-load
+  moment failed from the flip model on an earlier tree, and a RAM run flips every word, not one.
 - The netlist smoke test (about 45 minutes) is outside CI and is simulated two-state only. The sorter netlist
   check in CI uses 400 random crossings, not the unit test's 2,000.
 - make release has been run from an empty build folder on 9cb936a, but its summary fails: the missed clocks,

@@ -317,3 +317,46 @@ and the full set already fits without it.
 - A flip that Verilator loses on one target would show only as a masked run. The caught runs show that flips
   reach the logic, and the 35 compared traces agree with Icarus, but no run checks each target alone.
 - Verilator is two-state, so an X that a flip drives onto a pin is not seen. Only the Icarus runs would show it.
+
+## Staging scrubber and the VME response on host62
+
+We reran `sh tb/inject/run_inject.sh smoke stream.none stream.ram_bit0` on the tree of eacf557, with the host
+side on host62. The run that flips bit 0 of every RAM word still failed, and harder than on host125. The first
+status read after the stream got no answer within the bench's bus time-out, so the bench stopped at 195 us.
+
+```
+FAIL stream.ram_bit0: ... outputs differ from 184198.570100 ns; COUNTERS corrected 129 0 0 double 0 0 0 crc 0 0;
+bench: FAIL timeout at 195.000 us (200 frames compared, last stream crossing 659)
+DIAGNOSE MODE no response
+```
+
+A trace of the host_if state at every host62 edge showed the cause. The flip gives every word of the staging RAM
+a single error, so the staging scrubber writes back every word, one every 5 cycles, for a whole pass of
+128 words (10.2 us). Every port B write started the quiet count of 7 cycles, which holds the decision of any
+access, and the count never ran out between two write-backs. The read reached A_DECIDE at 184.150 us and stayed
+there with the verdict busy until the pass ended. The access time therefore depended on the stored data.
+
+The fix takes the scrubber out of the access path:
+
+- A scrub write-back no longer starts the quiet count. It waits instead while the VME slave is away from IDLE,
+  because a port B write can spoil a port A read of the same word, and the port A read that an access is
+  decided on is made two cycles after the slave has left IDLE. Host writes keep the quiet count.
+- The table manager's scrub step passes its write phases whether or not the word needs a write-back, with the
+  write enable only when it does, so a table request waits for a step of one length whatever the data.
+
+A new check of the host_if unit testbench flips bit 0 of all 128 staging words and makes 24 reads of MODE and of
+a staging word, each started at the same phase of host62, which must take exactly as long as a read before the
+flip. On the RTL of eacf557 it fails (read 0 took 4130.0 ns, the bus model's time-out, against 425.5 ns), and
+with the fix all 671 checks of the testbench pass.
+
+| Run (reduced set, smoke case) | eacf557 | with the fix |
+|---|---|---|
+| stream.none | PASS, 342.7 s | PASS, 211.6 s |
+| stream.copy_a, copy_b, copy_c | not run | PASS, outputs unchanged, 5,214 bits each, 210.5 to 251.5 s |
+| stream.ram_bit0 | FAIL, first status read unanswered, outputs differ from 184.20 us | PASS, outputs unchanged, 84 corrections, 187.3 s |
+
+The set with the fix ran as `JOBS=2 sh tb/inject/run_inject.sh smoke reduced`, two runs at a time because of
+the machine's load. Its flip point is 178.120 us instead of 181.039 us, because the 176 table writes of the
+configuration end 16 to 32 ns sooner each now that every scrub step has the same length. The earlier record of
+this run on host125 described the difference as a bus cycle ending about 60 ns early. That tree was not rerun,
+so the direction of that difference is not confirmed. The other moments and RAM positions were not run.
