@@ -81,7 +81,7 @@ Buses
      - frame_good, bc0, accept
    * - pair records
      - pair_lane k to best_sorter
-     - 34 + j for pair j
+     - 33 + j for pair j, registered in the sorter for 34 + j
      - one record per cycle: score[11:0] (bits 37:26), pair index[5:0] (bits 25:20), mass_addr[9:0] (bits
        19:10), rap_addr[9:0] (bits 9:0)
    * - survivors

@@ -39,6 +39,15 @@ module best_sorter #(
         .voted(phase_voted)
     );
 
+    // RECORD REGISTER
+
+    // The lanes load their records one cycle early and the sorter registers them here, so that the route
+    // from the lanes across the die and the compares below each have a cycle of their own.
+    reg [12*38-1:0] records_0;
+
+    always @(posedge clk)
+        records_0 <= records;
+
     // STAGE 1 pairwise order within the group
 
     // Lane k carries pairs 3k to 3k+2, so within a group the pair index grows with the lane and equal
@@ -52,7 +61,7 @@ module best_sorter #(
             for (q = 0; q < 12; q = q + 1) begin : order_column
                 if (q < r) begin : compare
                     /* verilator lint_off UNUSEDSIGNAL */
-                    wire [12:0] difference = {1'b0, records[38*r+26 +: 12]} - {1'b0, records[38*q+26 +: 12]};
+                    wire [12:0] difference = {1'b0, records_0[38*r+26 +: 12]} - {1'b0, records_0[38*q+26 +: 12]};
                     /* verilator lint_on UNUSEDSIGNAL */
                     assign ahead[12*r+q] = ~difference[12];
                 end else begin : unused
@@ -89,14 +98,14 @@ module best_sorter #(
             for (j = 0; j < 11; j = j + 1)
                 earlier[j] = (j < i) ? ~ahead[12*i+j] : ahead[12*(j+1)+i];
             first_half[3*i +: 3] = count_code(earlier[5:0], 1'b1);
-            second_half[3*i +: 3] = count_code({1'b0, earlier[10:6]}, |records[38*i+26 +: 12]);
+            second_half[3*i +: 3] = count_code({1'b0, earlier[10:6]}, |records_0[38*i+26 +: 12]);
         end
 
     reg [12*38-1:0] records_1;
     reg [12*3-1:0] first_half_1, second_half_1;
 
     always @(posedge clk) begin
-        records_1 <= records;
+        records_1 <= records_0;
         first_half_1 <= first_half;
         second_half_1 <= second_half;
     end

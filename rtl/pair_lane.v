@@ -387,33 +387,30 @@ module pair_lane #(
         pass_15 <= pass_14;
     end
 
-    // STAGES 16 AND 17 sum
+    // STAGE 16 partial sum
 
     reg [20:0] partial_16;
     reg [19:0] time_weighted_16;
-    reg [21:0] sum_17;
-    reg [9:0] mass_addr_16, rap_addr_16, mass_addr_17, rap_addr_17;
-    reg pass_16, pass_17;
+    reg [9:0] mass_addr_16, rap_addr_16;
+    reg pass_16;
 
     always @(posedge clk) begin
         partial_16 <= mass_weighted_15 + rap_weighted_15;
         time_weighted_16 <= no_vertex_15 ? 20'd0 : time_weighted_15;
-        sum_17 <= {1'b0, partial_16} + {2'b0, time_weighted_16};
         mass_addr_16 <= mass_addr_15;
         rap_addr_16 <= rap_addr_15;
-        mass_addr_17 <= mass_addr_16;
-        rap_addr_17 <= rap_addr_16;
         pass_16 <= pass_15;
-        pass_17 <= pass_16;
     end
 
-    // STAGE 18 score and pair record
+    // STAGE 17 sum, score and pair record
 
-    // The score is one LUT of the pass flag, the two carry bits and its own sum bit, so it shares the
-    // stage with the record register. The record of pair j is loaded in the cycle of phase j.
-    wire [11:0] score = !pass_17 ? 12'd0 : (|sum_17[21:20]) ? 12'hfff : sum_17[19:8];
+    // The sum and its saturation fit one cycle, so the record is loaded here and the sorter registers it
+    // again beside its compares, which gives the route across the die a cycle of its own. The record of
+    // pair j is loaded in the cycle of phase j-1.
+    wire [21:0] sum = {1'b0, partial_16} + {2'b0, time_weighted_16};
+    wire [11:0] score = !pass_16 ? 12'd0 : (|sum[21:20]) ? 12'hfff : sum[19:8];
 
     always @(posedge clk)
-        record <= {score, FIRST_PAIR + {4'd0, phase_a}, mass_addr_17, rap_addr_17};
+        record <= {score, FIRST_PAIR + {4'd0, phase_step(phase_a)}, mass_addr_16, rap_addr_16};
 
 endmodule

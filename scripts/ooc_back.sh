@@ -48,6 +48,48 @@ module output_stage_ooc (
 endmodule
 EOF
 
+# LANE RECORD SITES
+# In the image the twelve lanes are spread over the die and their record registers drive the sorter, so
+# best_sorter_lanes binds the harness record register of lane k near column 8+10k, row 50, before
+# placement. The sorter is left free, as in the image.
+cat > "$out/lane_record_sites.py" <<'EOF'
+import re
+
+RECORD = re.compile(r"^(unit\.)?records\[(\d+)\]$")
+ROW = 50                                # row the record registers gather around
+
+sites = {}
+for bel in ctx.getBels():
+    if str(ctx.getBelType(bel)) == "TRELLIS_FF":
+        where = ctx.getBelLocation(bel)
+        sites.setdefault((where.x, where.y), []).append(bel)
+
+lanes = {}
+for name, cell in ctx.cells:
+    if str(cell.type) != "TRELLIS_FF" or "Q" not in cell.ports or cell.ports["Q"].net is None:
+        continue
+    found = RECORD.match(str(cell.ports["Q"].net.name))
+    if found:
+        bit = int(found.group(2))
+        lanes.setdefault(bit // 38, []).append((bit, cell))
+
+if sorted(lanes) != list(range(12)) or any(len(cells) != 38 for cells in lanes.values()):
+    raise RuntimeError("lane_record_sites: expected 12 lanes of 38 record flip-flops, found %s"
+                       % {lane: len(cells) for lane, cells in lanes.items()})
+
+# Block RAM and multiplier rows have no flip-flops, so each lane takes the logic tiles nearest its own spot.
+used = []
+for lane in range(12):
+    column = 8 + 10 * lane
+    tiles = sorted(sites, key=lambda tile: (abs(tile[0] - column), abs(tile[1] - ROW), tile))
+    free = [bel for tile in tiles[:5] for bel in sorted(sites[tile], key=str)]
+    for (bit, cell), bel in zip(sorted(lanes[lane], key=lambda item: item[0]), free):
+        ctx.bindBel(bel, cell, STRENGTH_USER)
+    used.extend(tiles[:5])
+print("lane_record_sites: 12 lanes of 38 record flip-flops at X%d to X%d, Y%d to Y%d"
+      % (min(x for x, _ in used), max(x for x, _ in used), min(y for _, y in used), max(y for _, y in used)))
+EOF
+
 # SYNTHESIS
 libs="rtl/lib/secded_enc.v rtl/lib/secded_dec.v rtl/lib/tmr_vote.v rtl/lib/tmr_reg.v rtl/lib/table_ram.v"
 failed=0
@@ -68,6 +110,7 @@ for name in $units; do
     case $name in
         best_sorter) synthesize best_sorter best_sorter_ooc "" ;;
         best_sorter_nsurv5) synthesize best_sorter_nsurv5 best_sorter_ooc "chparam -set NSURV 5 best_sorter_ooc" ;;
+        best_sorter_lanes) synthesize best_sorter_lanes best_sorter_ooc "" ;;
         output_stage) synthesize output_stage output_stage_ooc "" ;;
         *) echo "FAIL ooc_back: unknown unit $name"; failed=1 ;;
     esac
@@ -83,9 +126,11 @@ for name in $units; do
         while [ "$(jobs -pr | wc -l)" -ge "$jobs_max" ]; do
             wait -n
         done
+        pre_place=
+        [ "$name" = best_sorter_lanes ] && pre_place="--pre-place $out/lane_record_sites.py"
         nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 160 --seed $seed \
             --json "$out/$name.json" --report "$out/$name.report_$seed.json" -l "$out/$name.pnr_$seed.log" \
-            > /dev/null 2>&1 &
+            $pre_place > "$out/$name.pnr_$seed.out" 2>&1 &
     done
 done
 wait

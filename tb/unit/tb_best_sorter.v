@@ -6,7 +6,7 @@ module tb_best_sorter;
     parameter NSURV = 4;
     parameter MAX_CROSSINGS = 4096;
 
-    localparam FIRST_RECORD_CYCLE = 34;
+    localparam FIRST_RECORD_CYCLE = 33;
     localparam SURVIVOR_CYCLE = 39;
 
     reg clk = 1'b0;
@@ -117,7 +117,7 @@ module tb_best_sorter;
 
     // Cycle 0 is the first cycle after reset, in crossing phase 0, and crossing n starts at cycle 3n. The
     // mid-stream reset holds the edges of cycles 3r to 3r+c, so the first cycle after it carries pair 0
-    // of a crossing, which is checked. Crossings whose cycles 34 to 41 meet the reset are not.
+    // of a crossing, which is checked. Crossings whose cycles 33 to 41 meet the reset are not.
     integer cycle = -4;
     integer errors = 0;
     integer checked = 0;
@@ -127,7 +127,7 @@ module tb_best_sorter;
 
     function skip;
         input integer n;
-        skip = reset_crossing >= 0 && 3*n + 41 >= 3*reset_crossing && 3*n + 34 <= 3*reset_crossing + reset_cycles;
+        skip = reset_crossing >= 0 && 3*n + 41 >= 3*reset_crossing && 3*n + 33 <= 3*reset_crossing + reset_cycles;
     endfunction
 
     always @(negedge clk) begin
@@ -139,7 +139,7 @@ module tb_best_sorter;
         if (reset_crossing >= 0 && cycle == 3 * reset_crossing + reset_cycles)
             reset <= 3'b000;
 
-        // Lane k carries pair 3k+j of crossing n in cycle 3n+34+j.
+        // Lane k carries pair 3k+j of crossing n in cycle 3n+33+j.
         records <= {12*38{1'b0}};
         if (cycle >= FIRST_RECORD_CYCLE) begin
             n = (cycle - FIRST_RECORD_CYCLE) / 3;

@@ -7,7 +7,7 @@ module tb_pair_lane;
 
     localparam BUS_CYCLE = 16;          // bus of crossing N held from this cycle
     localparam READ_CYCLE = 26;         // table address of pair 0 sampled at the end of this cycle
-    localparam RECORD_CYCLE = 34;       // record of pair 0 held in this cycle
+    localparam RECORD_CYCLE = 33;       // record of pair 0 held in this cycle
     localparam B_READ_LATENCY = 1;
     localparam MAX_PAIRS = 3 * 40000;
     localparam MAX_EVENTS = 4096;

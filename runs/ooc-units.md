@@ -643,3 +643,69 @@ to 4.3 ns of routing). NSURV 5 on seed 3:
 - The image was synthesized with these changes (with counter_clear of the table manager and the crossing
   sync still driven by one bit). The flip-flop, TMR and netlist checks pass on it. It has not been routed,
   and the crossing sync counter clear has no unit test.
+
+## Lane records registered beside the sorter
+
+In a routed image on seed 2 the pair records missed core120 on their way into the first sorter stage, by
+1.44 ns into the half count copy (23 endpoints), 1.24 ns into first_half_1 and 0.30 ns into second_half_1. The
+twelve lanes are spread over the die, and each record register drove the score compares and half counts of
+stage 1 directly, so the route across the die, the compare chain and the count shared one cycle. The compact
+harness above registers the records next to the sorter and cannot show this.
+
+The cycle boundary was moved and the latency kept:
+
+- The last two lane stages are merged. Stage 17 adds the partial sum and the time weight, saturates the score
+  and loads the record, with the pair index of the next phase. The lane is limited by its multipliers either
+  way, and each lane drops 35 flip-flops (1,503 to 1,468), the used bits of sum_17, the stage 17 addresses
+  and pass_17.
+- The sorter takes the records into its own register (records_0), and stage 1 reads them from there. A record
+  now leaves the lane in cycle 33 + j for pair j and reaches stage 1 in cycle 34 + j as before, and the
+  survivors are still held from cycle 39. The sorter harness grows from 1,677 to 2,133 flip-flops.
+
+To place the sorter as the image does, scripts/ooc_back.sh has a unit best_sorter_lanes, the NSURV 4 harness
+with a pre-place script that binds the 38 record flip-flops of lane k to the five logic tiles nearest
+X(8+10k)/Y50, so the lanes span X8 to X118. The sorter itself is free. The before figures of this unit come
+from the sources of commit c1c6744 with the changed script, and those of the compact harness and the lane
+from the section above. The after figures were made with
+`OOC_BACK_UNITS="best_sorter best_sorter_nsurv5 best_sorter_lanes" OOC_BACK_SEEDS="1 2 3 4" bash
+scripts/ooc_back.sh` and `OOC_LANE_SEEDS="1 2" bash scripts/ooc_lane.sh`.
+
+| Unit | Tree | Fmax by seed 1, 2, 3, 4 (MHz) | Aim 160 |
+|---|---|---|---|
+| best_sorter_lanes | c1c6744 | 144.09, 150.92, 141.18, 142.90 | missed |
+| best_sorter_lanes | changed | 169.15, 166.58, 168.32, 158.96 | missed on seed 4 |
+| best_sorter, NSURV 4 | c1c6744 | 165.15, 173.85, 173.40, 162.42 | met |
+| best_sorter, NSURV 4 | changed | 173.10, 167.95, 167.48, 162.26 | met |
+| best_sorter, NSURV 5 | c1c6744 | 164.39, 166.64, 163.48, 166.94 | met |
+| best_sorter, NSURV 5 | changed | 162.76, 162.15, 165.70, 162.84 | met |
+| pair_lane (-nowidelut) | c1c6744 | 184.47, 184.57, 184.88, 176.83 | met |
+| pair_lane (-nowidelut) | changed | 184.09, 178.60, not run, not run | met |
+
+Before the change every seed was limited by a far record into a compare chain and a half count, with 5.2 to
+5.7 ns of routing. Seed 3:
+
+    routing  2.41  2.80 Net records[147] (38,52) -> (67,48)
+    routing  1.69  5.29 Net unit.first_half_L6MUX21_Z_3_SD[5] (67,48) -> (45,44)
+
+The far net now has its own cycle. Its worst sink on seed 4 is records_0 at 3.77 ns (detailed timing
+report), so that path has about 2 ns of slack at 160 MHz. Seed 4 misses by 0.04 ns in stage 1, because the
+placer leaves some records_0 registers towards their lanes and the compares spread after them:
+
+    routing  3.26  3.66 Net unit.records_0[453] (96,45) -> (38,42)
+    routing  0.97  5.36 Net unit.second_half_PFUMX_Z_1_C0[4] (38,42) -> (37,49)
+    routing  0.73  6.29 Net unit.second_half[3] (37,49) -> (35,52)
+
+In the compact harness both sizes stay above the aim and are limited in stages 2 and 3 as before, by a half
+count into a group key copy or by the merge loop (5.8 to 6.2 ns). The lane is limited by the stage 15
+multipliers on both seeds (5.43 and 5.60 ns), not by the merged stage 17.
+
+### Checks and what is open
+
+- The lane, sorter (RTL and netlist, NSURV 4 and 5), smoke and top-level case tests pass. The changed lane and
+  sorter testbenches fail on the sources of c1c6744 (every lane record and 19,503 sorter errors), because the
+  records move by one cycle at the unit ports. The pre-place script stops nextpnr on a netlist without the
+  twelve lane records.
+- The pair record cycle in the buses table of the Microarchitecture document (section Buses) still reads
+  34 + j.
+- The image has not been placed or routed with the change, and the flip-flop check of the image netlist has
+  not been run against the renamed sorter register entry.
