@@ -464,8 +464,10 @@ if report:
                      % (SEPARATION, len(shared), len(shared_bits), len(shared_bits & hand_bits), len(members),
                         len(hand_bits), moved_cells, len(displaced), remaining, total_before, total_after))
 
-if failed or remaining:
-    for line in failed[:20]:
-        print("place: " + line)
+# A copy that found no site can still have been left alone by later moves of its partners, so only
+# copies still sharing a tile stop the run. The placement check after routing judges the result again.
+for line in failed[:20]:
+    print("place: " + line)
+if remaining:
     raise RuntimeError("place: %d cells could not be separated, %d tiles still hold two copies"
                        % (len(failed), remaining))
