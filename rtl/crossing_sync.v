@@ -17,7 +17,13 @@ module crossing_sync (
     output wire        synced,              // held from cycle 5
     output wire        bc0_error,           // held from cycle 5
     output wire        orbit_start,         // synced and crossing 0, held from cycle 5
-    output wire [15:0] bc0_errors
+    output wire [15:0] bc0_errors,
+
+    output wire [11:0] playback_crossing,   // copies of crossing and synced for the far units
+    output wire        playback_synced,
+    output wire [11:0] left_crossing,
+    output wire [11:0] right_crossing,
+    output wire        builder_synced
 );
 
     // PHASE ALIGNMENT
@@ -113,8 +119,10 @@ module crossing_sync (
                 // The next number is 0 after a BC0, a wrap or the 12-bit overflow of number 4095.
                 start = (good && bc0) || (locked && wrap);
 
+                // The number after a wrap is 0, and number_up is 0 only for number 4095, which wraps, so a
+                // nonzero following number is the same as no wrap. The BC0 check then skips the compare.
                 if (good && bc0) begin
-                    error = locked && following != 12'd0;
+                    error = locked && !wrap;
                     locked = 1'b1;
                     number = 12'd0;
                 end else
@@ -205,6 +213,62 @@ module crossing_sync (
 
     crossing_sync_vote #(.WIDTH(COUNT_W)) count_output (
         .a(count_a), .b(count_b), .c(count_c), .y(count_out));
+
+    // FAR UNIT COPIES
+
+    // The playback, both arms and the event builder sit far from the counter and from each other, and a
+    // shared register pulled the counter toward all of them. Each takes its own triplicated copy loaded from
+    // count_next at the counter's own edge, so it holds the counter's value in every cycle.
+    wire [3*13-1:0] playback_voted;
+    wire [3*12-1:0] left_voted, right_voted;
+    wire [2:0]      builder_voted;
+
+    function [3*13-1:0] playback_fields;
+        input [3*COUNT_W-1:0] state;
+        integer k;
+        for (k = 0; k < 3; k = k + 1)
+            playback_fields[13*k +: 13] = state[k*COUNT_W +: 13];
+    endfunction
+
+    function [3*12-1:0] crossing_fields;
+        input [3*COUNT_W-1:0] state;
+        integer k;
+        for (k = 0; k < 3; k = k + 1)
+            crossing_fields[12*k +: 12] = state[k*COUNT_W +: 12];
+    endfunction
+
+    tmr_reg #(.WIDTH(13), .RESET_VALUE(0)) playback_copy (
+        .clk(clk),
+        .reset(reset),
+        .next(playback_fields(count_next)),
+        .voted(playback_voted)
+    );
+
+    tmr_reg #(.WIDTH(12), .RESET_VALUE(0)) left_copy (
+        .clk(clk),
+        .reset(reset),
+        .next(crossing_fields(count_next)),
+        .voted(left_voted)
+    );
+
+    tmr_reg #(.WIDTH(12), .RESET_VALUE(0)) right_copy (
+        .clk(clk),
+        .reset(reset),
+        .next(crossing_fields(count_next)),
+        .voted(right_voted)
+    );
+
+    tmr_reg #(.WIDTH(1), .RESET_VALUE(0)) builder_copy (
+        .clk(clk),
+        .reset(reset),
+        .next({count_next[2*COUNT_W + 12], count_next[COUNT_W + 12], count_next[12]}),
+        .voted(builder_voted)
+    );
+
+    assign {playback_synced, playback_crossing} = playback_voted[12:0];
+    assign left_crossing = left_voted[11:0];
+    assign right_crossing = right_voted[11:0];
+    assign builder_synced = builder_voted[0];
 
     assign crossing = count_out[11:0];
     assign synced = count_out[12];

@@ -160,6 +160,8 @@ module ppt_core #(
     wire [83:0] vertices;
 
     wire orbit_start;
+    wire [11:0] playback_crossing, left_crossing, right_crossing;
+    wire playback_synced, builder_synced;
 
     crossing_sync crossing_counter (
         .clk(core120),
@@ -176,7 +178,12 @@ module ppt_core #(
         .synced(synced),
         .orbit_start(orbit_start),
         .bc0_error(bc0_error),
-        .bc0_errors(bc0_errors)
+        .bc0_errors(bc0_errors),
+        .playback_crossing(playback_crossing),
+        .playback_synced(playback_synced),
+        .left_crossing(left_crossing),
+        .right_crossing(right_crossing),
+        .builder_synced(builder_synced)
     );
 
     // TABLE PORT B
@@ -230,7 +237,7 @@ module ppt_core #(
         .orbit_length(orbit_length),
         .clk(core120),
         .reset(left_arm_reset),
-        .crossing(crossing),
+        .crossing(left_crossing),
         .vertex_good(vertex_good),
         .vertex_bc0(vertex_bc0),
         .play_frame(left_play),
@@ -256,7 +263,7 @@ module ppt_core #(
         .orbit_length(orbit_length),
         .clk(core120),
         .reset(right_arm_reset),
-        .crossing(crossing),
+        .crossing(right_crossing),
         .vertex_good(vertex_good),
         .vertex_bc0(vertex_bc0),
         .play_frame(right_play),
@@ -688,8 +695,8 @@ module ppt_core #(
         .clk(core120),
         .reset(playback_reset),
         .orbit_length(orbit_length),
-        .crossing(crossing),
-        .synced(synced),
+        .crossing(playback_crossing),
+        .synced(playback_synced),
         .left_frame(left_checked),
         .right_frame(right_checked),
         .left_good(left_frame_good),
@@ -828,7 +835,7 @@ module ppt_core #(
         .reset(counter_reset),
         .readout_reset(readout_core_reset),
         .vertex_accept(vertex_accept),
-        .synced(synced),
+        .synced(builder_synced),
         .accept_latency(accept_latency),
         .commit_crossing(commit_crossing),
         .commit_number(commit_number),
