@@ -64,7 +64,7 @@ if [ -n "$image" ]; then
 fi
 # simulate_ram TAG NETLIST "MODEL FILES" [PLUSARG]
 simulate_ram() {
-    iverilog -g2012 -s tb_ram -DNO_INCLUDES -I "$cells" -o "$build/$1.vvp" tb/netlist/tb_ram.v \
+    iverilog -g2012 -s tb_ram -DNO_INCLUDES -I "$cells" -I rtl/lib -o "$build/$1.vvp" tb/netlist/tb_ram.v \
         tb/netlist/ram_shapes.v $ram_rtl "$2" $3 > "$build/$1.log" 2>&1 &&
     vvp -n "$build/$1.vvp" ${4:-} >> "$build/$1.log" 2>&1
 }
