@@ -67,11 +67,13 @@ committed seed (1). scripts/release_summary.py prints one line per check (PASS, 
 and fails when any check fails or did not run, and when INJECT_SET names less than the full injection set.
 `make synth pnr SEED=n` and `make bit SEED=n` run one seed. make pnr binds the calibration multipliers next to
 their arms (constraints/dsp_sites.py), places without regions and runs constraints/place.py between placement
-and routing, which keeps the copies of every protected bit in separate tiles and the STOP and monitor stages
-next to their partners (doc/floorplan.rst). scripts/endpoint_report.py groups every failing register path of a
+and routing, which keeps the copies of every protected bit, hand-made copies included, in separate tiles and the
+STOP and monitor stages next to their partners (doc/floorplan.rst). FLOORPLAN=constraints/floorplan.py adds the
+block binding floorplan, which is not used by default. scripts/endpoint_report.py groups every failing register path of a
 routed seed by source and destination. On this machine a seed takes 40 to 60 minutes with four side by side,
-readout-rate about two hours, netlist-smoke about 45 minutes, and inject about 10 hours on four cores
-(INJECT_JOBS) for the full set or 12 minutes for INJECT_SET=reduced.
+readout-rate about two hours, netlist-smoke about 45 minutes, and inject, which runs the injection bench in
+Verilator, about 70 minutes on four jobs (INJECT_JOBS) for the full set of 465 runs or 4 minutes for
+INJECT_SET=reduced.
 
 ## Status
 

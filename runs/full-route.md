@@ -571,3 +571,30 @@ What failed or went unchecked:
 - Hold was not read per clock, and no run was made of make release.
 - Only the two runs of seed 2 routed at the same time. The other router times come from different loads (the
   machine's load changed by a factor of five during the runs) and compare only roughly.
+
+## Routes during the host clock split
+
+These routes were made while the host side moved to host62, to see where core120 stood. None of them decided a
+setting, and two were lost.
+
+| Tree | Seed | core120 | host62 | host125 | Notes |
+|---|---|---|---|---|---|
+| host62 change alone (eb3521a without the readout settings copy) | 1 | 89.57 | 107.35 | 103.02 | hold met, crossing report fails only on the unwired readout settings |
+| same | 2 | 82.74 | 99.37 | 111.99 | same |
+| c81ee54 | 1 | stopped in the separation pass | | | a copy of the power-on register by PLL H found no site, though no tile was left shared |
+| c81ee54 | 2 | stopped in the router by mistake | | | |
+| c81ee54 with the arm block RAMs bound next to their multipliers | 2 | 74.06 | 117.72 | 117.36 | not kept |
+
+The worst core120 groups of the host62 change (seed 2, endpoint report) were all around the crossing counter:
+the vertex status into its count state (-3.77 ns), its own count into its state (-2.68 ns), and its state into
+the playback unit (-2.00 and -1.70 ns), the arms and the event builder, with the lanes into the sorter (-1.44
+ns) and the left arm's block RAM output into cand_early (-1.69 ns) next. The counter feeds units in every part
+of the device, so the placer puts it between them and every route to it is long. Two RTL changes followed: the
+far units take their own triplicated copy of the crossing number (runs/crossing-copies.md), and each pair
+record crosses from its lane into a register beside the sorter (runs/ooc-units.md). The pass after placement
+now stops only on copies that still share a tile (a124290).
+
+Binding the arm block RAMs next to the calibration multipliers raised the arm front end out of context from
+142-145 to 169-172 MHz, but in the full image on seed 2 the crossing counter stayed the limit (length register
+into count state -5.19 ns, the shadow into the event builder -4.68 ns), the left arm's deskew groups still
+failed by up to 1.13 ns, and seed 1 sat in the final legalisation for over 23 minutes. The binding was not kept.

@@ -360,3 +360,37 @@ the machine's load. Its flip point is 178.120 us instead of 181.039 us, because 
 configuration end 16 to 32 ns sooner each now that every scrub step has the same length. The earlier record of
 this run on host125 described the difference as a bus cycle ending about 60 ns early. That tree was not rerun,
 so the direction of that difference is not confirmed. The other moments and RAM positions were not run.
+
+## Full set on the host62 tree
+
+`VERILATOR_JOBS=4 make inject INJECT_JOBS=4` (the whole set, Verilator) on a clean checkout of e2a0d37, which
+holds the host clock split, the readout settings copy, the per-copy clears and the scrubber fix above. The
+generator found 265 registers, 58 synchronizer chains, 6 reset chains and 65 hand-made copies (5,214 bits per
+copy) and 74 SECDED RAMs. The 465 runs took 69 minutes beside four routes and the CI of a clean clone (load 15 to
+25), 22 to 33 s each.
+
+| Moment | none | copy A, B, C | RAM positions 0 to 71 |
+|---|---|---|---|
+| stream | PASS | masked | 72 of 72 masked |
+| table_load | PASS | masked | 72 of 72 masked |
+| scrub | PASS | masked | 72 of 72 masked |
+| commit | PASS | masked | 72 of 72 masked |
+| rgmii | PASS | masked | 72 of 72 masked |
+| relock | PASS | masked | 72 of 72 masked |
+
+Every run that must be masked is masked: the output pins, the RGMII bytes and every VME read match the
+undisturbed run of its moment. The staging RAM failures of the earlier Verilator run (positions 0 to 28 at
+stream, table_load, scrub and rgmii) are gone with the scrubber fix.
+
+Of the nine runs that must be caught, six are: copies A and B together at the stream moment, and a double
+error in every word of the table, deskew, ring, derandomizer and FIFO RAMs, each seen in the double-error
+counters or the outputs. Three are not:
+
+| Run | Why it is not caught |
+|---|---|
+| stream.ram_staging_double | the staging RAM's double-error counter is not on the bench's counter line, and the smoke case reads no parameter word after the flip |
+| stream.ram_playback_double | the smoke case never reads the playback memories, and the unit has no double-error counter |
+| stream.ram_spy_double | likewise for the spy memories |
+
+These stay failures of the set, so `make inject` exits with an error. A RAM run flips one position in every
+word of every RAM at once, which is not a single upset but tests every decoder in one run.
