@@ -241,8 +241,23 @@ module config_shadow #(
     wire [PARAM_W-1:0] shadow = shadow_voted[PARAM_W-1:0];
 
     // The number changes at the edge that reports the commit crossing, so an event header never pairs an
-    // old crossing with a new number.
-    assign commit_number = state_a[S_NUMBER +: 4];
+    // old crossing with a new number. The event builder reads it through a copy of its own, loaded from the
+    // same next state under the same reset, so the copy holds the state's number in every cycle and is placed
+    // by the builder.
+    wire [11:0] number_voted;
+
+    tmr_reg #(
+        .WIDTH(4),
+        .RESET_VALUE(0)
+    ) number_copy (
+        .clk(clk),
+        .reset(reset),
+        .next({state_next[2*STATE_W + S_NUMBER +: 4], state_next[STATE_W + S_NUMBER +: 4],
+               state_next[S_NUMBER +: 4]}),
+        .voted(number_voted)
+    );
+
+    assign commit_number = number_voted[3:0];
 
     assign capture_ack = state_a[S_ACK];
     assign commit_crossing = state_a[S_COMMIT +: 12];

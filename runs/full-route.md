@@ -100,8 +100,8 @@ be brought into line.
 
 The placement picture of the record (scripts/placement_png.py) shows the majority unit of every tile: scorer
 lanes in shades of green, left arm red, right arm blue, vertex receiver purple, sorter and output yellow, host
-side grey, tables and manager cyan, readout orange, clocking black. Only the picture of the last release run is
-kept, runs/placement-9cb936a-s2.png.
+side grey, tables and manager cyan, readout orange, clocking black. Only the picture of the last route is kept,
+runs/placement-41cd94d-s2.png (seed 2 of 41cd94d).
 
 ## Routes after registering the counter-clear flag
 
