@@ -192,7 +192,10 @@ the review of the host clock split, which moved the host side onto host62.
      - low
      - None in the design. The misplaced word carries the wrong chunk number, so the copy refuses the run
        command or the scrubber counts it, and the host rewrites the set. The table RAMs have the same exposure,
-       and the injection runs do not flip block RAM port registers.
+       and the injection runs do not flip block RAM port registers. A guarded write that reads the neighbours
+       A xor 2^k before and after the write and repairs them masks the upset, but each guarded write takes 57
+       core cycles, and a scrub write-back that takes longer than a clean step makes the VME response depend on
+       the stored data again. Every scrub step must then take the guarded length, which is open.
      - not covered by a test
    * - H8
      - The counter snapshots were single registers. An upset in the held copy of DIVIDER_RESTARTS makes the

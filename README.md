@@ -77,21 +77,13 @@ INJECT_SET=reduced.
 
 ## Status
 
-Figures name the run that made them. The CI figures are from a clean clone of commit c6db80a run with
-`CI=true bash .ci/run`, an empty HOME and no other environment: 265 passed, 0 failed and one known miss (the
-planted check, row 11), 1,483 s of wall time on a machine that was also routing. The longest checks were synthesis
-with pack, the flop check's own synthesis, coverage and unit_lib, each about 16 minutes. The flop check now
-reads the synthesis of synth_pack, and runs/ci-time.md gives the checks' times since.
+Figures name the run that made them. The CI figures are from a clean clone of commit @CICOMMIT@ run with
+`CI=true bash .ci/run`, an empty HOME and no other environment: @CIRESULT@ The route figures are from `make synth`
+and `make pnr SEED=1` to `SEED=4`, side by side from one netlist of commit 41cd94d (runs/full-route.md).
+Its synthesis has 49,290 LUT4, 5,147 CCU2C, 46,590 TRELLIS_FF, 100 DP16KD and 78 MULT18X18D. Later commits change the commit number copy of the event builder (822a12e, not routed), and documents and run records.
 
-The release figures are from `make release INJECT_SET=reduced` started from an empty build folder on commit
-9cb936a, whose RTL differs from c6db80a only by the coverage pragmas (runs/full-route.md). Its synthesis (45,841
-LUT4, 4,948 CCU2C, 44,944 TRELLIS_FF, 100 DP16KD, 78 MULT18X18D) passed the TMR netlist check, the flop check and
-the netlist check, seeds 2 and 3 routed, and the netlist smoke test passed. Seeds 1 and 4 failed routing in the
-run because the placement pass moved a LUT that feeds its slice's wide multiplexer; the pass was fixed
-(c6db80a) and both seeds were placed and routed again on the same netlist. Coverage failed at 89.9% before the
-pragmas of c6db80a and the reduced injection set stopped in its target generator, so the release summary
-fails. readout-rate passed: 5,004 accepts at 100.02 kHz, every event byte-exact, none dropped, at most 5 held,
-195.2 Mb/s on the link.
+No `make release` has been run on this tree, so no release summary exists. The last one, from an empty build
+folder on 9cb936a before the host clock split, is in runs/full-route.md and failed on the missed clocks.
 
 Met:
 - The whole trigger path is in RTL at full size: both arm receivers (IDDRX2F on 26 lanes with fixed DELAYG
@@ -99,104 +91,119 @@ Met:
   receiver, both calibration units, twelve scorer lanes, the best-four sorter, the output tables, the alignment
   and the output transmitter (ODDRX2F on 10 lanes), with PLL C, L and R, the edge-clock gates and dividers,
   the clock monitor and the divider monitor.
-- Host side and readout: the VME64x A24/D16 slave with geographic addressing, the register and table map,
-  staging in SECDED block RAM under a scrubber and commit at a reported crossing (runs/host-size.md), the table
-  manager with background scrubbing and correction counters, and the readout path (512-crossing SECDED rings,
-  event builder, 128-slot derandomizer, UDP over RGMII).
-- Input playback and spy buffers (rtl/playback_spy.v, 20 DP16KD): 128 crossings of left, right and vertex
-  frames replace the received frames from a programmed crossing, and 128 crossings of both arms, the vertex
-  frames and the output frames are captured around a command or an accept and read over VME. Out of context
-  on commit 0133f61 the unit reaches core120 166.6 to 173.9 MHz and host125 190.8 to 204.0 MHz on four seeds
-  (runs/playback-spy.md).
+- Host side and readout: the VME64x A24/D16 slave with geographic addressing on host62 (62.5 MHz from PLL H),
+  the register and table map, staging in SECDED block RAM under a scrubber and commit at a reported crossing,
+  table requests tagged so that a reply after a host or core reset is never taken for another word, the table
+  manager with background scrubbing and correction counters, and the readout path on host125 (512-crossing
+  SECDED rings, event builder, 128-slot derandomizer, UDP over RGMII) with its own copy of the readout settings,
+  taken only before a datagram whose event carries the new set's commit number (design review HC1 to HC4).
+- Input playback and spy buffers (rtl/playback_spy.v, 20 DP16KD). An arm and a stop of one side in one
+  COMMAND write cross as one toggle, so the stop always wins, and a PLAYBACK_STATUS read after a stop returns
+  the final count (runs/playback-spy.md).
 - The top-level testbench drives the pins at bit level with drifting arm clocks and matches the reference model
   bit for bit on every output frame and its latency of 16 crossings, and every readout event byte for byte: the
   model cases at all 12 word offsets (R6), 20 crossing clock losses (R7), a playback run, a spy capture read
   back over VME against the pins, a run-mode commit with outputs checked from C, each reset alone in mid-traffic
   with a VME access, an arm frame and an accept in the first cycle after it, ACCEPT_LATENCY 480 with bursts at
-  the trigger-rule limit (R9) and 481 refused, and clock loss while the derandomizer holds events and the MAC
-  is sending (S5).
-- Readout rate (runs/readout-rate.md, release run of 9cb936a, and earlier 460c6c4): 5,004 accepts at 100.02
-  kHz over 2,005,122 crossings with 146 bursts at the rule limit, every event byte-exact, none dropped, at most
-  5 events held, 195.2 Mb/s on the link.
-- Single upsets (runs/injection.md, runs/reset-checks.md): every reset copy is voted before it resets anything
-  and the audited control flops are triplicated. Flipping every bit of copy A, B or C alone leaves every output
-  pin, RGMII byte and VME read unchanged on the smoke case (commit 90c4782 with its test changes), and on the
-  trees of 4689723 and 73ff0bf at all six flip moments (stream, VME table load, scrub correction, run-mode
-  commit, event on the RGMII pins, relock). scripts/flop_check.py classes every flip-flop of the image as a TMR
-  copy, a hand-made copy, a synchronizer stage or a listed pipeline register, and it passes on the synthesis of
-  db047e2 with this commit's list (0 unclassed of 41,164 flip-flops).
-- TMR separation: placement is free and constraints/place.py separates copies before routing. No tile holds two
-  copies of one protected bit on every seed routed with it, including the release seeds of 9cb936a and the seeds
-  of 0586a98 (runs/tmr-separation.md, runs/full-route.md).
-- The crossing report finds no problem in 11,182 crossings over 51 rows on all four seeds of the release netlist
-  of 9cb936a and on seeds 1 to 3 of 0586a98: the STOP stages, the per-copy synchronizer chains, the vertex
-  holding registers, the playback crossings and the divider monitor are all within their routed bounds.
-  left_sclk, right_sclk, tx_sclk, vtx80 and the edge clocks pass on every seed routed since 4a1030f, hold too.
-- Line coverage of the top-level runs is 94.4% of 2,060 RTL lines in 28 runs on the RTL of c6db80a, with the
-  elaboration-time functions left out (89.9% of 2,163 lines counting them, release run of 9cb936a;
-  runs/coverage.md). The smoke, playback and spy cases pass on the synthesized netlist of 9cb936a with the
-  project's DP16KD and MULT18X18D models (release run).
+  the trigger-rule limit (R9) and 481 refused, clock loss while the derandomizer holds events and the MAC is
+  sending (S5), SYSRESET and a PLL H lock loss in mid-traffic with a read in the first host62 cycle after,
+  table reads cut by host and core resets, a run-mode commit of new readout settings with events queued across
+  C (every datagram header checked against its event's set), and an arm and stop of one playback side with the
+  synchronizer outcomes forced both ways.
+- Readout rate (runs/readout-rate.md, release run of 9cb936a, before the host clock split): 5,004 accepts at
+  100.02 kHz, every event byte-exact, none dropped, at most 5 held, 195.2 Mb/s on the link. Not rerun since.
+- Single upsets (runs/injection.md): every counter copy has its own clear, every reset copy is voted before it
+  resets anything, and scripts/flop_check.py classes every flip-flop of the image (0 unclassed on the synthesis
+  of 41cd94d). The injection bench runs in Verilator, so the whole set of 465 runs (copies A, B and C
+  at six moments and every codeword position of every RAM) takes about 70 minutes on four jobs. On e2a0d37 (the host62 tree before the crossing number copies and the lane record change) every run that must be masked was masked at every moment, and six of the nine runs that must be caught were caught (runs/injection.md). The reduced set runs in
+  CI.
+- A VME access never waits for a scrubber, so a corrected staging or table word changes no VME response time
+  (runs/injection.md), and the VME budget at 62.5 MHz (doc/vme_timing.rst) meets every board relation with its
+  assumed worst-case figures.
+- TMR separation: the pass after placement keeps the copies of every protected bit, hand-made copies included,
+  in separate tiles, and the placement check finds no tile holding two copies on all four seeds of 41cd94d
+  (410 registers, 5,350 bits, 708 of them hand-made).
+- The crossing report bounds 12,527 crossings over 66 rows on all four seeds of 41cd94d and finds no problem,
+  the host62 rows, the readout settings offer and the crossing number copies included.
+- Out of context (runs/ooc-units.md) the table manager with 44 tables reaches 160.0 to 169.6 MHz, the arm link
+  170.9 to 179.0, both sorters 159.9 to 173.9 (with the lanes spread over the die 159.0 to 169.2), the scorer
+  lane 176.8 to 184.9, host_if 132.2 to 141.7 at host62 and 162.0 to 180.0 at core120, the event builder,
+  the MAC and the readout settings 166.9 to 268.1, and the playback unit 164.4 to 173.3 at core120.
+- Line coverage of the top-level runs is 95.0% of 2,072 RTL lines in 28 runs on 41cd94d (coverage check of CI). The smoke, playback and spy cases
+  passed on the synthesized netlist of 9cb936a (not rerun since).
 - The pin plan puts every port on its bank and I/O type (R11), and the hand-off documents are written:
-  doc/pin_plan.rst (generated tables), doc/clock_reset_plan.rst, doc/floorplan.rst and doc/vme_timing.rst.
-- The planted-bug table has 13 rows: nine are caught by their checks' own verdicts (a time-out or crash counts
-  as undecided), three are listed as equivalent with their argument, and the line of row 8 is gone (it was
-  re-indented). Row 11 is caught by the playback unit testbench on the DP16KD branch.
+  doc/pin_plan.rst (generated tables), doc/clock_reset_plan.rst, doc/floorplan.rst, doc/vme_timing.rst and
+  doc/io_timing.rst (arm inputs, vertex bus, output link and RGMII, with the routed I/O figures of 9cb936a).
+- The planted-bug table: every row is caught by its check's own verdict, listed as equivalent with its
+  argument, or gone with its line (row 8). Row 11 is caught by the playback unit testbench on the DP16KD branch.
 
 Open: every item of the list below.
 
 ## Known issues
 
-- Timing is not met. In the release run of commit 9cb936a (make release from an empty build folder,
-  runs/full-route.md) core120 reaches 109.33, 112.38, 110.77 and 109.30 MHz on seeds 1 to 4 (target 120.24)
-  and host125 102.08, 107.09, 111.04 and 107.70 MHz (target 125). left_sclk (135.8 to 146.1 MHz), right_sclk
-  (140.6 to 149.9 MHz), tx_sclk, vtx80 and the edge clocks pass on every seed, and no hold violation is
-  reported. What is left is cross-unit routing into wide decode: the host and playback logic behind the
-  clock-lost flag and the playback host port (-1.34 ns at host125 on seed 2), and the left arm core into its
-  calibration multipliers (-0.58 ns at core120). Well-founded attempts on both clocks since 3fb27cd, each
-  routed: the counter clear and clock-lost flags registered, one hierarchy per lane, the crossing counter's own
-  orbit length and output voters, the MAC's position flags and the host's per-copy decode stages, the table
-  manager's per-unit buses with the bypass compare from registers, a register on each side of every lane
-  multiplier, and the calibration multipliers bound next to their arms. Both clocks stay listed with these best
-  figures.
-- Out of context, these units miss the aim of a third above their clock (runs/ooc-units.md, worktrees of the
-  commits named there): the table manager with 44 tables 140.4 to 153.2 MHz, host_if at host125 143.0 to 148.7
-  MHz (aim 166.7) and at core120 149.5 and 156.5 MHz on seeds 1 and 3, the arm link 147.8 to 155.7 MHz, the
-  five-survivor sorter 153.8 MHz on seed 3, and the scorer lane 157.6 MHz on seed 3 (before the table change that
-  lifted a trial of it to 174 to 181 MHz; not rerun).
-- Area: the release synthesis of 9cb936a has 45,841 LUT4 and 4,948 CCU2C (two LUTs each), about 55,700 LUTs
-  against the requirements' estimate of about 52,300. host_if and the playback and spy unit are above their
-  estimates of 3,600 and 2,200 LUTs.
-- Hand-made copies (tmr_hand) are counted by the TMR and flop checks but not seen by the separation pass or the
-  placement check (design review S8), copies in neighbouring tiles are not kept further apart (S11), and an upset
-  in a block RAM's write address register is detected but not masked (H7).
-- The crossing sync, table manager, event builder, playback unit and MAC still take a single copy of the
-  counter clear or host clear.
-- The VME timing budget (doc/vme_timing.rst) meets every board relation with the assumed worst-case figures and
-  the routed delays of one seed on host62. No VME pin timing is checked by nextpnr, and the release of the data
-  bus after a read rests on the rise time of DTACK on the backplane.
-- An arm and a stop of one playback side in the same COMMAND write cross on two bits of one synchronizer, so
-  under metastability the core can take the stop a crossing before the arm, against the interface document's
-  "the stop wins". Delaying the stop toggle by two host cycles fixes the order, but with it tb_playback_spy read a
-  played count one short right after a stop, so it was not kept.
-- PLAYBACK_STATUS bits 15:4 can read one crossing short right after a stop: the status shows a stop as taken
-  before the core's last step, and the core status snapshot is up to two crossings old.
+- Timing is not met. In the route of 41cd94d (`make synth`, then `make pnr SEED=1` to `SEED=4`,
+  runs/full-route.md) core120 reaches 87.06, 91.90, 91.87 and 56.15 MHz on seeds 1 to 4 (target 120.24) and
+  host125 129.25, 120.08, 133.16 and 144.82 MHz (target 125, missed on seed 2). host62 (100.70 to 104.70 MHz
+  against 62.5), left_sclk, right_sclk, tx_sclk, vtx80 and the edge clocks pass on every seed, and no hold
+  violation is reported. The worst core120 path of every seed is the commit number from the shadow state
+  through the event builder's SECDED encoder (-2.56 to -9.49 ns). Without it seed 2 has 12 failing endpoints,
+  the worst -0.50 ns (about 113 MHz). Its fix, a copy of the number by the builder (822a12e), is not routed.
+  Next come the crossing counter's length register into its count state (-2.34 ns on seed 1) and single lane
+  table reads and multipliers (seed 4). The best core120 figure stays 112.38 MHz (release run of 9cb936a, before
+  the host clock split). Well-founded attempts on core120, each routed: the counter clear flag registered, one
+  hierarchy per lane, the crossing counter's own orbit length and output voters, the table manager's per-unit
+  buses with the bypass compare from registers, a register on each side of every lane multiplier, the
+  calibration multipliers bound next to their arms, the crossing number copies for the far units, the lane
+  records registered by the sorter, and two block binding floorplans that lowered it. host125 now misses by
+  0.33 ns on seed 2 in the MAC's state into its read address.
+- Out of context, the crossing counter with registers standing for its far consumers reaches 146.9 to 150.4 MHz
+  against the aim of 160 (runs/crossing-copies.md), limited by the route from its copy to an arm. The sorter with
+  the lanes spread over the die misses by 0.04 ns on seed 4 (158.96 MHz), and the table manager passes seed 4 by
+  0.03 MHz (runs/ooc-units.md).
+- Area: the synthesis of 41cd94d has 49,290 LUT4, 5,147 CCU2C, 46,590 TRELLIS_FF, 100 DP16KD and 78 MULT18X18D, about 59,600 LUTs counting two per CCU2C, against the
+  requirements' estimate of about 52,300. host_if, the playback and spy unit and the readout settings copy
+  (1,623 LUT4) are above their share of the estimates.
+- An upset in a block RAM's write address register during a host write stores the word at another address
+  (design review H7). It is detected, not masked. A guarded write (read the neighbours A xor 2^k twice, write, read back, repair) was built for the table manager and masked the upset in its unit testbench, but it makes a write-back 57 core cycles long, so a table request would again wait longer when the scrubber corrects a word, which is the data-dependent VME response removed above. Every scrub step would need the guarded length. It was not merged, and the staging RAM has no guard.
+- Copies are kept in separate tiles, not further apart, so a multiple-cell upset across the edge between two
+  tiles can reach two copies of one bit (design review S11, doc/floorplan.rst).
+- No VME pin timing is checked by nextpnr, and the release of the data bus after a read overlaps up to 13.95 ns
+  after DTACK starts to rise, so it rests on DTACK's rise time on the backplane (doc/vme_timing.rst). A staging
+  write-back waits during any bus cycle, other boards' cycles included, and a table scrub pass is 37% slower
+  since every step takes the write-back cycles.
+- Readout settings: host125 holds one pending copy, so when a second run command commits before any event of
+  the first has started a datagram, the first set's events go out under the older set. The commit number has 4
+  bits and wraps after 16 commits. An offer toggled during a host62 reset, or within 3 host125 cycles after it,
+  is lost, so a run command just before SYSRESET can lose its offer.
+- The playback status snapshot is loaded every fourth crossing, so it can be four crossings old, and a
+  PLAYBACK_STATUS read can be held up to 31 host62 cycles while a command is on its way to the core.
+- Injection: the full set of 41cd94d has not been run: the set was run on e2a0d37, and the runs of later trees are not recorded. Three runs that plant a double error are expected to be
+  caught and are not: the staging RAM's double-error counter is not on the bench's counter line, and the smoke
+  case never reads the playback and spy memories, which have no double-error counter. Verilator runs two-state,
+  so an X that a flip drives onto a pin is seen only in the Icarus runs, and no run checks that each flip
+  target reaches the logic on its own under Verilator.
+- The HC1 test models a PLL H lock loss by forcing the lock output alone, so host62 keeps running, and its short
+  SYSRESET pulses (100 ns) stand in for a short host62 reset below the VME minimum.
+- The external interface budgets (doc/io_timing.rst) take their I/O figures from the routed image of 9cb936a.
+  Open points there: the right arm's IDDRX2F edge clock and divided clock come from different gates, whose skew
+  is not modelled; the default 42 DELAYG taps sit 0.24 to 1.04 ns off the eye centre; the output word boundary
+  relies on the ODDRX2F model's latency; frames sent after a divider upset are not checked at the receiver; the
+  RGMII pins are 3.3 V where RGMII v2.0 names 2.5 V, and the RGMII hold relation has 0 ns at the pins and
+  +0.1 ns at the PHY with the assumed figures.
 - The STOP stages rely on ECLKSYNCB sampling STOP on two falling-edge stages with no setup time, on a DCCA
   working with CE left open, and on the global networks of one PLL differing by less than 0.5 ns
   (doc/clock_reset_plan.rst). None of them is checked on a device.
-- Injection is outside CI, and the full make inject set has not been run on the present tree. In the release
-  run the reduced set stopped in its target generator, which did not know the second FIFO storage. On the
-  present tree the reduced set (copies A, B and C, and bit 0 of every RAM word, at the stream moment) passes,
-  since the staging scrubber no longer holds a VME access (runs/injection.md). Three RAM runs of the table-load
-  moment failed from the flip model on an earlier tree, and a RAM run flips every word, not one.
-- The netlist smoke test (about 45 minutes) is outside CI and is simulated two-state only. The sorter netlist
-  check in CI uses 400 random crossings, not the unit test's 2,000.
-- make release has been run from an empty build folder on 9cb936a, but its summary fails: the missed clocks,
-  the two seeds that failed routing in the run (routed again with the fixed pass), coverage before the pragmas
-  and the injection step. The full injection set needs about 10 hours and is not part of any run so far.
-- The later change (fifth-best pair on one more output pair) is not built.
+- The netlist smoke test (about 45 minutes) is outside CI, is simulated two-state only and was last run on
+  9cb936a. The sorter netlist check in CI uses about 560 random crossings per size, not the unit test's 2,000.
+- make release has not been run on this tree. The readout-rate run (about two hours) was last made on 9cb936a.
+- The later change (fifth-best pair on one more output pair) is not built, though the five-survivor sorter
+  closes out of context.
 - The arm dividers start on a free edge (doc/clock_reset_plan.rst), and the word boundary hunt absorbs either
   phase; a phase change by one edge-clock period once made one frame be lost in the arm testbench.
-- CI has not been timed on a quiet machine since its checks were split. At a load average of 40 to 64 it took
-  2,152 s, and the table manager checks and playback_cells timed out at their former limits (runs/ci-time.md).
+- The block binding floorplan (constraints/floorplan.py, optional in make pnr) lowered core120 from 110.2 to
+  87.5 MHz on seed 2 of 539a25e, because the crossing counter and the event builder have no blocks to bind and
+  were left far from their partners (runs/full-route.md). Binding the arm block RAMs as well was tried on one
+  seed and gave no better figure.
+- CI has been timed on a clean clone only on a machine that was also routing and injecting (runs/ci-time.md).
 - CI uses the tools installed under /usr/local. The Debian packages that .ci/run falls back to (Yosys 0.52,
   nextpnr 0.7) have not been tried.

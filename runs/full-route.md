@@ -598,3 +598,40 @@ Binding the arm block RAMs next to the calibration multipliers raised the arm fr
 142-145 to 169-172 MHz, but in the full image on seed 2 the crossing counter stayed the limit (length register
 into count state -5.19 ns, the shadow into the event builder -4.68 ns), the left arm's deskew groups still
 failed by up to 1.13 ns, and seed 1 sat in the final legalisation for over 23 minutes. The binding was not kept.
+
+## Routes of 41cd94d
+
+`make synth`, then `make pnr SEED=1` to `SEED=4` side by side on one netlist of 41cd94d, the first route of the
+whole host clock split (host62, the readout settings copy, per-copy clears, the scrubber fix, the crossing number
+copies and the lane records registered by the sorter). The machine also ran a clean-clone CI and the injection
+set (load 15 to 25). Synthesis: 49,290 LUT4, 5,147 CCU2C, 46,590 TRELLIS_FF, 100 DP16KD, 78 MULT18X18D. The
+crossing report used the list of 476c960, which names the readout settings instance and the commit number row.
+
+| Seed | core120 | host62 | host125 | left_sclk | right_sclk | tx_sclk | vtx80 | Hold | Placement check | Crossing report |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 87.06 | 100.70 | 129.25 | 129.45 | 153.00 | 242.25 | 220.12 | met | PASS | PASS, 12,527 in 66 rows |
+| 2 | 91.90 | 103.25 | 120.08 | 138.16 | 150.78 | 187.27 | 221.04 | met | PASS | PASS |
+| 3 | 91.87 | 104.70 | 133.16 | 134.61 | 149.14 | 137.02 | 215.61 | met | PASS | PASS |
+| 4 | 56.15 | 102.95 | 144.82 | 132.47 | 153.70 | 221.53 | 218.39 | met | PASS | PASS |
+
+Targets: 120.24 MHz for core120 and the arm and transmit clocks, 62.5 for host62, 125 for host125, 80.16 for vtx80;
+the edge clocks pass on every seed. The placement check found 410 registers and 5,350 bits (708 hand-made) with no
+tile holding two copies on any seed. host62 passes with 38 ns to spare, host125 passes on seeds 1, 3 and 4, and
+the crossing report passes on every seed.
+
+    seed 2  core120  55282 endpoints,  13 failing, worst slack -2.564 ns
+     -2.564   2  core.shadow.state_reg.copy_c -> core.builder.write_code
+     -0.504   1  clocks.core_reset_copies.stage.reset -> core.manager.error_register.copy_b
+    seed 4  core120  55228 endpoints, 378 failing, worst slack -9.493 ns
+     -9.493   2  core.shadow.state_reg.copy_c -> core.builder.write_code
+     -3.517  19  core.lanes.scorer.rap_score_14 -> core.lanes.scorer.rap_weighted_15
+
+The worst core120 path of every seed (-3.17, -2.56, -2.57 and -9.49 ns) is the commit number from the shadow
+state through the event builder's SECDED encoder into its write register. The number changes at the edge that
+reports the commit crossing, so it was read straight from the state register, far from the builder. The crossing
+counter's length register into its count state follows on seeds 1 and 3 (-2.34 and -1.04 ns), then single lane
+paths (table reads, the weighting multipliers of seed 4). Without the commit number path seed 2 has 12 failing
+endpoints, the worst -0.50 ns, which is about 113 MHz.
+
+The fix (822a12e) gives the builder its own triplicated copy of the number, loaded from the state's next value
+under the same reset, so it equals the state in every cycle and can sit by the builder. It has not been routed.
