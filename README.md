@@ -77,10 +77,10 @@ INJECT_SET=reduced.
 
 ## Status
 
-Figures name the run that made them. The CI figures are from a clean clone of commit @CICOMMIT@ run with
-`CI=true bash .ci/run`, an empty HOME and no other environment: @CIRESULT@ The route figures are from `make synth`
+Figures name the run that made them. The CI figures are from a clean clone of commit 822a12e run with
+`CI=true bash .ci/run`, an empty HOME and no other environment: 313 passed, 0 failed and no known miss, 900 s of wall time, on a machine that was also running the injection set on five jobs (runs/ci-time.md). The route figures are from `make synth`
 and `make pnr SEED=1` to `SEED=4`, side by side from one netlist of commit 41cd94d (runs/full-route.md).
-Its synthesis has 49,290 LUT4, 5,147 CCU2C, 46,590 TRELLIS_FF, 100 DP16KD and 78 MULT18X18D. Later commits change the commit number copy of the event builder (822a12e, not routed), and documents and run records.
+Its synthesis has 49,290 LUT4, 5,147 CCU2C, 46,590 TRELLIS_FF, 100 DP16KD and 78 MULT18X18D. Later commits change the commit number copy of the event builder (822a12e, not routed) and documents and run records.
 
 No `make release` has been run on this tree, so no release summary exists. The last one, from an empty build
 folder on 9cb936a before the host clock split, is in runs/full-route.md and failed on the missed clocks.
@@ -114,8 +114,10 @@ Met:
   100.02 kHz, every event byte-exact, none dropped, at most 5 held, 195.2 Mb/s on the link. Not rerun since.
 - Single upsets (runs/injection.md): every counter copy has its own clear, every reset copy is voted before it
   resets anything, and scripts/flop_check.py classes every flip-flop of the image (0 unclassed on the synthesis
-  of 41cd94d). The injection bench runs in Verilator, so the whole set of 465 runs (copies A, B and C
-  at six moments and every codeword position of every RAM) takes about 70 minutes on four jobs. On e2a0d37 (the host62 tree before the crossing number copies and the lane record change) every run that must be masked was masked at every moment, and six of the nine runs that must be caught were caught (runs/injection.md). The reduced set runs in
+  of 41cd94d). The injection bench runs in Verilator, so the whole set of 465 runs (copies A, B and C at six
+  moments and every codeword position of every RAM) takes about 70 minutes on four jobs. On cb0191c, whose RTL
+  is that of the route (41cd94d), and before on e2a0d37, every run that must be masked was masked at every
+  moment, and six of the nine runs that must be caught were caught (runs/injection.md). The reduced set runs in
   CI.
 - A VME access never waits for a scrubber, so a corrected staging or table word changes no VME response time
   (runs/injection.md), and the VME budget at 62.5 MHz (doc/vme_timing.rst) meets every board relation with its
@@ -177,9 +179,10 @@ Open: every item of the list below.
   is lost, so a run command just before SYSRESET can lose its offer.
 - The playback status snapshot is loaded every fourth crossing, so it can be four crossings old, and a
   PLAYBACK_STATUS read can be held up to 31 host62 cycles while a command is on its way to the core.
-- Injection: the full set of 41cd94d has not been run: the set was run on e2a0d37, and the runs of later trees are not recorded. Three runs that plant a double error are expected to be
-  caught and are not: the staging RAM's double-error counter is not on the bench's counter line, and the smoke
-  case never reads the playback and spy memories, which have no double-error counter. Verilator runs two-state,
+- Injection: the full set was run on cb0191c, not on 822a12e, whose commit number copy adds one triplicated
+  register. Three runs that plant a double error are expected to be caught and are not: the staging RAM's
+  double-error counter is not on the bench's counter line, and the smoke case never reads the playback and spy
+  memories, which have no double-error counter, so `make inject` fails. Verilator runs two-state,
   so an X that a flip drives onto a pin is seen only in the Icarus runs, and no run checks that each flip
   target reaches the logic on its own under Verilator.
 - The HC1 test models a PLL H lock loss by forcing the lock output alone, so host62 keeps running, and its short

@@ -394,3 +394,12 @@ counters or the outputs. Three are not:
 
 These stay failures of the set, so `make inject` exits with an error. A RAM run flips one position in every
 word of every RAM at once, which is not a single upset but tests every decoder in one run.
+
+## Full set on the RTL of the route
+
+The same command on a clean checkout of cb0191c, whose RTL is that of the route of 41cd94d (the crossing number
+copies and the lane records registered by the sorter added since e2a0d37), on five jobs beside a clean-clone CI.
+The generator found 269 registers and 5,252 bits per copy. The result is the same as on e2a0d37: all 456 runs
+that must be masked are masked at all six moments, every RAM position included, stream.copy_ab and five of the
+eight double-error runs are caught, and stream.ram_staging_double, stream.ram_playback_double and
+stream.ram_spy_double are not. The 465 runs took 46 minutes, 21 to 33 s each.
