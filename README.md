@@ -69,8 +69,8 @@ and fails when any check fails or did not run, and when INJECT_SET names less th
 their arms (constraints/dsp_sites.py), places without regions and runs constraints/place.py between placement
 and routing, which keeps the copies of every protected bit, hand-made copies included, in separate tiles and the
 STOP and monitor stages next to their partners (doc/floorplan.rst). FLOORPLAN=constraints/floorplan.py adds the
-block binding floorplan, which is not used by default. scripts/endpoint_report.py groups every failing register path of a
-routed seed by source and destination. On this machine a seed takes 40 to 60 minutes with four side by side,
+block binding floorplan, which is not used by default. scripts/endpoint_report.py groups every failing
+register path of a routed seed by source and destination. On this machine a seed takes 40 to 60 minutes with four side by side,
 readout-rate about two hours, netlist-smoke about 45 minutes, and inject, which runs the injection bench in
 Verilator, about 70 minutes on four jobs (INJECT_JOBS) for the full set of 465 runs or 4 minutes for
 INJECT_SET=reduced.
@@ -78,9 +78,12 @@ INJECT_SET=reduced.
 ## Status
 
 Figures name the run that made them. The CI figures are from a clean clone of commit 822a12e run with
-`CI=true bash .ci/run`, an empty HOME and no other environment: 313 passed, 0 failed and no known miss, 900 s of wall time, on a machine that was also running the injection set on five jobs (runs/ci-time.md). The route figures are from `make synth`
-and `make pnr SEED=1` to `SEED=4`, side by side from one netlist of commit 41cd94d (runs/full-route.md).
-Its synthesis has 49,290 LUT4, 5,147 CCU2C, 46,590 TRELLIS_FF, 100 DP16KD and 78 MULT18X18D. Later commits change the commit number copy of the event builder (822a12e, not routed) and documents and run records.
+`CI=true bash .ci/run`, an empty HOME and no other environment: 313 passed, 0 failed and no known miss, 900 s
+of wall time, on a machine that was also running the injection set on five jobs (runs/ci-time.md). The route
+figures are from `make synth` and `make pnr SEED=1` to `SEED=4`, side by side from one netlist of commit
+41cd94d (runs/full-route.md). Its synthesis has 49,290 LUT4, 5,147 CCU2C, 46,590 TRELLIS_FF, 100 DP16KD and 78
+MULT18X18D. The later commits add the commit number copy of the event builder (822a12e, not routed), the
+include path of the block RAM model check (cb0191c), and documents and run records.
 
 No `make release` has been run on this tree, so no release summary exists. The last one, from an empty build
 folder on 9cb936a before the host clock split, is in runs/full-route.md and failed on the missed clocks.
@@ -131,8 +134,8 @@ Met:
   170.9 to 179.0, both sorters 159.9 to 173.9 (with the lanes spread over the die 159.0 to 169.2), the scorer
   lane 176.8 to 184.9, host_if 132.2 to 141.7 at host62 and 162.0 to 180.0 at core120, the event builder,
   the MAC and the readout settings 166.9 to 268.1, and the playback unit 164.4 to 173.3 at core120.
-- Line coverage of the top-level runs is 95.0% of 2,072 RTL lines in 28 runs on 41cd94d (coverage check of CI). The smoke, playback and spy cases
-  passed on the synthesized netlist of 9cb936a (not rerun since).
+- Line coverage of the top-level runs is 95.0% of 2,072 RTL lines in 28 runs on 41cd94d (coverage check of CI). The
+  smoke, playback and spy cases passed on the synthesized netlist of 9cb936a (not rerun since).
 - The pin plan puts every port on its bank and I/O type (R11), and the hand-off documents are written:
   doc/pin_plan.rst (generated tables), doc/clock_reset_plan.rst, doc/floorplan.rst, doc/vme_timing.rst and
   doc/io_timing.rst (arm inputs, vertex bus, output link and RGMII, with the routed I/O figures of 9cb936a).
@@ -162,11 +165,16 @@ Open: every item of the list below.
   against the aim of 160 (runs/crossing-copies.md), limited by the route from its copy to an arm. The sorter with
   the lanes spread over the die misses by 0.04 ns on seed 4 (158.96 MHz), and the table manager passes seed 4 by
   0.03 MHz (runs/ooc-units.md).
-- Area: the synthesis of 41cd94d has 49,290 LUT4, 5,147 CCU2C, 46,590 TRELLIS_FF, 100 DP16KD and 78 MULT18X18D, about 59,600 LUTs counting two per CCU2C, against the
-  requirements' estimate of about 52,300. host_if, the playback and spy unit and the readout settings copy
-  (1,623 LUT4) are above their share of the estimates.
-- An upset in a block RAM's write address register during a host write stores the word at another address
-  (design review H7). It is detected, not masked. A guarded write (read the neighbours A xor 2^k twice, write, read back, repair) was built for the table manager and masked the upset in its unit testbench, but it makes a write-back 57 core cycles long, so a table request would again wait longer when the scrubber corrects a word, which is the data-dependent VME response removed above. Every scrub step would need the guarded length. It was not merged, and the staging RAM has no guard.
+- Area: the synthesis of 41cd94d has 49,290 LUT4, 5,147 CCU2C, 46,590 TRELLIS_FF, 100 DP16KD and 78
+  MULT18X18D, about 59,600 LUTs counting two per CCU2C, against the requirements' estimate of about 52,300.
+  host_if, the playback and spy unit and the readout settings copy (1,623 LUT4) are above their share of the
+  estimates.
+- An upset in a block RAM's write address register during a host write stores the word at another address (design
+  review H7). It is detected, not masked. A guarded write (read the neighbours A xor 2^k twice, write, read back,
+  repair) was built for the table manager and masked the upset in its unit testbench, but it makes a write-back 57
+  core cycles long, so a table request would again wait longer when the scrubber corrects a word, which is the
+  data-dependent VME response removed above. Every scrub step would need the guarded length. It was not merged, and
+  the staging RAM has no guard.
 - Copies are kept in separate tiles, not further apart, so a multiple-cell upset across the edge between two
   tiles can reach two copies of one bit (design review S11, doc/floorplan.rst).
 - No VME pin timing is checked by nextpnr, and the release of the data bus after a read overlaps up to 13.95 ns
