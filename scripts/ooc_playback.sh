@@ -9,7 +9,7 @@ mkdir -p "$out"
 rm -f "$out"/*.json "$out"/*.log
 
 lib="rtl/lib/tmr_vote.v rtl/lib/tmr_reg.v rtl/lib/tmr_sync.v rtl/lib/tmr_counter.v rtl/lib/secded_enc.v"
-lib="$lib rtl/lib/secded_dec.v"
+lib="$lib rtl/lib/secded_dec.v rtl/lib/parity_tree.v"
 
 # SYNTHESIS
 

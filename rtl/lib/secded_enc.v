@@ -53,75 +53,22 @@ module secded_enc #(
     endfunction
     /*verilator coverage_on*/
 
-    /*verilator coverage_off*/
-    function integer ones(input [DATA_W-1:0] mask);
-        integer j;
-        begin
-            ones = 0;
-            for (j = 0; j < DATA_W; j = j + 1)
-                ones = ones + mask[j];
-        end
-    endfunction
-    /*verilator coverage_on*/
-
-    /*verilator coverage_off*/
-    function integer nth_one(input [DATA_W-1:0] mask, input integer k);
-        integer j, count;
-        begin
-            nth_one = 0;
-            count = 0;
-            for (j = 0; j < DATA_W; j = j + 1)
-                if (mask[j]) begin
-                    if (count == k)
-                        nth_one = j;
-                    count = count + 1;
-                end
-        end
-    endfunction
-    /*verilator coverage_on*/
-
     wire [CHECK_W-1:0] checks;
 
-    genvar i, j;
+    genvar i;
     generate
         if (LUT_TREE != 0) begin : tree
-            // The mapper builds a wide parity from PFUMX and L6MUX21 cells, deeper and about three times the
-            // size of a tree of LUT4s, which the kept levels force. Parity CHECK_W is the overall one.
+            // Parity CHECK_W is the overall one
             wire [CHECK_W:0] parities;
 
             for (i = 0; i <= CHECK_W; i = i + 1) begin : parity
-                localparam [DATA_W-1:0] MASK = (i < CHECK_W) ? check_mask(i) : even_mask(DATA_W);
-                localparam integer TERMS = ones(MASK);
-                localparam integer FIRST = (TERMS + 3) / 4;
-                localparam integer SECOND = (FIRST + 3) / 4;
-
-                wire [4*FIRST-1:0] terms;
-                (* keep *) wire [FIRST-1:0] first;
-
-                for (j = 0; j < 4 * FIRST; j = j + 1) begin : term
-                    if (j < TERMS) begin : data_bit
-                        assign terms[j] = data[nth_one(MASK, j)];
-                    end else begin : pad
-                        assign terms[j] = 1'b0;
-                    end
-                end
-
-                for (j = 0; j < FIRST; j = j + 1) begin : first_level
-                    assign first[j] = ^terms[4*j +: 4];
-                end
-
-                if (FIRST == 1) begin : one_level
-                    assign parities[i] = first[0];
-                end else begin : two_levels
-                    wire [4*SECOND-1:0] padded = first;
-                    (* keep *) wire [SECOND-1:0] second;
-
-                    for (j = 0; j < SECOND; j = j + 1) begin : second_level
-                        assign second[j] = ^padded[4*j +: 4];
-                    end
-
-                    assign parities[i] = ^second;
-                end
+                parity_tree #(
+                    .WIDTH(DATA_W),
+                    .MASK((i < CHECK_W) ? check_mask(i) : even_mask(DATA_W))
+                ) parity_bits (
+                    .bits(data),
+                    .parity(parities[i])
+                );
             end
 
             assign checks = parities[CHECK_W-1:0];

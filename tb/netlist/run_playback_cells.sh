@@ -32,7 +32,7 @@ PY
 # The unit is compiled as synthesis reads it, so its block RAMs are the DP16KD instances and its check bit
 # trees the LUT4 instances. The block RAM is the project's model, because the library one reads nothing back.
 iverilog -g2012 -Wno-timescale -DSYNTHESIS -DNO_INCLUDES -I "$cells" -s tb_playback_spy -o "$build/tb.vvp" \
-    "$build/tb_playback_spy.v" rtl/playback_spy.v rtl/lib/secded_enc.v rtl/lib/secded_dec.v rtl/lib/tmr_reg.v \
+    "$build/tb_playback_spy.v" rtl/playback_spy.v rtl/lib/secded_enc.v rtl/lib/secded_dec.v rtl/lib/parity_tree.v rtl/lib/tmr_reg.v \
     rtl/lib/tmr_vote.v rtl/lib/tmr_sync.v rtl/lib/tmr_counter.v tb/netlist/ecp5_dp16kd.v "$cells/common_sim.vh" \
     > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
