@@ -14,6 +14,7 @@ NO_POINTS = {
     "rtl/lib/tmr_vote.v": "continuous assignments only",
     "rtl/lib/tmr_reg_load.v": "not instantiated under ppt_top",
     "rtl/lib/secded_enc.v": "continuous assignments and elaboration-time functions only",
+    "rtl/lib/parity_tree.v": "continuous assignments and elaboration-time functions only",
 }
 
 POINT_LINE = re.compile(r"^C '(.*)' (\d+)$")
