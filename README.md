@@ -77,13 +77,14 @@ INJECT_SET=reduced.
 
 ## Status
 
-Figures name the run that made them. The CI figures are from a clean clone of commit 822a12e run with
-`CI=true bash .ci/run`, an empty HOME and no other environment: 313 passed, 0 failed and no known miss, 900 s
-of wall time, on a machine that was also running the injection set on five jobs (runs/ci-time.md). The route
+Figures name the run that made them. The CI figures are from a clean clone of commit 3423de5 run with
+`CI=true bash .ci/run`, an empty HOME and no other environment: 313 passed, 0 failed and no known miss, 826 s
+of wall time on an otherwise idle machine (runs/ci-time.md). The route
 figures are from `make synth` and `make pnr SEED=1` to `SEED=4`, side by side from one netlist of commit
 41cd94d (runs/full-route.md). Its synthesis has 49,290 LUT4, 5,147 CCU2C, 46,590 TRELLIS_FF, 100 DP16KD and 78
 MULT18X18D. The later commits add the commit number copy of the event builder (822a12e, not routed), the
-include path of the block RAM model check (cb0191c), and documents and run records.
+include path of the block RAM model check (cb0191c), one parity tree module for the SECDED encoder and decoder
+(49b2aef, proven equal to the two trees it replaces, not routed), and documents and run records.
 
 No `make release` has been run on this tree, so no release summary exists. The last one, from an empty build
 folder on 9cb936a before the host clock split, is in runs/full-route.md and failed on the missed clocks.
@@ -215,6 +216,6 @@ Open: every item of the list below.
   87.5 MHz on seed 2 of 539a25e, because the crossing counter and the event builder have no blocks to bind and
   were left far from their partners (runs/full-route.md). Binding the arm block RAMs as well was tried on one
   seed and gave no better figure.
-- CI has been timed on a clean clone only on a machine that was also routing and injecting (runs/ci-time.md).
+- CI has been timed on a clean clone once on an otherwise idle machine (826 s on 3423de5, runs/ci-time.md).
 - CI uses the tools installed under /usr/local. The Debian packages that .ci/run falls back to (Yosys 0.52,
   nextpnr 0.7) have not been tried.

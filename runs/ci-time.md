@@ -63,7 +63,7 @@ against about 60 s in the run before the changes, synthesis took 2,103 s, and th
   scripts/gen_pins.py writes. Planted row 3 is counted as caught by that same difference.
 - The line of planted row 8 is gone (re-indented), so the row leaves the table.
 
-## Clean clones of 41cd94d and 822a12e
+## Clean clones of 41cd94d, 822a12e, 49b2aef and 3423de5
 
 `env -i HOME=$(mktemp -d) PATH=/usr/local/bin:/usr/bin:/bin:/usr/sbin:/sbin CI=true bash .ci/run` on a fresh
 clone, once on 41cd94d beside the four routes of that commit and the injection set (load 15 to 25), and once on
@@ -73,7 +73,11 @@ clone, once on 41cd94d beside the four routes of that commit and the injection s
 |---|---|---|---|
 | 41cd94d | 304 passed, 5 failed | 1,175 s | synth_pack 1,088 s, table manager checks 579 to 783 s, coverage 436 s |
 | 822a12e | 313 passed, 0 failed | 900 s | synth_pack 841 s, table manager checks 437 to 586 s, coverage 321 s |
+| 49b2aef | 312 passed, 1 failed | 767 s | coverage failed: the new rtl/lib/parity_tree.v has no line data |
+| 3423de5 | 313 passed, 0 failed | 826 s | no other job on the machine |
 
 The five failures of 41cd94d were the block RAM model check, whose iverilog line lacked the include path of the
 table manager's new bus map; cb0191c added it. The 822a12e run meets the twenty-minute aim with synthesis as its
-longest check. Neither run was made on a quiet machine.
+longest check. The clone of 49b2aef failed the coverage check because the new parity tree module holds no
+coverage point, and 3423de5 lists it with the other files of that kind. The run of 3423de5 had the machine to
+itself.
