@@ -91,7 +91,8 @@ slot's 512 KB window.
 
    * - Case
      - Response
-   * - read or write of a mapped register, table word in configure mode, injection in either mode
+   * - read or write of a mapped register, table word read in either mode, table word write in configure
+       mode, injection in either mode
      - DTACK
    * - access to 0x060 to 0x07E or 0x08000 to 0x1FFFF, in either mode
      - passed to the playback and spy unit, which answers DTACK or BERR
@@ -107,7 +108,9 @@ slot's 512 KB window.
      - BERR
    * - table access waiting for its reply when the table FIFOs are reset or core-ready falls
      - BERR
-   * - unmapped offset, byte access, ACCEPT_LATENCY outside 2 to 480
+   * - write to a read-only register, read of COMMAND
+     - BERR
+   * - unmapped offset, byte access, ACCEPT_LATENCY outside 2 to 480, bits above its 9 bits included
      - BERR
    * - host reset held
      - no response
@@ -137,7 +140,9 @@ sign-extended from their width when read.
      - MODE
      - R
      - bit 0 run, bit 1 configuration loaded, bit 2 crossing clock present, bit 3 core ready, bit 4 crossing
-       counter synchronized, bit 5 left locked, bit 6 right locked, bit 7 derandomizer not empty
+       counter synchronized, bit 5 left locked, bit 6 right locked, bit 7 derandomizer not empty. While an
+       arm's clock is stopped and its PLL still reports lock, its bit (5 or 6) keeps its last value and the
+       arm's frames are missing.
    * - 0x006
      - COMMAND
      - W
@@ -150,12 +155,13 @@ sign-extended from their width when read.
    * - 0x00A
      - STATUS
      - R, write 1 to clear
-     - bit 0 geographic parity fault, bit 1 clock lost since cleared, bit 2 BC0 error since cleared, bit 3
-       divider restarted since cleared
+     - bit 0 geographic parity fault seen since cleared (while the fault stands no access is answered), bit 1
+       clock lost since cleared, bit 2 BC0 error since cleared, bit 3 divider restarted since cleared
    * - 0x010
      - TABLE_READ_LANE
      - RW
-     - lane (0 to 11) whose copy a lane-table read returns
+     - lane (0 to 11) whose copy a lane-table read returns, 4 bits. A lane-table read with 12 to 15 ends with
+       BERR.
    * - 0x012
      - SCRUB_ENABLE
      - RW
@@ -171,7 +177,8 @@ sign-extended from their width when read.
    * - 0x020
      - LANE_TABLE_CORRECTED
      - R
-     - corrected single errors in lane tables (saturating)
+     - single errors corrected by the scrubber in lane tables, one count for each corrected physical copy
+       (saturating, host reads are not counted)
    * - 0x022
      - LANE_TABLE_DOUBLE
      - R
@@ -179,7 +186,8 @@ sign-extended from their width when read.
    * - 0x024
      - CAL_TABLE_CORRECTED
      - R
-     - corrected single errors in logarithm tables
+     - single errors corrected by the scrubber in logarithm tables, one count for each corrected physical
+       copy (host reads are not counted)
    * - 0x026
      - CAL_TABLE_DOUBLE
      - R
@@ -187,7 +195,8 @@ sign-extended from their width when read.
    * - 0x028
      - OUTPUT_TABLE_CORRECTED
      - R
-     - corrected single errors in output tables
+     - single errors corrected by the scrubber in output tables, one count for each corrected physical copy
+       (host reads are not counted)
    * - 0x02A
      - OUTPUT_TABLE_DOUBLE
      - R
@@ -223,11 +232,13 @@ sign-extended from their width when read.
    * - 0x03A
      - CLOCK_LOSSES
      - R
-     - crossing clock losses
+     - crossing clock losses. The monitor's power-on period counts as one loss, in this counter and in
+       STATUS bit 1.
    * - 0x03C
      - DIVIDER_RESTARTS
      - R
-     - output divider restarts
+     - output divider restarts. Only restarts after a divider slip count, in this counter and in
+       STATUS bit 3.
    * - 0x040
      - EVENTS_SENT
      - R
@@ -288,7 +299,8 @@ sign-extended from their width when read.
      - SPY_STATUS
      - R
      - bit 0 armed (capturing, not yet triggered), bit 1 triggered and still capturing, bit 2 stopped (content
-       valid), bits 14:8 entry index of the oldest captured crossing (0 unless stopped)
+       valid), bits 14:8 entry index of the oldest captured crossing (0 unless stopped). A capture ended by a
+       core reset or a clock loss reads 0 once the core reset has ended.
    * - 0x06E
      - PLAYBACK_SPY_CORRECTED
      - R

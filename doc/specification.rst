@@ -91,7 +91,8 @@ Arm alignment and arrival window
 
 Each arm keeps its own crossing counter in its receive domain. It is set to 0 by every frame that has its BC0
 bit set and passes its check while the arm is locked, and it counts modulo ORBIT_LENGTH. A failing frame never
-moves the counter, whatever its BC0 bit says, and the arm's sync-error bit does not stop a BC0 from counting. A frame is written into the deskew buffer under its arm crossing number, and
+sets the counter to 0, whatever its BC0 bit says, and the counter steps every crossing. The arm's sync-error bit
+does not stop a BC0 from counting. A frame is written into the deskew buffer under its arm crossing number, and
 core120 reads the entry for local crossing N at a fixed cycle. The entry is used when its stored crossing number
 equals N. Otherwise the frame is missing.
 
@@ -104,7 +105,8 @@ equals N. Otherwise the frame is missing.
 
 An arm frame is good for crossing N when the arm is locked, the frame for N is present and passes its check,
 the arm has seen a BC0 since its last reset, and its sync-error bit is clear. Otherwise every pair of that arm
-in crossing N scores zero and the output frame of N carries sync-error.
+in crossing N scores zero and the output frame of N carries sync-error. A lock loss is not a reset, so after a
+relock the frames are good at once. The first BC0 frame after a reset is itself good.
 
 Vertex bus
 ----------
@@ -560,7 +562,8 @@ resolve a cycle apart, and the vote then gives the old or the new value.
        the word
      - the word is stable for twelve core120 periods
    * - host62 and core120, playback and spy memories
-     - dual-clock block RAM, host access refused while the core side uses the memory
+     - dual-clock block RAM, host writes to the playback memory refused while the core reads it (host reads
+       served), host reads of the spy memory refused while the core writes it
      - none needed
 
 Output divider
@@ -597,7 +600,7 @@ of crossings before C are idle, and frames from C onwards are scored with the ne
 to parameters and tables end with BERR, while commands, counters, spy buffers and error-injection writes are
 accepted. The shadows are recaptured from the unchanged master every 64 crossings, so an upset shadow is
 restored without the host. The configure command returns to configure mode at the next crossing boundary after
-it reaches core120.
+it reaches core120. Crossings already in the pipeline are sent scored or as idle frames.
 
 Staging RAM
 ~~~~~~~~~~~
@@ -678,8 +681,10 @@ Resets
      - VME slave, status and the host side of the table request and reply FIFOs restart, and the core side of
        both FIFOs is reset with them. Parameters, tables, the mode, the commit number, the request tag, the
        arm divider sequencers and the whole readout path are kept, so accepts are taken, events keep their
-       numbers and datagrams leave through it, and the core pauses its shadow refresh. At power-on the mode is
-       configure, the parameters are zero and the readout reset and the PHY reset run as well.
+       numbers and datagrams leave through it, and the core pauses its shadow refresh. A run command cut by a
+       host reset is either completed after the reset or not done. The core never captures a mixed set. At
+       power-on the mode is configure, the parameters are zero and the readout reset and the PHY reset run as
+       well.
      - every VME access (no DTACK or BERR is given)
    * - core
      - PLL C lock, clock monitor, COMMAND core reset
@@ -693,12 +698,16 @@ Resets
      - arm PLL lock, COMMAND arm reset
      - that arm's frames are missing, its pairs score zero and sync-error is set until it relocks and sees BC0.
        A COMMAND arm reset finds the arm PLL locked, so the arm leaves reset 48 host62 cycles (0.8 us) after
-       the command and hunts its word boundary again. After a loss of arm PLL lock the lock must first hold
-       for 255 host62 cycles.
+       the command and hunts its word boundary again. MODE bit 5 or 6 is clear from 0.8 us after a COMMAND
+       arm reset until the arm has locked again. After a loss of arm PLL lock the lock must first hold for 255
+       host62 cycles.
      - bit-slip writes to that arm end with BERR
    * - readout
      - COMMAND readout reset
-     - event builder and MAC restart, the derandomizer is emptied, accepts are refused and counted
+     - event builder and MAC restart, the derandomizer is emptied, accepts are refused and counted. The event
+       number starts again at 0. A datagram on the wire is cut and not counted in EVENTS_SENT. Events in the
+       derandomizer are dropped uncounted, while accepts waiting or being copied are counted in
+       EVENTS_DROPPED. Flag bit 1 of the next event is free.
      - accepts
 
 Every two-clock FIFO is reset as a whole when either of its domains is reset. The reset is asserted in both
@@ -862,19 +871,22 @@ spacing (crossings 0, 3, 6, 9) finishes its copy 23 crossings after it arrives, 
 for the copy to start. With an accept latency L, the
 oldest crossing of the event (N-1) must not be overwritten before the copy ends, which needs
 N + L + 24 < N - 1 + 512, so L <= 486. ACCEPT_LATENCY is accepted from 2 to 480 and any other value is refused
-with BERR, leaving the previous value in place. Every candidate is therefore held for readout for at least 480 crossings, above the 256 required.
-Each ring entry keeps its crossing number, so an overwritten crossing is flagged in the event header rather
-than sent as if it were the right one. An event that does not fit in the derandomizer is dropped, counted and
-flagged in the next event header.
+with BERR, leaving the previous value in place. Every candidate is therefore held for readout for at least 480
+crossings, above the 256 required. An accept carried in crossing C-1 or later is taken with the new
+ACCEPT_LATENCY. Each ring entry keeps its crossing number, so an overwritten crossing is flagged in the event
+header rather than sent as if it were the right one. An event that does not fit in the derandomizer is dropped,
+counted and flagged in the next event header.
 
-- An accept is taken only from a good vertex frame while the crossing counter is synchronized.
+- An accept is taken only from a good vertex frame while the crossing counter is synchronized. Accepts are
+  taken in either mode.
 - The ring keeps, for every crossing, the arm frame that was used for it, or 156 zero bits when it was missing
   or failed its check. Vertex frames are kept as received.
 - Each frame field of an event is a big-endian integer: an arm frame is 160 bits with frame bit 0 as its least
   significant bit, and the vertex field is {B, A} with frame A in the low 44 bits.
 - The event number counts every accept taken from 0, dropped events included. Flag bit 2 is the output
   sync-error of any of the three crossings. The orbit count is 0 in the orbit of the first BC0 after a core
-  reset and steps at every crossing 0, and the header carries that of crossing N.
+  reset and steps at every crossing 0, and the header carries that of crossing N. In an event, the crossing
+  number, orbit count and frames of a crossing before the first BC0 after a core reset are free.
 - Every counter of the image is 16 bits wide and saturates at 0xFFFF.
 
 Readout settings in host125
@@ -907,9 +919,11 @@ for each copy of the number. Cycles below are host125 cycles of a frame, with cy
      - IPv4 header checksum formed from the loaded header
 
 The active settings therefore change only at the end of cycle 3 of a frame, and every datagram is sent under
-one set. A change of the voted offer toggle loads the offer into the pending copy at the sixth host125 edge
-after host62 changes the toggle, or the seventh when a synchronizer resolves late. The toggle passes two stages
-more than the host62 reset, so a toggle that host62 drops at its reset is never seen ahead of the reset.
+one set. A READOUT write in configure mode starts its offer at its decision, and a run command at the end of
+its copy, both before DTACK. A change of the voted offer toggle loads the offer into the pending copy at the
+sixth host125 edge after host62 changes the toggle, or the seventh when a synchronizer resolves late. The toggle
+passes two stages more than the host62 reset, so a toggle that host62 drops at its reset is never seen ahead of
+the reset.
 
 host62 must keep these rules:
 
@@ -954,8 +968,10 @@ consecutive crossings, the frames that the checks saw, the output frame and a st
 them over VME while the image runs. The registers, windows and word layout are in the interface document.
 
 Every word is 12 data bits stored with the SECDED code above (18 bits). The host reads the corrected word and
-counts corrected single errors in PLAYBACK_SPY_CORRECTED. The played words are corrected on their way to the
-receivers but not counted, because a run passes the same word once per 128 crossings. Neither buffer is scrubbed.
+counts corrected single errors in PLAYBACK_SPY_CORRECTED. Words never written read 0. A double error is not
+reported, and the host read returns the uncorrected word and counts nothing. The played words are corrected on
+their way to the receivers but not counted, because a run passes the same word once per 128 crossings. Neither
+buffer is scrubbed.
 
 Playback
 ~~~~~~~~

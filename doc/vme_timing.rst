@@ -175,12 +175,14 @@ Table accesses
 A table access is decided at E10 (E13 for a write) and then crosses into core120 and back:
 
 - host_if writes the request into the request FIFO at E12 (E15 for a write),
-- the Gray pointer reaches core120 through its synchronizer, and table_manager takes the request 4 to 5 core
+- the Gray pointer reaches core120 through its synchronizer, and table_manager takes the request 5 to 7 core
   cycles after the first core edge that follows the FIFO write, because the request word is decoded over two
-  core cycles on its way to the holding register,
-- table_manager serves it, and the reply enters the reply FIFO 9 core cycles after it was taken for a read,
-  5 for a write, 11 for an injection into a single table and 8 more for every further copy (99 for a lane
-  table with its 12 copies),
+  core cycles on its way to the holding register, and while idle the FIFO is read and the request port of
+  table_manager is open only in every other cycle,
+- table_manager serves it, and the reply enters the reply FIFO 11 core cycles after it was taken for a read,
+  7 for a write, 14 for an injection into a single table and 10 more for every further copy (124 for a lane
+  table with its 12 copies), because port B passes the bus register of its unit and every further copy
+  takes ISSUE, WAIT0 to WAIT3, DECODE, ACT, WRITE, WHOLD and WRITTEN,
 - while scrubbing is on, a scrub step may be running when the request arrives, which delays it by up to
   11 core cycles. Every scrub step passes the write phases whether or not it writes a corrected word back, so
   the delay depends on the phase of the request and never on the data,
@@ -232,24 +234,24 @@ not simulated at 62.5 MHz.
      - 2192
    * - table read
      - 19
-     - 13 to 14
-     - not simulated
-     - 593
-   * - table write (every copy at once)
-     - 20
-     - 9 to 10
-     - not simulated
-     - 576
-   * - injection into a single table
-     - 20
-     - 15 to 16
+     - 16 to 18
      - not simulated
      - 626
+   * - table write (every copy at once)
+     - 20
+     - 12 to 14
+     - not simulated
+     - 609
+   * - injection into a single table
+     - 20
+     - 19 to 21
+     - not simulated
+     - 667
    * - injection into a lane table (12 copies)
      - 20
-     - 103 to 104
+     - 129 to 131
      - not simulated
-     - 1358
+     - 1583
    * - access forwarded to the playback and spy unit, answered in the last cycle before its 64-cycle time-out
      - 79 (read), 80 (write)
      - 0
@@ -264,7 +266,7 @@ with BERR 65 host62 cycles after it was forwarded. The first table access after 
 until the table path has finished its reset handshake.
 
 The longest response is the injection into a lane table, because table_manager reads, corrects and writes back
-every copy in turn. At 1358 ns in the worst case it leaves 2.64 us against a 4 us bus timer.
+every copy in turn. At 1583 ns in the worst case it leaves 2.41 us against a 4 us bus timer.
 
 Margins
 -------
@@ -313,8 +315,8 @@ met.
      - up to 13.95 ns of overlap after DTACK starts to rise, covered only by its rise time on the backplane
    * - response against the bus timer
      - t_bus_timer, 4 us
-     - 1358 ns
-     - 2.64 us
+     - 1583 ns
+     - 2.41 us
 
 Every relation is met with the worst assumed figures. The two relations that failed on host125, write data at
 the transceiver enable and read data before DTACK, are met as follows:
