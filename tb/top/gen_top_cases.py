@@ -595,12 +595,62 @@ def build_playback_order():
     return case
 
 
+# COMMIT CROSSING ACROSS CORE RESTARTS
+# A run command in the stream sets a commit crossing C away from crossing 0. A core reset command and then
+# a crossing clock loss restart the core, which gives no run command, so every event built after either
+# restart must still carry C, and COMMIT_CROSSING must still read it. The run command starts 17 crossings
+# after the configure command and takes 95, and the bench finds C from one crossing before its start to four
+# after its end, so no BC0 may fall there. The reset command is followed by its BC0 120 crossings later, as
+# in the core reset case.
+def build_commit_core_reset():
+    case, _ = random_case("commit_core_reset", 2501, "run command in mid-traffic, then a core reset command and a "
+                          "crossing clock loss, each followed by events that must carry the same commit crossing",
+                          1200, orbit_length=128)
+    latency = 6
+    configure_at = 290
+    run_window = range(configure_at + 16, configure_at + 17 + 95 + 5)
+    if any(crossing_number(case, i) == 0 for i in run_window):
+        raise AssertionError("commit_core_reset: a BC0 falls in the run command, so C may be 0")
+
+    reset_at = 560
+    reset_resync = next_bc0(case, reset_at + 40)
+    case.core_resets.append((reset_at + 16, reset_resync))
+    case.idle_allowed |= set(range(reset_at - 17, reset_at + 16))
+
+    loss_at, loss_length = 760, 20
+    loss_resync = next_bc0(case, loss_at + loss_length + 260)
+    case.keys["loss_at"] = str(loss_at)
+    case.keys["loss_length"] = str(loss_length)
+    case.core_resets.append((loss_at, loss_resync))
+
+    accepts = [80, 83, 480, 483, 530, 533, 536, 539, reset_resync + latency + 1, reset_resync + 40,
+               reset_resync + 43, 730, loss_resync + latency + 11, loss_resync + 50]
+    gen_cases.place_accepts(case, latency, accepts)
+    case.commit_placeholder = True
+    restarted = [k for k, i in enumerate(accepts) if i > reset_resync]
+    case.checks = [(f"{len(accepts)} events", events_of(len(accepts))),
+                   ("orbit count restarts after each restart",
+                    lambda r: all(r["events"][k]["bytes"][12:16] == bytes(4) for k in (restarted[0], restarted[-2])))]
+    case.finalize()
+    case.after_frames = [(flags | (IDLE_ALLOWED if i in case.idle_allowed else 0), frame)
+                         for i, (flags, frame) in enumerate(case.result["frames"])]
+
+    # "zzzz" reads COMMIT_CROSSING and compares it with the value read after the run command
+    operations(case, configure_at, command(COMMAND_CONFIGURE), command(COMMAND_RUN))
+    operations(case, reset_at, command(COMMAND_CORE_RESET), "R 00008 zzzz")
+    operations(case, reset_resync + 20, "R 00008 zzzz")
+    operations(case, loss_at + loss_length + 40, "R 00008 zzzz")
+    operations(case, loss_resync + 20, "R 00008 zzzz")
+    return case
+
+
 BUILDERS = {"reset_host": build_reset_host, "reset_core": build_reset_core, "reset_arm": build_reset_arm,
             "reset_readout": build_reset_readout, "latency_limit": build_latency_limit,
             "loss_readout": build_loss_readout, "commit_run": build_commit_run, "playback_run": build_playback,
             "spy_capture": build_spy, "host62_sysreset": build_host62_sysreset,
             "host62_pll_lock": build_host62_pll_lock, "table_resets": build_table_resets,
-            "readout_commit": build_readout_commit, "playback_order": build_playback_order}
+            "readout_commit": build_readout_commit, "playback_order": build_playback_order,
+            "commit_core_reset": build_commit_core_reset}
 
 
 def main():

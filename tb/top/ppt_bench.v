@@ -1032,9 +1032,14 @@ module ppt_bench (
                         fail_now($sformatf("setup.txt line %0d: bad offset '%s'", line_number, token));
                     if (code != "X" && code != "B") begin
                         next_token(line, pos, token);
-                        parse_hex(token, data, ok);
-                        if (!ok || data < 0 || data > 32'hffff)
-                            fail_now($sformatf("setup.txt line %0d: bad data '%s'", line_number, token));
+                        // a read of "zzzz" expects the COMMIT_CROSSING value read after the last run command
+                        if (code == "R" && token == "zzzz")
+                            data = -1;
+                        else begin
+                            parse_hex(token, data, ok);
+                            if (!ok || data < 0 || data > 32'hffff)
+                                fail_now($sformatf("setup.txt line %0d: bad data '%s'", line_number, token));
+                        end
                     end
                 end
                 next_token(line, pos, token);
@@ -1233,7 +1238,9 @@ module ppt_bench (
             offset_bits = op_offset[index];
             data_bits = op_data[index];
             where = $sformatf("setup.txt line %0d (%s %05h", op_line[index], op_name(code), offset_bits[19:0]);
-            if (code != "X" && code != "B")
+            if (code == "R" && op_data[index] < 0)
+                where = {where, " zzzz"};
+            else if (code != "X" && code != "B")
                 where = {where, $sformatf(" %04h", data_bits[15:0])};
             where = {where, ")"};
             if (op_at[index] >= 0)
@@ -1274,11 +1281,21 @@ module ppt_bench (
                     $display("ERROR %s: %s expected, %s seen at %.3f us", where, response_name(want), response_name(response),
                              $realtime / 1000.0);
                     note_problem({where, ": wrong host response"});
-                end else if (code == "R" && read_data !== op_data[index][15:0]) begin
+                end else if (code == "R" && op_data[index] < 0 && commit_value < 0) begin
+                    vme_errors = vme_errors + 1;
+                    $display("ERROR %s: no COMMIT_CROSSING read after a run command to compare with", where);
+                    note_problem({where, ": no commit crossing to compare with"});
+                end else if (code == "R" && op_data[index] < 0 && read_data !== commit_value[15:0]) begin
+                    vme_errors = vme_errors + 1;
+                    $display("ERROR %s: read %04h, COMMIT_CROSSING read %04h after the run command", where, read_data,
+                             commit_value[15:0]);
+                    note_problem({where, ": commit crossing changed"});
+                end else if (code == "R" && op_data[index] >= 0 && read_data !== op_data[index][15:0]) begin
                     vme_errors = vme_errors + 1;
                     $display("ERROR %s: read %04h", where, read_data);
                     note_problem({where, ": wrong read data"});
-                end
+                end else if (code == "R" && op_data[index] < 0)
+                    $display("COMMIT_CROSSING %0d read again at stream crossing %0d", read_data, edge_stream);
                 if (fault != 0) begin
                     vme_errors = vme_errors + 1;
                     $display("ERROR %s: bus protocol fault, see the FAIL vme line above", where);
