@@ -690,7 +690,7 @@ Resets
      - PLL C lock, clock monitor, COMMAND core reset
      - crossing sync, pipelines, table manager and the core side of every two-clock FIFO restart, the shadows
        are recaptured, the output is idle until the capture completes and the next BC0 is seen. Table contents
-       are kept. The derandomizer is not reset: its completed events and pointers are kept, the event being
+       and the commit crossing C are kept. The derandomizer is not reset: its completed events and pointers are kept, the event being
        written is discarded and counted.
      - host accesses to tables and core counters (every counter except STAGING_CORRECTED, STAGING_DOUBLE,
        CLOCK_LOSSES and EVENTS_SENT) end with BERR until core-ready returns

@@ -111,16 +111,16 @@ module config_shadow #(
     localparam S_RUN = 9;
     localparam S_ACK = 10;
     localparam S_WAIT = 11;             // 4 bits
-    localparam S_COMMIT = 15;           // 12 bits
-    localparam S_TAKE = 27;             // capture at the end of this cycle
-    localparam S_TAKE_NEW = 28;         // that capture follows a core reset or a request
-    localparam S_TAKE_REQUEST = 29;     // that capture answers a request
-    localparam S_DELAY = 30;            // STATUS_CYCLE bits
+    localparam S_TAKE = 15;             // capture at the end of this cycle
+    localparam S_TAKE_NEW = 16;         // that capture follows a core reset or a request
+    localparam S_TAKE_REQUEST = 17;     // that capture answers a request
+    localparam S_DELAY = 18;            // STATUS_CYCLE bits
     localparam S_PAUSE = S_DELAY + STATUS_CYCLE;   // 4 bits, core cycles left of the pause after a host62 reset
-    localparam S_NUMBER = S_PAUSE + 4;  // 4 bits, commit number of the set named by S_COMMIT
+    localparam S_NUMBER = S_PAUSE + 4;  // 4 bits, commit number of the set named by the commit crossing
     localparam STATE_W = S_NUMBER + 4;
 
     wire [3*STATE_W-1:0] state_voted, state_next;
+    wire [3*12-1:0] commit_voted, commit_next;
     wire [3*SHADOW_W-1:0] shadow_voted, shadow_next;
 
     tmr_reg #(
@@ -131,6 +131,18 @@ module config_shadow #(
         .reset(reset),
         .next(state_next),
         .voted(state_voted)
+    );
+
+    // The commit crossing belongs to the last run command, which a core reset does not undo, so it is
+    // never reset, like COMMIT_CROSSING in host_if.
+    tmr_reg #(
+        .WIDTH(12),
+        .RESET_VALUE(0)
+    ) commit_reg (
+        .clk(clk),
+        .reset(3'b000),
+        .next(commit_next),
+        .voted(commit_voted)
     );
 
     tmr_reg #(
@@ -170,7 +182,7 @@ module config_shadow #(
                 run = current[S_RUN];
                 ack = current[S_ACK];
                 wait_count = current[S_WAIT +: 4];
-                commit = current[S_COMMIT +: 12];
+                commit = commit_voted[copy*12 +: 12];
                 delay = current[S_DELAY +: STATUS_CYCLE];
                 take = current[S_TAKE];
                 take_new = current[S_TAKE_NEW];
@@ -228,8 +240,9 @@ module config_shadow #(
                 take = take_new || refresh_capture;
             end
 
-            assign state_next[copy*STATE_W +: STATE_W] = {number, pause, delay, take_request, take_new, take, commit,
+            assign state_next[copy*STATE_W +: STATE_W] = {number, pause, delay, take_request, take_new, take,
                                                           wait_count, ack, run, loaded, refresh, phase};
+            assign commit_next[copy*12 +: 12] = commit;
             assign shadow_next[copy*SHADOW_W +: SHADOW_W] = current[S_TAKE] ? {master_commit_number, master_params} :
                                                             shadow_voted[copy*SHADOW_W +: SHADOW_W];
         end
@@ -260,7 +273,7 @@ module config_shadow #(
     assign commit_number = number_voted[3:0];
 
     assign capture_ack = state_a[S_ACK];
-    assign commit_crossing = state_a[S_COMMIT +: 12];
+    assign commit_crossing = commit_voted[11:0];
     assign config_loaded = state_a[S_LOADED];
     assign running = state_a[S_DELAY + STATUS_CYCLE - 1];
 
