@@ -840,6 +840,65 @@ module tb_host_if;
         end
     endtask
 
+    // PINS AT EACH DTACK
+
+    // Taken 0.1 ns after DTACK falls, once every pin of that host62 edge has settled
+    integer dtack_count = 0;
+    real strobe_fall = 0.0;
+    real dtack_fall = 0.0;
+    reg dtack_oe_n, dtack_dir, dtack_drive;
+    reg [15:0] dtack_data, dtack_port;
+
+    always @(negedge vme_ds0_n)
+        strobe_fall = $realtime;
+
+    always @(negedge vme_dtack_n) begin
+        #0.1;
+        dtack_count = dtack_count + 1;
+        dtack_fall = $realtime - 0.1;
+        dtack_oe_n = vme_data_oe_n;
+        dtack_dir = vme_data_dir;
+        dtack_drive = d_oe;
+        dtack_data = vme_d;
+        dtack_port = dut.readout_port;
+    end
+
+    // CUT CYCLE CHECKS
+
+    reg [8*80-1:0] cut_case;
+    reg [8*160-1:0] cut_detail;
+    real cut_time, cut_gap, cut_phase, cut_strobe, next_delay;
+    integer cut_index, gap_index, phase_index, latency_index, value_index, target, kind, kept_old, took_new;
+    reg [18:0] cut_offset;
+    reg [15:0] old_value, new_value, release_value;
+
+    task cut_check(input condition, input [8*160-1:0] what);
+        begin
+            checks = checks + 1;
+            if (!condition) begin
+                errors = errors + 1;
+                $display("FAIL %0s, cut %.0f ns after DS0, host62 phase %.2f ns, gap %.0f ns: %0s, time %0t",
+                         cut_case, cut_time, cut_phase, cut_gap, what, $time);
+            end
+        end
+    endtask
+
+    function [8*8-1:0] response_name(input [1:0] code);
+        response_name = code == 2'd0 ? "DTACK" : code == 2'd1 ? "BERR" : code == 2'd2 ? "none" : "both";
+    endfunction
+
+    // The cycle starts cut_phase ns after a host62 edge, and nothing may answer it.
+    task cut_cycle(input [18:0] offset, input write, input [15:0] wdata);
+        begin
+            @(posedge host_clk);
+            #(cut_phase);
+            bfm.vme_cut_cycle({SLOT, offset}, 6'h39, write, wdata, cut_time, release_value, cut_gap, response,
+                              cut_strobe);
+            $sformat(cut_detail, "%0s for the cut cycle", response_name(response));
+            cut_check(response == 2'd2, cut_detail);
+        end
+    endtask
+
     // TEST SEQUENCE
 
     integer start_executed, start_writes, t, expected_value, first, second, count_before, count_after;
@@ -1561,6 +1620,103 @@ module tb_host_if;
         core_cycles(3 * 65);
         check(shadow_set === committed_set, "refresh restores the shadows within 64 crossings");
         monitors_on = 1'b1;
+
+        // CYCLES ENDED BY THE MASTER
+
+        // A table read cut before its answer, then a register read or write that must be answered for itself:
+        // a read with its own data driven through the enabled transceiver and no earlier than the 14 host62
+        // cycles (224 ns) of a register read, a write no earlier than its 15 cycles (240 ns) and only once done.
+        // The table manager answers in 3 core cycles and in 24, which brings the table read near its worst case.
+        $display("---- cycles ended by the master");
+        configure;
+        release_value = 16'hFFFF;
+        for (latency_index = 0; latency_index < 2; latency_index = latency_index + 1)
+            for (kind = 0; kind < 2; kind = kind + 1)
+                for (cut_index = 0; cut_index < 10; cut_index = cut_index + 1)
+                    for (gap_index = 0; gap_index < 5; gap_index = gap_index + 1) begin
+                        manager_latency = latency_index == 0 ? 3 : 24;
+                        $sformat(cut_case, "table read cut (reply in %0d core cycles), then %0s", manager_latency,
+                                 kind == 0 ? "ID read" : "READOUT_UDP_PORT write");
+                        cut_time = 150.0 + 16.0 * cut_index;
+                        cut_gap = gap_index == 0 ? 60.0 : gap_index == 1 ? 100.0 : gap_index == 2 ? 160.0 :
+                                  gap_index == 3 ? 250.0 : 400.0;
+                        cut_phase = 0.25 + 2.0 * ((3 * cut_index + 5 * gap_index + kind + latency_index) % 8);
+                        cut_cycle(19'h4300E, 1'b0, 16'h0000);
+                        count_before = dtack_count;
+
+                        if (kind == 0) begin
+                            bfm.vme_cycle({SLOT, 19'h00000}, 6'h39, 1'b0, 16'h0, 2'b11, 1'b1, 1'b1, data, response);
+                            next_delay = dtack_fall - strobe_fall;
+                            $sformat(cut_detail, "ID read answered with %0s and %0d DTACK edges",
+                                     response_name(response), dtack_count - count_before);
+                            cut_check(response == 2'd0 && dtack_count == count_before + 1, cut_detail);
+                            if (dtack_count > count_before) begin
+                                $sformat(cut_detail, "ID read DTACK %.1f ns after its DS0 (%.1f ns after %0s), %0s",
+                                         next_delay, dtack_fall - cut_strobe, "the cut DS0", "below 224 ns");
+                                cut_check(next_delay >= 224.0, cut_detail);
+                                $sformat(cut_detail, "ID read DTACK with vme_data_oe_n %b, vme_data_dir %b, d_oe %b",
+                                         dtack_oe_n, dtack_dir, dtack_drive);
+                                cut_check(dtack_oe_n === 1'b0 && dtack_dir === 1'b1 && dtack_drive === 1'b1,
+                                          cut_detail);
+                                $sformat(cut_detail, "ID read data %h on the lines at DTACK, %h latched", dtack_data,
+                                         data);
+                                cut_check(dtack_data === 16'h5054 && data === 16'h5054, cut_detail);
+                            end
+                        end else begin
+                            new_value = 16'h2000 + 16'd100 * latency_index + 16'd10 * cut_index + gap_index;
+                            bfm.vme_cycle({SLOT, 19'h0005E}, 6'h39, 1'b1, new_value, 2'b11, 1'b1, 1'b1, unused,
+                                          response);
+                            next_delay = dtack_fall - strobe_fall;
+                            $sformat(cut_detail, "READOUT_UDP_PORT write answered with %0s and %0d DTACK edges",
+                                     response_name(response), dtack_count - count_before);
+                            cut_check(response == 2'd0 && dtack_count == count_before + 1, cut_detail);
+                            if (dtack_count > count_before) begin
+                                $sformat(cut_detail, "write DTACK %.1f ns after its DS0 (%.1f ns after %0s), %0s",
+                                         next_delay, dtack_fall - cut_strobe, "the cut DS0", "below 240 ns");
+                                cut_check(next_delay >= 240.0, cut_detail);
+                                $sformat(cut_detail, "write DTACK while READOUT_UDP_PORT holds %h, not the written %h",
+                                         dtack_port, new_value);
+                                cut_check(dtack_port === new_value, cut_detail);
+                            end
+                            bfm.vme_read(19'h05E, data, berr);
+                            $sformat(cut_detail, "READOUT_UDP_PORT reads %h%0s after the write of %h", data,
+                                     berr ? " with BERR" : "", new_value);
+                            cut_check(!berr && data === new_value, cut_detail);
+                        end
+                    end
+        manager_latency = 3;
+
+        // A write cut 60 to 130 ns after DS0, at every host62 phase of the data capture, with the lines then
+        // left at another value. The register must hold the old or the written value, and either is allowed.
+        for (target = 0; target < 2; target = target + 1) begin
+            cut_offset = target == 0 ? 19'h05E : 19'h1E0;
+            old_value = 16'h0000;
+            new_value = target == 0 ? 16'h15C2 : 16'h0002;
+            kept_old = 0;
+            took_new = 0;
+            for (value_index = 0; value_index < 2; value_index = value_index + 1)
+                for (cut_index = 0; cut_index < 15; cut_index = cut_index + 1)
+                    for (phase_index = 0; phase_index < 2; phase_index = phase_index + 1) begin
+                        cut_case = target == 0 ? "READOUT_UDP_PORT write cut" : "RIGHT_BIT_SLIP_8 write cut";
+                        release_value = value_index == 0 ? 16'hFFFF : 16'h5555;
+                        cut_time = 60.0 + 5.0 * cut_index;
+                        cut_gap = 400.0;
+                        cut_phase = 0.25 + 2.0 * ((3 * cut_index + value_index + 2 * target) % 4) + 8.0 * phase_index;
+                        write_ok(cut_offset, old_value);
+                        cut_cycle(cut_offset, 1'b1, new_value);
+                        bfm.vme_read(cut_offset, data, berr);
+                        if (!berr && data === old_value)
+                            kept_old = kept_old + 1;
+                        if (!berr && data === new_value)
+                            took_new = took_new + 1;
+                        $sformat(cut_detail, "reads %h%0s after writing %h over %h, lines left at %h", data,
+                                 berr ? " with BERR" : "", new_value, old_value, release_value);
+                        cut_check(!berr && (data === old_value || data === new_value), cut_detail);
+                    end
+            $display("     %0s: %0d of 60 kept the old value, %0d took the written one", cut_case, kept_old,
+                     took_new);
+        end
+        write_ok(19'h1E0, chunk_value[83]);
 
         // SUMMARY
 

@@ -182,4 +182,64 @@ module vme_master_bfm #(
         end
     endtask
 
+    function [1:0] response_now();
+        response_now = vme_dtack_n === 1'b0 ? (vme_berr_n === 1'b0 ? RESP_BOTH : RESP_DTACK) :
+                       vme_berr_n === 1'b0 ? RESP_BERR : RESP_NONE;
+    endfunction
+
+    // D16 cycle that the master ends by itself, as after another board's BERR: AS and both data strobes rise
+    // cut_after ns after DS0 fell, whatever the slave does. A write leaves release_data on the data lines
+    // (0xFFFF where only the pull-ups hold them) until the task returns, gap ns after the strobes rose. The
+    // first response seen from the fall of DS0 to the return is reported.
+    task vme_cut_cycle(input [23:0] address, input [5:0] modifier, input write, input [15:0] wdata,
+                       input real cut_after, input [15:0] release_data, input real gap,
+                       output [1:0] response, output real strobe_time);
+        real start;
+        begin
+            cycles = cycles + 1;
+            response = RESP_NONE;
+            if (vme_dtack_n !== 1'b1 || vme_berr_n !== 1'b1)
+                fail("response line low before the cycle", address);
+
+            vme_a = address[23:1];
+            vme_am = modifier;
+            vme_write_n = !write;
+            vme_lword_n = 1'b1;
+            vme_iack_n = 1'b1;
+            if (write) begin
+                drive_data = wdata;
+                drive_on = 1'b1;
+            end
+            #(address_setup);
+            vme_as_n = 1'b0;
+            #(strobe_delay > data_setup ? strobe_delay : data_setup);
+            vme_ds0_n = 1'b0;
+            strobe_time = $realtime;
+            if (strobe_skew > 0.0)
+                #(strobe_skew);
+            vme_ds1_n = 1'b0;
+
+            // the cut, then the lines left to the bus
+            while ($realtime - strobe_time < cut_after) begin
+                if (response == RESP_NONE)
+                    response = response_now();
+                #0.5;
+            end
+            vme_ds0_n = 1'b1;
+            vme_ds1_n = 1'b1;
+            vme_as_n = 1'b1;
+            if (write)
+                drive_data = release_data;
+
+            start = $realtime;
+            while ($realtime - start < gap) begin
+                if (response == RESP_NONE)
+                    response = response_now();
+                #0.5;
+            end
+            drive_on = 1'b0;
+            vme_write_n = 1'b1;
+        end
+    endtask
+
 endmodule
