@@ -2813,6 +2813,11 @@ module ppt_bench (
                 $display("READOUT %s: %0d bytes on the wire, %.1f ns per datagram, link busy %.2f%% of the %.3f us stream, %.1f Mb/s on average, accept rate %.2f kHz",
                          case_name, wire_bytes_total, wire_busy / datagrams_done, 100.0 * wire_busy / span, span / 1000.0,
                          (wire_bytes_total + 12.0 * datagrams_done) * 8.0 * 1000.0 / span, accepts_sent * 1.0e6 / span);
+            if (accept_lines.size() > 0)
+                $display("READOUT %s: accepts offered at stream crossings %0d to %0d, %.3f ns apart, stream of %0d crossings, %.3f ns",
+                         case_name, accept_lines[0], accept_lines[accept_lines.size() - 1],
+                         crossing_time(stream_start + accept_lines[accept_lines.size() - 1]) -
+                         crossing_time(stream_start + accept_lines[0]), stream_length, span);
         end
     endtask
 

@@ -52,7 +52,9 @@ four-state check, synthesis of the whole image with the TMR and DELAYF netlist c
 device, the flop classification of that synthesis and its test, line coverage of the top-level runs, the
 block RAM and multiplier simulation models, the playback and spy unit testbench on the unit as synthesis reads
 it (its DP16KD instances on the project's block RAM model, its check bit trees on the LUT4 model), the
-synthesized sorter netlist against the model, and the planted-bug table. Each `ifdef SYNTHESIS` branch of
+synthesized sorter netlist against the model, the readout-rate check on logs that must fail (a load below
+100 kHz, too few accepts, a dropped or differing event, a missing or unparsed line) with the aim check of the
+rate-case generator, and the planted-bug table. Each `ifdef SYNTHESIS` branch of
 rtl/ is thereby simulated in CI: those of the playback and spy unit by that testbench and the block RAM model
 check, and those of the sorter by the sorter netlist check.
 

@@ -1,13 +1,30 @@
 # Readout rate at 100 kHz of accepts
 
-We ran the top-level testbench in Verilator on one long case to show that the readout keeps up with 100 kHz of
+We run the top-level testbench in Verilator on one long case to show that the readout sustains 100 kHz of
 accepts. The case is written by tb/top/gen_rate_case.py: random events on clean links, orbit 3564,
-ACCEPT_LATENCY 480 (the largest legal value), and accepts drawn at random gaps, one in twenty draws a burst of
-four accepts three crossings apart, all thinned to the trigger rules (at most one in 3 crossings, at most 4 in
-240). Every output frame and every datagram is compared with the reference model, byte for byte, and
-EVENTS_SENT and EVENTS_DROPPED are read once every event has left. tb/top/check_rate.py then fails the run when
-a figure is off: fewer than 95% of the wanted accepts, a rate more than 10% from 100 kHz, an event missing or
-differing, a drop, or a link rate more than 10% from 244 bytes per accept.
+ACCEPT_LATENCY 480 (the largest legal value) and at least 5,000 accepts. The accepts are drawn at random gaps,
+one draw in twenty a burst of four accepts three crossings apart, and thinned to the trigger rules (at most one
+in 3 crossings, at most 4 in 240). The mean gap is scaled to the thinning over three trial draws, and single
+accepts are then added at random crossings that the rules allow until the offered load is above 100 kHz. The
+generator exits with an error and leaves no case when it cannot reach that load or the number of accepts.
+
+Every output frame and every datagram is compared with the reference model, byte for byte, and EVENTS_SENT and
+EVENTS_DROPPED are read once every event has left. tb/top/check_rate.py then judges the log of the run:
+
+| Figure | Required |
+|---|---|
+| accepts sent | at least RATE_ACCEPTS (5,000) |
+| offered load | at least 100 kHz |
+| datagrams and events received | one per accept |
+| events byte-exact | every one, no readout error |
+| testbench | PASS, no output frame mismatch, no bad host operation |
+| bytes on the wire | 232 per datagram |
+| events held | 2 to 128 |
+
+The offered load is taken at the pins from the vertex frames that carry an accept. It is the lower of two
+figures: N - 1 accepts over the time from the first accept to the last, and N accepts over the whole stream,
+which includes the crossings before the first accept and the 600 after the last. Every READOUT and SUMMARY line
+of the log must parse, and a missing line or figure fails the check, as does any ERROR or FAIL line.
 
     make readout-rate
 
@@ -18,8 +35,8 @@ record on top, and the Verilator build limited to two jobs.
 
 The first case drew its gaps for 100 kHz before the trigger rules were applied, and the rules removed 7% of the
 accepts (a single accept or a burst inside the 240 crossings after a burst loses accepts). It reached 4,651
-accepts at 93.0 kHz, so check_rate.py refuses it. The generator now shortens the mean gap until the accepts
-after thinning come within 0.5% of the wanted rate, which took one step.
+accepts at 93.0 kHz, so check_rate.py refuses it. The generator was then made to shorten the mean gap until the
+accepts after thinning came within 0.5% of the wanted rate, which took one step.
 
 | Case | Crossings | Accepts | Rate | Bursts of four |
 |---|---|---|---|---|
