@@ -467,6 +467,9 @@ Requests on one resource
        never overwrites a host write made after its read.
    * - two host requests
      - the VME slave serves one cycle at a time, in bus order
+   * - a cycle ended by its master before the answer, then the next cycle
+     - no answer to the first. A write not yet started is not done and one started is done whole. The next
+       cycle is decoded from IDLE once the first access has finished and is answered after its own access
    * - two accepts whose crossings overlap (accepts three crossings apart)
      - two events, each with its own three crossings, so a shared crossing is sent twice
    * - accept while the accept queue (4 entries) is full

@@ -155,8 +155,16 @@ The strobes are seen by the logic after E2. The edges below are counted from E1 
 
 A read turns the transceiver towards the bus at E7, long before its data is known, so that DTACK has to wait
 only for the data and not for the long route of the enable to bank 4. Until E13 the pins carry the word of the
-previous read. When the strobes rise before the access has been decided, the slave drops the drivers and the
-enable at once and waits for host_if to finish the access before it returns to IDLE.
+previous read.
+
+A cycle whose master releases either data strobe before it is answered is never answered. The slave drops the
+drivers and the enable as soon as it sees the release. An access that has already started (a read at E6, a write
+at E9) is completed by host_if with the offset, direction and write data that the slave holds, and its answer is
+dropped. The slave then returns to IDLE and decodes the next cycle from there, even if that cycle's strobes are
+already asserted, so that cycle is answered later by the time the cut access still needed. A write starts at E9
+only if both strobes were still asserted at the E8 edge that captured its data, as seen one cycle after the data
+because the strobes pass two synchronizer stages. Otherwise it is not done. A D16 cycle that loses one strobe in
+SETTLE is released without BERR.
 
 An access that is decided with an error in host_if (unmapped offset, a core counter while the core is not ready,
 a lane table read with TABLE_READ_LANE above 11) skips DRIVE, so a read ends with BERR at E13. A byte access or

@@ -60,7 +60,11 @@ module vme_slave #(
     localparam S_DRIVE = 42;
     localparam S_START = 43;
     localparam S_WARM = 44;             // 2 bits
-    localparam STATE_W = 46;
+    localparam S_CUT = 46;              // strobes rose before the answer
+    localparam S_PAIR = 47;             // both data strobes seen in SETTLE
+    localparam S_HELD = 48;             // offset held for host_if
+    localparam S_OFFSET = 49;           // 18 bits
+    localparam STATE_W = 67;
 
     // The slave is not an interrupter, so the daisy chain passes straight through.
     assign vme_iackout_n = vme_iackin_n;
@@ -121,12 +125,16 @@ module vme_slave #(
             wire write = current[S_WRITE];
             wire data_on = current[S_DATA_ON];
             wire [1:0] warm = current[S_WARM +: 2];
+            wire cut = current[S_CUT];
+            wire pair = current[S_PAIR];
+            wire held = current[S_HELD];
 
             wire as_low = strobes_voted[copy*4];
             wire ds0_low = strobes_voted[copy*4 + 1];
             wire ds1_low = strobes_voted[copy*4 + 2];
             wire write_low = strobes_voted[copy*4 + 3];
             wire strobes_gone = !ds0_low && !ds1_low;
+            wire released = !ds0_low || !ds1_low;
 
             wire [4:0] ga_n = geographic_voted[copy*6 +: 5];
             wire parity_ok = ^geographic_voted[copy*6 +: 6];
@@ -187,14 +195,18 @@ module vme_slave #(
                 .q({rdata_seen, error_seen, done_seen})
             );
 
-            assign access_offset[copy*18 +: 18] = address[18:1];
+            // The offset follows the pins until the access is decided and is then held until the slave
+            // returns to IDLE, because a master that ends the cycle early may change the address while
+            // host_if still completes the access.
+            assign access_offset[copy*18 +: 18] = held ? current[S_OFFSET +: 18] : address[18:1];
 
             // NEXT STATE
 
             reg [2:0] n_state;
             reg [1:0] n_count, n_warm;
-            reg n_write, n_start, n_dtack, n_berr, n_drive, n_dir, n_data_on;
+            reg n_write, n_start, n_dtack, n_berr, n_drive, n_dir, n_data_on, n_cut, n_pair, n_held;
             reg [15:0] n_wdata, n_rdata;
+            reg [17:0] n_offset;
 
             always @* begin
                 n_state = state;
@@ -209,60 +221,77 @@ module vme_slave #(
                 n_drive = current[S_DRIVE];
                 n_start = 1'b0;
                 n_warm = warm == 2'd3 ? warm : warm + 2'd1;
+                n_cut = cut;
+                n_pair = pair;
+                n_held = held;
+                n_offset = held ? current[S_OFFSET +: 18] : address[18:1];
 
                 case (state)
                     // geographic pins and their match settle before the first cycle
                     IDLE:
                         if (warm == 2'd3 && as_low && (ds0_low || ds1_low)) begin
+                            n_pair = ds0_low && ds1_low;
                             n_state = SETTLE;
                             n_count = SETTLE_CYCLES - 1;
                         end
 
-                    SETTLE:
+                    // A D16 cycle that loses one strobe in SETTLE was ended by its master and is not
+                    // answered. Only a cycle that never had both strobes is a byte access.
+                    SETTLE: begin
+                        n_pair = pair || (ds0_low && ds1_low);
                         if (count != 2'd0)
                             n_count = count - 2'd1;
                         else begin
                             n_write = write_low;
                             if (!match)
                                 n_state = IGNORE;
-                            else if (strobes_gone)
+                            else if (strobes_gone || (released && n_pair))
                                 n_state = RELEASE;
-                            else if (!ds0_low || !ds1_low || !lword_n) begin
+                            else if (released || !lword_n) begin
                                 n_berr = 1'b1;
                                 n_state = RESPOND;
                             end else if (write_low) begin
                                 n_data_on = 1'b1;
                                 n_dir = 1'b0;
-                                n_count = 2'd2;
+                                n_held = 1'b1;
+                                n_count = 2'd3;
                                 n_state = ENABLE;
                             end else begin
                                 n_dir = 1'b1;
                                 n_drive = 1'b1;
+                                n_held = 1'b1;
                                 n_start = 1'b1;
                                 n_state = ACCESS;
                             end
                         end
+                    end
 
-                    // write data settles through the transceiver and the pin register before it is taken
+                    // Write data settles through the transceiver and the pin register before it is taken at
+                    // count 1. The strobes of the same pin edge leave their synchronizers a cycle later, at
+                    // count 0, and the write starts only if both are still asserted there.
                     ENABLE:
-                        if (count != 2'd0)
+                        if (released)
+                            n_state = RELEASE;
+                        else if (count != 2'd0) begin
+                            if (count == 2'd1)
+                                n_wdata = data_in;
                             n_count = count - 2'd1;
-                        else begin
-                            n_wdata = data_in;
-                            n_start = 1'b1;
+                        end else
                             n_state = ACCESS;
-                        end
 
                     // A read drives the pins and turns the transceiver towards the bus long before its data
                     // is known, so DTACK waits only for the data through the transceiver and not for the
-                    // enable, which crosses the device to bank 4. Both are dropped when the master gives up.
+                    // enable, which crosses the device to bank 4. When either strobe rises before the answer,
+                    // both are dropped, host_if completes the access and its answer is dropped.
                     ACCESS: begin
+                        n_cut = cut || released;
                         if (!write) begin
-                            n_drive = current[S_DRIVE] && !strobes_gone;
-                            n_data_on = current[S_DRIVE] && !strobes_gone;
-                        end
+                            n_drive = current[S_DRIVE] && !released;
+                            n_data_on = current[S_DRIVE] && !released;
+                        end else if (released)
+                            n_data_on = 1'b0;
                         if (done_seen) begin
-                            if (strobes_gone) begin
+                            if (n_cut) begin
                                 n_data_on = 1'b0;
                                 n_state = RELEASE;
                             end else if (error_seen) begin
@@ -281,7 +310,7 @@ module vme_slave #(
 
                     // read data through the transceiver before DTACK
                     DRIVE:
-                        if (strobes_gone) begin
+                        if (released) begin
                             n_data_on = 1'b0;
                             n_state = RELEASE;
                         end else if (count != 2'd0)
@@ -303,6 +332,8 @@ module vme_slave #(
                         n_drive = 1'b0;
                         n_dir = 1'b0;
                         n_data_on = 1'b0;
+                        n_cut = 1'b0;
+                        n_held = 1'b0;
                         n_state = IDLE;
                     end
 
@@ -312,11 +343,14 @@ module vme_slave #(
                 endcase
             end
 
-            assign state_next[copy*STATE_W +: STATE_W] = {n_warm, n_start, n_drive, n_dir, n_data_on, n_berr,
-                                                          n_dtack, n_rdata, n_wdata, n_write, n_count, n_state};
+            assign state_next[copy*STATE_W +: STATE_W] = {n_offset, n_held, n_pair, n_cut, n_warm, n_start, n_drive,
+                                                          n_dir, n_data_on, n_berr, n_dtack, n_rdata, n_wdata,
+                                                          n_write, n_count, n_state};
 
+            // The write start is decoded from the state and the synchronized strobes, not registered, so the
+            // strobe check of the data edge adds no cycle to a write.
             assign cycle_idle[copy] = state == IDLE;
-            assign access_start[copy] = current[S_START];
+            assign access_start[copy] = current[S_START] || (state == ENABLE && count == 2'd0 && !released);
             assign access_write[copy] = write;
             assign access_wdata[copy*16 +: 16] = current[S_WDATA +: 16];
         end
