@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 import argparse
+import functools
 import os
 import sys
 
 sys.dont_write_bytecode = True
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(REPOSITORY, "model"))
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_own_frames as own_rule  # noqa: E402
 import gen_cases  # noqa: E402
 import ppt_model as model  # noqa: E402
 import ppt_scenario as scenario  # noqa: E402
@@ -52,6 +55,8 @@ class TopCase(gen_cases.Case):
         self.commit_placeholder = False
         self.after_frames = None
         self.readout_words = []
+        self.own = None
+        self.commit_line = None
 
     def simulate(self, tables, stimulus):
         return scenario.simulate(self.params, tables, stimulus, self.core_resets,
@@ -99,6 +104,10 @@ class TopCase(gen_cases.Case):
         if self.readout_words:
             files["headers.hex"] = [gen_cases.HEX_HEADER] + [
                 model.datagram_header(model.readout_settings(words)).hex() for words in self.readout_words]
+        if self.own is not None:
+            files["own.hex"] = [gen_cases.HEX_HEADER] + [f"{fields:030x}" for fields in self.own]
+        if self.commit_line is not None:
+            files["commit.txt"] = [gen_cases.TEXT_HEADER, f"commit = {self.commit_line}"]
         if self.after_frames is not None:
             files["expected_after.hex"] = [gen_cases.HEX_HEADER] + [f"{flags << 120 | frame:031x}"
                                                                     for flags, frame in self.after_frames]
@@ -137,6 +146,69 @@ def random_case(name, seed, description, crossings, orbit_length=64):
 
 def events_of(count):
     return lambda result: len(result["events"]) == count
+
+
+# OWN FRAMES
+# Survivor fields of a crossing scored from its own stimulus frames alone, without the arm alignment of
+# the model
+def own_fields(params, tables, frames):
+    left_frame, right_frame, vertex_a, vertex_b = frames
+    _, vertices = model.calibrate_vertices(vertex_a, vertex_b, params)
+    arms = []
+    for arm, frame in ((LEFT, left_frame), (RIGHT, right_frame)):
+        good = model.frame_check(frame) and not frame >> 145 & 1
+        arms.append(model.calibrate_arm(frame, model.arm_parameters(params, arm),
+                                        tables.get(gen_cases.LOG_TABLE[arm]), good))
+    survivors, _ = model.sort_pairs(model.score_crossing(*arms, vertices, params, tables))
+    return model.output_frame(0, False, survivors, tables) & own_rule.SURVIVOR_FIELDS
+
+
+def set_own(case):
+    case.own = [own_fields(case.params, case.written_tables, frames) for frames in case.model_frames]
+
+
+def check_own(case, frames, file_name):
+    faults = [line for line, (flags, frame) in enumerate(frames)
+              if not flags & model.DONT_CARE and not own_rule.rule_holds(frame, case.own[line])]
+    if faults:
+        details = "; ".join(own_rule.fault_text(line, frames[line][1], case.own) for line in faults[:4])
+        raise AssertionError(f"{case.name}: {len(faults)} lines of {file_name} break the own-frame rule: {details}")
+
+
+# Candidates of the lines given are drawn again until each line has survivors and every mix of left
+# and right frames from up to three crossings around it would leave other survivors.
+def distinct_lines(case, source, lines, reach=3, tries=50):
+    arms, scored = {}, {}
+
+    def calibrated(i):
+        if i not in arms:
+            arms[i] = {arm: model.calibrate_arm(case.arm_frame(arm, i), model.arm_parameters(case.params, arm),
+                                                case.tables[gen_cases.LOG_TABLE[arm]]) for arm in (LEFT, RIGHT)}
+        return arms[i]
+
+    def fields(i, j, k):
+        if (i, j, k) not in scored:
+            _, vertices = model.calibrate_vertices(*case.vertex_frames(i), case.params)
+            survivors, _ = model.sort_pairs(model.score_crossing(calibrated(j)[LEFT], calibrated(k)[RIGHT],
+                                                                 vertices, case.params, case.tables))
+            scored[i, j, k] = model.output_frame(0, False, survivors, case.tables) & own_rule.SURVIVOR_FIELDS
+        return scored[i, j, k]
+
+    for _ in range(tries):
+        clashes = []
+        for i in lines:
+            own = fields(i, i, i)
+            near = range(max(i - reach, 0), min(i + reach + 1, case.crossings))
+            if not own or any(fields(i, j, k) == own for j in near for k in near if (j, k) != (i, i)):
+                clashes.append(i)
+        if not clashes:
+            return
+        for i in clashes:
+            case.left[i] = source.arm(LEFT, case.rng.randint(3, 6))
+            case.right[i] = source.arm(RIGHT, case.rng.randint(3, 6))
+            arms.pop(i, None)
+        scored = {key: value for key, value in scored.items() if not set(key) & set(clashes)}
+    raise AssertionError(f"{case.name}: lines {clashes} keep survivors that frames of other crossings give")
 
 
 # HOST RESET
@@ -641,6 +713,92 @@ def build_commit_core_reset():
     operations(case, reset_resync + 20, "R 00008 zzzz")
     operations(case, loss_at + loss_length + 40, "R 00008 zzzz")
     operations(case, loss_resync + 20, "R 00008 zzzz")
+# BC0 MOVES
+# Every source (vertex bus and both arms) moves its BC0 together. A move of d > 0 sends one more BC0 d
+# crossings after the due one, and a move of d < 0 sends the BC0 -d crossings early in place of the due
+# one. The moves lie two orbits apart, with candidates around each so that frames of another crossing
+# change the survivors. Every line is compared, so a mark of missing frames around a move must come from
+# the model.
+BC0_MOVES = (1, 2, 3, 4, 2, 1, 4, 3, 5, 8, -1, -2, -5)
+
+
+def build_bc0_move(name, seed, orbit_length, leads):
+    crossings = 40 + 2 * orbit_length * (len(BC0_MOVES) + 1) + sum(max(d, 0) for d in BC0_MOVES)
+    case, source = random_case(name, seed, f"BC0 moves of every source by {min(BC0_MOVES)} to {max(BC0_MOVES)} "
+                               f"crossings at orbit length {orbit_length}, arm leads {leads[0]} and {leads[1]} ns",
+                               crossings, orbit_length=orbit_length)
+    case.keys.update({"left_lead_ns": f"{leads[0]:.2f}", "right_lead_ns": f"{leads[1]:.2f}",
+                      "left_drift_ps": "0", "right_drift_ps": "0"})
+    bc0 = case.preamble
+    case.bc0 = {bc0}
+    around = []
+    for move in BC0_MOVES:
+        case.bc0.add(bc0 + orbit_length)
+        due = bc0 + 2 * orbit_length
+        if move > 0:
+            case.bc0.add(due)
+        bc0 = due + move
+        case.bc0.add(bc0)
+        around += range(min(due, bc0) - 3, max(due, bc0) + 7)
+    case.bc0 |= set(range(bc0 + orbit_length, case.crossings, orbit_length))
+    for i in around:
+        case.left[i] = source.arm(LEFT, case.rng.randint(3, 6))
+        case.right[i] = source.arm(RIGHT, case.rng.randint(3, 6))
+    distinct_lines(case, source, around)
+    case.finalize()
+    if any(flags & model.DONT_CARE for flags, _ in case.result["frames"]):
+        raise AssertionError(f"{name}: a line is not compared")
+    set_own(case)
+    check_own(case, case.result["frames"], "expected.hex")
+    return case
+
+
+# ORBIT SHRINK
+# A run command in the stream sets ORBIT_LENGTH below the running count, and every source moves to the new
+# orbit with its first BC0 move crossings after the commit crossing. Moves of 0 to 3 keep a move of one
+# crossing covered when the commit crossing falls one crossing earlier or up to two later than planned.
+# Both arms arrive early, because an arm frame is only taken for the crossing two ahead of it when it
+# arrives more than 1.6 crossings early.
+# The model keeps one ORBIT_LENGTH for a whole stream, so expected.hex has the old orbit up to the
+# configure command, idle frames until the crossing before the planned commit crossing, and the new orbit
+# from its second BC0. The lines in between are left to the own-frame check, which also finds where the
+# commit crossing fell. COMMIT_CROSSING counts in the new orbit, where the testbench cannot place it, so
+# the case has no expected_after.hex.
+COMMIT_AFTER_CONFIGURE = 124            # stream crossings from the configure command to the commit crossing
+
+
+def build_orbit_shrink(name, seed, move, leads=(46.0, 44.0), old=200, new=48):
+    configure_at = 240
+    commit = configure_at + COMMIT_AFTER_CONFIGURE
+    first = commit + move
+    crossings = first + 3 * new + 40
+    case, source = random_case(name, seed, f"run command that shortens the orbit from {old} to {new} below the "
+                               f"running count, with every source moving to the new orbit {move} crossings "
+                               "after the commit crossing", crossings, orbit_length=old)
+    case.keys.update({"left_lead_ns": f"{leads[0]:.2f}", "right_lead_ns": f"{leads[1]:.2f}",
+                      "left_drift_ps": "0", "right_drift_ps": "0"})
+    case.bc0 = set(range(case.preamble, first, old)) | set(range(first, crossings, new))
+    around = range(commit - 6, first + 8)
+    for i in around:
+        case.left[i] = source.arm(LEFT, case.rng.randint(3, 6))
+        case.right[i] = source.arm(RIGHT, case.rng.randint(3, 6))
+    distinct_lines(case, source, around)
+    case.finalize()
+    set_own(case)
+
+    params = dict(case.params, ORBIT_LENGTH=new)
+    after = scenario.simulate(params, case.written_tables, case.model_frames)["frames"]
+    if after != scenario.simulate(params, case.tables, case.model_frames)["frames"]:
+        raise AssertionError(f"{name}: unwritten table words change the outputs of the new orbit")
+    # old orbit, lines the configure command may meet in the pipeline, idle frames, the commit, new orbit
+    meets, idle_from, idle_to, settled = configure_at - 17, configure_at + 20, commit - 1, first + new
+    case.result["frames"] = case.result["frames"][:meets] + [(model.DONT_CARE, 0)] * (idle_from - meets) + \
+        [(0, model.IDLE_FRAME)] * (idle_to - idle_from) + [(model.DONT_CARE, 0)] * (settled - idle_to) + \
+        after[settled:]
+    case.commit_line = commit
+    check_own(case, case.result["frames"], "expected.hex")
+    operations(case, configure_at, command(COMMAND_CONFIGURE), f"W {model.PARAMETERS[0][1]:05x} {new:04x}",
+               command(COMMAND_RUN))
     return case
 
 
@@ -650,7 +808,12 @@ BUILDERS = {"reset_host": build_reset_host, "reset_core": build_reset_core, "res
             "spy_capture": build_spy, "host62_sysreset": build_host62_sysreset,
             "host62_pll_lock": build_host62_pll_lock, "table_resets": build_table_resets,
             "readout_commit": build_readout_commit, "playback_order": build_playback_order,
-            "commit_core_reset": build_commit_core_reset}
+            "commit_core_reset": build_commit_core_reset,
+            "bc0_move_40": functools.partial(build_bc0_move, "bc0_move_40", 2501, 40, (47.5, 44.0)),
+            "bc0_move_60": functools.partial(build_bc0_move, "bc0_move_60", 2502, 60, (3.0, 20.0))}
+for shrink_move in range(4):
+    BUILDERS[f"orbit_shrink_{shrink_move}"] = functools.partial(build_orbit_shrink, f"orbit_shrink_{shrink_move}",
+                                                                2601 + shrink_move, shrink_move)
 
 
 def main():

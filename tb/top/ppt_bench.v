@@ -64,6 +64,7 @@ module ppt_bench (
     string     case_name;
     string     description;
     string     result_path;
+    string     frames_path;             // +frames=file, the output frame of every line for later checks
     integer    crossings;
     integer    preamble;
     integer    orbit_length;
@@ -554,10 +555,27 @@ module ppt_bench (
         end
     endtask
 
+    // Each stream line with the frame sampled LATENCY crossings after it
+    task automatic write_frames;
+        integer fd, line;
+        begin
+            fd = $fopen(frames_path, "w");
+            if (fd == 0)
+                fail_now($sformatf("cannot write %s", frames_path));
+            $fdisplay(fd, "// written by tb/top/ppt_bench.v");
+            for (line = 0; line < crossings; line = line + 1)
+                if (pin_frame_valid[line + LATENCY])
+                    $fdisplay(fd, "%0d %h", line, pin_frame[line + LATENCY]);
+            $fclose(fd);
+        end
+    endtask
+
     task automatic finish_test;
         string text;
         integer pass;
         begin
+            if (frames_path != "")
+                write_frames;
             pass = (frames_compared > 0 && frame_mismatches == 0 && idle_errors == 0 && eye_errors == 0 &&
                     vme_errors == 0 && fourstate_errors == 0 && zero_errors == 0 && readout_errors == 0);
             $display("SUMMARY %s: %0d frames compared, %0d not compared, %0d mismatched (%0d bits), %0d idle frames checked (%0d bad), %0d eye errors, %0d host operations (%0d bad), %0d four-state errors, %0d zero-check errors, %0d clock losses, simulated %.3f us",
@@ -2135,6 +2153,7 @@ module ppt_bench (
         seed = 1;
         arm_idle_zero = 0;
         result_path = "";
+        frames_path = "";
 
         if (!$value$plusargs("case=%s", case_dir)) begin
             case_name = "(none)";
@@ -2148,6 +2167,8 @@ module ppt_bench (
             case_name = main_text;
         if ($value$plusargs("result=%s", main_text))
             result_path = main_text;
+        if ($value$plusargs("frames=%s", main_text))
+            frames_path = main_text;
         write_result($sformatf("FAIL %s did not finish", case_name));
 
         read_case_keys;
