@@ -290,6 +290,17 @@ the review of the host clock split, which moved the host side onto host62.
      - high
      - Unnumbered frames go to the spare slot 5, which is never read, and the counter is removed.
      - top_cases relock at 17 stream start offsets, top_relocks
+   * - S15
+     - Every source moves its BC0 from crossing B to B+2 with the arms two crossings early. The arm numbers the
+       frame of B+3 as 1 and stores it over the frame of B+1 before the core reads B+1, whose output then
+       carries sync_ok with the pairs of another crossing. A lowered ORBIT_LENGTH makes the local counter
+       return to 0 at once and gives the same recurrence.
+     - high
+     - A passing BC0 frame that does not find the arm counter counting to 0, and the frame after it, go to the
+       spare slot. In the crossing of a local jump (a BC0 error, or a return to 0 from above ORBIT_LENGTH-1)
+       and the next, the core takes the arm entries as stale. Those two crossings leave with sync_ok clear.
+     - tb/unit/tb_arm_rx.v (directed stream with jumps one and two crossings after a BC0, BC0 jump of arm and
+       vertex bus, arm BC0 back in place), model tests (hand-worked stream), top-level BC0 move cases
    * - HC1
      - With the clock monitor on host62 and PLL H lock in the host and readout resets, a PLL H relock or a
        200 ms SYSRESET either holds the crossing clock lost (core reset, trigger down for up to one orbit) or

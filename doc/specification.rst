@@ -90,11 +90,18 @@ Arm alignment and arrival window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each arm keeps its own crossing counter in its receive domain. It is set to 0 by every frame that has its BC0
-bit set and passes its check while the arm is locked, and it counts modulo ORBIT_LENGTH. A failing frame never
-sets the counter to 0, whatever its BC0 bit says, and the counter steps every crossing. The arm's sync-error bit
-does not stop a BC0 from counting. A frame is written into the deskew buffer under its arm crossing number, and
-core120 reads the entry for local crossing N at a fixed cycle. The entry is used when its stored crossing number
-equals N. Otherwise the frame is missing.
+bit set and passes its check while the arm is locked, and it counts modulo ORBIT_LENGTH. A counter left above
+ORBIT_LENGTH-1 by a lowered ORBIT_LENGTH counts on to 4095 and then to 0. A failing frame never sets the counter
+to 0, whatever its BC0 bit says, and the counter steps every crossing. The arm's sync-error bit does not stop a
+BC0 from counting. A frame is written into the deskew buffer under its arm crossing number, and core120 reads
+the entry for local crossing N at a fixed cycle. The entry is used when its stored crossing number equals N and
+the local counter has not jumped in crossing N or N-1 (Vertex bus). Otherwise the frame is missing.
+
+A passing BC0 frame that finds the arm counter numbered since the arm reset and not counting to 0 is an arm
+jump. The frame of the jump and the next frame of that arm are missing whatever the local counter says. This
+rule and the one on local jumps are needed because a frame is stored up to two crossings before it is read,
+and after a jump crossing numbers recur within those two crossings, so the buffer cannot tell a frame of the
+new numbering from one of the old.
 
 - A frame whose first bit arrives between the start of local crossing N-2 and the start of local crossing N is
   on time and gives exactly the same outputs.
@@ -107,6 +114,18 @@ An arm frame is good for crossing N when the arm is locked, the frame for N is p
 the arm has seen a BC0 since its last reset, and its sync-error bit is clear. Otherwise every pair of that arm
 in crossing N scores zero and the output frame of N carries sync-error. A lock loss is not a reset, so after a
 relock the frames are good at once. The first BC0 frame after a reset is itself good.
+
+The two cases that move the numbering in running traffic then give these outcomes:
+
+- Every source (vertex bus and both arms) moves its BC0 from crossing B to crossing w, later (w = B+d) or
+  earlier (w = B+ORBIT_LENGTH-d), for d from 1 to ORBIT_LENGTH-1. The local counter and both arm counters
+  jump in w. The arm frames of w and w+1 are missing, so both crossings leave with sync_ok clear and no pair
+  scored, and w carries the BC0 error. Every crossing before w and from w+2 on is scored from its own frames.
+- A run command lowers ORBIT_LENGTH below the running count. The local counter returns to 0 at its first count
+  with the new length, which is a local jump, while each arm counter counts on. Until each arm's next BC0 its
+  numbers differ from the local ones and its frames are missing. That BC0 is an arm jump, so its frame and the
+  next are missing too. A vertex BC0 that then finds the local counter not at 0 is a BC0 error and a second
+  local jump.
 
 Vertex bus
 ----------
@@ -199,7 +218,13 @@ three, four and five VCO periods.
 The local crossing counter is set from the vertex bus. After a core reset it waits for the first good frame
 with BC0 set, which defines local crossing 0. From then on a good BC0 frame that arrives when the counter is not
 at 0 counts a BC0 error, sets sync-error for that crossing and resets the counter to 0 (the counter follows the
-bus). That crossing is crossing 0, so its output frame carries BC0 with sync_ok clear.
+bus). That crossing is crossing 0, so its output frame carries BC0 with sync_ok clear. A counter above
+ORBIT_LENGTH-1, after a run command has lowered ORBIT_LENGTH, returns to 0 at its next count without an error.
+
+Once the counter has its first BC0, every setting to 0 from a number other than ORBIT_LENGTH-1 is a jump of the
+local counter: a BC0 error and a return from above ORBIT_LENGTH-1. In the crossing of a jump and the next one,
+the arm frames of both arms are missing (Arm alignment and arrival window), so the output frames of both
+crossings carry sync-error and no pair with a non-zero score.
 
 Calibration
 -----------

@@ -453,10 +453,12 @@ class ArmLink:
         self.failures = 0
         self.relock_at = None
         self.counter = None
+        self.jumped = False
         self.crc_errors = 0
         self.lock_losses = 0
 
-    def receive(self, index, frame, local_crossing):
+    # settling: the local counter jumped in this crossing or the one before it
+    def receive(self, index, frame, local_crossing, settling=False):
         passes = frame_check(frame)
         if self.relock_at is not None and index >= self.relock_at:
             self.locked = True
@@ -481,14 +483,18 @@ class ArmLink:
                 self.relock_at = index + RELOCK_FRAMES + 1
                 dont_care = True
 
-        # arm crossing counter
+        # arm crossing counter, which runs on to 4095 above a lowered ORBIT_LENGTH
+        jump = False
         if self.counter is not None:
-            self.counter = (self.counter + 1) % self.orbit_length
+            self.counter = 0 if self.counter == self.orbit_length - 1 else (self.counter + 1) & 0xFFF
         if self.locked and passes and (frame >> 144) & 1:
+            jump = self.counter is not None and self.counter != 0
             self.counter = 0
+        renumbered = jump or self.jumped
+        self.jumped = jump
 
         present = (self.locked and passes and local_crossing is not None
-                   and self.counter == local_crossing)
+                   and self.counter == local_crossing and not renumbered and not settling)
         good = present and not (frame >> 145) & 1
         return {"good": good, "stored": frame if present else 0, "dont_care": dont_care,
                 "passes": passes, "counter": self.counter}
@@ -700,6 +706,7 @@ def simulate_stream(params, tables, stimulus, commit_crossing=0, keep_detail=Fal
     counters = {"VERTEX_ERRORS": 0, "BC0_ERRORS": 0}
     frames, ring, accepts, detail = [], [], [], []
     last_count = None
+    jumped = False
 
     played = []
     for i, crossing in enumerate(stimulus):
@@ -732,12 +739,14 @@ def simulate_stream(params, tables, stimulus, commit_crossing=0, keep_detail=Fal
             counter = 0
         if counter == 0:
             orbit += 1
+        settling = bc0_error or jumped
+        jumped = bc0_error
 
         # arms
         counts = (left_link.crc_errors, right_link.crc_errors, left_link.lock_losses, right_link.lock_losses)
         # The links follow the received frames and keep their lock and counters during playback.
-        left = left_link.receive(i, received_left, counter)
-        right = right_link.receive(i, received_right, counter)
+        left = left_link.receive(i, received_left, counter, settling)
+        right = right_link.receive(i, received_right, counter, settling)
         if entry is not None and playback.control & REPLACE_LEFT:
             left = played_arm(left_frame)
         if entry is not None and playback.control & REPLACE_RIGHT:

@@ -16,11 +16,15 @@ LEFT, RIGHT = 0, 1
 #   Arm links and the readout keep running, and the event number goes on counting.
 # - arm reset (arm, start): that arm's frames are missing from start until its next passing BC0 frame.
 # - readout reset at r: accepts from r on start a new event count with an empty derandomizer.
+# - ORBIT_LENGTH change (i, length): the local counter and both arm counters count with the new length from
+#   crossing i, as after a run command whose shadows are taken at the end of crossing i-1.
 # Crossings listed in uncertain keep their ring entries but mark them, so that the event bytes taken from
 # them are not compared.
-def simulate(params, tables, stimulus, core_resets=(), arm_resets=(), readout_resets=(), uncertain=()):
+def simulate(params, tables, stimulus, core_resets=(), arm_resets=(), readout_resets=(), uncertain=(),
+             orbit_changes=()):
     model.check_params(params, complete=True)
     orbit_length = params["ORBIT_LENGTH"]
+    orbit_from = dict(orbit_changes)
     links = [model.ArmLink(orbit_length), model.ArmLink(orbit_length)]
     left_params = model.arm_parameters(params, "LEFT")
     right_params = model.arm_parameters(params, "RIGHT")
@@ -33,34 +37,49 @@ def simulate(params, tables, stimulus, core_resets=(), arm_resets=(), readout_re
     counter = None
     orbit = -1
     waiting_for = None
+    jumped = False
     frames, ring, accepts = [], [], []
     for i, (left_frame, right_frame, vertex_a, vertex_b) in enumerate(stimulus):
         if i in core_start:
             counter = None
             orbit = -1
             waiting_for = core_start[i]
+            jumped = False
         for arm in arm_start.get(i, ()):
             links[arm].counter = None
+            links[arm].jumped = False
+        if i in orbit_from:
+            orbit_length = orbit_from[i]
+            for link in links:
+                link.orbit_length = orbit_length
 
-        # vertex bus and crossing counter
+        # vertex bus and crossing counter, which wraps at once above a lowered ORBIT_LENGTH
         vertex_good, vertices = model.calibrate_vertices(vertex_a, vertex_b, params)
         bus = model.unpack_vertex_frames(vertex_a, vertex_b)
         bc0_error = False
+        following = None
         if counter is not None:
-            counter = (counter + 1) % orbit_length
+            following = counter + 1
+            counter = 0 if following >= orbit_length else following
         if vertex_good and bus["bc0"] and (waiting_for is None or i >= waiting_for):
             if waiting_for is not None and i != waiting_for:
                 raise ValueError(f"core reset resynchronizes at {i}, not at {waiting_for}")
             waiting_for = None
-            if counter is not None and counter != 0:
+            if following is not None and following < orbit_length:
                 bc0_error = True
             counter = 0
         if counter == 0:
             orbit += 1
 
+        # A counter set to 0 anywhere but at the orbit end jumps, and the arm entries of that crossing
+        # and the next are stale.
+        jump = counter == 0 and following is not None and following != orbit_length
+        settling = jump or jumped
+        jumped = jump
+
         # arms
-        left = links[LEFT].receive(i, left_frame, counter)
-        right = links[RIGHT].receive(i, right_frame, counter)
+        left = links[LEFT].receive(i, left_frame, counter, settling)
+        right = links[RIGHT].receive(i, right_frame, counter, settling)
         if counter is None:
             frames.append((0, model.IDLE_FRAME))
             ring.append(None)

@@ -15,6 +15,7 @@ module arm_rx #(
     input          clk,
     input  [2:0]   reset,
     input  [11:0]  crossing,        // local crossing number, held from cycle 5
+    input          settling,        // counter jumped in this or the last crossing, held from cycle 5
     input          vertex_good,     // vertex status, held from cycle 4
     input          vertex_bc0,
     input  [155:0] play_frame,      // held from cycle 6
@@ -68,6 +69,7 @@ module arm_rx #(
         .reset(reset),
         .orbit_length(orbit_length),
         .crossing(crossing),
+        .settling(settling),
         .vertex_good(vertex_good),
         .vertex_bc0(vertex_bc0),
         .play_frame(PLAYBACK ? play_frame : 156'd0),
@@ -324,7 +326,7 @@ module arm_rx_link (
     localparam EXTRACT_W = 11;
     // {xset[1:0], g3, offset[3:0], j[1:0]}
     localparam ALIGN_W = 9;
-    // {fresh[4:0], xset[1:0], bc0, zero prior, slot prior[2:0], slot[2:0]}
+    // {fresh[4:0], xset[1:0], bc0, jump prior, slot prior[2:0], slot[2:0]}
     localparam FRAME_W = 15;
 
     wire [3*EXTRACT_W-1:0] extract_voted, extract_next;
@@ -422,13 +424,13 @@ module arm_rx_link (
     wire pass_now = (partial ^ part_last[9:0] ^ part_last[19:10]) == CHECK_CONSTANT;
 
     // COPIES
-    // A frame is numbered 0 by its BC0 bit before its check is known. One or two frames after a passing
-    // BC0 frame it goes to the spare slot, so that a failing frame with a stray BC0 bit cannot replace
-    // frame 0 before the core has read it. A second passing BC0 that close is then not stored, and when the
-    // vertex bus repeats its BC0 as closely the core takes the first frame 0 for it. Until the arm is locked
-    // and numbered, frames go to the spare slot with an invalid tag. They must stay out of slots 0 to 4,
-    // because an early arm writes word 0 of frame N+2 before the core reads N, so the good frame ahead of
-    // a lock drop may still wait there.
+    // A frame is numbered 0 by its BC0 bit before its check is known. A BC0 frame that the count would not
+    // number 0 goes to the spare slot, and when it passes, so does the frame after it. An early arm writes
+    // word 0 of frame N+2 before the core reads N, so the new frames 0 and 1 of such a jump would otherwise
+    // meet older frames of the same numbers in slots 0 to 4. The rule also keeps a failing frame with a
+    // stray BC0 bit away from frame 0. Until the arm is locked and numbered, frames go to the spare slot
+    // with an invalid tag. They must stay out of slots 0 to 4 too, because the good frame ahead of a lock
+    // drop may still wait there.
     wire [2:0] frame_end, ready, after_bc0;
     wire [8:0] slot_start;              // {c,b,a}
     wire [11:0] target_all;             // {c,b,a} of target[3:0]
@@ -483,14 +485,16 @@ module arm_rx_link (
             wire       aligned_g3 = alignment[6];
             wire [2:0] slot = frame[2:0];
             wire [2:0] slot_prior = frame[5:3];
-            wire       zero_prior = frame[6];
+            wire       jump_prior = frame[6];
             wire       event_valid = check[6];
             wire       event_pass = check[7];
             wire       event_bc0 = check[8];
             wire       after = event_valid && event_pass && event_bc0;
             wire [2:0] slot_x = aligned_g3 ? slot_before : slot_same;
-            wire [2:0] slot_n = !bc0_raw ? (after ? SLOT_ONE : slot_x) :
-                                (after || zero_prior) ? SLOT_SPARE : SLOT_ZERO;
+            wire       seen_now = state[STATE_W-13];
+            wire       jump = bc0_raw && (after || seen_now && slot_x != SLOT_ZERO);
+            wire [2:0] slot_n = (jump || after && jump_prior) ? SLOT_SPARE :
+                                bc0_raw ? SLOT_ZERO : after ? SLOT_ONE : slot_x;
             // Numbered after the event that this cycle applies. The terms for a pass, a failure and no
             // event are formed with the check one edge earlier, from the BC0 bit of the aligned word ahead
             // of its register and from the link state, which already has the values it holds here because
@@ -510,7 +514,7 @@ module arm_rx_link (
             assign after_bc0[copy] = after;
             assign slot_start[3*copy +: 3] = start;
             assign frame_next[copy*FRAME_W +: FRAME_W] =
-                (aligned_j == 2'd0) ? {fresh_next, alignment[8:7], bc0_raw, after, slot, start} : frame;
+                (aligned_j == 2'd0) ? {fresh_next, alignment[8:7], bc0_raw, jump, slot, start} : frame;
 
             // frame check
             wire [1:0] check_run = check[1:0];
@@ -524,7 +528,6 @@ module arm_rx_link (
             wire       valid_next = aligned_j == 2'd2 && check_run == 2'd2 && same_offset;
             wire       live = !arm_reset[copy];
             wire       lock_now = state[4];
-            wire       seen_now = state[STATE_W-13];
             wire       full_count = state[7:5] == 3'd7;
             wire       recent = !state[28] && !(&state[27:22]);
             wire       bc0_ahead = aligned_next[48];
@@ -696,6 +699,7 @@ module arm_rx_core (
     input  [2:0]       reset,
     input  [11:0]      orbit_length,
     input  [11:0]      crossing,
+    input              settling,
     input              vertex_good,
     input              vertex_bc0,
     input      [155:0] play_frame,
@@ -827,7 +831,9 @@ module arm_rx_core (
 
     // READ ADDRESS
     // The crossing number of N is only held from cycle 5, so the slot of N is predicted from N-1 and
-    // corrected in cycle 4 by the vertex BC0 exactly as the crossing sync will count.
+    // corrected in cycle 4 by the vertex BC0 exactly as the crossing sync will count. In a crossing where
+    // the local counter has jumped and in the one after it, a frame of the old numbering may still hold
+    // the number in its fresh slot, so the entry is taken as stale.
     reg  [11:0] orbit_last;
     reg  [11:0] crossing_next;
     reg  [2:0]  slot_following;
@@ -851,6 +857,8 @@ module arm_rx_core (
         end
         if (phase == 2'd0)
             fresh_entry <= fresh_read[slot_read];
+        else if (phase == 2'd1 && settling)
+            fresh_entry <= 1'b0;
     end
 
     assign read_address = (phase == 2'd1) ? {slot_now, 2'd0} :

@@ -22,7 +22,9 @@ module crossing_sync (
     output wire [11:0] playback_crossing,   // copies of crossing and synced for the far units
     output wire        playback_synced,
     output wire [11:0] left_crossing,
+    output wire        left_settling,
     output wire [11:0] right_crossing,
+    output wire        right_settling,
     output wire        builder_synced
 );
 
@@ -88,7 +90,7 @@ module crossing_sync (
 
     // COUNTER
 
-    localparam COUNT_W = 31;                // {orbit start, errors[15:0], bc0 error, synced, crossing[11:0]}
+    localparam COUNT_W = 33;                // {settle[1:0], orbit start, errors[15:0], bc0 error, synced, crossing[11:0]}
     wire [3*COUNT_W-1:0] count_voted;
     wire [3*COUNT_W-1:0] count_next;
 
@@ -105,14 +107,19 @@ module crossing_sync (
         input [11:0] length;
         input clear;
         reg [15:0] errors;
+        reg [1:0] settle;
         reg start, error, locked, wrap;
         reg [11:0] number, following;
         begin
-            {start, errors, error, locked, number} = state;
+            {settle, start, errors, error, locked, number} = state;
             if (count_now) begin
                 wrap = number_up >= length || number_last;
                 following = wrap ? 12'd0 : number_up;
                 error = 1'b0;
+
+                // A number set to 0 anywhere but at the orbit end, by a BC0 or by a wrap above a lowered
+                // ORBIT_LENGTH, is a jump. The arms take their entries as stale for two crossings from it.
+                settle = (locked && (good && bc0 || wrap) && number_up != length) ? 2'd2 : {1'b0, settle[1]};
 
                 // The readout takes the orbit start from here as a register, because its compare of
                 // the crossing number far across the device ran into the orbit counter's carry chain.
@@ -132,7 +139,7 @@ module crossing_sync (
             end
             if (clear)
                 errors = 16'd0;
-            count_step = {start, errors, error, locked, number};
+            count_step = {settle, start, errors, error, locked, number};
         end
     endfunction
 
@@ -220,7 +227,7 @@ module crossing_sync (
     // shared register pulled the counter toward all of them. Each takes its own triplicated copy loaded from
     // count_next at the counter's own edge, so it holds the counter's value in every cycle.
     wire [3*13-1:0] playback_voted;
-    wire [3*12-1:0] left_voted, right_voted;
+    wire [3*13-1:0] left_voted, right_voted;
     wire [2:0]      builder_voted;
 
     function [3*13-1:0] playback_fields;
@@ -230,11 +237,11 @@ module crossing_sync (
             playback_fields[13*k +: 13] = state[k*COUNT_W +: 13];
     endfunction
 
-    function [3*12-1:0] crossing_fields;
+    function [3*13-1:0] arm_fields;
         input [3*COUNT_W-1:0] state;
         integer k;
         for (k = 0; k < 3; k = k + 1)
-            crossing_fields[12*k +: 12] = state[k*COUNT_W +: 12];
+            arm_fields[13*k +: 13] = {|state[k*COUNT_W + 31 +: 2], state[k*COUNT_W +: 12]};
     endfunction
 
     tmr_reg #(.WIDTH(13), .RESET_VALUE(0)) playback_copy (
@@ -244,17 +251,17 @@ module crossing_sync (
         .voted(playback_voted)
     );
 
-    tmr_reg #(.WIDTH(12), .RESET_VALUE(0)) left_copy (
+    tmr_reg #(.WIDTH(13), .RESET_VALUE(0)) left_copy (
         .clk(clk),
         .reset(reset),
-        .next(crossing_fields(count_next)),
+        .next(arm_fields(count_next)),
         .voted(left_voted)
     );
 
-    tmr_reg #(.WIDTH(12), .RESET_VALUE(0)) right_copy (
+    tmr_reg #(.WIDTH(13), .RESET_VALUE(0)) right_copy (
         .clk(clk),
         .reset(reset),
-        .next(crossing_fields(count_next)),
+        .next(arm_fields(count_next)),
         .voted(right_voted)
     );
 
@@ -266,8 +273,8 @@ module crossing_sync (
     );
 
     assign {playback_synced, playback_crossing} = playback_voted[12:0];
-    assign left_crossing = left_voted[11:0];
-    assign right_crossing = right_voted[11:0];
+    assign {left_settling, left_crossing} = left_voted[12:0];
+    assign {right_settling, right_crossing} = right_voted[12:0];
     assign builder_synced = builder_voted[0];
 
     assign crossing = count_out[11:0];

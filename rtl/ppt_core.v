@@ -161,7 +161,7 @@ module ppt_core #(
 
     wire orbit_start;
     wire [11:0] playback_crossing, left_crossing, right_crossing;
-    wire playback_synced, builder_synced;
+    wire playback_synced, builder_synced, left_settling, right_settling;
 
     crossing_sync crossing_counter (
         .clk(core120),
@@ -182,7 +182,9 @@ module ppt_core #(
         .playback_crossing(playback_crossing),
         .playback_synced(playback_synced),
         .left_crossing(left_crossing),
+        .left_settling(left_settling),
         .right_crossing(right_crossing),
+        .right_settling(right_settling),
         .builder_synced(builder_synced)
     );
 
@@ -238,6 +240,7 @@ module ppt_core #(
         .clk(core120),
         .reset(left_arm_reset),
         .crossing(left_crossing),
+        .settling(left_settling),
         .vertex_good(vertex_good),
         .vertex_bc0(vertex_bc0),
         .play_frame(left_play),
@@ -264,6 +267,7 @@ module ppt_core #(
         .clk(core120),
         .reset(right_arm_reset),
         .crossing(right_crossing),
+        .settling(right_settling),
         .vertex_good(vertex_good),
         .vertex_bc0(vertex_bc0),
         .play_frame(right_play),

@@ -32,6 +32,7 @@ module front_end_top (
     input  [2:0]   calibration_reset,
     input  [11:0]  orbit_length,
     input  [11:0]  crossing,
+    input          settling,
     input          vertex_good,
     input          vertex_bc0,
     input  [155:0] play_frame,
@@ -60,7 +61,7 @@ module front_end_top (
     arm_rx_core left_arm (
         .sclk(sclk), .write_address(write_address), .write_code(write_code), .fresh(fresh),
         .link_status(link_status), .clk(clk), .reset(arm_reset), .orbit_length(orbit_length),
-        .crossing(crossing), .vertex_good(vertex_good), .vertex_bc0(vertex_bc0), .play_frame(play_frame),
+        .crossing(crossing), .settling(settling), .vertex_good(vertex_good), .vertex_bc0(vertex_bc0), .play_frame(play_frame),
         .play_valid(play_valid), .cand_early(cand_early), .cand(cand), .frame_good(frame_good), .bc0(bc0),
         .stored_frame(frame), .present(present), .checked_frame(checked_frame), .locked(locked),
         .crc_error(crc_error), .lock_loss(lock_loss));

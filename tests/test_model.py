@@ -140,6 +140,70 @@ class ArmFrameTest(unittest.TestCase):
         self.assertTrue(fields["check_ok"])
 
 
+# ARM NUMBERING
+# Presence of each frame of a stream whose BC0 sits at the given indices, with the local counter following
+# the same BC0s and the settling of its own jumps.
+def arm_presence(orbit, bc0, length, local_moves=True, orbit_from=None):
+    link = model.ArmLink(orbit)
+    local = None
+    jumped = False
+    present = []
+    for i in range(length):
+        if orbit_from and i in orbit_from:
+            orbit = link.orbit_length = orbit_from[i]
+        following = None if local is None else local + 1
+        local = None if local is None else (0 if following >= orbit else following)
+        if i in bc0 and (local_moves or local is None):
+            local = 0
+        jump = local == 0 and following is not None and following != orbit
+        settling = jump or jumped
+        jumped = jump
+        frame = model.pack_arm_frame([(i & 0xFFF, 0, 1)], bc0=int(i in bc0))
+        present.append(link.receive(i, frame, local, settling)["good"])
+    return present
+
+
+class ArmNumberingTest(unittest.TestCase):
+    def test_first_bc0_is_not_a_jump(self):
+        present = arm_presence(40, {5, 45}, 60)
+        self.assertEqual([i for i in range(60) if not present[i]], list(range(5)))
+
+    def test_bc0_move_of_every_source_hides_two_crossings(self):
+        for d in (1, 2, 3, 4, -1, -2, -3, -4):
+            with self.subTest(move=d):
+                moved = 45 + d if d > 0 else 85 + d
+                present = arm_presence(40, {5, 45, moved, moved + 40}, moved + 50)
+                missing = [i for i in range(5, moved + 50) if not present[i]]
+                self.assertEqual(missing, [moved, moved + 1])
+
+    def test_arm_jump_alone_hides_its_frame_and_the_next(self):
+        # The local counter is told nothing, so only the arm's rule leaves these two frames out.
+        link = model.ArmLink(40)
+        good = []
+        for i in range(12):
+            local = i if i < 6 else i - 6
+            frame = model.pack_arm_frame([(1, 0, 1)], bc0=int(i in (0, 6)))
+            good.append(link.receive(i, frame, local)["good"])
+        self.assertEqual([i for i in range(12) if not good[i]], [6, 7])
+
+    def test_lowered_orbit_length(self):
+        # Counters at 20 when ORBIT_LENGTH drops from 40 to 16: the local counter returns to 0 at once,
+        # the arm counts on to 4095, and the sources' BC0 two crossings later renumbers both.
+        present = arm_presence(40, {5, 27, 43}, 60, orbit_from={26: 16})
+        missing = [i for i in range(5, 60) if not present[i]]
+        self.assertEqual(missing, [26, 27, 28])
+
+    def test_arm_counter_runs_past_a_lowered_orbit_length(self):
+        link = model.ArmLink(4096)
+        link.receive(0, model.pack_arm_frame(bc0=1), None)
+        for i in range(1, 51):
+            link.receive(i, model.pack_arm_frame(), None)
+        link.orbit_length = 40
+        counts = [link.receive(i, model.pack_arm_frame(), None)["counter"] for i in range(51, 51 + 4046)]
+        self.assertEqual(counts[:2], [51, 52])
+        self.assertEqual(counts[-2:], [4095, 0])
+
+
 class VertexFrameTest(unittest.TestCase):
     def test_hand_packed_frames(self):
         # vertex 0 = -1 (0xFFF at pins 3..14), valid at pin 15, marker at pin 0

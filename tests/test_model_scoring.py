@@ -439,7 +439,8 @@ class StreamTest(unittest.TestCase):
             crossing(FULL, FULL, left_flip=1 << 146),                    # 4, left check fails
             crossing(one_pair, [(0, 0, 0)] * 4 + [(400, 0, 1)]),         # 5, left 2 with right 4
             crossing(FULL, FULL, bc0=1),                                 # BC0 error, counter to 0
-            crossing(),                                                  # 1
+            crossing(FULL, FULL),                                        # 1
+            crossing(FULL, FULL),                                        # 2
         ]
         expected = [
             0,
@@ -449,8 +450,9 @@ class StreamTest(unittest.TestCase):
             0b111100 | 3 << 6 | top_four,          # survivors as scored, sync_ok clear
             0,                                     # crossing 4 has bits 1:0 = 0
             0b110 | 1 << 6 | 16 << 8,              # pair 6 * 2 + 4 = 16 alone in slot 0
-            0b111101 | top_four,                   # BC0 set, sync_ok clear
-            0b10 | 1 << 6,
+            0b1,                                   # BC0 set, sync_ok clear, arm entries stale after the jump
+            1 << 6,                                # stale for a second crossing
+            0b111110 | 2 << 6 | top_four,
         ]
         frames, events = model.run_stream(stream_parameters(), stream_tables(), stimulus)
         self.assertEqual(len(frames), len(expected))

@@ -10,25 +10,30 @@ POOL = 64
 
 # Directed stream: single failing frames, failing frames that carry a BC0 bit and BC0 jumps, on an orbit of
 # 50 crossings. Index 0 is local crossing 0. The jumps follow frames numbered 19, 30 and 42, so that the
-# frames just before them have the number residues mod 3 of the new frames 0 and 1. Stray BC0 bits sit on
-# frames whose predecessor (34) or the one before that (124) has the residue of frame 0, just after a BC0
-# (102, 203) and just before one (150). Any four failures span more than 64 frames, so lock is kept.
+# frames just before them have the number residues mod 3 of the new frames 0 and 1, and frames numbered 0
+# and 1, so that numbers 0 to 2 recur within two crossings. Stray BC0 bits sit on frames whose predecessor
+# (34) or the one before that (124) has the residue of frame 0, just after a BC0 (102, 203) and just before
+# one (150). Any four failures span more than 64 frames, so lock is kept.
 ORBIT = 50
-LENGTH = 260
+LENGTH = 340
 PLAIN_FAILURES = {10: 1, 80: 2, 230: 1}         # index: flipped payload bits (bit 145 among them for 2)
 STRAY_BC0 = (34, 102, 124, 150, 203)            # BC0 bit set on a frame that is not at local crossing 0
 FAILING_BC0 = (50,)                             # frame at local crossing 0 with one payload bit flipped
-BOTH_JUMPS = (70, 101)                          # arm and vertex BC0 together, local counter not at 0
+BOTH_JUMPS = (70, 101, 252, 304)                # arm and vertex BC0 together, local counter not at 0
 ARM_JUMP = 194                                  # arm BC0 alone, back in place at the next local 0
 
 
 def directed_stream():
     rng = random.Random(20261220)
     local = None
+    jumped = False
     rows = []
     link = model.ArmLink(ORBIT)
     for i in range(LENGTH):
-        local = 0 if local is None or i in BOTH_JUMPS else (local + 1) % ORBIT
+        jump = i in BOTH_JUMPS
+        local = 0 if local is None or jump else (local + 1) % ORBIT
+        settling = jump or jumped
+        jumped = jump
         cands = [(rng.getrandbits(12), rng.getrandbits(8), rng.getrandbits(4)) for _ in range(6)]
         bc0 = int(local == 0 or i == ARM_JUMP)
         frame = model.pack_arm_frame(cands, bc0, 0)
@@ -42,13 +47,16 @@ def directed_stream():
             frame ^= 1 << rng.randrange(144)
         if (i in PLAIN_FAILURES or i in STRAY_BC0 or i in FAILING_BC0) == model.frame_check(frame):
             raise SystemExit(f"directed frame {i} does not fail or pass as intended")
-        good = link.receive(i, frame, local)["good"]
+        good = link.receive(i, frame, local, settling)["good"]
         rows.append((local, good, frame))
 
-    # The stream must test what it claims: only the failing frames and the frames numbered after the lone
-    # arm BC0 are bad, lock is kept, and the two frames before every jump are good.
+    # The stream must test what it claims: only the failing frames, the frames numbered after the lone arm
+    # BC0 and the two frames from every jump of the arm or the local counter are bad, lock is kept, and the
+    # two frames before every jump are good.
     expected_bad = set(PLAIN_FAILURES) | set(STRAY_BC0) | set(FAILING_BC0)
-    expected_bad |= set(range(ARM_JUMP, ARM_JUMP + ORBIT - rows[ARM_JUMP][0]))
+    back = ARM_JUMP + ORBIT - rows[ARM_JUMP][0]
+    expected_bad |= set(range(ARM_JUMP, back + 2))
+    expected_bad |= {i + k for i in BOTH_JUMPS for k in (0, 1)}
     bad = {i for i, (_, good, _) in enumerate(rows) if not good}
     if bad != expected_bad or link.lock_losses:
         raise SystemExit(f"model disagrees with the directed stream: bad {sorted(bad)}")

@@ -111,16 +111,30 @@ module tb_arm_rx;
     // DUT INPUTS
     reg  [2:0]  core_reset = 3'b111;
     reg  [11:0] crossing = 12'd0;
+    reg         settling = 1'b0;
     reg         vertex_good = 1'b0;
     reg         vertex_bc0 = 1'b0;
     reg  [25:0] bit_slip = 26'd0;
     reg         arm_reset_request = 1'b1;
 
+    // The local counter jumps where it is set to 0 anywhere but at the orbit end, as the crossing sync
+    // counts it, and settling covers that crossing and the next.
+    integer last_number = -1;
+    reg     jump_now = 1'b0;
+    reg     jump_last = 1'b0;
+
     always @(posedge clk) begin : core_inputs
-        integer c;
+        integer c, n;
         #100;
         c = cycle_at($time - 100);
-        crossing <= local_number(floor_div(c - 5, 3));
+        n = local_number(floor_div(c - 5, 3));
+        if (modulo(c - 5, 3) == 0) begin
+            jump_last = jump_now;
+            jump_now = last_number >= 0 && n == 0 && last_number + 1 != orbit;
+            last_number = n;
+        end
+        crossing <= n;
+        settling <= jump_now || jump_last;
         vertex_good <= 1'b1;
         vertex_bc0 <= local_number(floor_div(c - 4, 3)) == 0;
     end
@@ -235,6 +249,7 @@ module tb_arm_rx;
         .clk(clk),
         .reset(core_reset),
         .crossing(crossing),
+        .settling(settling),
         .vertex_good(vertex_good),
         .vertex_bc0(vertex_bc0),
         .cand_early(default_cand_early),
@@ -284,6 +299,7 @@ module tb_arm_rx;
         .clk(clk & trimmed_clk_on),
         .reset(trimmed_reset),
         .crossing(crossing),
+        .settling(settling),
         .vertex_good(vertex_good),
         .vertex_bc0(vertex_bc0),
         .cand_early(trimmed_cand_early),
@@ -679,23 +695,26 @@ module tb_arm_rx;
             mark(start, start + 100, MISSING);
             wait_crossing(start + 100);
         end
+        // The BC0 back in place renumbers the arm, so its frame and the next are missing
         arm_shift = 0;
         k = next_bc0(now_crossing(0) + 4);
-        mark(start + 100, k - 1, MISSING);
-        mark(k, k + 47, EXACT);
+        mark(start + 100, k + 1, MISSING);
+        mark(k + 2, k + 47, EXACT);
         wait_crossing(k + 48);
         summary("arm BC0 alignment", failures_before);
 
         // BC0 JUMP OF THE ARM AND THE VERTEX BUS TOGETHER
         // The local counter restarts with the vertex BC0, so the slot of that crossing must come from the
         // vertex status and not from the count of the crossing before. The two frames before the jump must
-        // survive the new frames 0 and 1.
+        // survive the new frames 0 and 1, and the crossing of the jump and the next take no frame.
         failures_before = failures;
         first_bad = 0;
         for (i = 0; i < 6; i = i + 1) begin
             start = now_crossing(0) + 8;
             k = start + 5 + 7 * i;
             mark(start, k + 20, EXACT);
+            if (local_number(k) != 0)
+                mark(k, k + 1, MISSING);
             wait_crossing(k - 4);
             set_base(k);
             wait_crossing(k + 21);
