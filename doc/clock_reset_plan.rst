@@ -210,7 +210,12 @@ checks none of them. The synchronizer kinds are:
 - handshake: a request and an acknowledge, each through a sync, with the data held stable until the acknowledge
   is seen,
 - holding register: data written in the source clock and read at a fixed phase while it is stable,
+- deskew read: a register written in an arm clock, whose phase is free, and read by core120 at a fixed cycle,
+  safe while the arm frames arrive inside the on-time window,
 - memory: a dual-clock RAM addressed so that a word is never read while it is written.
+
+The crossing report takes a sync as safe only when its first flop takes the crossing on its data input and
+drives nothing but the second flop, on the same clock and edge.
 
 .. list-table:: Clock crossings
    :header-rows: 1
@@ -259,9 +264,13 @@ checks none of them. The synchronizer kinds are:
      - reset chain (tx_reset_sync)
      - none needed
    * - left_sclk, right_sclk to core120
-     - deskew buffer words and the fresh flags of the slots
+     - deskew buffer words
      - memory, addressed by the arm crossing number and read at a fixed cycle
      - one crossing between write and read
+   * - left_sclk, right_sclk to core120
+     - fresh flags of the slots (fresh_read in arm_rx)
+     - deskew read, at the edge that reads word 0
+     - one core120 period either way (see below)
    * - left_sclk, right_sclk to core120
      - link status (locked, heartbeat, CRC error and lock loss toggles)
      - sync (status_sync in arm_rx)
@@ -351,6 +360,15 @@ checks none of them. The synchronizer kinds are:
      - reset chain in core120 (align_reset_sync), sync in host62 for the arm PLLs, reset chain in host62
        (clock_reset_sync) for PLL H
      - none needed
+
+The fresh flags change with the write of word 0 and are taken with the read of word 0, so their margins
+come from the on-time window. A frame whose first bit arrives at the start of local crossing N has its word
+0 written at least 8.38 ns before the read at the worst gearing phase (the window edge runs of the arm unit
+testbench), so a flag must arrive within 8.38 ns. The flag of N is cleared by the word-0 write of N+3, and for
+a frame at the early end of the window that write comes at least 10.25 ns after the read. The clear may
+therefore reach the core no more than 10.25 ns early, less the edge clock insertion, which the input delay
+taps take back from the launch. We bound the routed delays at one core period (8.32 ns) on both sides, which
+keeps 1.9 ns for that insertion.
 
 Resets
 ------

@@ -510,7 +510,8 @@ resolve a cycle apart, and the vote then gives the old or the new value.
    * - left_sclk, right_sclk to core120, frames
      - deskew buffer in EBR with the fresh flag of each slot, addressed by the arm crossing number, read at a
        fixed cycle
-     - one crossing between write and read
+     - one crossing between write and read, and the fresh flags within one core120 period of their write,
+       either way
    * - left_sclk, right_sclk to core120, link status
      - locked, heartbeat, CRC error and lock loss toggles, synchronized and voted in core120
      - one core120 period per bit

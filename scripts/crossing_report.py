@@ -60,6 +60,9 @@ MEMORY_PORTS = {
 # I/O gearing modes whose LSR is the asynchronous reset of the IDDRX2F or ODDRX2F
 GEARING_MODES = ("IDDRXN.MODE", "ODDRXN.MODE")
 
+# Data inputs of a packed flip-flop, from its own slice LUT or straight from routing
+FLOP_DATA = ("DI", "M")
+
 GLOBAL_PREFIX = "$glbnet$"
 PAD_SUFFIX = "$TRELLIS_IO_IN"
 
@@ -449,6 +452,8 @@ class CrossingList:
                         raise InputError(f"{where}: a {method} row has no bounds")
                 elif bounds[0] is None:
                     raise InputError(f"{where}: a {method} row needs a latest bound")
+                if method == "deskew" and bounds[1] is None:
+                    raise InputError(f"{where}: a deskew row needs an earliest bound")
                 if bounds[0] is not None and bounds[1] is not None and bounds[1] > bounds[0]:
                     raise InputError(f"{where}: earliest bound above latest bound")
                 self.rows.append(CrossRow(source, destination, method, bounds[0], bounds[1], patterns, where))
@@ -864,6 +869,32 @@ class Analysis:
             if target in members:
                 yield target, low, high, False
 
+    # SYNCHRONIZER SECOND STAGE
+
+    def second_stage_fault(self, node):
+        # The output of a first stage must settle for a whole period, so it may drive nothing but the
+        # data input of one flip-flop on its own clock and edge.
+        netlist = self.netlist
+        cell, port = node
+        if netlist.cell_type(cell) != "TRELLIS_FF" or port not in FLOP_DATA:
+            return f"{cell_port(node)} is not the data input of a flip-flop"
+        output = netlist.port_bit.get((cell, "Q"))
+        loads = netlist.users.get(output, []) if output is not None else []
+        if len(loads) != 1:
+            names = ", ".join(cell_port(load) for load in loads[:3])
+            return f"{cell}.Q drives {len(loads)} loads" + (f" ({names})" if names else "")
+        load = loads[0]
+        if netlist.cell_type(load[0]) != "TRELLIS_FF" or load[1] not in FLOP_DATA:
+            return f"{cell}.Q drives {cell_port(load)}, which is not the data input of a flip-flop"
+        first_clock = self.captures[node][0]
+        first = self.launch_domain(cell, first_clock)
+        if (load[0], "CLK") not in netlist.port_bit:
+            return f"{cell}.Q drives {load[0]}, which has no clock"
+        second = self.launch_domain(load[0], "CLK")
+        if second != first:
+            return f"{cell}.Q drives {load[0]}, which runs on {second}, not {first}"
+        return None
+
 
 # NEXTPNR REPORT CROSS-CHECK
 
@@ -989,9 +1020,10 @@ def describe(crossing):
             f"hold {crossing['hold']:.3f}")
 
 
-def row_faults(row, members):
+def row_faults(row, members, analysis):
     faults = []
-    kinds = {"reset": ("reset", "control")}.get(row.method, ("data", "reset", "control", "memory"))
+    kinds = {"reset": ("reset", "control"), "deskew": ("data",)}.get(row.method,
+                                                                    ("data", "reset", "control", "memory"))
     wrong = [crossing for crossing in members if crossing["kind"] not in kinds]
     if wrong:
         faults.append(f"{len(wrong)} crossings end on a {wrong[0]['kind']} pin, which a {row.method} row does not "
@@ -1017,6 +1049,13 @@ def row_faults(row, members):
         logic = [crossing for crossing in members if crossing["logic"] > 0]
         if row.method == "sync" and logic:
             faults.append(f"{len(logic)} first stages have logic ahead of them ({cell_port(logic[0]['capture'])})")
+        lacking = []
+        for capture in sorted(sources):
+            fault = analysis.second_stage_fault(capture)
+            if fault:
+                lacking.append(fault)
+        if lacking:
+            faults.append(f"{len(lacking)} first stages have no second stage of their own ({lacking[0]})")
     return faults
 
 
@@ -1058,10 +1097,15 @@ falling-edge register. A bound of "-" is not checked. Rows are tried in order an
 whose clocks and patterns (matched against the launching and capturing cell names) fit takes
 the crossing. Method "sync" also requires a single source register and no logic with more than
 one input ahead of the first stage, and "voted-sync" at most three source registers (the copies
-of a triplicated register behind their voter). Method "reset" takes only asynchronous reset
-pins (of flip-flops and of I/O gearing) and clock control pins, and has no bounds. A dual-clock block RAM passes data inside its array, where the
-model has no delay, so it is a crossing without figures that only a "memory" row takes. Every
-crossing needs a row and every row needs a crossing.
+of a triplicated register behind their voter). Both require a second stage: the first stage
+takes the crossing on its data input, and its output drives exactly one load, the data input of
+a flip-flop on the same clock and edge. Method "deskew" is a word or flag written in an arm clock
+of free phase and read at a fixed cycle of the core. It takes only data pins and needs both
+bounds, which come from the arrival window of the arm frames. Method "reset" takes only
+asynchronous reset pins (of flip-flops and of I/O gearing) and clock control pins, and has no
+bounds. A dual-clock block RAM passes data inside its array, where the model has no delay, so it
+is a crossing without figures that only a "memory" row takes. Every crossing needs a row and
+every row needs a crossing.
 """
 
 
@@ -1131,7 +1175,7 @@ def main():
             failures.append(f"{label}: unused row")
             summary.append((label, 0, None, row.latest, None, row.earliest, "FAIL"))
             continue
-        faults = row_faults(row, members)
+        faults = row_faults(row, members, analysis)
         latest, earliest = extremes(members)
         verdict = "FAIL" if faults else "PASS"
         line = f"{verdict} {label}: {len(members)} crossings"

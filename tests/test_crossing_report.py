@@ -81,12 +81,14 @@ def main():
         base = build(args.work, "base", design)
         planted = build(args.work, "planted", design, defines=["PLANT_UNLISTED"])
         single = build(args.work, "single", os.path.join(CASE, "single_clock.v"), place=False)
+        one_stage = build(args.work, "one_stage", os.path.join(CASE, "one_stage.v"), place=False)
     except TestError as error:
         print(f"FAIL test_crossing_report: {error}")
         return 1
 
     # PLANTS
-    # Each entry: name, list text, inputs, expected exit codes, text the FAIL output must contain
+    # Each entry: name, list text, inputs, expected exit codes, and the text (or every text of a tuple)
+    # that one line of the output must contain
     cases = [("good list on the routed design", good_list, base, (0,), "PASS crossing_report")]
     list_plants = [
         ("row removed", "cross vtx80 core120 holding 4*vco -2*vco\n", "",
@@ -118,10 +120,22 @@ def main():
          "cross core120 tx_sclk reset - - to=out_data*", "which a reset row does not take"),
         ("clock period other than the constraint", "clock core120 xing40/3 0 0.5", "clock core120 8.0 0 0.5",
          "the list gives 8.000 ns"),
+        ("holding register taken for a synchronizer", "cross host125 core120 stable 8*core120 -8*core120 to=setting_core*",
+         "cross host125 core120 sync core120 - to=setting_core*",
+         ("FAIL host125 -> core120 sync to=setting_core*", "first stages have no second stage of their own")),
+        ("deskew row without an earliest bound", "cross vtx80 core120 holding 4*vco -2*vco",
+         "cross vtx80 core120 deskew 4*vco -", "a deskew row needs an earliest bound"),
+        ("deskew row on reset pins", "cross core120 tx_sclk reset - - to=tx_reset*",
+         "cross core120 tx_sclk deskew xing40 -xing40 to=tx_reset*", "which a deskew row does not take"),
+        ("deskew row whose window the routed delay leaves", "cross vtx80 core120 holding 4*vco -2*vco",
+         "cross vtx80 core120 deskew 4*vco 0.5", ("FAIL vtx80 -> core120 deskew", "< 0.500")),
     ]
     try:
         for name, old, new, expected in list_plants:
             cases.append((name, edit(good_list, old, new), base, (1, 2), expected))
+        cases.append(("deskew row inside its window", edit(good_list, "cross vtx80 core120 holding 4*vco -2*vco",
+                                                           "cross vtx80 core120 deskew 4*vco -2*vco"),
+                      base, (0,), "PASS vtx80 -> core120 deskew: 48 crossings"))
     except TestError as error:
         print(f"FAIL test_crossing_report: {error}")
         return 1
@@ -163,6 +177,24 @@ def main():
         ("crossing without a row in the design", good_list, planted, (1,), "FAIL core120 -> vtx80"),
     ]
 
+    # A first stage without a second stage of its own fails its sync row, beside a good chain that passes.
+    with open(os.path.join(CASE, "one_stage.txt")) as handle:
+        one_stage_list = handle.read()
+    cases += [
+        ("synchronizer of a single flop", one_stage_list, one_stage, (1,),
+         ("FAIL xing -> host125 sync to=lone_sync*", "1 first stages have no second stage of their own",
+          "which is not the data input of a flip-flop")),
+        ("first stage with a second load", one_stage_list, one_stage, (1,),
+         ("FAIL xing -> host125 sync to=shared_sync*", "1 first stages have no second stage of their own",
+          ".Q drives 2 loads")),
+        ("flag taken on the enable of the first stage", one_stage_list, one_stage, (1,),
+         ("FAIL xing -> host125 sync to=gated_sync*", ".CE is not the data input of a flip-flop")),
+        ("second stage on the other edge", one_stage_list, one_stage, (1,),
+         ("FAIL xing -> host125 sync to=turned_sync*", "which runs on host125:fall, not host125")),
+        ("two-stage synchronizer beside them", one_stage_list, one_stage, (1,),
+         "PASS xing -> host125 sync to=good_sync*: 1 crossings"),
+    ]
+
     failures = 0
     for number, (name, list_text, files, codes, expected) in enumerate(cases):
         crossings = os.path.join(args.work, f"crossings_{number:02d}.txt")
@@ -171,13 +203,14 @@ def main():
         code, output = report(files, crossings)
         with open(os.path.join(args.work, f"report_{number:02d}.txt"), "w") as handle:
             handle.write(output)
-        lines = [line for line in output.splitlines() if expected in line]
+        texts = (expected,) if isinstance(expected, str) else expected
+        lines = [line for line in output.splitlines() if all(text in line for text in texts)]
         if code in codes and lines:
             print(f"PASS {name}: exit {code}, {lines[0].strip()[:150]}")
         else:
             failures += 1
-            print(f"FAIL {name}: exit {code}, expected {codes} and a line with '{expected}' "
-                  f"(output in report_{number:02d}.txt)")
+            print(f"FAIL {name}: exit {code}, expected {codes} and a line with "
+                  f"{' and '.join(repr(text) for text in texts)} (output in report_{number:02d}.txt)")
 
     if failures:
         print(f"FAIL test_crossing_report: {failures} of {len(cases)} cases")
