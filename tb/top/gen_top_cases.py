@@ -713,6 +713,9 @@ def build_commit_core_reset():
     operations(case, reset_resync + 20, "R 00008 zzzz")
     operations(case, loss_at + loss_length + 40, "R 00008 zzzz")
     operations(case, loss_resync + 20, "R 00008 zzzz")
+    return case
+
+
 # BC0 MOVES
 # Every source (vertex bus and both arms) moves its BC0 together. A move of d > 0 sends one more BC0 d
 # crossings after the due one, and a move of d < 0 sends the BC0 -d crossings early in place of the due
