@@ -7,7 +7,8 @@ fix now in the specification or the reason for none, and the test or run that co
 Where a covering run has not been made, the row says so and the README lists it as open.
 Rows H1 to H8 come from failing cases worked through the change that moved the staging copy of the parameters
 into a block RAM under a scrubber, and the counter snapshots into SECDED codewords. Rows HC1 to HC4 come from
-the review of the host clock split, which moved the host side onto host62.
+the review of the host clock split, which moved the host side onto host62. Rows S15 to S17 are failing cases
+found with directed testbench cases after the image had been routed.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -300,7 +301,24 @@ the review of the host clock split, which moved the host side onto host62.
        spare slot. In the crossing of a local jump (a BC0 error, or a return to 0 from above ORBIT_LENGTH-1)
        and the next, the core takes the arm entries as stale. Those two crossings leave with sync_ok clear.
      - tb/unit/tb_arm_rx.v (directed stream with jumps one and two crossings after a BC0, BC0 jump of arm and
-       vertex bus, arm BC0 back in place), model tests (hand-worked stream), top-level BC0 move cases
+       vertex bus, arm BC0 back in place), model tests (hand-worked stream), top_bc0_move (moves of -5 to 8
+       crossings at two arm leads, ORBIT_LENGTH 200 lowered to 48, every crossing against its own frames)
+   * - S16
+     - A master releases the strobes of a table read 150 to 300 ns after DS0, before any answer, and starts an
+       ID read 100 ns later. The late done of the table read acknowledges the ID read with the transceiver off.
+       A write cut 60 to 130 ns after DS0 stores what the lines carry after the release (0xFFFF).
+     - high
+     - A cycle whose strobes rise before its answer is never answered. host_if completes the access with the
+       offset, direction and write data that the slave holds, and the slave decodes the next cycle from IDLE.
+       A write starts only when the strobes of its data edge were asserted (doc/vme_timing.rst, Slave cycle).
+     - tb/unit/tb_host_if.v (cut reads and writes swept over the host62 phase, the next cycle's response time,
+       drivers and data, the register value after a cut write)
+   * - S17
+     - A run command commits C, then a core reset or a crossing clock loss restarts the core. Every later event
+       carries 0 as its commit crossing while COMMIT_CROSSING still reads C.
+     - medium
+     - The commit crossing has a triplicated register of its own that no reset clears, like COMMIT_CROSSING.
+     - top_commit_core_reset
    * - HC1
      - With the clock monitor on host62 and PLL H lock in the host and readout resets, a PLL H relock or a
        200 ms SYSRESET either holds the crossing clock lost (core reset, trigger down for up to one orbit) or

@@ -42,21 +42,22 @@ it starts to pass. A check that reads the output of an earlier one names it with
 after it and fails when it failed, and CI_ONLY selects it with the checks it reads. .ci/run installs any missing
 tool from Debian's packages and then calls the test command.
 
-The checks are: the model's self-check and 71 tests written from the specification, the committed cases
-against their generator, every unit testbench (the playback and spy unit included), the pin check with four
-planted bad LPFs and the pin plan document against its generator, the crossing-report test, the top-level
-testbench in Verilator on all model cases (with the twelve R6 word offsets, a 20-loss R7 relock run and a
-playback case), the top-level tests of a run-mode commit, each reset in mid-traffic, ACCEPT_LATENCY 480 with
-bursts at the trigger-rule limit, clock loss during readout, playback and spy, one Icarus run with the
-four-state check, synthesis of the whole image with the TMR and DELAYF netlist checks and packing for the
-device, the flop classification of that synthesis and its test, line coverage of the top-level runs, the
-block RAM and multiplier simulation models, the playback and spy unit testbench on the unit as synthesis reads
-it (its DP16KD instances on the project's block RAM model, its check bit trees on the LUT4 model), the
-synthesized sorter netlist against the model, the readout-rate check on logs that must fail (a load below
-100 kHz, too few accepts, a dropped or differing event, a missing or unparsed line) with the aim check of the
-rate-case generator, and the planted-bug table. Each `ifdef SYNTHESIS` branch of
-rtl/ is thereby simulated in CI: those of the playback and spy unit by that testbench and the block RAM model
-check, and those of the sorter by the sorter netlist check.
+The checks are: the model's self-check and 78 tests written from the specification, the committed cases against
+their generator, every unit testbench (the playback and spy unit included, and VME cycles cut short by the master
+in the host_if testbench), the pin check with four planted bad LPFs and the pin plan document against its
+generator, the crossing-report test, the top-level testbench in Verilator on all model cases (with the twelve R6
+word offsets, a 20-loss R7 relock run and a playback case), the top-level tests of a run-mode commit, each reset in
+mid-traffic, ACCEPT_LATENCY 480 with bursts at the trigger-rule limit, clock loss during readout, playback and spy,
+the commit crossing in events after a core reset and a clock loss, BC0 moves of every source and a lowered
+ORBIT_LENGTH with every crossing checked against the scoring of its own frames, one Icarus run with the four-state
+check, synthesis of the whole image with the TMR and DELAYF netlist checks and packing for the device, the flop
+classification of that synthesis and its test, line coverage of the top-level runs, the block RAM and multiplier
+simulation models, the playback and spy unit testbench on the unit as synthesis reads it (its DP16KD instances on
+the project's block RAM model, its check bit trees on the LUT4 model), the synthesized sorter netlist against the
+model, the readout-rate check on logs that must fail (a load below 100 kHz, too few accepts, a dropped or differing
+event, a missing or unparsed line) with the aim check of the rate-case generator, and the planted-bug table. Each
+`ifdef SYNTHESIS` branch of rtl/ is thereby simulated in CI: those of the playback and spy unit by that testbench
+and the block RAM model check, and those of the sorter by the sorter netlist check.
 
 ## Full-size flow
 
