@@ -72,16 +72,11 @@ module vme_master_bfm #(
     endtask
 
     // One A24 cycle. strobes: 3 both (D16), 1 DS0 only, 2 DS1 only.
-    task vme_cycle(input [23:0] address, input [5:0] modifier, input write, input [15:0] wdata,
-                   input [1:0] strobes, input lword_n, input iack_n,
-                   output [15:0] rdata, output [1:0] response);
-        real start;
-        reg seen;
-        reg [15:0] first_sample;
+    // address phase up to the data strobes: lines, AS, then the strobe delay
+    task address_phase(input [23:0] address, input [5:0] modifier, input write, input [15:0] wdata,
+                       input lword_n, input iack_n);
         begin
             cycles = cycles + 1;
-            rdata = 16'h0000;
-            response = RESP_NONE;
             if (vme_dtack_n !== 1'b1 || vme_berr_n !== 1'b1)
                 fail("response line low before the cycle", address);
 
@@ -97,6 +92,19 @@ module vme_master_bfm #(
             #(address_setup);
             vme_as_n = 1'b0;
             #(strobe_delay > data_setup ? strobe_delay : data_setup);
+        end
+    endtask
+
+    task vme_cycle(input [23:0] address, input [5:0] modifier, input write, input [15:0] wdata,
+                   input [1:0] strobes, input lword_n, input iack_n,
+                   output [15:0] rdata, output [1:0] response);
+        real start;
+        reg seen;
+        reg [15:0] first_sample;
+        begin
+            rdata = 16'h0000;
+            response = RESP_NONE;
+            address_phase(address, modifier, write, wdata, lword_n, iack_n);
             if (strobes[0])
                 vme_ds0_n = 1'b0;
             if (strobe_skew > 0.0)
@@ -196,23 +204,8 @@ module vme_master_bfm #(
                        output [1:0] response, output real strobe_time);
         real start;
         begin
-            cycles = cycles + 1;
             response = RESP_NONE;
-            if (vme_dtack_n !== 1'b1 || vme_berr_n !== 1'b1)
-                fail("response line low before the cycle", address);
-
-            vme_a = address[23:1];
-            vme_am = modifier;
-            vme_write_n = !write;
-            vme_lword_n = 1'b1;
-            vme_iack_n = 1'b1;
-            if (write) begin
-                drive_data = wdata;
-                drive_on = 1'b1;
-            end
-            #(address_setup);
-            vme_as_n = 1'b0;
-            #(strobe_delay > data_setup ? strobe_delay : data_setup);
+            address_phase(address, modifier, write, wdata, 1'b1, 1'b1);
             vme_ds0_n = 1'b0;
             strobe_time = $realtime;
             if (strobe_skew > 0.0)
