@@ -80,17 +80,15 @@ INJECT_SET=reduced.
 
 ## Status
 
-Figures name the run that made them. The CI figures are from a clean clone of commit 3423de5 run with
-`CI=true bash .ci/run`, an empty HOME and no other environment: 313 passed, 0 failed and no known miss, 826 s
-of wall time on an otherwise idle machine (runs/ci-time.md). The route
-figures are from `make synth` and `make pnr SEED=1` to `SEED=4`, side by side from one netlist of commit
-41cd94d (runs/full-route.md). Its synthesis has 49,290 LUT4, 5,147 CCU2C, 46,590 TRELLIS_FF, 100 DP16KD and 78
-MULT18X18D. The later commits add the commit number copy of the event builder (822a12e, not routed), the
-include path of the block RAM model check (cb0191c), one parity tree module for the SECDED encoder and decoder
-(49b2aef, proven equal to the two trees it replaces, not routed), and documents and run records.
-
-No `make release` has been run on this tree, so no release summary exists. The last one, from an empty build
-folder on 9cb936a before the host clock split, is in runs/full-route.md and failed on the missed clocks.
+Figures name the run that made them. The CI figures are from a clean clone of commit 0883700 run with
+`CI=true bash .ci/run`, an empty HOME and no other environment: 355 passed, 0 failed and no known miss, 1,505 s of wall
+time beside the end of the release run (runs/ci-time.md). The commits after 0883700 change documents and run
+records only. The route and long-run figures are from `make release` in a clean clone of f6fddc5 with an empty
+build folder (runs/full-route.md), which holds every RTL change of the tree. The later commits change the
+crossing report and its list (dc83620, run afterwards on the routed seeds of f6fddc5), a case builder, the VME
+master model of the testbenches, documents and run records. The release summary fails 6 of its 24 checks: timing
+on every seed and on the committed seed, and the injection set (known issues below). Synthesis, the TMR netlist
+and placement checks, the crossing reports, the bitstream, readout-rate, coverage and netlist-smoke pass.
 
 Met:
 - The whole trigger path is in RTL at full size: both arm receivers (IDDRX2F on 26 lanes with fixed DELAYG
@@ -99,7 +97,8 @@ Met:
   and the output transmitter (ODDRX2F on 10 lanes), with PLL C, L and R, the edge-clock gates and dividers,
   the clock monitor and the divider monitor.
 - Host side and readout: the VME64x A24/D16 slave with geographic addressing on host62 (62.5 MHz from PLL H),
-  the register and table map, staging in SECDED block RAM under a scrubber and commit at a reported crossing,
+  which never answers a cycle that its master ends early and takes write data only under asserted strobes, the
+  register and table map, staging in SECDED block RAM under a scrubber and commit at a reported crossing,
   table requests tagged so that a reply after a host or core reset is never taken for another word, the table
   manager with background scrubbing and correction counters, and the readout path on host125 (512-crossing
   SECDED rings, event builder, 128-slot derandomizer, UDP over RGMII) with its own copy of the readout settings,
@@ -115,31 +114,35 @@ Met:
   the trigger-rule limit (R9) and 481 refused, clock loss while the derandomizer holds events and the MAC is
   sending (S5), SYSRESET and a PLL H lock loss in mid-traffic with a read in the first host62 cycle after,
   table reads cut by host and core resets, a run-mode commit of new readout settings with events queued across
-  C (every datagram header checked against its event's set), and an arm and stop of one playback side with the
-  synchronizer outcomes forced both ways.
-- Readout rate (runs/readout-rate.md, release run of 9cb936a, before the host clock split): 5,004 accepts at
-  100.02 kHz, every event byte-exact, none dropped, at most 5 held, 195.2 Mb/s on the link. Not rerun since.
+  C (every datagram header checked against its event's set), an arm and stop of one playback side with the
+  synchronizer outcomes forced both ways, the commit crossing carried through a core reset and a clock loss,
+  and BC0 moves of every source and a lowered ORBIT_LENGTH with every crossing scored from its own arm frames
+  or sent with sync_ok clear (runs/repairs.md).
+- Readout rate (runs/readout-rate.md, release run of f6fddc5): 5,001 accepts at an offered load of 100.020
+  kHz, every event byte-exact, none dropped, at most 4 held, 195.2 Mb/s on the link. The check fails any load
+  below 100 kHz and any run with fewer accepts than asked.
 - Single upsets (runs/injection.md): every counter copy has its own clear, every reset copy is voted before it
-  resets anything, and scripts/flop_check.py classes every flip-flop of the image (0 unclassed on the synthesis
-  of 41cd94d). The injection bench runs in Verilator, so the whole set of 465 runs (copies A, B and C at six
-  moments and every codeword position of every RAM) takes about 70 minutes on four jobs. On cb0191c, whose RTL
-  is that of the route (41cd94d), and before on e2a0d37, every run that must be masked was masked at every
-  moment, and six of the nine runs that must be caught were caught (runs/injection.md). The reduced set runs in
-  CI.
+  resets anything, and scripts/flop_check.py classes every flip-flop of the image (0 unclassed in CI). The
+  injection bench runs in Verilator, so the whole set of 465 runs (copies A, B and C at six moments and every
+  codeword position of every RAM) takes about 70 minutes on four jobs. In the release run of f6fddc5 every run
+  that must be masked was masked at every moment, and six of the nine runs that must be caught were caught
+  (runs/injection.md). The reduced set runs in CI.
 - A VME access never waits for a scrubber, so a corrected staging or table word changes no VME response time
   (runs/injection.md), and the VME budget at 62.5 MHz (doc/vme_timing.rst) meets every board relation with its
   assumed worst-case figures.
 - TMR separation: the pass after placement keeps the copies of every protected bit, hand-made copies included,
-  in separate tiles, and the placement check finds no tile holding two copies on all four seeds of 41cd94d
-  (410 registers, 5,350 bits, 708 of them hand-made).
-- The crossing report bounds 12,527 crossings over 66 rows on all four seeds of 41cd94d and finds no problem,
-  the host62 rows, the readout settings offer and the crossing number copies included.
+  in separate tiles, and the placement check finds no tile holding two copies on all four seeds of f6fddc5
+  (412 registers, 5,379 bits, 708 of them hand-made).
+- The crossing report of dc83620 bounds 12,563 crossings over 74 rows on all four routed seeds of f6fddc5 and
+  finds no problem. Every first stage of a synchronizer row must drive only its second stage, and the deskew
+  fresh flags are bounded at one core period either way on rows of their own.
 - Out of context (runs/ooc-units.md) the table manager with 44 tables reaches 160.0 to 169.6 MHz, the arm link
-  170.9 to 179.0, both sorters 159.9 to 173.9 (with the lanes spread over the die 159.0 to 169.2), the scorer
-  lane 176.8 to 184.9, host_if 132.2 to 141.7 at host62 and 162.0 to 180.0 at core120, the event builder,
-  the MAC and the readout settings 166.9 to 268.1, and the playback unit 164.4 to 173.3 at core120.
-- Line coverage of the top-level runs is 95.0% of 2,072 RTL lines in 28 runs on 41cd94d (coverage check of CI). The
-  smoke, playback and spy cases passed on the synthesized netlist of 9cb936a (not rerun since).
+  172.9 to 175.5 and its core side 165.3 to 169.9 (f6fddc5, runs/repairs.md), both sorters 159.9 to 173.9 (with
+  the lanes spread over the die 159.0 to 169.2), the scorer lane 176.8 to 184.9, host_if 123.1 to 131.2 at host62
+  (3817acf), the event builder, the MAC and the readout settings 166.9 to 268.1, and the playback unit 164.4 to
+  173.3 at core120.
+- Line coverage of the top-level runs is 94.9% of 2,091 RTL lines in 28 runs (release run of f6fddc5, and the
+  coverage check of CI). The smoke, playback and spy cases passed on the synthesized netlist of f6fddc5.
 - The pin plan puts every port on its bank and I/O type (R11), and the hand-off documents are written:
   doc/pin_plan.rst (generated tables), doc/clock_reset_plan.rst, doc/floorplan.rst, doc/vme_timing.rst and
   doc/io_timing.rst (arm inputs, vertex bus, output link and RGMII, with the routed I/O figures of 9cb936a).
@@ -150,27 +153,30 @@ Open: every item of the list below.
 
 ## Known issues
 
-- Timing is not met. In the route of 41cd94d (`make synth`, then `make pnr SEED=1` to `SEED=4`,
-  runs/full-route.md) core120 reaches 87.06, 91.90, 91.87 and 56.15 MHz on seeds 1 to 4 (target 120.24) and
-  host125 129.25, 120.08, 133.16 and 144.82 MHz (target 125, missed on seed 2). host62 (100.70 to 104.70 MHz
-  against 62.5), left_sclk, right_sclk, tx_sclk, vtx80 and the edge clocks pass on every seed, and no hold
-  violation is reported. The worst core120 path of every seed is the commit number from the shadow state
-  through the event builder's SECDED encoder (-2.56 to -9.49 ns). Without it seed 2 has 12 failing endpoints,
-  the worst -0.50 ns (about 113 MHz). Its fix, a copy of the number by the builder (822a12e), is not routed.
-  Next come the crossing counter's length register into its count state (-2.34 ns on seed 1) and single lane
-  table reads and multipliers (seed 4). The best core120 figure stays 112.38 MHz (release run of 9cb936a, before
-  the host clock split). Well-founded attempts on core120, each routed: the counter clear flag registered, one
-  hierarchy per lane, the crossing counter's own orbit length and output voters, the table manager's per-unit
-  buses with the bypass compare from registers, a register on each side of every lane multiplier, the
-  calibration multipliers bound next to their arms, the crossing number copies for the far units, the lane
-  records registered by the sorter, and two block binding floorplans that lowered it. host125 now misses by
-  0.33 ns on seed 2 in the MAC's state into its read address.
-- Out of context, the crossing counter with registers standing for its far consumers reaches 146.9 to 150.4 MHz
-  against the aim of 160 (runs/crossing-copies.md), limited by the route from its copy to an arm. The sorter with
+- Timing is not met. In the release run of f6fddc5 (`make release` from an empty build folder,
+  runs/full-route.md) core120 reaches 102.25, 90.00, 69.51 and 99.06 MHz on seeds 1 to 4 (target 120.24) and
+  host125 121.52, 110.08, 121.45 and 122.87 MHz (target 125). host62 (103.51 to 108.00 MHz against 62.5),
+  left_sclk, right_sclk, tx_sclk, vtx80 and the edge clocks pass on every seed, and no hold violation is
+  reported. The worst core120 path of every seed is still the commit number into the event builder's SECDED
+  encoder (-1.46 to -6.07 ns). The builder's own copy of the number (822a12e) did not remove it, because the
+  placer puts the copy beside the shadow state that loads it, not by the builder. Next come single lane table
+  reads, the crossing counter's length register into its count state and the weighting multipliers. host125
+  fails in the MAC's state into its header flags (seeds 2 and 4) and the power-on stage into the readout
+  settings copies (seeds 1 and 3), by 0.14 to 1.08 ns. The best core120 figure stays 112.38 MHz (release run of
+  9cb936a, before the host clock split). Well-founded attempts on core120, each routed: the counter clear flag
+  registered, one hierarchy per lane, the crossing counter's own orbit length and output voters, the table
+  manager's per-unit buses with the bypass compare from registers, a register on each side of every lane
+  multiplier, the calibration multipliers bound next to their arms, the crossing number copies for the far
+  units, the lane records registered by the sorter, the builder's copy of the commit number, and two block
+  binding floorplans that lowered it.
+- Out of context, the crossing counter with registers standing for its far consumers reaches 153.7 to 157.5 MHz
+  on f6fddc5 against the aim of 160 (runs/repairs.md; 146.9 to 150.4 before, runs/crossing-copies.md), limited
+  by the route from its copy to an arm. host_if at core120 reaches 158.6 and 159.2 MHz on seeds 3 and 2 of
+  3817acf against the aim of 160.3, in the request FIFO read side and the reply code. The sorter with
   the lanes spread over the die misses by 0.04 ns on seed 4 (158.96 MHz), and the table manager passes seed 4 by
   0.03 MHz (runs/ooc-units.md).
-- Area: the synthesis of 41cd94d has 49,290 LUT4, 5,147 CCU2C, 46,590 TRELLIS_FF, 100 DP16KD and 78
-  MULT18X18D, about 59,600 LUTs counting two per CCU2C, against the requirements' estimate of about 52,300.
+- Area: the synthesis of f6fddc5 has 49,511 LUT4, 5,144 CCU2C, 46,677 TRELLIS_FF, 100 DP16KD and 78
+  MULT18X18D, about 59,800 LUTs counting two per CCU2C, against the requirements' estimate of about 52,300.
   host_if, the playback and spy unit and the readout settings copy (1,623 LUT4) are above their share of the
   estimates.
 - An upset in a block RAM's write address register during a host write stores the word at another address (design
@@ -191,12 +197,11 @@ Open: every item of the list below.
   is lost, so a run command just before SYSRESET can lose its offer.
 - The playback status snapshot is loaded every fourth crossing, so it can be four crossings old, and a
   PLAYBACK_STATUS read can be held up to 31 host62 cycles while a command is on its way to the core.
-- Injection: the full set was run on cb0191c, not on 822a12e, whose commit number copy adds one triplicated
-  register. Three runs that plant a double error are expected to be caught and are not: the staging RAM's
-  double-error counter is not on the bench's counter line, and the smoke case never reads the playback and spy
-  memories, which have no double-error counter, so `make inject` fails. Verilator runs two-state,
-  so an X that a flip drives onto a pin is seen only in the Icarus runs, and no run checks that each flip
-  target reaches the logic on its own under Verilator.
+- Injection: in the full set of the release run of f6fddc5, three runs that plant a double error are expected to be
+  caught and are not: the staging RAM's double-error counter is not on the bench's counter line, and the smoke case
+  never reads the playback and spy memories, which have no double-error counter, so `make inject` fails. Verilator
+  runs two-state, so an X that a flip drives onto a pin is seen only in the Icarus runs, and no run checks that
+  each flip target reaches the logic on its own under Verilator.
 - The HC1 test models a PLL H lock loss by forcing the lock output alone, so host62 keeps running, and its short
   SYSRESET pulses (100 ns) stand in for a short host62 reset below the VME minimum.
 - The external interface budgets (doc/io_timing.rst) take their I/O figures from the routed image of 9cb936a.
@@ -208,9 +213,23 @@ Open: every item of the list below.
 - The STOP stages rely on ECLKSYNCB sampling STOP on two falling-edge stages with no setup time, on a DCCA
   working with CE left open, and on the global networks of one PLL differing by less than 0.5 ns
   (doc/clock_reset_plan.rst). None of them is checked on a device.
-- The netlist smoke test (about 45 minutes) is outside CI, is simulated two-state only and was last run on
-  9cb936a. The sorter netlist check in CI uses about 560 random crossings per size, not the unit test's 2,000.
-- make release has not been run on this tree. The readout-rate run (about two hours) was last made on 9cb936a.
+- The netlist smoke test (about 45 minutes) is outside CI and is simulated two-state only (passed in the release
+  run of f6fddc5). The sorter netlist check in CI uses about 560 random crossings per size, not the unit test's
+  2,000.
+- The release summary of f6fddc5 fails, on core120 and host125 of every seed and on the three injection runs
+  above. The crossing report of dc83620 (second stages, deskew rows) was run on the routed seeds of f6fddc5
+  afterwards, not inside the release run, since it changes no input of synthesis or place and route.
+- BC0 moves: a move of one source alone (only the vertex bus, or one arm) by one or two crossings leaves that
+  arm's frames offset inside the arrival window, which the specification does not define. The model calls them
+  missing, and the tests move every source together. Every BC0 error now also costs the crossing after it
+  (sync_ok clear, no pairs), as the specification states. The lowered ORBIT_LENGTH cases compare exactly only
+  from the second BC0 of the new orbit and are held to the own-frame rule before it, because the bench cannot
+  place a commit crossing counted in the new orbit, and they find the commit crossing from a measured delay of
+  124 crossings after the configure command.
+- The cut-cycle tests of the host_if testbench have no pad, transceiver or synchronizer skew delays, and the
+  master changes the data lines at the instant the strobes rise. The bound of the deskew fresh flags (one core
+  period either way) rests on the window edge runs of the zero-delay arm testbench and assumes an edge clock
+  insertion below 1.9 ns. A voted-sync row of the crossing report still allows logic ahead of its first stages.
 - The later change (fifth-best pair on one more output pair) is not built, though the five-survivor sorter
   closes out of context.
 - The arm dividers start on a free edge (doc/clock_reset_plan.rst), and the word boundary hunt absorbs either
@@ -219,6 +238,7 @@ Open: every item of the list below.
   87.5 MHz on seed 2 of 539a25e, because the crossing counter and the event builder have no blocks to bind and
   were left far from their partners (runs/full-route.md). Binding the arm block RAMs as well was tried on one
   seed and gave no better figure.
-- CI has been timed on a clean clone once on an otherwise idle machine (826 s on 3423de5, runs/ci-time.md).
+- CI took 1,505 s on the clean clone of 0883700 beside the release run, above the twenty-minute aim. Alone on
+  the machine it last took 826 s (3423de5, runs/ci-time.md).
 - CI uses the tools installed under /usr/local. The Debian packages that .ci/run falls back to (Yosys 0.52,
   nextpnr 0.7) have not been tried.

@@ -81,3 +81,17 @@ table manager's new bus map; cb0191c added it. The 822a12e run meets the twenty-
 longest check. The clone of 49b2aef failed the coverage check because the new parity tree module holds no
 coverage point, and 3423de5 lists it with the other files of that kind. The run of 3423de5 had the machine to
 itself.
+
+## Clean clones of dc83620 and 0883700
+
+The same command on a fresh clone of dc83620 beside the four seeds of the release run of f6fddc5, and of
+0883700 beside the last hour of its readout-rate simulation and injection set.
+
+| Clone | Result | Wall time | Longest checks |
+|---|---|---|---|
+| dc83620 | 354 passed, 1 failed | 1,560 s | top_commit_core_reset failed: its case builder returned no case |
+| 0883700 | 355 passed, 0 failed | 1,505 s | synth_pack 1,136 s, table manager checks 710 to 978 s |
+
+The builder of dc83620 had lost its last line when the BC0 move builders were merged beside it, and the next
+commit restored it. Neither run had the machine to itself, so neither meets the twenty-minute aim. The last run
+alone on the machine took 826 s (3423de5, above).

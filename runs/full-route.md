@@ -101,7 +101,7 @@ be brought into line.
 The placement picture of the record (scripts/placement_png.py) shows the majority unit of every tile: scorer
 lanes in shades of green, left arm red, right arm blue, vertex receiver purple, sorter and output yellow, host
 side grey, tables and manager cyan, readout orange, clocking black. Only the picture of the last route is kept,
-runs/placement-41cd94d-s2.png (seed 2 of 41cd94d).
+runs/placement-f6fddc5-s1.png (seed 1 of f6fddc5).
 
 ## Routes after registering the counter-clear flag
 
@@ -635,3 +635,51 @@ endpoints, the worst -0.50 ns, which is about 113 MHz.
 
 The fix (822a12e) gives the builder its own triplicated copy of the number, loaded from the state's next value
 under the same reset, so it equals the state in every cycle and can sit by the builder. It has not been routed.
+
+A route of 0c153eb, which holds that fix, was made on seed 1 alone (`make synth`, `make pnr SEED=1`, at the
+start of the repairs, load up to 20): core120 85.93 MHz, host125 111.76 MHz, host62 102.41 MHz, hold met. The
+builder's copy of the number did not remove the path. It now starts at the copy and still fails by 3.32 ns
+into write_code, and the crossing counter's length register into its count state (-1.42 ns) follows. The placer
+puts the copy beside the state register that loads it, not by the builder: on seed 1 of f6fddc5 (below) the
+median tile of the copy is (61, 36), of the state register (58, 30) and of write_code (109, 66).
+
+## Release run of f6fddc5
+
+`make release` in a clean clone of f6fddc5 with an empty build folder, `env -i` with an empty HOME, which holds
+the repairs of the cut VME cycles, the commit crossing register and the arm frames around a renumbering jump
+(runs/repairs.md). Synthesis: 49,511 LUT4, 5,144 CCU2C, 46,677 TRELLIS_FF, 100 DP16KD, 78 MULT18X18D. The four
+seeds ran side by side with readout-rate, coverage, netlist-smoke and inject, from 05:48 to 06:52.
+
+| Seed | core120 | host62 | host125 | left_sclk | right_sclk | tx_sclk | vtx80 | Hold | Placement check | Crossing report |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 102.25 | 108.00 | 121.52 | 132.26 | 149.79 | 171.26 | 231.54 | met | PASS | PASS, 12,563 in 74 rows |
+| 2 | 90.00 | 103.51 | 110.08 | 134.01 | 143.82 | 167.39 | 179.73 | met | PASS | PASS, 12,563 in 74 rows |
+| 3 | 69.51 | 107.37 | 121.45 | 124.16 | 133.80 | 148.63 | 225.17 | met | PASS | PASS, 12,563 in 74 rows |
+| 4 | 99.06 | 105.66 | 122.87 | 132.36 | 136.59 | 161.39 | 222.57 | met | PASS | PASS, 12,563 in 74 rows |
+
+core120 (target 120.24 MHz) and host125 (125 MHz) miss on every seed. The edge clocks pass, and no hold
+violation is reported. The placement check finds 412 registers and 5,379 bits (708 hand-made) with no tile
+holding two copies on any seed. The release ran the crossing report of f6fddc5 (67 rows, PASS on every seed).
+The report of dc83620, which requires the second stage of every synchronizer and bounds the deskew fresh flags
+on their own rows, was then run on the same routed seeds, since dc83620 changes no input of synthesis or place
+and route: PASS on all four, 12,563 crossings in 74 rows, the fresh flags at 3.40 and 3.66 ns latest and 0.38
+and 0.55 ns earliest against one core period (seed 1).
+
+    seed 1  core120  55190 endpoints,  67 failing, worst slack -1.463 ns
+     -1.463   2  core.shadow.number_copy.copy_a -> core.builder.write_code
+     -0.611  26  core.lanes.scorer.time_score_14 -> core.lanes.scorer.time_weighted_15
+     -0.525   3  core.crossing_counter.length_hold.copy_c -> core.crossing_counter.count_state.copy_b
+            host125   3883 endpoints,   8 failing, worst slack -0.229 ns
+     -0.229   3  core.host.power_on_stage_b.state -> core.settings.active_reg.copy_b
+    seed 3  core120  55214 endpoints, 197 failing, worst slack -6.069 ns
+     -6.069   3  core.shadow.number_copy.copy_a -> core.builder.write_code
+     -3.963  13  core.lanes.scorer.mass_table -> core.lanes.scorer.mass_table
+
+The commit number into the builder's SECDED encoder is again the worst core120 path on every seed (-1.46, -2.79,
+-6.07 and -1.78 ns), then single lane table reads, the crossing counter's length register and, on host125, the
+MAC state into its header flags (seeds 2 and 4) or the power-on stage into the readout settings (seeds 1 and 3).
+No timing work was part of these repairs, so these paths are unchanged in kind.
+
+The other long runs of the release: coverage 94.9% of 2,091 RTL lines in 28 runs (PASS), the netlist smoke,
+playback and spy cases on the synthesized netlist (PASS), inject 462 of 465 (runs/injection.md) and readout-rate
+(runs/readout-rate.md). The committed seed packed.

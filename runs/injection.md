@@ -403,3 +403,13 @@ The generator found 269 registers and 5,252 bits per copy. The result is the sam
 that must be masked are masked at all six moments, every RAM position included, stream.copy_ab and five of the
 eight double-error runs are caught, and stream.ram_staging_double, stream.ram_playback_double and
 stream.ram_spy_double are not. The 465 runs took 46 minutes, 21 to 33 s each.
+
+## Full set in the release run of f6fddc5
+
+`make release` from an empty build folder of a clean clone of f6fddc5 ran the whole set on four jobs beside the
+four seeds and the other long runs, in 72 minutes. The generator found 271 registers, 58 synchronizer chains,
+6 reset chains and 65 hand-made copies per copy (5,281 bits), with the cut-cycle fields of the VME slave, the
+commit crossing register and the jump field of the crossing counter among them. 462 of the 465 runs pass:
+every run that must be masked is masked at all six moments, and stream.copy_ab and five double-error runs are
+caught. stream.ram_staging_double, stream.ram_playback_double and stream.ram_spy_double are still not caught,
+for the reasons in the table above, so `make inject` exits with an error.

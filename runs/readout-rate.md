@@ -97,3 +97,24 @@ and route seeds: 58 minutes to generate the case, then 5,496 s of simulation (5,
 
 The figures are those of 460c6c4, with the MAC's registered position flags, the host's per-copy stages and the
 per-unit table buses in the RTL.
+
+## Run on the repaired tree
+
+The readout-rate target of the release run of f6fddc5 (`make release` in a clean clone, empty build folder),
+with the gate above. Generating the case took about 24 minutes and the simulation 5,075 s of wall time beside
+the four seeds, the injection set and a clean-clone CI.
+
+    READOUT readout_rate: 5001 accepts sent, 5001 datagrams, 5001 events matched of 5001 expected, 0 readout errors
+    READOUT readout_rate: at most 4 events held (accepted, not yet sent) at stream crossing 28241
+    READOUT readout_rate: accepts offered at stream crossings 522 to 2003402, 49972055.888 ns apart, stream of 2004002 crossings, 50000049.900 ns
+    PASS readout_rate 2004002 frames (verilator, 5075.0 s wall, log build/readout_rate/tb_top/verilator/readout_rate.log)
+    PASS readout_rate: 5001 accepts at an offered load of 100.020 kHz (100.056 kHz from the first to the last accept, 100.020 kHz over the stream), 5001 events byte-exact, none dropped, at most 4 held, 195.2 Mb/s (18.60% busy), 1859.9 ns per datagram
+
+| Figure | Result |
+|---|---|
+| crossings, every output frame compared | 2,004,002 |
+| accepts offered | 5,001 (5,000 drawn, 1 added), 125 bursts of four at the rule limit |
+| offered load | 100.020 kHz over the stream, 100.056 kHz from the first to the last accept |
+| events received byte-exact | 5,001 of 5,001, none dropped |
+| largest number of events held | 4 of 128 slots |
+| link | 195.2 Mb/s, 18.6% busy, 1,860 ns per datagram |
