@@ -26,6 +26,9 @@ def main():
     parser.add_argument("--crossings", required=True, help="crossing list, for its clock rows")
     parser.add_argument("--limit", type=int, default=40, help="groups to print")
     parser.add_argument("--depth", type=int, default=4, help="hierarchy levels of a group name")
+    parser.add_argument("--margin", type=float, default=0.0,
+                        help="also group the endpoints whose slack is below this many ns (0 gives the failing ones)")
+    parser.add_argument("--clock", action="append", help="group only these clocks (default every timed clock)")
     args = parser.parse_args()
 
     try:
@@ -67,13 +70,17 @@ def main():
         print("FAIL endpoint_report: no register path in any timed clock")
         return 2
 
-    groups = defaultdict(lambda: [0, 0.0])
+    groups = defaultdict(lambda: [0, float("inf")])
     for domain in PERIODS:
         found = endpoints.get(domain, [])
         failing = [item for item in found if item[0] < 0]
+        near = [item for item in found if item[0] < args.margin]
         worst = min((item[0] for item in found), default=0.0)
-        print(f"{domain:10s} {len(found):6d} endpoints, {len(failing):5d} failing, worst slack {worst:7.3f} ns")
-        for slack, source, sink in failing:
+        print(f"{domain:10s} {len(found):6d} endpoints, {len(failing):5d} failing, worst slack {worst:7.3f} ns"
+              + (f", {len(near)} below {args.margin:.3f} ns" if args.margin > 0 else ""))
+        if args.clock and domain not in args.clock:
+            continue
+        for slack, source, sink in near:
             key = (domain, group_of(source, args.depth), group_of(sink, args.depth))
             groups[key][0] += 1
             groups[key][1] = min(groups[key][1], slack)
