@@ -85,17 +85,20 @@ module readout_settings (
         .voted(control_voted)
     );
 
-    // Power-on values are those of the READOUT registers after power-on, commit number 0.
+    // Power-on values are those of the READOUT registers after power-on, commit number 0. The pending and
+    // active copies take them from the configuration alone and have no reset: the power-on reset holds the
+    // control state at zero, so neither copy is loaded before the reset ends, and a reset net to all 260
+    // flip-flops of a copy would spread across the settings and the MAC header register that reads them.
     tmr_reg #(.WIDTH(PENDING_W), .RESET_VALUE(0)) pending_reg (
         .clk(clk),
-        .reset(reset),
+        .reset(3'b000),
         .next(pending_next),
         .voted(pending_voted)
     );
 
     tmr_reg #(.WIDTH(FIELDS_W), .RESET_VALUE(0)) active_reg (
         .clk(clk),
-        .reset(reset),
+        .reset(3'b000),
         .next(active_next),
         .voted(active_voted)
     );

@@ -43,12 +43,14 @@ module udp_tx (
     localparam [18:0] IP_CONSTANT_SUM = 19'h4500 + 19'd206 + 19'h4000 + 19'h4011;
 
     // CONTROL STATE
-    // {taking, in payload, available after, available, at end, just done, following[7:0] Gray, read[7:0]
-    // Gray, read[7:0], lane[2:0], word[4:0], position[7:0], sending}. The read count is kept in both codes,
-    // so the Gray copy sent to core120 is a register. The start decision uses flags registered a cycle
-    // earlier, and a frame never starts in the cycle after one ended without a start, when the flags
-    // are stale.
-    localparam STATE_W = 47;
+    // {header shift, header load, taking, in payload, available after, available, at end, just done,
+    // following[7:0] Gray, read[7:0] Gray, read[7:0], lane[2:0], word[4:0], position[7:0], sending}. The read
+    // count is kept in both codes, so the Gray copy sent to core120 is a register. The start decision uses
+    // flags registered a cycle earlier, and a frame never starts in the cycle after one ended without a
+    // start, when the flags are stale. The header load and shift bits equal, in every state, the compares
+    // of the position that the header flags take (sending at position 3, position 8 or later); they are
+    // made from the state before, so each header flag copy loads a voted state bit through no logic.
+    localparam STATE_W = 49;
     localparam [7:0] GRAY_ONE = 8'd1;
 
     wire [3*STATE_W-1:0] state_voted, state_next;
@@ -105,6 +107,10 @@ module udp_tx (
                 next[42] = sending && position == FRAME_END - 8'd1;
                 next[41] = done && !start;
                 next[45] = sending && (position == PAYLOAD_START - 8'd1 || in_payload && position != PAYLOAD_END);
+                // the new state sends at position 3, or is at position 8 or later
+                next[47] = sending && !at_end && position == 8'd2;
+                next[48] = !at_end && (sending ? position >= HEADER_START - 8'd1 && position != 8'd255
+                                               : !start && position >= HEADER_START);
                 if (sending) begin
                     next[8:1] = position + 8'd1;
                     if (in_payload) begin
@@ -134,7 +140,7 @@ module udp_tx (
         end
     endgenerate
 
-    tmr_reg #(.WIDTH(STATE_W), .RESET_VALUE({6'd0, GRAY_ONE, 8'd0, 8'd0, 3'd0, 5'd0, 8'd0, 1'b0})) state_reg (
+    tmr_reg #(.WIDTH(STATE_W), .RESET_VALUE({8'd0, GRAY_ONE, 8'd0, 8'd0, 3'd0, 5'd0, 8'd0, 1'b0})) state_reg (
         .clk(clk),
         .reset(reset),
         .next(state_next),
@@ -242,7 +248,7 @@ module udp_tx (
         for (slice_flags = 0; slice_flags < HEADER_SLICES; slice_flags = slice_flags + 1) begin : header_control
             (* keep *) udp_tx_flags flags (
                 .clk(clk),
-                .d({sending_a && position_a == 8'd3, position_a >= HEADER_START}),
+                .d({state_voted[47], state_voted[48]}),
                 .q({header_load[slice_flags], header_shift[slice_flags]})
             );
         end
