@@ -938,7 +938,7 @@ for each copy of the number. Cycles below are host125 cycles of a frame, with cy
      - take request with the three numbers, each compared with the number of the pending copy at the end of
        the cycle
    * - 3
-     - the active copy loads the pending copy at the end of the cycle when the voted compare matched
+     - each active copy loads the pending copy at the end of the cycle when its compare matched
    * - 4
      - header loaded at the end of the cycle
    * - 5 .. 9
@@ -974,15 +974,17 @@ Special cases:
 - A compare made at the edge that loads the pending copy does not match, so that datagram is sent under the
   active settings.
 - While the synchronized host62 reset is asserted, and for three host125 cycles after it is seen released, the
-  toggle is ignored and both copies are kept. The readout reset does not change either copy, and only the
-  host125 power-on reset restores the values above.
+  toggle is ignored and both copies are kept. The readout reset does not change either copy. Both copies
+  hold the values above from configuration, and the host125 power-on reset, which runs only after
+  configuration, holds their loads off until it ends.
 - A write of a READOUT register in configure mode is offered with the current number, so it becomes active at
   the next frame whose event carries that number.
 - The pending copy holds one set. When a second run command commits before any event of the first has started
   a frame, its offer replaces the first, and the events of the first commit are sent under the set before it.
 - The number is 4 bits wide, so an event that waits through 16 further commits matches the pending copy again.
-- Each copy of the take request and of the number reaches one copy of the compare, and the compares are voted,
-  so an upset in the derandomizer read pipeline or in one copy of the MAC state is outvoted.
+- Each copy of the take request and of the number reaches one copy of the compare, each compare enables the
+  load of one active copy, and the active copies are voted, so an upset in the derandomizer read pipeline or
+  in one copy of the MAC state is outvoted, and the copy that differed takes the voted set in the next cycle.
 
 Playback and spy
 ----------------
