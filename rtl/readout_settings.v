@@ -23,30 +23,18 @@ module readout_settings (
     localparam PENDING_W = 132;
 
     // CONTROL STATE
-    // {loading, quiet[2:0], toggle_late[1:0], toggle_seen}. The toggle passes two stages more than
+    // {matched, loading, quiet[2:0], toggle_late[1:0], toggle_seen}. The toggle passes two stages more than
     // the host reset, so a toggle that host62 drops at its reset arrives after the reset itself. quiet holds
     // the toggle off for three cycles after the reset is seen released, which covers a reset shorter than
-    // that delay. The load and take decisions are registered, because each enable fans out to a whole copy:
-    // loading is a control bit, and each copy's load and take enables are flip-flops of their own (load
-    // equal to loading), so the wide enables leave a flip-flop that can sit by the copy it loads while the
-    // control state stays by the MAC request it compares. An upset enable loads one copy once, which its
-    // voter repairs in the next cycle. A request that meets a load is not matched, so a take never copies a
-    // pending set it was not compared with.
-    localparam CONTROL_W = 7;
+    // that delay. The load and take decisions are registered, because each enable fans out to a whole copy.
+    // A request that meets a load is not matched, so a take never copies a pending set it was not compared
+    // with.
+    localparam CONTROL_W = 8;
 
     wire [3*CONTROL_W-1:0] control_voted, control_next;
     wire [3*PENDING_W-1:0] pending_voted, pending_next;
     wire [3*FIELDS_W-1:0]  active_voted, active_next;
     wire [2:0]             toggle_sync, host_reset_sync;
-    wire [2:0]             load_next, take_next;
-
-    (* keep, tmr_hand = "stage_bits" *) reg [2:0] load_enable = 3'b000;
-    (* keep, tmr_hand = "stage_bits" *) reg [2:0] take_enable = 3'b000;
-
-    always @(posedge clk) begin
-        load_enable <= load_next & ~reset;
-        take_enable <= take_next & ~reset;
-    end
 
     tmr_sync #(.WIDTH(1), .STAGES(2), .PER_COPY(1)) toggle_chains (
         .clk(clk),
@@ -66,6 +54,7 @@ module readout_settings (
     generate
         for (copy = 0; copy < 3; copy = copy + 1) begin : copies
             wire [CONTROL_W-1:0] control = control_voted[copy*CONTROL_W +: CONTROL_W];
+            wire                 matched = control[7];
             wire                 loading = control[6];
             wire [2:0]           quiet = control[5:3];
             wire [1:0]           toggle_late = control[2:1];
@@ -79,14 +68,12 @@ module readout_settings (
 
             // take
             wire match = take_request[copy] && take_number[4*copy +: 4] == pending[131:128] && !loading;
-            wire take = take_enable[copy];
+            wire take = matched;
 
-            assign control_next[copy*CONTROL_W +: CONTROL_W] = {load, quiet[1:0], host_reset_sync[copy],
+            assign control_next[copy*CONTROL_W +: CONTROL_W] = {match, load, quiet[1:0], host_reset_sync[copy],
                                                                 toggle_late[0], toggle_sync[copy],
                                                                 toggle_late[1]};
-            assign load_next[copy] = load;
-            assign take_next[copy] = match;
-            assign pending_next[copy*PENDING_W +: PENDING_W] = load_enable[copy] ? offer : pending;
+            assign pending_next[copy*PENDING_W +: PENDING_W] = loading ? offer : pending;
             assign active_next[copy*FIELDS_W +: FIELDS_W] = take ? pending[FIELDS_W-1:0] : active;
         end
     endgenerate

@@ -48,9 +48,8 @@ module udp_tx (
     // count is kept in both codes, so the Gray copy sent to core120 is a register. The start decision uses
     // flags registered a cycle earlier, and a frame never starts in the cycle after one ended without a
     // start, when the flags are stale. The header load and shift bits equal, in every state, the compares
-    // that the header flags take of the state one cycle later, unless a reset comes between (sending at
-    // position 3, position 8 or later). They pass two registers to the flags, so each of the two hops
-    // from the MAC state to the header register starts at a flip-flop.
+    // of the position that the header flags take (sending at position 3, position 8 or later); they are
+    // made from the state before, so each header flag copy loads a voted state bit through no logic.
     localparam STATE_W = 49;
     localparam [7:0] GRAY_ONE = 8'd1;
 
@@ -108,11 +107,10 @@ module udp_tx (
                 next[42] = sending && position == FRAME_END - 8'd1;
                 next[41] = done && !start;
                 next[45] = sending && (position == PAYLOAD_START - 8'd1 || in_payload && position != PAYLOAD_END);
-                // the state after the new one sends at position 3, or is at position 8 or later
-                next[47] = sending && !at_end && position == 8'd1;
-                next[48] = !at_end && (sending ? position >= HEADER_START - 8'd2 && position != FRAME_END - 8'd1 &&
-                                                 position < 8'd254
-                                               : !start && written == read_gray_own && position >= HEADER_START);
+                // the new state sends at position 3, or is at position 8 or later
+                next[47] = sending && !at_end && position == 8'd2;
+                next[48] = !at_end && (sending ? position >= HEADER_START - 8'd1 && position != 8'd255
+                                               : !start && position >= HEADER_START);
                 if (sending) begin
                     next[8:1] = position + 8'd1;
                     if (in_payload) begin
@@ -157,23 +155,12 @@ module udp_tx (
         .voted(written_sync)
     );
 
-    // Frames sent, kept through the readout reset like the drop counter of the core side. The end of a
-    // frame counts a cycle later, from a register of its own, because the counter sits by the host62
-    // snapshot that reads it.
-    wire [2:0] frame_counted;
-
-    tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b0)) frame_done_reg (
-        .clk(clk),
-        .reset(3'b000),
-        .next(frame_done),
-        .voted(frame_counted)
-    );
-
+    // Frames sent, kept through the readout reset like the drop counter of the core side.
     tmr_counter #(.WIDTH(16), .SATURATE(1)) sent_count (
         .clk(clk),
         .reset(3'b000),
         .clear(counter_clear),
-        .enable(frame_counted),
+        .enable(frame_done),
         .voted(sent_voted)
     );
 
@@ -255,22 +242,13 @@ module udp_tx (
         crc_run_early_q <= position_a <= PAYLOAD_END;
     end
 
-    // Each copy of the load and shift flags sits in a cell of its own, so that synthesis keeps the copies,
-    // and takes them from an early pair of its own, which the voted reset clears, since the state bits
-    // foretell the state after a cycle without reset.
+    // Each copy of the load and shift flags sits in a cell of its own, so that synthesis keeps the copies.
     genvar slice_flags;
     generate
         for (slice_flags = 0; slice_flags < HEADER_SLICES; slice_flags = slice_flags + 1) begin : header_control
-            wire [1:0] early;
-
-            (* keep *) udp_tx_flags early_flags (
-                .clk(clk),
-                .d({state_voted[47], state_voted[48]} & {2{!reset_voted}}),
-                .q(early)
-            );
             (* keep *) udp_tx_flags flags (
                 .clk(clk),
-                .d(early),
+                .d({state_voted[47], state_voted[48]}),
                 .q({header_load[slice_flags], header_shift[slice_flags]})
             );
         end
@@ -387,14 +365,10 @@ endmodule
 module udp_tx_flags (
     input            clk,
     input      [1:0] d,
-    output     [1:0] q
+    output reg [1:0] q
 );
 
-    reg [1:0] state = 2'b00;
-
     always @(posedge clk)
-        state <= d;
-
-    assign q = state;
+        q <= d;
 
 endmodule

@@ -130,9 +130,9 @@ module tb_readout_settings;
     wire [127:0] active_a = dut.active_reg.copy_a.state;
     wire [127:0] active_b = dut.active_reg.copy_b.state;
     wire [127:0] active_c = dut.active_reg.copy_c.state;
-    wire [6:0]   control_a = dut.control_reg.copy_a.state;
-    wire [6:0]   control_b = dut.control_reg.copy_b.state;
-    wire [6:0]   control_c = dut.control_reg.copy_c.state;
+    wire [7:0]   control_a = dut.control_reg.copy_a.state;
+    wire [7:0]   control_b = dut.control_reg.copy_b.state;
+    wire [7:0]   control_c = dut.control_reg.copy_c.state;
 
     always @(posedge clk) begin
         request_earlier = request_at_edge;
@@ -267,8 +267,8 @@ module tb_readout_settings;
         integer which, bit_index, copy;
         begin
             @(negedge clk);
-            which = seed_value % 4;
-            copy = (seed_value / 4) % 3;
+            which = seed_value % 3;
+            copy = (seed_value / 3) % 3;
             bit_index = (seed_value / 9) % 128;
             settle = 2;
             case ({which[1:0], copy[1:0]})
@@ -278,15 +278,10 @@ module tb_readout_settings;
                 4'h4: dut.active_reg.copy_a.state[bit_index] = ~dut.active_reg.copy_a.state[bit_index];
                 4'h5: dut.active_reg.copy_b.state[bit_index] = ~dut.active_reg.copy_b.state[bit_index];
                 4'h6: dut.active_reg.copy_c.state[bit_index] = ~dut.active_reg.copy_c.state[bit_index];
-                4'h8: dut.control_reg.copy_a.state[bit_index % 7] = ~dut.control_reg.copy_a.state[bit_index % 7];
-                4'h9: dut.control_reg.copy_b.state[bit_index % 7] = ~dut.control_reg.copy_b.state[bit_index % 7];
-                4'ha: dut.control_reg.copy_c.state[bit_index % 7] = ~dut.control_reg.copy_c.state[bit_index % 7];
-                // an enable of one copy
+                4'h8: dut.control_reg.copy_a.state[bit_index % 8] = ~dut.control_reg.copy_a.state[bit_index % 8];
+                4'h9: dut.control_reg.copy_b.state[bit_index % 8] = ~dut.control_reg.copy_b.state[bit_index % 8];
                 default:
-                    if (bit_index % 2)
-                        dut.take_enable[copy] = ~dut.take_enable[copy];
-                    else
-                        dut.load_enable[copy] = ~dut.load_enable[copy];
+                    dut.control_reg.copy_c.state[bit_index % 8] = ~dut.control_reg.copy_c.state[bit_index % 8];
             endcase
             flips = flips + 1;
         end
