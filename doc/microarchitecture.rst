@@ -234,14 +234,11 @@ destination IP bits 31:16.
 
 The readout settings receiver in host125 (readout_settings) takes offer, offer_toggle and host_reset, the three
 copies of its request and event commit number from udp_tx (take_request[2:0], take_number[11:0]), and gives
-mac_destination, mac_source, ip_destination, ip_source and udp_port to udp_tx. Each copy's load and take
-enables are flip-flops of their own, loaded from the decisions of its control state, so that the enables of
-the 132- and 128-bit copies start at a flip-flop wherever the placer puts the copies. The two copies have no
-reset; they hold their power-on values from configuration.
+mac_destination, mac_source, ip_destination, ip_source and udp_port to udp_tx. Its pending and active copies
+have no reset and hold their power-on values from configuration, while the power-on reset holds the control
+state, and with it every load, at zero.
 
 udp_tx loads its 336-bit header register in six slices, each under a load and a shift flag pair. Two bits of
-its triplicated state foretell the position compares of the next state (sending at position 3, position 8 or
-later), and each slice takes them through an early pair, cleared by the voted readout reset, and then its
-flag pair, so the header sees the compares of the cycle before, as from a single register
-(scripts/header_flags_proof.sh proves it), and the route from the MAC state to the header passes two
-flip-flops. The frame counter counts the end of a frame one cycle later, from a triplicated register.
+its triplicated state equal, in every state, the position compares that the flags take (sending at position 3,
+position 8 or later), made from the state before, so each flag pair loads a voted state bit through no logic
+(scripts/header_flags_proof.sh proves the equality).

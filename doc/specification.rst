@@ -938,7 +938,7 @@ for each copy of the number. Cycles below are host125 cycles of a frame, with cy
      - take request with the three numbers, each compared with the number of the pending copy at the end of
        the cycle
    * - 3
-     - each active copy loads the pending copy at the end of the cycle when its compare matched
+     - the active copy loads the pending copy at the end of the cycle when the voted compare matched
    * - 4
      - header loaded at the end of the cycle
    * - 5 .. 9
@@ -982,9 +982,8 @@ Special cases:
 - The pending copy holds one set. When a second run command commits before any event of the first has started
   a frame, its offer replaces the first, and the events of the first commit are sent under the set before it.
 - The number is 4 bits wide, so an event that waits through 16 further commits matches the pending copy again.
-- Each copy of the take request and of the number reaches one copy of the compare, each compare enables the
-  load of one active copy, and the active copies are voted, so an upset in the derandomizer read pipeline or
-  in one copy of the MAC state is outvoted, and the copy that differed takes the voted set in the next cycle.
+- Each copy of the take request and of the number reaches one copy of the compare, and the compares are voted,
+  so an upset in the derandomizer read pipeline or in one copy of the MAC state is outvoted.
 
 Playback and spy
 ----------------
@@ -1229,8 +1228,8 @@ check that the state behind a stage copy is triplicated.
        seen_next, arm_settings, start_held, prepared), each loaded from its own copy's voter
      - stage
 
-The placement pass and the placement check still see only the library copies, so two copies of one of these
-registers may share a tile.
+The placement pass and the placement check find these registers by their tmr_hand attribute and keep their
+copies in separate tiles, as they do for the library copies.
 
 Unprotected registers
 ~~~~~~~~~~~~~~~~~~~~~

@@ -55,7 +55,9 @@ classification of that synthesis and its test, line coverage of the top-level ru
 simulation models, the playback and spy unit testbench on the unit as synthesis reads it (its DP16KD instances on
 the project's block RAM model, its check bit trees on the LUT4 model), the synthesized sorter netlist against the
 model, the readout-rate check on logs that must fail (a load below 100 kHz, too few accepts, a dropped or differing
-event, a missing or unparsed line) with the aim check of the rate-case generator, and the planted-bug table. Each
+event, a missing or unparsed line) with the aim check of the rate-case generator, the proofs that the far
+copies of the crossing number equal the counter and that the MAC's header flags equal the position compares they
+stand for (the latter also on two planted wrong versions), and the planted-bug table. Each
 `ifdef SYNTHESIS` branch of rtl/ is thereby simulated in CI: those of the playback and spy unit by that testbench
 and the block RAM model check, and those of the sorter by the sorter netlist check.
 
