@@ -82,15 +82,15 @@ INJECT_SET=reduced.
 
 ## Status
 
-Figures name the run that made them. The CI figures are from a clean clone of commit 0883700 run with
-`CI=true bash .ci/run`, an empty HOME and no other environment: 355 passed, 0 failed and no known miss, 1,505 s of wall
-time beside the end of the release run (runs/ci-time.md). The commits after 0883700 change documents and run
-records only. The route and long-run figures are from `make release` in a clean clone of f6fddc5 with an empty
-build folder (runs/full-route.md), which holds every RTL change of the tree. The later commits change the
-crossing report and its list (dc83620, run afterwards on the routed seeds of f6fddc5), a case builder, the VME
-master model of the testbenches, documents and run records. The release summary fails 6 of its 24 checks: timing
-on every seed and on the committed seed, and the injection set (known issues below). Synthesis, the TMR netlist
-and placement checks, the crossing reports, the bitstream, readout-rate, coverage and netlist-smoke pass.
+Figures name the run that made them. The CI figures are from a clean clone of commit cba8670 run with
+`CI=true CI_JOBS=4 bash .ci/run`, an empty HOME and no other environment: 358 passed, 0 failed and no known miss,
+2,187 s of wall time beside the release run (runs/ci-time.md). The commits after cba8670 change run records and
+this file only. The route and long-run figures are from `make release` in a clean clone of 73c9bfe with an
+empty build folder (runs/host125.md, runs/full-route.md), which holds every RTL change of the tree. The release
+summary fails 6 of its 24 checks: core120 on every seed and on the committed seed, host125 on seed 3, and the
+injection set (known issues below). host125 is met on the committed seed 1 and on seeds 2 and 4. Synthesis, the
+TMR netlist and placement checks, the crossing reports, the bitstream, readout-rate, coverage and netlist-smoke
+pass.
 
 Met:
 - The whole trigger path is in RTL at full size: both arm receivers (IDDRX2F on 26 lanes with fixed DELAYG
@@ -120,31 +120,31 @@ Met:
   synchronizer outcomes forced both ways, the commit crossing carried through a core reset and a clock loss,
   and BC0 moves of every source and a lowered ORBIT_LENGTH with every crossing scored from its own arm frames
   or sent with sync_ok clear (runs/repairs.md).
-- Readout rate (runs/readout-rate.md, release run of f6fddc5): 5,001 accepts at an offered load of 100.020
+- Readout rate (runs/readout-rate.md, release run of 73c9bfe): 5,001 accepts at an offered load of 100.020
   kHz, every event byte-exact, none dropped, at most 4 held, 195.2 Mb/s on the link. The check fails any load
   below 100 kHz and any run with fewer accepts than asked.
 - Single upsets (runs/injection.md): every counter copy has its own clear, every reset copy is voted before it
   resets anything, and scripts/flop_check.py classes every flip-flop of the image (0 unclassed in CI). The
   injection bench runs in Verilator, so the whole set of 465 runs (copies A, B and C at six moments and every
-  codeword position of every RAM) takes about 70 minutes on four jobs. In the release run of f6fddc5 every run
+  codeword position of every RAM) takes about 70 minutes on four jobs. In the release run of 73c9bfe every run
   that must be masked was masked at every moment, and six of the nine runs that must be caught were caught
   (runs/injection.md). The reduced set runs in CI.
 - A VME access never waits for a scrubber, so a corrected staging or table word changes no VME response time
   (runs/injection.md), and the VME budget at 62.5 MHz (doc/vme_timing.rst) meets every board relation with its
   assumed worst-case figures.
 - TMR separation: the pass after placement keeps the copies of every protected bit, hand-made copies included,
-  in separate tiles, and the placement check finds no tile holding two copies on all four seeds of f6fddc5
-  (412 registers, 5,379 bits, 708 of them hand-made).
-- The crossing report of dc83620 bounds 12,563 crossings over 74 rows on all four routed seeds of f6fddc5 and
-  finds no problem. Every first stage of a synchronizer row must drive only its second stage, and the deskew
+  in separate tiles, and the placement check finds no tile holding two copies on all four seeds of 73c9bfe
+  (412 registers, 5,381 bits, 708 of them hand-made).
+- The crossing report bounds 12,563 crossings over 74 rows on all four routed seeds of 73c9bfe and finds no
+  problem. Every first stage of a synchronizer row must drive only its second stage, and the deskew
   fresh flags are bounded at one core period either way on rows of their own.
 - Out of context (runs/ooc-units.md) the table manager with 44 tables reaches 160.0 to 169.6 MHz, the arm link
   172.9 to 175.5 and its core side 165.3 to 169.9 (f6fddc5, runs/repairs.md), both sorters 159.9 to 173.9 (with
   the lanes spread over the die 159.0 to 169.2), the scorer lane 176.8 to 184.9, host_if 123.1 to 131.2 at host62
   (3817acf), the event builder, the MAC and the readout settings 166.9 to 268.1, and the playback unit 164.4 to
   173.3 at core120.
-- Line coverage of the top-level runs is 94.9% of 2,091 RTL lines in 28 runs (release run of f6fddc5, and the
-  coverage check of CI). The smoke, playback and spy cases passed on the synthesized netlist of f6fddc5.
+- Line coverage of the top-level runs is 94.9% of 2,093 RTL lines in 28 runs (release run of 73c9bfe, and the
+  coverage check of CI). The smoke, playback and spy cases passed on the synthesized netlist of 73c9bfe.
 - The pin plan puts every port on its bank and I/O type (R11), and the hand-off documents are written:
   doc/pin_plan.rst (generated tables), doc/clock_reset_plan.rst, doc/floorplan.rst, doc/vme_timing.rst and
   doc/io_timing.rst (arm inputs, vertex bus, output link and RGMII, with the routed I/O figures of 9cb936a).
@@ -155,16 +155,21 @@ Open: every item of the list below.
 
 ## Known issues
 
-- Timing is not met. In the release run of f6fddc5 (`make release` from an empty build folder,
-  runs/full-route.md) core120 reaches 102.25, 90.00, 69.51 and 99.06 MHz on seeds 1 to 4 (target 120.24) and
-  host125 121.52, 110.08, 121.45 and 122.87 MHz (target 125). host62 (103.51 to 108.00 MHz against 62.5),
-  left_sclk, right_sclk, tx_sclk, vtx80 and the edge clocks pass on every seed, and no hold violation is
-  reported. The worst core120 path of every seed is still the commit number into the event builder's SECDED
-  encoder (-1.46 to -6.07 ns). The builder's own copy of the number (822a12e) did not remove it, because the
-  placer puts the copy beside the shadow state that loads it, not by the builder. Next come single lane table
-  reads, the crossing counter's length register into its count state and the weighting multipliers. host125
-  fails in the MAC's state into its header flags (seeds 2 and 4) and the power-on stage into the readout
-  settings copies (seeds 1 and 3), by 0.14 to 1.08 ns. The best core120 figure stays 112.38 MHz (release run of
+- Timing is not met. In the release run of 73c9bfe (`make release` from an empty build folder,
+  runs/host125.md) core120 reaches 96.13, 77.55, 103.49 and 99.30 MHz on seeds 1 to 4 (target 120.24) and
+  host125 139.49, 137.36, 120.90 and 125.60 MHz (target 125), so host125 is met on the committed seed and on
+  two others. host62 (100.78 to 105.94 MHz against 62.5), left_sclk, right_sclk, tx_sclk, vtx80 and the edge
+  clocks pass on every seed, and no hold violation is reported. The worst core120 path of every seed is still
+  the commit number into the event builder's SECDED encoder. The builder's own copy of the number (822a12e)
+  did not remove it, because the placer puts the copy beside the shadow state that loads it, not by the
+  builder. host125 misses on seed 3 by 0.27 ns in a header flag pair into its header slice (6.79 ns of route).
+  The readout settings copies and the MAC header register are placed by host_if, which drives the 132-bit
+  settings offer, about 90 columns from the MAC state, so every host125 path between the two groups crosses
+  the die in one cycle. The mend of 7ee30ec removed the two paths that failed on f6fddc5 (the power-on reset
+  of the settings copies, the logic ahead of the header flags). Two later steps (a second register ahead of
+  each flag pair, own enables for the settings copies) did worse on the routed seeds and were taken out
+  (runs/host125.md), and a per-byte form of the flags was not routed. Seeds 3 and 4 stay below the figures of
+  41cd94d (133.16 and 144.82 MHz), which had the same split placement. The best core120 figure stays 112.38 MHz (release run of
   9cb936a, before the host clock split). Well-founded attempts on core120, each routed: the counter clear flag
   registered, one hierarchy per lane, the crossing counter's own orbit length and output voters, the table
   manager's per-unit buses with the bypass compare from registers, a register on each side of every lane
@@ -177,7 +182,7 @@ Open: every item of the list below.
   3817acf against the aim of 160.3, in the request FIFO read side and the reply code. The sorter with
   the lanes spread over the die misses by 0.04 ns on seed 4 (158.96 MHz), and the table manager passes seed 4 by
   0.03 MHz (runs/ooc-units.md).
-- Area: the synthesis of f6fddc5 has 49,511 LUT4, 5,144 CCU2C, 46,677 TRELLIS_FF, 100 DP16KD and 78
+- Area: the synthesis of 73c9bfe has 49,494 LUT4, 5,157 CCU2C, 46,683 TRELLIS_FF, 100 DP16KD and 78
   MULT18X18D, about 59,800 LUTs counting two per CCU2C, against the requirements' estimate of about 52,300.
   host_if, the playback and spy unit and the readout settings copy (1,623 LUT4) are above their share of the
   estimates.
@@ -199,7 +204,7 @@ Open: every item of the list below.
   is lost, so a run command just before SYSRESET can lose its offer.
 - The playback status snapshot is loaded every fourth crossing, so it can be four crossings old, and a
   PLAYBACK_STATUS read can be held up to 31 host62 cycles while a command is on its way to the core.
-- Injection: in the full set of the release run of f6fddc5, three runs that plant a double error are expected to be
+- Injection: in the full set of the release run of 73c9bfe, three runs that plant a double error are expected to be
   caught and are not: the staging RAM's double-error counter is not on the bench's counter line, and the smoke case
   never reads the playback and spy memories, which have no double-error counter, so `make inject` fails. Verilator
   runs two-state, so an X that a flip drives onto a pin is seen only in the Icarus runs, and no run checks that
@@ -216,11 +221,15 @@ Open: every item of the list below.
   working with CE left open, and on the global networks of one PLL differing by less than 0.5 ns
   (doc/clock_reset_plan.rst). None of them is checked on a device.
 - The netlist smoke test (about 45 minutes) is outside CI and is simulated two-state only (passed in the release
-  run of f6fddc5). The sorter netlist check in CI uses about 560 random crossings per size, not the unit test's
+  run of 73c9bfe). The sorter netlist check in CI uses about 560 random crossings per size, not the unit test's
   2,000.
-- The release summary of f6fddc5 fails, on core120 and host125 of every seed and on the three injection runs
-  above. The crossing report of dc83620 (second stages, deskew rows) was run on the routed seeds of f6fddc5
-  afterwards, not inside the release run, since it changes no input of synthesis or place and route.
+- The release summary of 73c9bfe fails, on core120 of every seed, host125 of seed 3 and the three injection
+  runs above.
+- The readout settings copies and the MAC header register are placed where the placer puts them, by the
+  host62 offer source, so host125 depends on the placement of one netlist (runs/host125.md). The injection
+  target list (tb/inject/gen_targets.py) names the hand-made registers it flips rather than reading their
+  tmr_hand attribute, so a hand-made register left out of it is not flipped and no error is given; the list
+  has not been compared with every tmr_hand register of the RTL.
 - BC0 moves: a move of one source alone (only the vertex bus, or one arm) by one or two crossings leaves that
   arm's frames offset inside the arrival window, which the specification does not define. The model calls them
   missing, and the tests move every source together. Every BC0 error now also costs the crossing after it

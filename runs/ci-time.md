@@ -95,3 +95,13 @@ The same command on a fresh clone of dc83620 beside the four seeds of the releas
 The builder of dc83620 had lost its last line when the BC0 move builders were merged beside it, and the next
 commit restored it. Neither run had the machine to itself, so neither meets the twenty-minute aim. The last run
 alone on the machine took 826 s (3423de5, above).
+
+A fresh clone of cba8670 with `CI=true CI_JOBS=4 bash .ci/run` and an empty HOME, beside the release run of
+73c9bfe (four seeds, readout-rate and the injection set):
+
+| Clone | Result | Wall time | Longest checks |
+|---|---|---|---|
+| cba8670 | 358 passed, 0 failed | 2,187 s | synth_pack 1,260 s, table manager checks 618 to 749 s |
+
+Four jobs instead of eight left the release more of the machine, and the run is the longest recorded. It does
+not meet the twenty-minute aim.

@@ -101,7 +101,7 @@ be brought into line.
 The placement picture of the record (scripts/placement_png.py) shows the majority unit of every tile: scorer
 lanes in shades of green, left arm red, right arm blue, vertex receiver purple, sorter and output yellow, host
 side grey, tables and manager cyan, readout orange, clocking black. Only the picture of the last route is kept,
-runs/placement-f6fddc5-s1.png (seed 1 of f6fddc5).
+runs/placement-73c9bfe-s1.png (seed 1 of the release run of 73c9bfe).
 
 ## Routes after registering the counter-clear flag
 
@@ -683,3 +683,21 @@ No timing work was part of these repairs, so these paths are unchanged in kind.
 The other long runs of the release: coverage 94.9% of 2,091 RTL lines in 28 runs (PASS), the netlist smoke,
 playback and spy cases on the synthesized netlist (PASS), inject 462 of 465 (runs/injection.md) and readout-rate
 (runs/readout-rate.md). The committed seed packed.
+
+## Release run of 73c9bfe
+
+`make release` in a clean clone of 73c9bfe with an empty build folder and an empty HOME, which holds the host125
+mend of 7ee30ec (runs/host125.md). Synthesis: 49,494 LUT4, 5,157 CCU2C, 46,683 TRELLIS_FF, 100 DP16KD, 78
+MULT18X18D. The figures of every seed equal those of the route of 7ee30ec, whose netlist is the same.
+
+| Seed | core120 | host62 | host125 | left_sclk | right_sclk | tx_sclk | vtx80 | Hold | Placement check | Crossing report |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 96.13 | 100.78 | 139.49 | 123.26 | 145.37 | 150.40 | 200.84 | met | PASS | PASS, 12,563 in 74 rows |
+| 2 | 77.55 | 103.06 | 137.36 | 130.41 | 140.49 | 157.75 | 238.44 | met | PASS | PASS, 12,563 in 74 rows |
+| 3 | 103.49 | 108.50 | 120.90 | 124.64 | 140.67 | 230.63 | 224.77 | met | PASS | PASS, 12,563 in 74 rows |
+| 4 | 99.30 | 105.94 | 125.60 | 127.23 | 141.42 | 231.86 | 192.64 | met | PASS | PASS, 12,563 in 74 rows |
+
+host125 (125 MHz) is met on seeds 1, 2 and 4, the committed seed among them, and misses on seed 3 by 0.27 ns in
+a header flag pair into its slice. core120 (120.24 MHz) misses on every seed, limited on every seed by the
+commit number copy into the event builder's SECDED encoder. The placement check finds 412 registers and 5,381
+bits (708 hand-made) with no shared tile on any seed.

@@ -413,3 +413,11 @@ commit crossing register and the jump field of the crossing counter among them. 
 every run that must be masked is masked at all six moments, and stream.copy_ab and five double-error runs are
 caught. stream.ram_staging_double, stream.ram_playback_double and stream.ram_spy_double are still not caught,
 for the reasons in the table above, so `make inject` exits with an error.
+
+## Full set in the release run of 73c9bfe
+
+`make release` from an empty build folder of a clean clone of 73c9bfe (the readout settings copies without
+reset, the header flags fed from two new state bits) ran the whole set on four jobs beside the four seeds. The
+generator found 271 registers, 58 synchronizer chains, 6 reset chains and 65 hand-made copies per copy (5,283
+bits). 462 of the 465 runs pass, with the same three double-error runs not caught as on f6fddc5, so
+`make inject` exits with an error.

@@ -118,3 +118,12 @@ the four seeds, the injection set and a clean-clone CI.
 | events received byte-exact | 5,001 of 5,001, none dropped |
 | largest number of events held | 4 of 128 slots |
 | link | 195.2 Mb/s, 18.6% busy, 1,860 ns per datagram |
+
+## Release run of 73c9bfe
+
+The readout-rate target of the release run of 73c9bfe (the readout settings copies without reset, the header
+flags fed from two state bits), beside the four seeds and the injection set: 4,495 s of simulation.
+
+    PASS readout_rate: 5001 accepts at an offered load of 100.020 kHz (100.056 kHz from the first to the last accept, 100.020 kHz over the stream), 5001 events byte-exact, none dropped, at most 4 held, 195.2 Mb/s (18.60% busy), 1859.9 ns per datagram
+
+Every figure equals that of f6fddc5, as the datagrams do not depend on where the header flags are formed.
