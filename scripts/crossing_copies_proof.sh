@@ -2,6 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
+source scripts/sat_verdict.sh
 
 source=${1:-rtl/crossing_sync.v}
 out=${OUT:-build/crossing_copies_proof}
@@ -48,16 +49,5 @@ VERILOG
 yosys -l "$out/proof.log" -p "read_verilog rtl/lib/tmr_vote.v rtl/lib/tmr_reg.v $source $out/copies_wrapper.v; \
     hierarchy -check -top copies_wrapper; proc; setattr -mod -unset keep_hierarchy *; flatten; opt_clean; \
     sat -tempinduct -prove mismatch 0 -set-init-zero -maxsteps 20 -verify copies_wrapper" >/dev/null 2>&1
-status=$?
-
-if [ $status -eq 0 ] && grep -q "Induction step proven: SUCCESS!" "$out/proof.log"; then
-    depth=$(grep -c "Trying induction with length" "$out/proof.log")
-    echo "PASS crossing copies proof: far copies equal crossing and synced, induction length $depth"
-    exit 0
-fi
-if grep -q "proof did fail" "$out/proof.log"; then
-    echo "FAIL crossing copies proof: a far copy differs from the shared output, see $out/proof.log"
-else
-    echo "FAIL crossing copies proof: no proof result (status $status), see $out/proof.log"
-fi
-exit 1
+sat_verdict "crossing copies proof" "$out/proof.log" $? "far copies equal crossing and synced" \
+    "a far copy differs from the shared output" 20

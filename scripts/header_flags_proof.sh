@@ -2,6 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
+source scripts/sat_verdict.sh
 
 # With --planted the proof runs on two copies of udp_tx whose header state bits are wrong, and passes only
 # when both copies fail it.
@@ -91,18 +92,5 @@ yosys -l "$out/proof.log" -p "read_verilog rtl/lib/tmr_vote.v rtl/lib/tmr_reg.v 
     expose w:state_voted; \
     read_verilog $out/flags_wrapper.v; hierarchy -check -top flags_wrapper; proc; flatten; opt_clean; \
     sat -tempinduct -prove mismatch 0 -maxsteps 20 -verify flags_wrapper" >/dev/null 2>&1
-status=$?
-
-if [ $status -eq 0 ] && grep -q "Induction step proven: SUCCESS!" "$out/proof.log"; then
-    depth=$(grep -c "Trying induction with length" "$out/proof.log")
-    echo "PASS header flags proof: the header load and shift state bits equal their position compares, induction length $depth"
-    exit 0
-fi
-if grep -q "model found for base case: FAIL" "$out/proof.log"; then
-    echo "FAIL header flags proof: a header state bit differs from its position compare, see $out/proof.log"
-elif grep -q "Reached maximum number of time steps" "$out/proof.log"; then
-    echo "FAIL header flags proof: the induction did not close in 20 steps, see $out/proof.log"
-else
-    echo "FAIL header flags proof: no proof result (status $status), see $out/proof.log"
-fi
-exit 1
+sat_verdict "header flags proof" "$out/proof.log" $? "the header load and shift state bits equal their position compares" \
+    "a header state bit differs from its position compare" 20
