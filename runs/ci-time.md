@@ -105,3 +105,6 @@ A fresh clone of cba8670 with `CI=true CI_JOBS=4 bash .ci/run` and an empty HOME
 
 Four jobs instead of eight left the release more of the machine, and the run is the longest recorded. It does
 not meet the twenty-minute aim.
+
+A fresh clone of 72ce619 (the two proofs on one verdict function), `CI=true bash .ci/run`, empty HOME, alone on
+the machine: 358 passed, 0 failed, 1,170 s, within the twenty-minute aim.
