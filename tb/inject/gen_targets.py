@@ -1,8 +1,12 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+import tmr_check  # noqa: E402
 
 # Library copies: module, instance names of the three copies, state register, kind
 COPY_MODULES = {
@@ -11,24 +15,12 @@ COPY_MODULES = {
     "tmr_reset_chain": (("sync_a", "sync_b", "sync_c"), "chain", "reset"),
 }
 
-# Copies written by hand: a per-copy cell, named by its suffix (_a, _b, _c) or by the index of the generate
-# loop around it, and plain registers with one copy per name or per bit
-STAGE_MODULES = {
-    "host_if_stage": "state",
-    "vme_slave_stage": "state",
-    "power_on_count": "count",
-}
-HAND_REGISTERS = [
-    ("output_tx", "tx_fall_%s", "name"),
-    ("output_tx", "sample_first_%s", "name"),
-    ("output_tx", "sample_%s", "name"),
-    ("crossing_sync", "toggle_sample", "bit"),
-    ("ppt_clocking", "xing_toggle_q", "bit"),
-    ("ppt_clocking", "power_on_reset", "bit"),
-    ("core_reset_stage", "reset", "bit"),
-    ("ppt_core", "readout_request", "bit"),
-    ("ppt_core", "readout_core_reset", "bit"),
-    ("ppt_core", "readout_host_reset", "bit"),
+# Copies written by hand are read from the tmr_hand attribute of their declarations. The crossing clock
+# toggles are one bit per copy with no attribute, because each bit feeds its own next value.
+HAND_ATTRIBUTE = tmr_check.HAND_ATTRIBUTE
+HAND_KINDS = tmr_check.HAND_KINDS
+PER_COPY_REGISTERS = [
+    ("ppt_clocking", "xing_toggle_q"),
 ]
 KINDS = ["register", "synchronizer", "reset", "hand"]
 
@@ -108,6 +100,84 @@ def read_vvp(path):
     return scopes
 
 
+COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
+TOKEN = re.compile(r"\(\*(?P<attribute>.*?)\*\)|\bmodule\s+(?P<module>\w+)|\bendmodule\b"
+                   r"|\bbegin\b(?:\s*:\s*(?P<label>\w+))?|\bend\b", re.S)
+HAND_VALUE = re.compile(r"\b%s\s*=\s*\"(\w*)\"" % HAND_ATTRIBUTE)
+DECLARATION = re.compile(r"\s*(?:(?:input|output|inout)\s+)?(?:reg|logic)\b\s*(?:signed\b\s*)?(?:\[[^\]]*\]\s*)?")
+NAME = re.compile(r"\s*([A-Za-z_]\w*)")
+DIRECTIONS = ("input", "output", "inout")
+
+
+def declared_names(text, position):
+    """Names of the registers declared from position on, up to the ; or ) that ends the declaration."""
+    match = DECLARATION.match(text, position)
+    if not match:
+        return None
+    position = match.end()
+    names = []
+    while True:
+        match = NAME.match(text, position)
+        if not match or match.group(1) in DIRECTIONS:
+            return names or None
+        names.append(match.group(1))
+        position = match.end()
+        depth = 0
+        while position < len(text):
+            character = text[position]
+            if character in "([{":
+                depth += 1
+            elif character in ")]}":
+                if depth == 0:
+                    return names
+                depth -= 1
+            elif character == ";" and depth == 0:
+                return names
+            elif character == "," and depth == 0:
+                break
+            position += 1
+        else:
+            return None
+        position += 1
+
+
+def read_hand_registers(paths, problems):
+    """Registers with the tmr_hand attribute, by module and the named blocks around them, as
+    {(module, (label, ...)): [(name, kind), ...]}."""
+    found = defaultdict(list)
+    for path in paths:
+        with open(path) as stream:
+            text = COMMENT.sub(lambda match: re.sub(r"[^\n]", " ", match.group(0)), stream.read())
+        module, blocks = None, []
+        for match in TOKEN.finditer(text):
+            line = text.count("\n", 0, match.start()) + 1
+            if match.group("module"):
+                module, blocks = match.group("module"), []
+            elif match.group(0) == "endmodule":
+                module = None
+            elif match.group(0).startswith("begin"):
+                blocks.append(match.group("label"))
+            elif match.group(0) == "end":
+                if blocks:
+                    blocks.pop()
+            elif match.group("attribute") is not None:
+                value = HAND_VALUE.search(match.group("attribute"))
+                if value is None:
+                    continue
+                where = "%s:%d" % (path, line)
+                names = declared_names(text, match.end())
+                if module is None or names is None:
+                    problems.append("%s: %s is not on a register declaration inside a module" % (where, HAND_ATTRIBUTE))
+                elif value.group(1) not in HAND_KINDS:
+                    problems.append("%s: unknown %s value '%s'" % (where, HAND_ATTRIBUTE, value.group(1)))
+                elif None in blocks:
+                    problems.append("%s: %s register inside an unnamed block" % (where, HAND_ATTRIBUTE))
+                else:
+                    for name in names:
+                        found[(module, tuple(blocks))].append((name, value.group(1), where))
+    return found
+
+
 def enclosing_module(scopes, scope):
     while scope["kind"] != "module":
         scope = scopes[scope["parent"]]
@@ -120,6 +190,7 @@ def main():
     parser.add_argument("--root", default="tb_ppt_top.dut")
     parser.add_argument("--include", required=True)
     parser.add_argument("--inventory", required=True)
+    parser.add_argument("--rtl", nargs="+", required=True, help="RTL files, read for the tmr_hand attribute")
     args = parser.parse_args()
 
     scopes = read_vvp(args.vvp)
@@ -130,57 +201,76 @@ def main():
 
     # TRIPLICATED STATE
     copies = {letter: [] for letter in "abc"}
+    attribute_of = {}
 
-    def add(letter, kind, path, width, marker):
-        head, found, tail = path.rpartition(marker)
-        copies[letter].append((kind, path, width, head + "*" + tail))
+    def add(letter, kind, path, width, group):
+        copies[letter].append((kind, path, width, group))
+
+    wanted = read_hand_registers(args.rtl, problems)
+    for module, name in PER_COPY_REGISTERS:
+        wanted[(module, ())].append((name, "stage_bits", "per-copy register %s.%s" % (module, name)))
+    present = set()
+    matched = set()
 
     for scope in design:
-        if scope["kind"] != "module":
-            continue
-        if scope["module"] in COPY_MODULES:
+        owner = enclosing_module(scopes, scope)
+        present.add(owner["module"])
+        if scope["kind"] == "module" and scope["module"] in COPY_MODULES:
             names, register, kind = COPY_MODULES[scope["module"]]
             found = [v for v in scope["vars"] if v[0] == register]
             if scope["name"] not in names or len(found) != 1:
                 problems.append("%s (%s) is not named %s or has no register %s"
                                 % (scope["path"], scope["module"], "/".join(names), register))
                 continue
-            add(scope["name"][-1], kind, scope["path"] + "." + register, abs(found[0][1] - found[0][2]) + 1,
-                scope["name"])
-        elif scope["module"] in STAGE_MODULES:
-            register = STAGE_MODULES[scope["module"]]
-            found = [v for v in scope["vars"] if v[0] == register]
-            letter, marker = None, None
-            if re.search(r"_[abc]$", scope["name"]):
-                letter, marker = scope["name"][-1], scope["name"]
+            path = scope["path"] + "." + register
+            head, marker, tail = path.rpartition(scope["name"])
+            add(scope["name"][-1], kind, path, abs(found[0][1] - found[0][2]) + 1, head + "*" + tail)
+
+        # Hand-made copies, found by module and the named blocks between the module and the register
+        blocks = []
+        walk = scope
+        while walk is not owner:
+            blocks.append(re.sub(r"\[\d+\]$", "", walk["name"]))
+            walk = scopes[walk["parent"]]
+        key = (owner["module"], tuple(reversed(blocks)))
+        for name, hand_kind, where in wanted.get(key, []):
+            found = [v for v in scope["vars"] if v[0] == name]
+            if len(found) != 1:
+                problems.append("%s: no register %s in %s" % (where, name, scope["path"]))
+                continue
+            matched.add((key, name))
+            msb, lsb = found[0][1], found[0][2]
+            width = msb - lsb + 1
+            path = scope["path"] + "." + name
+            if hand_kind.endswith("_bits"):
+                if width % 3 or msb < lsb:
+                    problems.append("%s: %s is not a [3W-1:0] register of three copies" % (where, path))
+                    continue
+                size = width // 3
+                for number in range(3):
+                    low = lsb + number * size
+                    select = "[%d]" % low if size == 1 else "[%d:%d]" % (low + size - 1, low)
+                    add("abc"[number], "hand", path + select, size, path + "[*]")
+                    attribute_of[path + select] = hand_kind
+                continue
+            mark = tmr_check.copy_mark(path)
+            if mark is None:
+                problems.append("%s: %s has no copy mark (_a, _b, _c or [0], [1], [2])" % (where, path))
+                continue
+            add("abc"[mark[1]], "hand", path, width, mark[0])
+            attribute_of[path] = hand_kind
+
+    # A hand-made register of a module in the design that was not found here is never flipped.
+    absent = []
+    for key, entries in sorted(wanted.items()):
+        for name, hand_kind, where in entries:
+            if (key, name) in matched:
+                continue
+            if key[0] in present:
+                problems.append("%s: %s register %s of %s matches no register of the elaborated design"
+                                % (where, hand_kind, ".".join(key[1] + (name,)), key[0]))
             else:
-                walk = scopes[scope["parent"]]
-                while walk["kind"] != "module":
-                    match = re.search(r"\[([012])\]$", walk["name"])
-                    if match:
-                        letter, marker = "abc"[int(match.group(1))], walk["name"]
-                        break
-                    walk = scopes[walk["parent"]]
-            if letter is None or len(found) != 1:
-                problems.append("%s (%s) has no copy suffix or generate index, or no register %s"
-                                % (scope["path"], scope["module"], register))
-                continue
-            add(letter, "hand", scope["path"] + "." + register, abs(found[0][1] - found[0][2]) + 1, marker)
-        for module, pattern, how in HAND_REGISTERS:
-            if scope["module"] != module:
-                continue
-            registers = dict((v[0], abs(v[1] - v[2]) + 1) for v in scope["vars"])
-            for index, letter in enumerate("abc"):
-                if how == "name":
-                    name = pattern % letter
-                    if name not in registers:
-                        problems.append("%s has no register %s" % (scope["path"], name))
-                        continue
-                    add(letter, "hand", scope["path"] + "." + name, registers[name], name)
-                elif registers.get(pattern) != 3:
-                    problems.append("%s has no three-bit register %s" % (scope["path"], pattern))
-                else:
-                    add(letter, "hand", "%s.%s[%d]" % (scope["path"], pattern, index), 1, "[%d]" % index)
+                absent.append("%s.%s (%s, module not in the design)" % (key[0], ".".join(key[1] + (name,)), where))
 
     for letter in "abc":
         copies[letter].sort(key=lambda entry: entry[3])
@@ -329,9 +419,12 @@ def main():
     inventory.append("ARRAYS WITHOUT CHECK BITS")
     for path, words, width, reason in sorted(plain_arrays):
         inventory.append("  %s [%d x %d] %s" % (path, words, width, reason))
+    inventory.append("HAND-MADE REGISTERS NOT IN THE DESIGN")
+    inventory.extend("  " + entry for entry in absent)
     inventory.append("COPY A TARGETS")
     for kind, path, width, group in copies["a"]:
-        inventory.append("  %-13s %4d %s" % (kind, width, path))
+        inventory.append("  %-13s %4d %s%s" % (kind, width, path,
+                                               " (%s)" % attribute_of[path] if path in attribute_of else ""))
     with open(args.inventory, "w") as stream:
         stream.write("\n".join(inventory) + "\n")
 
