@@ -1213,6 +1213,10 @@ check that the state behind a stage copy is triplicated.
    * - crossing sync
      - first sample of the crossing clock toggles (toggle_sample)
      - stage_bits
+   * - crossing sync
+     - the per-copy count enable and next number and error count of the crossing counter (copies[n]:
+       count_now, number_up, number_last, errors_up), each formed from its own copy's voted state
+     - stage
    * - readout reset
      - readout request, core and host readout resets
      - stage_bits

@@ -249,7 +249,7 @@ Open: every item of the list below.
   87.5 MHz on seed 2 of 539a25e, because the crossing counter and the event builder have no blocks to bind and
   were left far from their partners (runs/full-route.md). Binding the arm block RAMs as well was tried on one
   seed and gave no better figure.
-- CI took 1,505 s on the clean clone of 0883700 beside the release run, above the twenty-minute aim. Alone on
-  the machine it last took 826 s (3423de5, runs/ci-time.md).
+- Beside a release run CI takes longer than the twenty-minute aim: 2,187 s on the clean clone of cba8670
+  (runs/ci-time.md).
 - CI uses the tools installed under /usr/local. The Debian packages that .ci/run falls back to (Yosys 0.52,
   nextpnr 0.7) have not been tried.
