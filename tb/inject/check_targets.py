@@ -1,0 +1,150 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import sys
+from collections import defaultdict
+
+here = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(here, "..", "..", "scripts"))
+sys.path.insert(0, here)
+import gen_targets  # noqa: E402
+import tmr_check  # noqa: E402
+
+TASK = re.compile(r"^task automatic flip_copy_([abc])\(")
+FLIP = re.compile(r"^\s*if \(kinds\[\d+\]\) begin (?P<target>\S+) = ~(?P=target); bits = bits \+ \d+; end$")
+SELECT = re.compile(r"^(?P<name>[^\[\]]+)(?:\[(?P<high>\d+)(?::(?P<low>\d+))?\])?$")
+
+
+def fail_hard(message):
+    print("FAIL check_targets: %s" % message)
+    sys.exit(2)
+
+
+def flipped_bits(include, variables):
+    """Copy letters in which each (register, bit) is flipped, read from the flip_copy tasks of an include."""
+    flips = defaultdict(set)
+    letter = None
+    tasks = set()
+    with open(include) as stream:
+        for number, line in enumerate(stream, 1):
+            match = TASK.match(line)
+            if match:
+                letter = match.group(1)
+                tasks.add(letter)
+                continue
+            if line.startswith("endtask"):
+                letter = None
+                continue
+            if letter is None or "kinds[" not in line:
+                continue
+            match = FLIP.match(line)
+            if not match:
+                fail_hard("%s:%d: unparsed flip line: %s" % (include, number, line.strip()))
+            scope, _, last = match.group("target").rpartition(".")
+            select = SELECT.match(last)
+            path = scope + "." + select.group("name")
+            if path not in variables:
+                fail_hard("%s:%d: %s is no register of the elaborated design" % (include, number, path))
+            msb, lsb = variables[path]
+            if select.group("high") is None:
+                bits = range(min(msb, lsb), max(msb, lsb) + 1)
+            else:
+                high = int(select.group("high"))
+                low = int(select.group("low") or high)
+                bits = range(low, high + 1)
+            for bit in bits:
+                flips[(path, bit)].add(letter)
+    if tasks != set("abc"):
+        fail_hard("%s holds flip tasks for copies %s, not a, b and c" % (include, "".join(sorted(tasks)) or "none"))
+    return flips
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Check that the injection include flips every hand-made copy of the synthesized netlist "
+                    "in the task of its own copy.",
+        epilog="A hand-made copy is a flip-flop whose register carries the tmr_hand attribute in the netlist, "
+               "grouped into copies as the TMR netlist check and the placement check group it. Exit status 0 "
+               "when every such flip-flop is flipped in exactly its own copy, 1 when one is not, 2 when an "
+               "input can't be read or parsed.")
+    parser.add_argument("--netlist", required=True, help="synthesized JSON netlist (build/ppt_top.json)")
+    parser.add_argument("--vvp", required=True, help="the elaborated design the include was generated from")
+    parser.add_argument("--include", required=True, help="include written by tb/inject/gen_targets.py")
+    parser.add_argument("--root", default="tb_ppt_top.dut")
+    args = parser.parse_args()
+
+    # REGISTERS OF THE SIMULATION
+    try:
+        scopes = gen_targets.read_vvp(args.vvp)
+    except (OSError, SystemExit) as error:
+        fail_hard(str(error))
+    variables = {}
+    for scope in scopes.values():
+        for name, msb, lsb in scope["vars"]:
+            variables[scope["path"] + "." + name] = (msb, lsb)
+    try:
+        flips = flipped_bits(args.include, variables)
+    except OSError as error:
+        fail_hard(str(error))
+
+    # HAND-MADE COPIES OF THE NETLIST
+    try:
+        with open(args.netlist) as stream:
+            net = tmr_check.Netlist(json.load(stream))
+    except (OSError, ValueError) as error:
+        fail_hard("can't read %s: %s" % (args.netlist, error))
+    tops = [name for name, module in net.modules.items()
+            if module.get("attributes", {}).get("top") not in (None, "0", "00000000000000000000000000000000")]
+    if len(tops) != 1:
+        fail_hard("%s has %d top modules" % (args.netlist, len(tops)))
+    flops = tmr_check.hand_flops(net, tops[0])
+    if not flops:
+        fail_hard("%s holds no flip-flop with the %s attribute" % (args.netlist, tmr_check.HAND_ATTRIBUTE))
+
+    missing = defaultdict(list)
+    wrong = defaultdict(list)
+    registers = set()
+    for flop in flops:
+        kind = flop["kind"]
+        if kind not in tmr_check.HAND_KINDS:
+            fail_hard("%s: unknown %s value '%s'" % (flop["cell"], tmr_check.HAND_ATTRIBUTE, kind))
+        if kind.endswith("_bits"):
+            if flop["width"] % 3:
+                fail_hard("%s is %d bits wide, not three copies" % (flop["register"], flop["width"]))
+            number = flop["bit"] // (flop["width"] // 3)
+        else:
+            mark = tmr_check.copy_mark(flop["register"])
+            if mark is None:
+                fail_hard("%s has no copy mark" % flop["register"])
+            number = mark[1]
+        letter = "abc"[number]
+        path = args.root + "." + flop["register"]
+        registers.add(path)
+        if path not in variables:
+            missing[path].append(flop["bit"])
+            continue
+        msb, lsb = variables[path]
+        bit = min(msb, lsb) + flop["bit"]
+        letters = flips.get((path, bit), set())
+        if not letters:
+            missing[path].append(bit)
+        elif letters != {letter}:
+            wrong[path].append("bit %d of copy %s flipped in copy %s" % (bit, letter, "".join(sorted(letters))))
+
+    # VERDICT
+    for path in sorted(missing):
+        print("  not flipped: %s, %d bit%s" % (path, len(missing[path]), "s" if len(missing[path]) > 1 else ""))
+    for path in sorted(wrong):
+        print("  wrong copy: %s, %s" % (path, wrong[path][0]))
+    summary = "%d hand-made flip-flops in %d registers of %s" % (len(flops), len(registers), args.netlist)
+    if missing or wrong:
+        print("FAIL check_targets: %s, not flipped in %d of them, flipped in another copy's task in %d (%s)"
+              % (summary, len(missing), len(wrong), args.include))
+        sys.exit(1)
+    print("PASS check_targets: %s, each flipped in its own copy's task of %s" % (summary, args.include))
+
+
+if __name__ == "__main__":
+    main()

@@ -51,7 +51,8 @@ mid-traffic, ACCEPT_LATENCY 480 with bursts at the trigger-rule limit, clock los
 the commit crossing in events after a core reset and a clock loss, BC0 moves of every source and a lowered
 ORBIT_LENGTH with every crossing checked against the scoring of its own frames, one Icarus run with the four-state
 check, synthesis of the whole image with the TMR and DELAYF netlist checks and packing for the device, the flop
-classification of that synthesis and its test, line coverage of the top-level runs, the block RAM and multiplier
+classification of that synthesis and its test, the injection targets against every hand-made copy of that
+synthesis (with three planted bad inputs, which must be refused), the reduced injection set, line coverage of the top-level runs, the block RAM and multiplier
 simulation models, the playback and spy unit testbench on the unit as synthesis reads it (its DP16KD instances on
 the project's block RAM model, its check bit trees on the LUT4 model), the synthesized sorter netlist against the
 model, the readout-rate check on logs that must fail (a load below 100 kHz, too few accepts, a dropped or differing
