@@ -12,7 +12,7 @@ iverilog -g2012 -s tb_ppt_top -o "$work/design.vvp" -I "$root/rtl" -I "$root/rtl
     "$root/tb/top/ppt_bench.v" "$root/tb/unit/vme_master_bfm.v" "$root"/rtl/*.v "$root"/rtl/lib/*.v $prims \
     > "$work/compile.log" 2>&1 || { cat "$work/compile.log"; echo "FAIL inject_targets: design does not compile"; exit 1; }
 python3 "$root/tb/inject/gen_targets.py" "$work/design.vvp" --include "$work/inject_targets.vh" \
-    --inventory "$work/inventory.txt" --rtl "$root"/rtl/*.v "$root"/rtl/lib/*.v \
+    --inventory "$work/inventory.txt" --rtl "$root"/rtl/*.v "$root"/rtl/lib/*.v $prims \
     || { echo "FAIL inject_targets: target list not generated"; exit 1; }
 
 # JUDGE THE LIST AGAINST THE NETLIST
@@ -28,7 +28,7 @@ check "$work/inject_targets.vh" || status=1
 grep -v 'crossing_counter\.copies\[\|playback\.playback\.copies\[\|playback\.spy\.copies\[' \
     "$work/inject_targets.vh" > "$work/plant_left_out.vh"
 sed 's/\(readout_request\)\[1\]/\1[0]/g' "$work/inject_targets.vh" > "$work/plant_wrong_copy.vh"
-for plant in left_out:not.flipped wrong_copy:wrong.copy; do
+for plant in left_out:not.flipped wrong_copy:wrong.copy.or.twice; do
     name=${plant%%:*}
     check "$work/plant_$name.vh" > "$work/plant_$name.log" 2>&1
     result=$?
@@ -49,7 +49,7 @@ if ! grep -q count_spare "$work/plant_rtl/crossing_sync.v"; then
 else
     rtl=$(ls "$root"/rtl/*.v "$root"/rtl/lib/*.v | grep -v '/rtl/crossing_sync\.v$')
     python3 "$root/tb/inject/gen_targets.py" "$work/design.vvp" --include "$work/plant_rtl/targets.vh" \
-        --inventory "$work/plant_rtl/inventory.txt" --rtl $rtl "$work/plant_rtl/crossing_sync.v" \
+        --inventory "$work/plant_rtl/inventory.txt" --rtl $rtl $prims "$work/plant_rtl/crossing_sync.v" \
         > "$work/plant_rtl/gen.log" 2>&1
     result=$?
     if [ $result -ne 0 ] && grep -q "count_spare of crossing_sync matches no register" "$work/plant_rtl/gen.log"; then

@@ -101,9 +101,9 @@ def read_vvp(path):
 
 
 COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
-TOKEN = re.compile(r"\(\*(?P<attribute>.*?)\*\)|\bmodule\s+(?P<module>\w+)|\bendmodule\b"
-                   r"|\bbegin\b(?:\s*:\s*(?P<label>\w+))?|\bend\b", re.S)
-HAND_VALUE = re.compile(r"\b%s\s*=\s*\"(\w*)\"" % HAND_ATTRIBUTE)
+TOKEN = re.compile(r"\"(?:\\.|[^\"\\\n])*\"|\(\*(?!\))(?P<attribute>.*?)\*\)|\bmodule\s+(?P<module>\w+)"
+                   r"|\bendmodule\b|\bbegin\b(?:\s*:\s*(?P<label>\w+))?|\bend\b", re.S)
+HAND_VALUE = re.compile(r"\b%s\b(?:\s*=\s*\"(?P<value>[^\"]*)\")?" % HAND_ATTRIBUTE)
 DECLARATION = re.compile(r"\s*(?:(?:input|output|inout)\s+)?(?:reg|logic)\b\s*(?:signed\b\s*)?(?:\[[^\]]*\]\s*)?")
 NAME = re.compile(r"\s*([A-Za-z_]\w*)")
 DIRECTIONS = ("input", "output", "inout")
@@ -143,39 +143,45 @@ def declared_names(text, position):
 
 def read_hand_registers(paths, problems):
     """Registers with the tmr_hand attribute, by module and the named blocks around them, as
-    {(module, (label, ...)): [(name, kind), ...]}."""
+    {(module, (label, ...)): [(name, kind, where), ...]}, and the modules the files define."""
     found = defaultdict(list)
+    modules = set()
     for path in paths:
         with open(path) as stream:
             text = COMMENT.sub(lambda match: re.sub(r"[^\n]", " ", match.group(0)), stream.read())
         module, blocks = None, []
         for match in TOKEN.finditer(text):
+            token = match.group(0)
             line = text.count("\n", 0, match.start()) + 1
+            if token.startswith('"'):
+                continue
             if match.group("module"):
                 module, blocks = match.group("module"), []
-            elif match.group(0) == "endmodule":
+                modules.add(module)
+            elif token == "endmodule":
                 module = None
-            elif match.group(0).startswith("begin"):
+            elif token.startswith("begin"):
                 blocks.append(match.group("label"))
-            elif match.group(0) == "end":
+            elif token == "end":
                 if blocks:
                     blocks.pop()
             elif match.group("attribute") is not None:
                 value = HAND_VALUE.search(match.group("attribute"))
                 if value is None:
                     continue
+                kind = (value.group("value") or "").strip()
                 where = "%s:%d" % (path, line)
                 names = declared_names(text, match.end())
                 if module is None or names is None:
                     problems.append("%s: %s is not on a register declaration inside a module" % (where, HAND_ATTRIBUTE))
-                elif value.group(1) not in HAND_KINDS:
-                    problems.append("%s: unknown %s value '%s'" % (where, HAND_ATTRIBUTE, value.group(1)))
+                elif kind not in HAND_KINDS:
+                    problems.append("%s: %s value '%s' is none of %s" % (where, HAND_ATTRIBUTE, kind, ", ".join(HAND_KINDS)))
                 elif None in blocks:
                     problems.append("%s: %s register inside an unnamed block" % (where, HAND_ATTRIBUTE))
                 else:
                     for name in names:
-                        found[(module, tuple(blocks))].append((name, value.group(1), where))
-    return found
+                        found[(module, tuple(blocks))].append((name, kind, where))
+    return found, modules
 
 
 def enclosing_module(scopes, scope):
@@ -190,7 +196,8 @@ def main():
     parser.add_argument("--root", default="tb_ppt_top.dut")
     parser.add_argument("--include", required=True)
     parser.add_argument("--inventory", required=True)
-    parser.add_argument("--rtl", nargs="+", required=True, help="RTL files, read for the tmr_hand attribute")
+    parser.add_argument("--rtl", nargs="+", required=True,
+                        help="every source file of the design, read for the tmr_hand attribute")
     args = parser.parse_args()
 
     scopes = read_vvp(args.vvp)
@@ -202,11 +209,15 @@ def main():
     # TRIPLICATED STATE
     copies = {letter: [] for letter in "abc"}
     attribute_of = {}
+    flipped = set()
 
     def add(letter, kind, path, width, group):
+        if path in flipped:
+            problems.append("%s is a target twice, so its flips would cancel" % path)
+        flipped.add(path)
         copies[letter].append((kind, path, width, group))
 
-    wanted = read_hand_registers(args.rtl, problems)
+    wanted, defined = read_hand_registers(args.rtl, problems)
     for module, name in PER_COPY_REGISTERS:
         wanted[(module, ())].append((name, "stage_bits", "per-copy register %s.%s" % (module, name)))
     present = set()
@@ -261,6 +272,8 @@ def main():
             attribute_of[path] = hand_kind
 
     # A hand-made register of a module in the design that was not found here is never flipped.
+    for module in sorted(present - defined):
+        problems.append("module %s of the design is in none of the files read for %s" % (module, HAND_ATTRIBUTE))
     absent = []
     for key, entries in sorted(wanted.items()):
         for name, hand_kind, where in entries:

@@ -34,7 +34,7 @@ sources="$root/tb/top/tb_ppt_top.v $root/tb/top/ppt_bench.v $root/tb/unit/vme_ma
 iverilog -g2012 -s tb_ppt_top -o "$build/design.vvp" -I "$root/rtl" -I "$root/rtl/lib" $sources \
     > "$build/compile.log" 2>&1 || { cat "$build/compile.log"; echo "FAIL inject design does not compile"; exit 1; }
 python3 "$root/tb/inject/gen_targets.py" "$build/design.vvp" --include "$build/inject_targets.vh" \
-    --inventory "$build/inventory.txt" --rtl "$root"/rtl/*.v "$root"/rtl/lib/*.v \
+    --inventory "$build/inventory.txt" --rtl "$root"/rtl/*.v "$root"/rtl/lib/*.v $prims \
     || { echo "FAIL inject target list not generated"; exit 1; }
 
 # BUILD THE INJECTION TESTBENCH
