@@ -127,8 +127,11 @@ Met:
 - Single upsets (runs/injection.md): every counter copy has its own clear, every reset copy is voted before it
   resets anything, and scripts/flop_check.py classes every flip-flop of the image (0 unclassed in CI). The
   injection bench runs in Verilator, so the whole set of 465 runs (copies A, B and C at six moments and every
-  codeword position of every RAM) takes about 70 minutes on four jobs. In the release run of 73c9bfe every run
-  that must be masked was masked at every moment, and six of the nine runs that must be caught were caught
+  codeword position of every RAM) takes about 70 minutes on four jobs. The targets are read from the design: the
+  library copies by their cells and the hand-made copies by their tmr_hand attribute, and CI fails when a
+  hand-made flip-flop of the synthesized netlist is not flipped in its own copy (tb/inject/check_targets.py). In
+  the full set of `make inject` on e4b8a4b (the RTL of 73c9bfe, 5,383 bits per copy) every run that must be
+  masked was masked at every moment, and six of the nine runs that must be caught were caught
   (runs/injection.md). The reduced set runs in CI.
 - A VME access never waits for a scrubber, so a corrected staging or table word changes no VME response time
   (runs/injection.md), and the VME budget at 62.5 MHz (doc/vme_timing.rst) meets every board relation with its
@@ -205,11 +208,16 @@ Open: every item of the list below.
   is lost, so a run command just before SYSRESET can lose its offer.
 - The playback status snapshot is loaded every fourth crossing, so it can be four crossings old, and a
   PLAYBACK_STATUS read can be held up to 31 host62 cycles while a command is on its way to the core.
-- Injection: in the full set of the release run of 73c9bfe, three runs that plant a double error are expected to be
-  caught and are not: the staging RAM's double-error counter is not on the bench's counter line, and the smoke case
+- Injection: in the full set on e4b8a4b, as in the release run of 73c9bfe, three runs that plant a double error are
+  expected to be caught and are not: the staging RAM's double-error counter is not on the bench's counter line, and the smoke case
   never reads the playback and spy memories, which have no double-error counter, so `make inject` fails. Verilator
   runs two-state, so an X that a flip drives onto a pin is seen only in the Icarus runs, and no run checks that
-  each flip target reaches the logic on its own under Verilator.
+  each flip target reaches the logic on its own under Verilator. The smoke case runs neither playback nor spy, so
+  their stage copies are flipped while the units are idle. The generator reads tmr_hand from the source text
+  without the preprocessor, so a hand-made register inside an `ifdef` branch makes it fail (twice declared, or
+  not in the design) rather than be flipped. The target check judges the TRELLIS_FF flip-flops of the netlist
+  only, as the placement check does. The crossing clock toggles (xing_toggle_q), one bit per copy without the
+  attribute, are the one target named in the generator.
 - The HC1 test models a PLL H lock loss by forcing the lock output alone, so host62 keeps running, and its short
   SYSRESET pulses (100 ns) stand in for a short host62 reset below the VME minimum.
 - The external interface budgets (doc/io_timing.rst) take their I/O figures from the routed image of 9cb936a.
@@ -227,10 +235,7 @@ Open: every item of the list below.
 - The release summary of 73c9bfe fails, on core120 of every seed, host125 of seed 3 and the three injection
   runs above.
 - The readout settings copies and the MAC header register are placed where the placer puts them, by the
-  host62 offer source, so host125 depends on the placement of one netlist (runs/host125.md). The injection
-  target list (tb/inject/gen_targets.py) names the hand-made registers it flips rather than reading their
-  tmr_hand attribute, so a hand-made register left out of it is not flipped and no error is given; the list
-  has not been compared with every tmr_hand register of the RTL.
+  host62 offer source, so host125 depends on the placement of one netlist (runs/host125.md).
 - BC0 moves: a move of one source alone (only the vertex bus, or one arm) by one or two crossings leaves that
   arm's frames offset inside the arrival window, which the specification does not define. The model calls them
   missing, and the tests move every source together. Every BC0 error now also costs the crossing after it

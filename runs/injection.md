@@ -421,3 +421,62 @@ reset, the header flags fed from two new state bits) ran the whole set on four j
 generator found 271 registers, 58 synchronizer chains, 6 reset chains and 65 hand-made copies per copy (5,283
 bits). 462 of the 465 runs pass, with the same three double-error runs not caught as on f6fddc5, so
 `make inject` exits with an error.
+
+## Hand-made targets read from tmr_hand
+
+Up to c7ea6a0 the generator named the hand-made registers it flipped in two lists of its own (stage modules and
+register names). The per-copy stage registers added later to the crossing counter (copies[n]: count_now,
+number_up, number_last, errors_up), the playback core (copies[n]: step, take_arm, arm_only, quiet_armed, go_on,
+seen_next, arm_settings, start_held) and the spy core (copies[n]: step, prepared) carry tmr_hand = "stage" and
+were kept apart by the placement pass and check, but were in neither list, so 100 bits of every copy were never
+flipped and nothing failed.
+
+From e4b8a4b the generator reads the tmr_hand attribute from the declarations of every source file of the design
+and finds each register in the elaborated design by its module and the named blocks around it. It fails when a
+marked register of a module in the design is not found, when a target would be flipped twice, and when a module
+of the design comes from none of the files it read. The crossing clock toggles (one bit per copy, no attribute)
+are the one register it still names. On the tree of c7ea6a0's RTL it finds, per copy:
+
+| Kind | Old list | From tmr_hand |
+|---|---|---|
+| hand-made copies | 65 (610 bits) | 79 (710 bits) |
+| all targets | 400 (5,283 bits) | 414 (5,383 bits) |
+
+tb/inject/check_targets.py judges a generated include against the synthesized netlist: every flip-flop whose
+register carries tmr_hand (every name of it, where synthesis merged equal flip-flops, as it does with the step
+registers of playback and spy) must be flipped exactly once, in the task of its own copy, grouped as the TMR
+netlist and placement checks group it. On build/ppt_top.json of 73c9bfe:
+
+    PASS check_targets: 2124 hand-made flip-flops in 172 registers of build/ppt_top.json, each flipped in its own copy's task
+    (old include)  FAIL check_targets: 2124 hand-made flip-flops in 169 registers of build/ppt_top.json, 39 registers not flipped
+
+CI runs it as inject_targets after synth_pack, with three plants that must be refused: the include without the
+crossing counter, playback and spy stage copies (42 registers not flipped, the three merged step names
+included), a reset copy flipped in another copy's task, and an RTL copy with a tmr_hand register that the design
+does not hold. A probe of the first versions found inputs that passed and must not: a register declared in both
+branches of an `ifdef` (listed twice, so the two flips cancelled), a string holding the word "module" (which
+renamed the module and dropped its registers), a flip inside a comment, a kind index outside the task's kinds,
+deleted step flips hidden by the merged flip-flop, and a crash instead of status 2 on an unparsable line or a
+netlist that is a list. Each is refused since c5c4e9e.
+
+The full set, `make inject INJECT_JOBS=12` in a clean worktree of e4b8a4b (the same include, byte for byte, as
+the generator of c5c4e9e writes), took 25 minutes, 26 to 45 s per run:
+
+| Moment | none | copy A, B, C (5,383 bits each) | RAM positions 0 to 71 |
+|---|---|---|---|
+| stream | PASS | masked | 72 of 72 masked |
+| table_load | PASS | masked | 72 of 72 masked |
+| scrub | PASS | masked | 72 of 72 masked |
+| commit | PASS | masked | 72 of 72 masked |
+| rgmii | PASS | masked | 72 of 72 masked |
+| relock | PASS | masked | 72 of 72 masked |
+
+    runs 465, failed 3
+    PASS stream.copy_a: ... 5383 bits flipped; ... outputs unchanged; COUNTERS corrected 0 0 0 double 0 0 0 crc 0 0; bench: PASS 200 frames
+    PASS stream.copy_ab: ... 10766 bits flipped; ... outputs differ from 178128.318276 ns ... (caught, as expected)
+
+Every run that must be masked is masked, so no RTL change follows. stream.copy_ab and five double-error runs are
+caught. stream.ram_staging_double, stream.ram_playback_double and stream.ram_spy_double are not, for the reasons
+given above. The smoke case runs neither playback nor spy, so their stage copies are flipped while both units
+are idle. The check sees only TRELLIS_FF flip-flops, and the generator reads the source without the
+preprocessor, so a marked register inside an `ifdef` branch stops it rather than being flipped.
