@@ -445,10 +445,12 @@ are the one register it still names. On the tree of c7ea6a0's RTL it finds, per 
 tb/inject/check_targets.py judges a generated include against the synthesized netlist: every flip-flop whose
 register carries tmr_hand (every name of it, where synthesis merged equal flip-flops, as it does with the step
 registers of playback and spy) must be flipped exactly once, in the task of its own copy, grouped as the TMR
-netlist and placement checks group it. On build/ppt_top.json of 73c9bfe:
+netlist and placement checks group it. On build/ppt_top.json of 73c9bfe, with the check of c5c4e9e, the new
+include passes and the include of the old generator (old_targets.vh) fails on the 42 stage registers above, the
+three merged step names of playback included:
 
     PASS check_targets: 2124 hand-made flip-flops in 172 registers of build/ppt_top.json, each flipped in its own copy's task
-    (old include)  FAIL check_targets: 2124 hand-made flip-flops in 169 registers of build/ppt_top.json, 39 registers not flipped
+    FAIL check_targets: 2124 hand-made flip-flops in 172 registers of build/ppt_top.json, not flipped in 42 of them, ... (old_targets.vh)
 
 CI runs it as inject_targets after synth_pack, with three plants that must be refused: the include without the
 crossing counter, playback and spy stage copies (42 registers not flipped, the three merged step names
