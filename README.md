@@ -83,10 +83,10 @@ INJECT_SET=reduced.
 
 ## Status
 
-Figures name the run that made them. The CI figures are from a clean clone of commit 72ce619 run with
-`CI=true bash .ci/run`, an empty HOME and no other environment: 358 passed, 0 failed and no known miss, 1,170 s
-of wall time alone on the machine (runs/ci-time.md). 72ce619 shares the verdict of the two induction proofs;
-the commits after it change run records and this file only. The route and long-run figures are from `make release` in a clean clone of 73c9bfe with an
+Figures name the run that made them. The CI figures are from a clean clone of commit 06f65e0 run with
+`CI=true bash .ci/run`, an empty HOME and no other environment: 362 passed, 0 failed and no known miss, 1,087 s
+of wall time alone on the machine (runs/ci-time.md). 06f65e0 holds the injection target check; the commits
+after it change run records and this file only. The route and long-run figures are from `make release` in a clean clone of 73c9bfe with an
 empty build folder (runs/host125.md, runs/full-route.md), which holds every RTL change of the tree. The release
 summary fails 6 of its 24 checks: core120 on every seed and on the committed seed, host125 on seed 3, and the
 injection set (known issues below). host125 is met on the committed seed 1 and on seeds 2 and 4. Synthesis, the
