@@ -111,4 +111,4 @@ the machine: 358 passed, 0 failed, 1,170 s, within the twenty-minute aim.
 
 A fresh clone of 06f65e0 (the inject_targets check added, which starts after synth_pack and took 88 s),
 `CI=true bash .ci/run`, empty HOME, alone on the machine: 362 passed, 0 failed, 1,087 s. synth_pack took 999 s
-and the table manager checks 434 to 621 s, so the new check ends inside the wall time of the others.
+and the table manager checks 434 to 621 s, so synth_pack followed by the new check now sets the wall time.
