@@ -52,8 +52,8 @@ the commit crossing in events after a core reset and a clock loss, BC0 moves of 
 ORBIT_LENGTH with every crossing checked against the scoring of its own frames, one Icarus run with the four-state
 check, synthesis of the whole image with the TMR and DELAYF netlist checks and packing for the device, the flop
 classification of that synthesis and its test, the injection targets against every hand-made copy of that
-synthesis (with three planted bad inputs, which must be refused), the reduced injection set, line coverage of the top-level runs, the block RAM and multiplier
-simulation models, the playback and spy unit testbench on the unit as synthesis reads it (its DP16KD instances on
+synthesis (with three planted bad inputs, which must be refused), the reduced injection set, line coverage of
+the top-level runs, the block RAM and multiplier simulation models, the playback and spy unit testbench on the unit as synthesis reads it (its DP16KD instances on
 the project's block RAM model, its check bit trees on the LUT4 model), the synthesized sorter netlist against the
 model, the readout-rate check on logs that must fail (a load below 100 kHz, too few accepts, a dropped or differing
 event, a missing or unparsed line) with the aim check of the rate-case generator, the proofs that the far
@@ -208,9 +208,10 @@ Open: every item of the list below.
   is lost, so a run command just before SYSRESET can lose its offer.
 - The playback status snapshot is loaded every fourth crossing, so it can be four crossings old, and a
   PLAYBACK_STATUS read can be held up to 31 host62 cycles while a command is on its way to the core.
-- Injection: in the full set on e4b8a4b, as in the release run of 73c9bfe, three runs that plant a double error are
-  expected to be caught and are not: the staging RAM's double-error counter is not on the bench's counter line, and the smoke case
-  never reads the playback and spy memories, which have no double-error counter, so `make inject` fails. Verilator
+- Injection: in the full set on e4b8a4b, as in the release run of 73c9bfe, three runs that plant a double error
+  are expected to be caught and are not: the staging RAM's double-error counter is not on the bench's counter
+  line, and the smoke case never reads the playback and spy memories, which have no double-error counter, so
+  `make inject` fails. Verilator
   runs two-state, so an X that a flip drives onto a pin is seen only in the Icarus runs, and no run checks that
   each flip target reaches the logic on its own under Verilator. The smoke case runs neither playback nor spy, so
   their stage copies are flipped while the units are idle. The generator reads tmr_hand from the source text
