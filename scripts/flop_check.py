@@ -144,8 +144,7 @@ def main():
         fail_hard(f"{args.netlist}: no modules")
 
     net = tmr_check.Netlist(data)
-    tops = [name for name, module in net.modules.items()
-            if module.get("attributes", {}).get("top") not in (None, "0", "00000000000000000000000000000000")]
+    tops = net.tops()
     if len(tops) != 1:
         fail_hard(f"{args.netlist}: {len(tops)} top modules")
     member_class = tmr_groups(net)

@@ -117,10 +117,13 @@ class Netlist:
         module = self.modules[module_name]
         return [cell for cell in module.get("cells", {}).values() if cell["type"] in FLOP_TYPES]
 
+    def tops(self):
+        return [name for name, module in self.modules.items()
+                if module.get("attributes", {}).get("top") not in (None, "0", "00000000000000000000000000000000")]
+
     def multiplicity(self):
         """Number of instances of every module below the top module."""
-        tops = [name for name, module in self.modules.items()
-                if module.get("attributes", {}).get("top") not in (None, "0", "00000000000000000000000000000000")]
+        tops = self.tops()
         counts = defaultdict(int)
 
         def walk(name, times, depth):
@@ -138,6 +141,20 @@ class Netlist:
 
 def hand_attribute(value):
     return value.strip() if isinstance(value, str) else None
+
+
+def hand_copy(register, bit, width, kind):
+    """Group, copy number and slot of one bit of a hand-made register, as the checks group them. Raises
+    ValueError when the register is not three copies."""
+    if kind.endswith("_bits"):
+        if width % 3:
+            raise ValueError(f"{register} is {width} bits wide, not three copies")
+        size = width // 3
+        return register, bit // size, bit % size
+    mark = copy_mark(register)
+    if mark is None:
+        raise ValueError(f"{register} has no copy mark (_a, _b, _c or [0], [1], [2])")
+    return mark[0], mark[1], bit
 
 
 def copy_mark(path):
@@ -286,21 +303,12 @@ def check_hand(net, flops):
         if kind not in HAND_KINDS:
             verdict[flop["cell"]] = f"unknown {HAND_ATTRIBUTE} value '{kind}'"
             continue
-        if kind.endswith("_bits"):
-            if flop["width"] % 3:
-                verdict[flop["cell"]] = f"{flop['register']} is {flop['width']} bits wide, not three copies"
-                continue
-            size = flop["width"] // 3
-            key = (flop["register"], kind)
-            flop["copy"], flop["slot"] = flop["bit"] // size, flop["bit"] % size
-        else:
-            mark = copy_mark(flop["register"])
-            if mark is None:
-                verdict[flop["cell"]] = f"{flop['register']} has no copy mark (_a, _b, _c or [0], [1], [2])"
-                continue
-            key = (mark[0], kind)
-            flop["copy"], flop["slot"] = mark[1], flop["bit"]
-        groups[key].append(flop)
+        try:
+            group, flop["copy"], flop["slot"] = hand_copy(flop["register"], flop["bit"], flop["width"], kind)
+        except ValueError as error:
+            verdict[flop["cell"]] = str(error)
+            continue
+        groups[(group, kind)].append(flop)
 
     cones = Cones(net)
     results = []

@@ -39,8 +39,7 @@ def hand_copies(path):
     if not isinstance(data, dict) or not isinstance(data.get("modules"), dict) or not data["modules"]:
         raise CopyError(f"{path}: no modules")
     net = tmr_check.Netlist(data)
-    tops = [name for name, module in net.modules.items()
-            if module.get("attributes", {}).get("top") not in (None, "0", "00000000000000000000000000000000")]
+    tops = net.tops()
     if len(tops) != 1:
         raise CopyError(f"{path}: {len(tops)} top modules")
 
@@ -49,16 +48,10 @@ def hand_copies(path):
         kind = flop["kind"]
         if kind not in tmr_check.HAND_KINDS:
             raise CopyError(f"{flop['cell']}: unknown {tmr_check.HAND_ATTRIBUTE} value '{kind}'")
-        if kind.endswith("_bits"):
-            if flop["width"] % 3:
-                raise CopyError(f"{flop['register']} is {flop['width']} bits wide, not three copies")
-            size = flop["width"] // 3
-            group, number, slot = flop["register"], flop["bit"] // size, flop["bit"] % size
-        else:
-            mark = tmr_check.copy_mark(flop["register"])
-            if mark is None:
-                raise CopyError(f"{flop['register']} has no copy mark (_a, _b, _c or [0], [1], [2])")
-            (group, number), slot = mark, flop["bit"]
+        try:
+            group, number, slot = tmr_check.hand_copy(flop["register"], flop["bit"], flop["width"], kind)
+        except ValueError as error:
+            raise CopyError(str(error))
         owner[flop["cell"]] = (f"{group}[{slot}]", "abc"[number])
     return owner
 

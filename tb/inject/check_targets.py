@@ -130,8 +130,7 @@ def main():
     if not isinstance(data, dict):
         fail_hard("%s is not a Yosys JSON netlist" % args.netlist)
     net = tmr_check.Netlist(data)
-    tops = [name for name, module in net.modules.items()
-            if module.get("attributes", {}).get("top") not in (None, "0", "00000000000000000000000000000000")]
+    tops = net.tops()
     if len(tops) != 1:
         fail_hard("%s has %d top modules" % (args.netlist, len(tops)))
     flops = tmr_check.hand_flops(net, tops[0])
@@ -147,16 +146,10 @@ def main():
                                                                           flop["width"], flop["kind"])]:
             if kind not in tmr_check.HAND_KINDS:
                 fail_hard("%s: unknown %s value '%s'" % (flop["cell"], tmr_check.HAND_ATTRIBUTE, kind))
-            if kind.endswith("_bits"):
-                if width % 3:
-                    fail_hard("%s is %d bits wide, not three copies" % (register, width))
-                number = index // (width // 3)
-            else:
-                mark = tmr_check.copy_mark(register)
-                if mark is None:
-                    fail_hard("%s has no copy mark" % register)
-                number = mark[1]
-            letter = "abc"[number]
+            try:
+                letter = "abc"[tmr_check.hand_copy(register, index, width, kind)[1]]
+            except ValueError as error:
+                fail_hard(str(error))
             path = args.root + "." + register
             registers.add(path)
             if path not in variables:

@@ -152,7 +152,6 @@ def read_hand_registers(paths, problems):
         module, blocks = None, []
         for match in TOKEN.finditer(text):
             token = match.group(0)
-            line = text.count("\n", 0, match.start()) + 1
             if token.startswith('"'):
                 continue
             if match.group("module"):
@@ -170,7 +169,7 @@ def read_hand_registers(paths, problems):
                 if value is None:
                     continue
                 kind = (value.group("value") or "").strip()
-                where = "%s:%d" % (path, line)
+                where = "%s:%d" % (path, text.count("\n", 0, match.start()) + 1)
                 names = declared_names(text, match.end())
                 if module is None or names is None:
                     problems.append("%s: %s is not on a register declaration inside a module" % (where, HAND_ATTRIBUTE))
