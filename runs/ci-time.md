@@ -112,3 +112,8 @@ the machine: 358 passed, 0 failed, 1,170 s, within the twenty-minute aim.
 A fresh clone of 06f65e0 (the inject_targets check added, which starts after synth_pack and took 88 s),
 `CI=true bash .ci/run`, empty HOME, alone on the machine: 362 passed, 0 failed, 1,087 s. synth_pack took 999 s
 and the table manager checks 434 to 621 s, so synth_pack followed by the new check now sets the wall time.
+
+A fresh clone of 508b4a6 (the copy grouping of the netlist checks moved into tmr_check), `CI=true bash .ci/run`,
+empty HOME, alone on the machine: 362 passed, 0 failed, 1,272 s. synth_pack took 1,113 s this time and
+inject_targets 96 s after it, so the run misses the twenty-minute aim by 72 s. Synthesis time varies between
+runs of the same RTL (999 s on 06f65e0, 1,113 s here).
