@@ -452,7 +452,8 @@ three merged step names of playback included:
     PASS check_targets: 2124 hand-made flip-flops in 172 registers of build/ppt_top.json, each flipped in its own copy's task
     FAIL check_targets: 2124 hand-made flip-flops in 172 registers of build/ppt_top.json, not flipped in 42 of them, ... (old_targets.vh)
 
-CI runs it as inject_targets after synth_pack, with three plants that must be refused: the include without the
+CI runs it as inject_targets after synth_pack and inject_reduced, on the design and list that inject_reduced
+elaborated and generated, with three plants that must be refused: the include without the
 crossing counter, playback and spy stage copies (42 registers not flipped, the three merged step names
 included), a reset copy flipped in another copy's task, and an RTL copy with a tmr_hand register that the design
 does not hold. A probe of the first versions found inputs that passed and must not: a register declared in both
