@@ -83,9 +83,9 @@ INJECT_SET=reduced.
 
 ## Status
 
-Figures name the run that made them. The CI figures are from a clean clone of commit 508b4a6 run with
-`CI=true bash .ci/run`, an empty HOME and no other environment: 362 passed, 0 failed and no known miss, 1,272 s
-of wall time alone on the machine (runs/ci-time.md). 508b4a6 holds the injection target check and the shared
+Figures name the run that made them. The CI figures are from a clean clone of commit c64eb38 run with
+`CI=true bash .ci/run`, an empty HOME and no other environment: 362 passed, 0 failed and no known miss, 1,115 s
+of wall time alone on the machine (runs/ci-time.md). c64eb38 holds the injection target check and the shared
 copy grouping of the netlist checks; the commits after it change run records and this file only. The route and long-run figures are from `make release` in a clean clone of 73c9bfe with an
 empty build folder (runs/host125.md, runs/full-route.md), which holds every RTL change of the tree. The release
 summary fails 6 of its 24 checks: core120 on every seed and on the committed seed, host125 on seed 3, and the
@@ -256,8 +256,8 @@ Open: every item of the list below.
   87.5 MHz on seed 2 of 539a25e, because the crossing counter and the event builder have no blocks to bind and
   were left far from their partners (runs/full-route.md). Binding the arm block RAMs as well was tried on one
   seed and gave no better figure.
-- CI takes longer than the twenty-minute aim: 1,272 s alone on the clean clone of 508b4a6, where synth_pack
-  (1,113 s) and the injection target check after it (96 s) set the wall time, and 2,187 s beside a release run
-  on the clean clone of cba8670 (runs/ci-time.md).
+- Beside a release run CI takes longer than the twenty-minute aim: 2,187 s on the clean clone of cba8670
+  (runs/ci-time.md). Alone it is within the aim by little (1,115 s on c64eb38), since synthesis alone takes
+  1,000 to 1,110 s.
 - CI uses the tools installed under /usr/local. The Debian packages that .ci/run falls back to (Yosys 0.52,
   nextpnr 0.7) have not been tried.

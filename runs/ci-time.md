@@ -117,3 +117,7 @@ A fresh clone of 508b4a6 (the copy grouping of the netlist checks moved into tmr
 empty HOME, alone on the machine: 362 passed, 0 failed, 1,272 s. synth_pack took 1,113 s this time and
 inject_targets 96 s after it, so the run misses the twenty-minute aim by 72 s. Synthesis time varies between
 runs of the same RTL (999 s on 06f65e0, 1,113 s here).
+
+On c64eb38 inject_targets judges the design and target list that inject_reduced elaborated and generated, so
+it no longer elaborates the design again after synthesis. A fresh clone, `CI=true bash .ci/run`, empty HOME,
+alone on the machine: 362 passed, 0 failed, 1,115 s (synth_pack 1,103 s, inject_targets 11 s after it).
